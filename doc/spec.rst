@@ -1,0 +1,205 @@
+Khunjerab-FMS specification
+===========================
+
+Khunjerab-FMS is the flow-aware mirror sampler of one ingress pipeline of a 12.8 Tb/s data-center switch. It takes one 384-bit descriptor per cycle of a 1.0 GHz clock, hashes its 320-bit flow key, looks the flow up in two tables held in SRAM, updates the flow's packet count and last-seen time, and decides from the flow's sampling class whether to send a 96-bit mirror request to the replication engine. Configuration packets travel in the same descriptor stream, and their responses leave in the same output stream. The chip carries sixteen instances, one per 800 Gb/s pipeline.
+
+The block is built in ASAP7 as one flat level with about 50,000 cells and twelve 128x64 two-port SRAM macros. The ports, packet formats and registers are given in the document "Khunjerab-FMS interface".
+
+Parameters
+----------
+
+=================  ======  =============================================================
+Name               Value   Meaning
+=================  ======  =============================================================
+``WAYS``           6       ways per table, one macro per way (4 to 7 allowed)
+``SCAN_CHAINS``    12      scan chains, one clock domain each
+=================  ======  =============================================================
+
+With ``WAYS`` = 6 the tables hold 2 x 6 x 128 = 1,536 flows in twelve macros.
+
+Pipeline
+--------
+
+A transfer presented in cycle 0 is loaded into the input registers at edge 1 and leaves the output registers at edge 9, so its output is at the ports in cycle 9. The requirement is at most 10 cycles, and one cycle is held in reserve. Every transfer keeps a fixed slot, so the decision rejoins its metadata without a queue, and a configuration response takes the output slot of its own packet.
+
+=========  =========  =============================================================================
+Stage      Edge       Work
+=========  =========  =============================================================================
+S0 ingress 1          input registers, transfer type decode
+S1 hash    2          key cut into ten 32-bit slices, each slice gives 34 partial parities; secret commit
+S2 hash    3          partials reduced to bucket index 0, bucket index 1 and the fingerprint
+S3 read    4          registered indices drive the read ports of all macros; scrub operation issue
+S4 match   5          read data merged with forwarded entries; fingerprint, valid and age per way; count plus one; compares with the operation ahead
+S5 update  6          hit, reuse or insert decided with the operation directly ahead forwarded; new entry and clear mask built
+S6 write   7          entry and clears written to the macros; sweep writes; class table read
+S7 decide  8          first-N or every-Nth rule; counters; mirror request or response built
+S8 output  9          output registers at the east edge
+=========  =========  =============================================================================
+
+Each slot holds one operation: a data descriptor, a configuration packet, a scrub operation or nothing. A scrub operation is put into an empty slot as it enters S3.
+
+Flow entry
+----------
+
+Each table has ``WAYS`` macros, one per way, and one bucket per row (128 buckets). An entry is one 64-bit word.
+
+=======  ==========  =====================================================
+Bits     Field       Meaning
+=======  ==========  =====================================================
+[0]      valid       the entry holds a flow
+[1]      wrapped     the packet count has wrapped at least once
+[21:2]   fingerprint fingerprint of the flow's key
+[37:22]  count       packet count, wrapping at 2 to the power 16
+[53:38]  last_seen   core time of the flow's last packet
+[57:54]  class       sampling class
+[63:58]              written as zero
+=======  ==========  =====================================================
+
+The macro contents are undefined after power-up and after a reset, so every core reset starts a flush sweep.
+
+Hash
+----
+
+The hash is a Toeplitz hash of the key ``K`` (320 bits) with the secret ``S`` (353 bits). Output bit *j*, for *j* from 0 to 33, is the parity of ``K[i] & S[i + j]`` over *i* from 0 to 319.
+
+========  =============================
+Bits      Use
+========  =============================
+[6:0]     bucket index in table 0
+[13:7]    bucket index in table 1
+[33:14]   20-bit fingerprint
+========  =============================
+
+S1 cuts the key into ten slices of 32 bits (slice *s* holds key bits 32 *s* to 32 *s* + 31) and registers 34 partial parities per slice. S2 takes the parity of the ten partials of each output bit.
+
+The hash reads the active secret. Software writes a new secret into the shadow register word by word and copies it into the active register with one ``SECRET_COMMIT``, so no descriptor is hashed with a mixed secret. Both registers reset to the default secret, which is non-zero so that flows are spread before software writes its own:
+
+======  ======================
+Word    Value
+======  ======================
+0       0x6D5A56DA255B0EC2
+1       0x4167253D43A38FB0
+2       0xD0CA2BCBAE7B30B4
+3       0x77CB2DA38030F20C
+4       0x6A42B73BBEAC01FA
+5       0x00000001B4C3D2E1 (bits [32:0] used)
+======  ======================
+
+Lookup, update and insert
+-------------------------
+
+The result of every operation is the one it would have if operations were executed one at a time in slot order. The pipeline gives that result by forwarding, described below. Each data descriptor is executed as follows, with ``now`` the core time in its S4 cycle and ``class_in`` its ``desc_meta[3:0]``.
+
+1. An entry is aged when the time-valid flag is set and (``now`` - ``last_seen``) modulo 2 to the power 16 exceeds ``age_limit``. A way is free when its entry is not valid or is aged.
+2. The descriptor probes bucket ``b0`` of table 0 and bucket ``b1`` of table 1. A way matches when its entry is valid and its fingerprint equals the descriptor's, aged or not. Ways are searched in the order table 0 way 0 to ``WAYS`` - 1, then table 1 way 0 to ``WAYS`` - 1, and the first match is taken.
+3. On a match with a live entry (a hit), the count is incremented modulo 2 to the power 16, the wrapped bit is set if the count was 0xFFFF, ``last_seen`` becomes ``now`` and the class is kept. ``HITS`` counts it.
+4. On a match with an aged entry, the way is reused in place as for an insert. A flow therefore never holds two entries.
+5. With no match, ``n0`` and ``n1`` are the numbers of free ways in the two buckets. If both are zero the insert fails, nothing is written, and ``INSERT_FAILS`` and ``UNTRACKED`` count it. Otherwise the entry goes to table 0 if ``n0`` is at least ``n1`` and to table 1 if not, in the lowest free way of that bucket.
+6. An inserted or reused entry is valid with wrapped clear, the descriptor's fingerprint, count 1, ``last_seen`` = ``now`` and class ``class_in``. ``INSERTS`` counts it.
+7. After its write, every other way of the two buckets that is valid and aged is invalidated (its valid bit cleared), and ``RECLAIMS`` counts each. These clears use the write ports of the macros that the descriptor does not write.
+
+When inserts start to fail, software writes a new secret, commits it and flushes the tables. Two-choice placement with no relocation keeps the lookup time constant. The hashing approach follows "Adaptive Development of Hash Functions in FPGA-Based Network Routers", Section II, without the cuckoo relocation chain.
+
+Forwarding
+----------
+
+Table writes land three edges after the read of the same operation (read at edge 4, write at edge 7 for a transfer presented in cycle 0). A read can therefore miss the writes and clears of the three operations ahead of it, and the macro returns the old word when a row is read and written at one edge.
+
+========================  ===============  ===============================================
+Operation ahead           Where it is      Forwarded into
+========================  ===============  ===============================================
+third ahead               S6 register      S4 merge, by table, bucket and way
+second ahead              S5 register      S4 merge, by table, bucket and way
+directly ahead            S5 register      S5, in the same cycle
+========================  ===============  ===============================================
+
+The S5 loop is the hardest path of the block. S4 does the long work ahead of it: it merges the forwarded entries, computes the age, match and free flags of every way, forms count plus one for every way, counts free ways and finds the lowest and second lowest free way in each bucket, and compares the descriptor's buckets and fingerprint with those of the operation directly ahead. S5 then only adjusts those results for the one write and the clear mask of the operation directly ahead, selects the way, and builds the new entry. When the operation ahead is a packet of the same flow, the new count is the forwarded count plus one, computed from the S5 register in parallel with the selection.
+
+The age limit is at least 1 and the core time advances by at most one unit per cycle, so an entry written by the operation directly ahead is never aged.
+
+Sampling
+--------
+
+S6 reads the class table at the flow's class and S7 applies the rule to the entry as written (count, wrapped bit).
+
+==============  ==========================================================================
+Mode            A packet is mirrored when
+==============  ==========================================================================
+0, 3            never
+1 first-N       the wrapped bit is clear and the count is at most ``limit``
+2 every-Nth     the low ``shift`` bits of the count are zero
+==============  ==========================================================================
+
+The count wraps at 16 bits and the wrapped bit is sticky, so a first-N flow is never mirrored again after its count wraps. The every-Nth rule takes N as a power of two, which stays exact across the wrap and costs one gate level in S7. A first-8 flow of 65,545 packets is mirrored 8 times, and an every-64 flow of 65,545 packets 1,024 times.
+
+A descriptor that is not tracked (its insert failed, or it falls in a sweep) is never mirrored and is counted in ``UNTRACKED``.
+
+Aging and the scrubber
+----------------------
+
+The age limit is at most 32,767 units, half the wrap of the 16-bit last-seen time, so the age of a live entry is never misread after the time wraps. Aged entries are cleared in two ways. Each descriptor clears the aged ways of its two buckets with the write ports it leaves idle. The scrubber clears the aged ways of one row of every macro in a slot that has no operation.
+
+A six-bit interval counter counts every ``clk`` cycle from the end of the core reset. Each time it reaches 63 a scrub becomes pending. A pending scrub is issued into the first slot that enters S3 empty while no sweep is running, and then reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. A full pass over the tables takes at least 8,192 cycles. The scrubber reads at most one row in 64 cycles, which keeps idle power low.
+
+Flush sweep
+-----------
+
+A sweep writes zero to every row of every macro, one row per cycle, rows 0 to 127. It starts at the write edge of the ``FLUSH`` packet (edge 7 for a packet presented in cycle 0), so the descriptors ahead of the packet complete their writes first, and it ends 128 edges later. An operation is untracked when its read edge or its write edge falls within the sweep. For a ``FLUSH`` packet that is the 130 slots behind it. A core reset starts a sweep whose first write is at the first edge after the reset ends, which leaves the descriptors of the first 125 cycles untracked. A ``FLUSH`` during a sweep restarts it at row 0. Sweep writes are not forwarded, because no tracked operation can read a row before the sweep has written it. No macro port has two writers in any cycle.
+
+Configuration
+-------------
+
+Each configuration operation acts in the stage that uses the state it touches, so descriptors ahead of the packet see the old state and those behind it the new.
+
+==================  =======  ========================================================
+Operation           Stage    Effect
+==================  =======  ========================================================
+SECRET_WRITE        S1       shadow word written at the end of the packet's S1 cycle
+SECRET_COMMIT       S1       active secret loaded at the end of the packet's S1 cycle
+SECRET_READ         S1       word read in S1 and carried to the response
+AGING_WRITE, READ   S4       used by the S4 age compare
+FLUSH               S6       sweep starts at the packet's write edge
+CLASS_WRITE, READ   S6       class table read in S6
+COUNTER_READ        S7       counters update in S7
+NOP                 S7       response only
+==================  =======  ========================================================
+
+Counters
+--------
+
+All counters update in S7 from the operation in S7, so a counter read sees every slot ahead of the packet and none behind it. ``CONFIG`` counts the packet in its own S7 cycle after the read. A read with clear set loads the counter with the increment of that cycle, so no event is lost. The counters are 40 bits wide and wrap.
+
+Clocks, resets and crossings
+----------------------------
+
+==========  ========  ==========  ========  =======================================
+Clock       Port      func        shift     Domain
+==========  ========  ==========  ========  =======================================
+core        ``clk``   1.000 ns    10.0 ns   everything but the time capture
+time base   ``tb_clk`` 3.200 ns   10.0 ns   time capture register and time-valid flag
+==========  ========  ==========  ========  =======================================
+
+The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops and the result is converted from Gray code to binary there, after which the core time is sliced by ``time_shift`` and registered. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
+
+The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the core holds its last time and no entry counts as aged.
+
+Each domain has an active-low reset, asserted asynchronously and released through a two-stage reset synchronizer. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset from the synchronizer output. ``test_mode`` bypasses the synchronizers so that the resets are controlled from the port during test.
+
+Clock gating
+------------
+
+Clock gates are placed near the clock root. Each stage group has a root-level gate that is enabled only while its stage holds an operation. Configuration registers and counters have gates enabled by their writes. Every gate is also enabled while its domain's synchronized reset is asserted, so the synchronous resets act, and the update and write group is enabled while a sweep or a scrub operation runs. The S0 gates take ``desc_valid`` in its own cycle as their enable, so they sit beside the input registers at the west edge, where the trunk reaches them on M6 and M7. Every gate takes ``scan_en`` on its test enable.
+
+In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the always-on registers toggle: the valid chain, the scrub interval counter, the time synchronizers and the reset synchronizers.
+
+Modes and test
+--------------
+
+=======  ===========  =============  =========================
+Mode     ``scan_en``  ``test_mode``  Clocks
+=======  ===========  =============  =========================
+func     0            0              clk 1.0 ns, tb_clk 3.2 ns
+shift    1            1              both 10.0 ns
+=======  ===========  =============  =========================
+
+The design has full scan. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after the first global placement, in ``SCAN_CHAINS`` chains of one clock domain each, of at most 400 flip-flops. No chain ends on the first stage of a synchronizer. The reset synchronizers and the time-valid flag need an asynchronous clear and stay plain flip-flops. ``scan_en`` is buffered as a tree.

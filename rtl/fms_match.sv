@@ -1,0 +1,216 @@
+module fms_match import fms_pkg::*; #(
+  parameter int WAYS = 6
+) (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     gclk_s3,
+  input  logic                                     gclk_s4,
+
+  // s3: read issue
+  input  logic                                     slot_valid,
+  input  logic                                     slot_data,
+  input  logic [ROW_BITS-1:0]                      bucket0,
+  input  logic [ROW_BITS-1:0]                      bucket1,
+  input  logic [FP_BITS-1:0]                       fingerprint,
+  input  logic                                     sweep_write,
+  output logic                                     scrub_issue,
+  output logic                                     read_enable,
+  output logic [1:0][ROW_BITS-1:0]                 read_row,
+
+  // s4: merge and compare
+  input  logic [1:0][WAYS-1:0][WORD_BITS-1:0]      read_data,
+  input  logic                                     ahead_valid,
+  input  logic                                     near_valid,
+  input  logic [1:0][ROW_BITS-1:0]                 near_row,
+  input  logic [1:0][WAYS-1:0]                     near_full,
+  input  logic [1:0][WAYS-1:0]                     near_clear,
+  input  entry_t                                   near_entry,
+  input  logic                                     far_valid,
+  input  logic [1:0][ROW_BITS-1:0]                 far_row,
+  input  logic [1:0][WAYS-1:0]                     far_full,
+  input  logic [1:0][WAYS-1:0]                     far_clear,
+  input  entry_t                                   far_entry,
+  input  logic [TIME_BITS-1:0]                     now,
+  input  logic                                     time_valid,
+  input  logic [LIMIT_BITS-1:0]                    age_limit,
+
+  // s4 register
+  output logic [1:0][WAYS-1:0]                     way_match,
+  output logic [1:0][WAYS-1:0]                     way_live,
+  output logic [1:0][WAYS-1:0]                     way_free,
+  output logic [1:0][WAYS-1:0]                     way_reclaim,
+  output logic [1:0][WAYS-1:0][COUNT_BITS-1:0]     way_count,
+  output logic [1:0][WAYS-1:0]                     way_wrapped,
+  output logic [1:0][WAYS-1:0][CLASS_BITS-1:0]     way_class,
+  output logic [1:0][ROW_BITS-1:0]                 op_row,
+  output logic [FP_BITS-1:0]                       op_fingerprint,
+  output logic [TIME_BITS-1:0]                     op_now,
+  output logic                                     op_untracked,
+  output logic [1:0]                               ahead_row,
+  output logic                                     ahead_fingerprint,
+  output logic                                     ahead_aged
+);
+
+  logic [5:0]                scrub_interval;
+  logic                      scrub_pending;
+  logic                      scrub_due;
+  logic [ROW_BITS-1:0]       scrub_row;
+
+  logic [1:0][ROW_BITS-1:0]  s3_row;
+  logic [FP_BITS-1:0]        s3_fingerprint;
+  logic                      s3_untracked;
+
+  logic [TIME_BITS-1:0]      window_start;
+  logic                      window_wraps;
+
+  logic [1:0]                near_hit_row;
+  logic [1:0]                far_hit_row;
+  logic                      near_fingerprint;
+  logic                      far_fingerprint;
+  logic                      near_aged;
+  logic                      far_aged;
+
+  logic [1:0][WAYS-1:0]                 match_d;
+  logic [1:0][WAYS-1:0]                 live_d;
+  logic [1:0][WAYS-1:0]                 free_d;
+  logic [1:0][WAYS-1:0]                 reclaim_d;
+  logic [1:0][WAYS-1:0][COUNT_BITS-1:0] count_d;
+  logic [1:0][WAYS-1:0]                 wrapped_d;
+  logic [1:0][WAYS-1:0][CLASS_BITS-1:0] class_d;
+
+  // an entry is live while last_seen lies in [now - age_limit, now], modulo the time wrap
+  function automatic logic is_aged(input logic [TIME_BITS-1:0] seen,
+                                   input logic [TIME_BITS-1:0] start,
+                                   input logic [TIME_BITS-1:0] current,
+                                   input logic                 wraps,
+                                   input logic                 enabled);
+    logic after_start;
+    logic before_now;
+    after_start = seen >= start;
+    before_now = seen <= current;
+    if (wraps) begin
+      return enabled && !(after_start || before_now);
+    end
+    return enabled && !(after_start && before_now);
+  endfunction
+
+  // scrub interval and issue
+  assign scrub_due = scrub_pending | (&scrub_interval);
+  assign scrub_issue = scrub_due & ~slot_valid & ~sweep_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_interval <= '0;
+      scrub_pending <= 1'b0;
+    end else begin
+      scrub_interval <= scrub_interval + 6'd1;
+      scrub_pending <= scrub_due & ~scrub_issue;
+    end
+  end
+
+  always_ff @(posedge gclk_s3) begin
+    if (!rst_n) begin
+      scrub_row <= '0;
+    end else if (scrub_issue) begin
+      scrub_row <= scrub_row + 1'b1;
+    end
+  end
+
+  // s3: read ports, no reads while a sweep writes
+  assign read_row[0] = slot_valid ? bucket0 : scrub_row;
+  assign read_row[1] = slot_valid ? bucket1 : scrub_row;
+  assign read_enable = (slot_valid & slot_data & ~sweep_write) | scrub_issue;
+
+  always_ff @(posedge gclk_s3) begin
+    s3_row <= read_row;
+    s3_fingerprint <= fingerprint;
+    s3_untracked <= sweep_write;
+  end
+
+  // s4: age window, ready before the read data
+  assign window_start = now - TIME_BITS'(age_limit);
+  assign window_wraps = window_start > now;
+
+  // s4: forwarded entries of the second and third operation ahead
+  always_comb begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      near_hit_row[table_index] = near_valid && near_row[table_index] == s3_row[table_index];
+      far_hit_row[table_index] = far_valid && far_row[table_index] == s3_row[table_index];
+    end
+  end
+
+  assign near_fingerprint = near_entry.fingerprint == s3_fingerprint;
+  assign far_fingerprint = far_entry.fingerprint == s3_fingerprint;
+  assign near_aged = is_aged(near_entry.last_seen, window_start, now, window_wraps, time_valid);
+  assign far_aged = is_aged(far_entry.last_seen, window_start, now, window_wraps, time_valid);
+
+  // s4: merge and flags per way; flags of the read word are formed before the merge
+  always_comb begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        entry_t stored;
+        logic   near_writes;
+        logic   near_clears;
+        logic   far_writes;
+        logic   far_clears;
+        logic   valid;
+        logic   same_fingerprint;
+        logic   aged;
+
+        stored = entry_t'(read_data[table_index][way][ENTRY_BITS-1:0]);
+        near_writes = near_hit_row[table_index] & near_full[table_index][way];
+        near_clears = near_hit_row[table_index] & near_clear[table_index][way];
+        far_writes = far_hit_row[table_index] & far_full[table_index][way];
+        far_clears = far_hit_row[table_index] & far_clear[table_index][way];
+
+        if (near_writes) begin
+          valid = near_entry.valid;
+          same_fingerprint = near_fingerprint;
+          aged = near_aged;
+          count_d[table_index][way] = near_entry.count + 1'b1;
+          wrapped_d[table_index][way] = near_entry.wrapped | (&near_entry.count);
+          class_d[table_index][way] = near_entry.flow_class;
+        end else if (far_writes) begin
+          valid = far_entry.valid & ~near_clears;
+          same_fingerprint = far_fingerprint;
+          aged = far_aged;
+          count_d[table_index][way] = far_entry.count + 1'b1;
+          wrapped_d[table_index][way] = far_entry.wrapped | (&far_entry.count);
+          class_d[table_index][way] = far_entry.flow_class;
+        end else begin
+          valid = stored.valid & ~near_clears & ~far_clears;
+          same_fingerprint = stored.fingerprint == s3_fingerprint;
+          aged = is_aged(stored.last_seen, window_start, now, window_wraps, time_valid);
+          count_d[table_index][way] = stored.count + 1'b1;
+          wrapped_d[table_index][way] = stored.wrapped | (&stored.count);
+          class_d[table_index][way] = stored.flow_class;
+        end
+
+        match_d[table_index][way] = valid & same_fingerprint;
+        live_d[table_index][way] = ~aged;
+        free_d[table_index][way] = ~valid | aged;
+        reclaim_d[table_index][way] = valid & aged;
+      end
+    end
+  end
+
+  // s4 register, with the compares against the operation directly ahead
+  always_ff @(posedge gclk_s4) begin
+    way_match <= match_d;
+    way_live <= live_d;
+    way_free <= free_d;
+    way_reclaim <= reclaim_d;
+    way_count <= count_d;
+    way_wrapped <= wrapped_d;
+    way_class <= class_d;
+    op_row <= s3_row;
+    op_fingerprint <= s3_fingerprint;
+    op_now <= now;
+    op_untracked <= s3_untracked;
+    ahead_row[0] <= ahead_valid && op_row[0] == s3_row[0];
+    ahead_row[1] <= ahead_valid && op_row[1] == s3_row[1];
+    ahead_fingerprint <= op_fingerprint == s3_fingerprint;
+    ahead_aged <= is_aged(op_now, window_start, now, window_wraps, time_valid);
+  end
+
+endmodule

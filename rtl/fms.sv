@@ -80,7 +80,8 @@ module fms import fms_pkg::*; #(
   logic                               aging_write;
   logic                               aging_read;
   logic                               class_write;
-  logic                               flush_start;
+  logic                               s4_active;
+  logic                               flush_next;
   logic [WORD_BITS-1:0]               secret_read_data;
   logic [WORD_BITS-1:0]               aging_read_data;
   logic [SECRET_BITS-1:0]             secret_active;
@@ -208,7 +209,7 @@ module fms import fms_pkg::*; #(
 
   fms_clock_gate u_gate_s6 (
     .clk    (clk),
-    .enable (s5_valid | sweep_write | ~core_rst_n),
+    .enable (s5_valid | sweep_write | flush_next | ~core_rst_n),
     .scan_en(scan_en),
     .gclk   (gclk_s6)
   );
@@ -304,16 +305,19 @@ module fms import fms_pkg::*; #(
     s4_word <= aging_read ? aging_read_data : s3_word;
   end
 
+  // s5: a flush sets up the sweep that starts at its write edge
+  assign s4_active = s4_valid & (s4_kind == KIND_CONFIG) & (s4_op.status == STATUS_DONE);
+  assign flush_next = s4_active & (s4_op.opcode == OP_FLUSH);
+
   always_ff @(posedge gclk_s5) begin
     s5_kind <= s4_kind;
     s5_op <= s4_op;
     s5_word <= s4_word;
   end
 
-  // s6: class table access and flush
+  // s6: class table access
   assign s5_active = s5_valid & (s5_kind == KIND_CONFIG) & (s5_op.status == STATUS_DONE);
   assign class_write = s5_active & (s5_op.opcode == OP_CLASS_WRITE);
-  assign flush_start = s5_active & (s5_op.opcode == OP_FLUSH);
   assign class_index = (s5_kind == KIND_CONFIG) ? s5_op.index : near_entry.flow_class;
 
   always_ff @(posedge gclk_s6) begin
@@ -437,7 +441,7 @@ module fms import fms_pkg::*; #(
     .ahead_fingerprint(ahead_fingerprint),
     .ahead_aged       (ahead_aged),
     .near_valid       (s5_valid),
-    .flush_start      (flush_start),
+    .flush_next       (flush_next),
     .sweep_write      (sweep_write),
     .write_enable     (write_enable),
     .write_row        (write_row),

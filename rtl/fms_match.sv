@@ -127,9 +127,9 @@ module fms_match import fms_pkg::*; #(
     s3_untracked <= sweep_write;
   end
 
-  // s4: age window, ready before the read data
+  // s4: age window, ready before the read data; it wraps when age_limit exceeds now
   assign window_start = now - TIME_BITS'(age_limit);
-  assign window_wraps = window_start > now;
+  assign window_wraps = TIME_BITS'(age_limit) > now;
 
   // s4: forwarded entries of the second and third operation ahead
   always_comb begin

@@ -26,7 +26,7 @@ module fms_update import fms_pkg::*; #(
 
   // s6: write ports and sweep
   input  logic                                     near_valid,
-  input  logic                                     flush_start,
+  input  logic                                     flush_next,
   output logic                                     sweep_write,
   output logic [1:0][WAYS-1:0]                     write_enable,
   output logic [1:0][ROW_BITS-1:0]                 write_row,
@@ -80,9 +80,7 @@ module fms_update import fms_pkg::*; #(
   logic                      near_fail;
   logic                      near_untracked;
 
-  logic                      sweep_busy;
   logic [ROW_BITS-1:0]       sweep_row;
-  logic [ROW_BITS-1:0]       sweep_row_now;
   logic [WORD_BITS-1:1]      shared_data;
 
   assign tracked = op_data & ~op_untracked;
@@ -211,17 +209,18 @@ module fms_update import fms_pkg::*; #(
     near_untracked <= op_untracked;
   end
 
-  // s6: sweep, one row of every macro per cycle
-  assign sweep_write = sweep_busy | flush_start;
-  assign sweep_row_now = flush_start ? '0 : sweep_row;
-
+  // s6: sweep, one row of every macro per cycle; it is set up while the flush is in s4,
+  // so that the write ports start from flip-flops
   always_ff @(posedge gclk_s6) begin
     if (!rst_n) begin
-      sweep_busy <= 1'b1;
+      sweep_write <= 1'b1;
+      sweep_row <= '0;
+    end else if (flush_next) begin
+      sweep_write <= 1'b1;
       sweep_row <= '0;
     end else if (sweep_write) begin
-      sweep_busy <= ~&sweep_row_now;
-      sweep_row <= sweep_row_now + 1'b1;
+      sweep_write <= ~&sweep_row;
+      sweep_row <= sweep_row + 1'b1;
     end
   end
 
@@ -230,7 +229,7 @@ module fms_update import fms_pkg::*; #(
 
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      write_row[table_index] = sweep_write ? sweep_row_now : near_row[table_index];
+      write_row[table_index] = sweep_write ? sweep_row : near_row[table_index];
       for (int way = 0; way < WAYS; way++) begin
         logic full;
         full = sweep_write | near_full[table_index][way];

@@ -1,5 +1,5 @@
 module fms import fms_pkg::*; #(
-  parameter int WAYS = 6,
+  parameter int WAYS = 7,
   parameter int SCAN_CHAINS = 12
 ) (
   input  logic                    clk,

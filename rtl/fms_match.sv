@@ -1,5 +1,5 @@
 module fms_match import fms_pkg::*; #(
-  parameter int WAYS = 6
+  parameter int WAYS = 7
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,

@@ -1,5 +1,5 @@
 module fms_update import fms_pkg::*; #(
-  parameter int WAYS = 6
+  parameter int WAYS = 7
 ) (
   input  logic                                     rst_n,
   input  logic                                     gclk_s5,

@@ -31,6 +31,10 @@ set_dont_use {DFFHQx4* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# margin for layout
+# paths are built 5% longer than the constraints' derate asks, to leave room for what placement and scan lose
+set_layout_estimate -figures {derate 0.05}
 set_thread_count $::env(SYNTH_THREADS)
 
 read_rtl -top fms {*}$sources
@@ -76,5 +80,17 @@ dict for {kind count} $counts {
 puts $summary [format "%-12s %8d" cells $standard]
 puts $summary [format "%-12s %8.1f um2" area $area]
 puts $summary [format "%-12s %8.1f %%" slvt_share [expr {100.0 * $slvt / max($standard, 1)}]]
-puts $summary [format "%-12s %8.1f ps" worst_slack [worst_slack -max]]
+
+# worst paths by the layout estimate
+# report_checks times the netlist before layout buffers its large fanouts, so the estimate is the figure to judge
+set estimate [open $out_dir/estimate.rpt]
+set paths [regexp -all -inline {Path from (\S+) to (\S+): [^\n]*slack (-?[0-9.]+)} [read $estimate]]
+close $estimate
+set ranked [lsort -real -index 2 [lmap {all from to slack} $paths {list $from $to $slack}]]
+puts $summary [format "%-12s %8.1f ps (estimate)" worst_slack [lindex $ranked 0 2]]
+puts $summary [format "%-12s %8.1f ps (ideal clock, unbuffered)" unbuffered [worst_slack -max]]
+foreach path [lrange $ranked 0 4] {
+    lassign $path from to slack
+    puts $summary [format "%8.1f ps  %s -> %s" $slack $from $to]
+}
 close $summary

@@ -202,7 +202,7 @@ module fms import fms_pkg::*; #(
 
   fms_clock_gate u_gate_s5 (
     .clk    (clk),
-    .enable (s4_valid | ~core_rst_n),
+    .enable (s4_valid | sweep_write | ~core_rst_n),
     .scan_en(scan_en),
     .gclk   (gclk_s5)
   );
@@ -420,9 +420,11 @@ module fms import fms_pkg::*; #(
   );
 
   fms_update #(.WAYS(WAYS)) u_update (
+    .clk              (clk),
     .rst_n            (core_rst_n),
     .gclk_s5          (gclk_s5),
     .gclk_s6          (gclk_s6),
+    .op_valid         (s4_valid),
     .op_data          (s4_kind == KIND_DATA),
     .op_scrub         (s4_kind == KIND_SCRUB),
     .class_in         (s4_word[CLASS_BITS-1:0]),
@@ -440,7 +442,6 @@ module fms import fms_pkg::*; #(
     .ahead_row        (ahead_row),
     .ahead_fingerprint(ahead_fingerprint),
     .ahead_aged       (ahead_aged),
-    .near_valid       (s5_valid),
     .flush_next       (flush_next),
     .sweep_write      (sweep_write),
     .write_enable     (write_enable),

@@ -1,11 +1,13 @@
 module fms_update import fms_pkg::*; #(
   parameter int WAYS = 7
 ) (
+  input  logic                                     clk,
   input  logic                                     rst_n,
   input  logic                                     gclk_s5,
   input  logic                                     gclk_s6,
 
   // s5: operation in the s4 register
+  input  logic                                     op_valid,
   input  logic                                     op_data,
   input  logic                                     op_scrub,
   input  logic [CLASS_BITS-1:0]                    class_in,
@@ -25,7 +27,6 @@ module fms_update import fms_pkg::*; #(
   input  logic                                     ahead_aged,
 
   // s6: write ports and sweep
-  input  logic                                     near_valid,
   input  logic                                     flush_next,
   output logic                                     sweep_write,
   output logic [1:0][WAYS-1:0]                     write_enable,
@@ -81,7 +82,12 @@ module fms_update import fms_pkg::*; #(
   logic                      near_untracked;
 
   logic [ROW_BITS-1:0]       sweep_row;
-  logic [WORD_BITS-1:1]      shared_data;
+  logic                      sweep_next;
+  logic [ROW_BITS-1:0]       sweep_row_next;
+  logic [1:0][ROW_BITS-1:0]  port_row;
+  logic [ENTRY_BITS-1:1]     port_data;
+  logic [1:0][WAYS-1:0]      port_full;
+  logic [1:0][WAYS-1:0]      port_valid;
 
   assign tracked = op_data & ~op_untracked;
 
@@ -209,8 +215,7 @@ module fms_update import fms_pkg::*; #(
     near_untracked <= op_untracked;
   end
 
-  // s6: sweep, one row of every macro per cycle; it is set up while the flush is in s4,
-  // so that the write ports start from flip-flops
+  // s6: sweep, one row of every macro per cycle, set up while the flush is in s4
   always_ff @(posedge gclk_s6) begin
     if (!rst_n) begin
       sweep_write <= 1'b1;
@@ -224,20 +229,36 @@ module fms_update import fms_pkg::*; #(
     end
   end
 
-  // s6: write ports; a clear writes the valid bit alone
-  assign shared_data = sweep_write ? '0 : (WORD_BITS-1)'(near_entry[ENTRY_BITS-1:1]);
+  assign sweep_next = ~rst_n | flush_next | (sweep_write & ~&sweep_row);
+  assign sweep_row_next = (~rst_n | flush_next) ? '0 : sweep_row + 1'b1;
+
+  // write port register, loaded with the s5 result so that every macro pin starts at a
+  // flip-flop; a sweep takes all ports, and a clear writes the valid bit alone
+  always_ff @(posedge gclk_s5) begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      port_row[table_index] <= sweep_next ? sweep_row_next : op_row[table_index];
+    end
+    port_data <= sweep_next ? '0 : entry_d[ENTRY_BITS-1:1];
+    port_full <= sweep_next ? '1 : full_d;
+    port_valid <= sweep_next ? '0 : full_d;
+  end
+
+  // the enables are clocked every cycle, so that they drop when nothing writes
+  always_ff @(posedge clk) begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        write_enable[table_index][way] <= sweep_next
+                                          | (op_valid & (full_d[table_index][way] | clear_d[table_index][way]));
+      end
+    end
+  end
 
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      write_row[table_index] = sweep_write ? sweep_row : near_row[table_index];
+      write_row[table_index] = port_row[table_index];
       for (int way = 0; way < WAYS; way++) begin
-        logic full;
-        full = sweep_write | near_full[table_index][way];
-        write_enable[table_index][way] = sweep_write
-                                         | (near_valid & (near_full[table_index][way]
-                                                          | near_clear[table_index][way]));
-        write_data[table_index][way] = {shared_data, ~sweep_write & near_full[table_index][way]};
-        write_mask[table_index][way] = {{(WORD_BITS-1){full}}, 1'b1};
+        write_data[table_index][way] = {(WORD_BITS-ENTRY_BITS)'(0), port_data, port_valid[table_index][way]};
+        write_mask[table_index][way] = {{(WORD_BITS-1){port_full[table_index][way]}}, 1'b1};
       end
     end
   end

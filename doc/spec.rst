@@ -3,7 +3,7 @@ Khunjerab-FMS specification
 
 Khunjerab-FMS is the flow-aware mirror sampler of one ingress pipeline of a 12.8 Tb/s data-center switch. It takes one 384-bit descriptor per cycle of a 1.0 GHz clock, hashes its 320-bit flow key, looks the flow up in two tables held in SRAM, updates the flow's packet count and last-seen time, and decides from the flow's sampling class whether to send a 96-bit mirror request to the replication engine. Configuration packets travel in the same descriptor stream, and their responses leave in the same output stream. The chip carries sixteen instances, one per 800 Gb/s pipeline.
 
-The block is built in ASAP7 as one flat level with about 50,000 cells and twelve 128x64 two-port SRAM macros. The ports, packet formats and registers are given in the document "Khunjerab-FMS interface".
+The block is built in ASAP7 as one flat level with fourteen 128x64 two-port SRAM macros. The ports, packet formats and registers are given in the document "Khunjerab-FMS interface".
 
 Parameters
 ----------
@@ -11,11 +11,11 @@ Parameters
 =================  ======  =============================================================
 Name               Value   Meaning
 =================  ======  =============================================================
-``WAYS``           6       ways per table, one macro per way (4 to 7 allowed)
+``WAYS``           7       ways per table, one macro per way (4 to 7 allowed)
 ``SCAN_CHAINS``    12      scan chains, one clock domain each
 =================  ======  =============================================================
 
-With ``WAYS`` = 6 the tables hold 2 x 6 x 128 = 1,536 flows in twelve macros.
+With ``WAYS`` = 7 the tables hold 2 x 7 x 128 = 1,792 flows in fourteen macros. The plan started from six ways and an estimate of about 50,000 cells. The trial syntheses (recorded with the runs) gave 28,300 to 29,600 cells for four to seven ways, because the hash parities map onto full-adder cells, so ``WAYS`` is set to 7, the value whose count comes nearest the estimate.
 
 Pipeline
 --------

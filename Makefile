@@ -1,0 +1,77 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := fms
+BUILD := build
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/fms.toml
+SIGNOFF_THREADS := 4
+
+# the layout runs in functional mode with scan_en and test_mode left free, so that shift paths get hold repair
+LAYOUT_SDC := constraints/fms_flow.sdc
+
+comma := ,
+space := $(subst ,, )
+
+# content signatures
+# a stage depends on its signature, which is rewritten only when the hash of its input files and settings changes,
+# so a stage is redone for new content and never for a new date
+SIG_DIR := $(BUILD)/sig
+
+define signature
+$(SIG_DIR)/$(1).sig: $(2) FORCE | $(SIG_DIR)
+	$$(file >$$@.settings,$(3))
+	@sha256sum $(2) $$@.settings | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(SIG_DIR):
+	mkdir -p $@
+
+.PHONY: help
+help:
+	@echo "make synth         synthesis, $(BUILD)/synth/fms.v and its reports"
+	@echo "make floorplan     floorplan, then pdn, scan, gpl, stitch and place, each stage on the one before"
+	@echo "make place         every stage through detailed placement, $(BUILD)/place/fms.def and fms.v"
+	@echo "make layout-check  floorplan and scan targets held against the placed design"
+	@echo "make equiv         the placed netlist proved equal to the RTL"
+	@echo "make early         early sign-off (constraints, exceptions, taps) on the placed DEF"
+	@echo "make early-synth   early sign-off on the synthesized netlist"
+	@echo "make bench         sign-off's lock, design and testbench checks"
+	@echo "make mutants       sign-off's mutant check of the testbench"
+	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
+
+include flow/config.mk
+include tools/flow.mk
+include flow/layout.mk
+
+.PHONY: synth
+synth: $(BUILD)/synth/fms.v
+
+# sign-off runs
+.PHONY: early early-synth bench mutants ci
+
+early: $(BUILD)/place/fms.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/fms.def -j $(SIGNOFF_THREADS) --out $(BUILD)/early/place
+
+early-synth: $(BUILD)/synth/fms.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/synth/fms.v -j $(SIGNOFF_THREADS) --out $(BUILD)/early/synth
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/mutants
+
+ci:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory mutants
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory layout-check
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equiv

@@ -85,7 +85,7 @@ module fms import fms_pkg::*; #(
   logic [WORD_BITS-1:0]               secret_read_data;
   logic [WORD_BITS-1:0]               aging_read_data;
   logic [SECRET_BITS-1:0]             secret_active;
-  logic [LIMIT_BITS-1:0]              age_limit;
+  logic [LIMIT_BITS-1:0]              age_limit_next;
   logic [SHIFT_BITS-1:0]              time_shift;
   logic [3:0]                         class_index;
   rule_t                              class_rule;
@@ -340,7 +340,7 @@ module fms import fms_pkg::*; #(
     .limit_data      (s3_word[14:0]),
     .shift_data      (s3_word[21:16]),
     .aging_read_data (aging_read_data),
-    .age_limit       (age_limit),
+    .age_limit_next  (age_limit_next),
     .time_shift      (time_shift),
     .class_write     (class_write),
     .class_index     (class_index),
@@ -400,9 +400,9 @@ module fms import fms_pkg::*; #(
     .far_full         (far_full),
     .far_clear        (far_clear),
     .far_entry        (far_entry),
-    .now              (now),
+    .time_now         (now),
     .time_valid       (time_valid),
-    .age_limit        (age_limit),
+    .age_limit_next   (age_limit_next),
     .way_match        (way_match),
     .way_live         (way_live),
     .way_free         (way_free),

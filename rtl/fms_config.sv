@@ -16,7 +16,7 @@ module fms_config import fms_pkg::*; (
   input  logic [LIMIT_BITS-1:0]      limit_data,
   input  logic [SHIFT_BITS-1:0]      shift_data,
   output logic [WORD_BITS-1:0]       aging_read_data,
-  output logic [LIMIT_BITS-1:0]      age_limit,
+  output logic [LIMIT_BITS-1:0]      age_limit_next,
   output logic [SHIFT_BITS-1:0]      time_shift,
 
   // s6: class table
@@ -34,6 +34,7 @@ module fms_config import fms_pkg::*; (
   logic [7:0][WORD_BITS-1:0]                 shadow_words;
   logic [7:0][WORD_BITS-1:0]                 active_words;
   logic                                      aging_clock;
+  logic [LIMIT_BITS-1:0]                     age_limit;
   logic [CLASSES-1:0]                        class_clock;
   rule_t [CLASSES-1:0]                       class_table;
 
@@ -96,8 +97,19 @@ module fms_config import fms_pkg::*; (
       age_limit <= AGE_LIMIT_RESET;
       time_shift <= TIME_SHIFT_RESET;
     end else begin
-      age_limit <= (limit_data == '0) ? LIMIT_BITS'(1) : limit_data;
+      age_limit <= age_limit_next;
       time_shift <= (shift_data > TIME_SHIFT_MAX) ? TIME_SHIFT_MAX : shift_data;
+    end
+  end
+
+  // value for the next s4 cycle, also read by the age window
+  always_comb begin
+    if (!rst_n) begin
+      age_limit_next = AGE_LIMIT_RESET;
+    end else if (aging_write) begin
+      age_limit_next = (limit_data == '0) ? LIMIT_BITS'(1) : limit_data;
+    end else begin
+      age_limit_next = age_limit;
     end
   end
 

@@ -30,9 +30,9 @@ module fms_match import fms_pkg::*; #(
   input  logic [1:0][WAYS-1:0]                     far_full,
   input  logic [1:0][WAYS-1:0]                     far_clear,
   input  entry_t                                   far_entry,
-  input  logic [TIME_BITS-1:0]                     now,
+  input  logic [TIME_BITS-1:0]                     time_now,
   input  logic                                     time_valid,
-  input  logic [LIMIT_BITS-1:0]                    age_limit,
+  input  logic [LIMIT_BITS-1:0]                    age_limit_next,
 
   // s4 register
   output logic [1:0][WAYS-1:0]                     way_match,
@@ -60,6 +60,7 @@ module fms_match import fms_pkg::*; #(
   logic [FP_BITS-1:0]        s3_fingerprint;
   logic                      s3_untracked;
 
+  logic [TIME_BITS-1:0]      now;
   logic [TIME_BITS-1:0]      window_start;
   logic                      window_wraps;
 
@@ -127,9 +128,13 @@ module fms_match import fms_pkg::*; #(
     s3_untracked <= sweep_write;
   end
 
-  // s4: age window, ready before the read data; it wraps when age_limit exceeds now
-  assign window_start = now - TIME_BITS'(age_limit);
-  assign window_wraps = TIME_BITS'(age_limit) > now;
+  // s4 time and age window, registered a cycle ahead from the age limit that s4 will see,
+  // so that an aging write still takes effect for the descriptor directly behind it
+  always_ff @(posedge clk) begin
+    now <= time_now;
+    window_start <= time_now - TIME_BITS'(age_limit_next);
+    window_wraps <= TIME_BITS'(age_limit_next) > time_now;
+  end
 
   // s4: forwarded entries of the second and third operation ahead
   always_comb begin

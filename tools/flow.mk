@@ -54,5 +54,6 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/fms.v
 	  echo "budget_wall_s: $(EQ_WALL)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	cd $(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd "$$(realpath $(EQ_DIR))" || exit 1; \
+	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict\|diagnosis" run.log; exit $$status

@@ -1,0 +1,53 @@
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# kit
+VT_TAGS = R L SL
+VT_NAMES = RVT LVT SLVT
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_MASTER = fakeregfile_128x64
+export MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+export MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_MASTER).lib
+corner_libs = $(foreach vt,$(VT_NAMES),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_*.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIBS = $(call corner_libs,SS)
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+
+# run
+export THREADS = 6
+export PLACE_SEED = 1
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT = 2
+export CORE_MARGIN_ROWS = 4
+export HASH_WIDTH = 64
+export MACRO_CHANNEL = 10
+export MACRO_HALO = 1.0
+export CHANNEL_MOUTH_DEPTH = 12
+export MACRO_PATTERN = table\D*([01])\D.*way\D*([0-9]+)
+export TAP_DISTANCE = 25
+export PORT_STRIP_WIDTH = 4
+export PORT_BAND_LENGTH = 6
+export TIME_CAPTURE_DEPTH = 4
+export INPUT_GATE_PATTERN = ^u_gate_s0_
+
+# power grid
+export SUPPLY_STRAP_PITCH = 5.12
+export SUPPLY_BRIDGE_PITCH = 2.56
+export SUPPLY_MESH_PITCH = 10.24
+
+# placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = 12
+export SCAN_DOMAINS = clk 11 tb_clk 1
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_CHAIN_LIMIT = 400
+export SIGNAL_LAYERS = M2-M7
+export SETUP_MARGIN = 0

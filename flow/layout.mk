@@ -1,0 +1,122 @@
+LAYOUT_BUILD = build
+OPENROAD ?= openroad
+PYTHON ?= python3
+NETLIST ?= $(LAYOUT_BUILD)/synth/fms.v
+LAYOUT_SDC ?= constraints/fms_func.sdc
+export LAYOUT_SDC
+
+export RULES = $(abspath $(LAYOUT_BUILD)/rules/mfg_rules.tcl)
+export KIT_TRACKS = $(abspath $(LAYOUT_BUILD)/rules/kit/make_tracks.tcl)
+export KIT_RC = $(abspath $(LAYOUT_BUILD)/rules/kit/setRC.tcl)
+
+KIT_SETTINGS = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEF MACRO_LIB SLOW_LIBS SITE TAP_CELL THREADS
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_ROWS HASH_WIDTH \
+  MACRO_CHANNEL MACRO_HALO CHANNEL_MOUTH_DEPTH MACRO_PATTERN TAP_DISTANCE PORT_STRIP_WIDTH PORT_BAND_LENGTH TIME_CAPTURE_DEPTH INPUT_GATE_PATTERN
+PDN_SETTINGS = $(KIT_SETTINGS) MACRO_MASTER MACRO_HALO SUPPLY_STRAP_PITCH SUPPLY_BRIDGE_PITCH SUPPLY_MESH_PITCH
+PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS SETUP_MARGIN
+STITCH_SETTINGS = $(KIT_SETTINGS) SCAN_CHAINS SCAN_DOMAINS SCAN_CHAIN_LIMIT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
+
+LAYOUT_COMMON = flow/load.tcl flow/checks.tcl $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+
+.PHONY: rules floorplan pdn scan gpl stitch place layout-check layout-picture layout-force
+layout-force:
+
+# A stage reruns only when the hash of its inputs and settings changes: the signature
+# file is rewritten on a change alone, so dates of untouched files never matter.
+# $(call layout_signature,inputs,settings)
+define layout_signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# $(call layout_run,script,stage folder,input database)
+define layout_run
+	@rm -f $@
+	@echo "$(2): $(1)"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(abspath $(2)) INPUT_DB=$(abspath $(3)) NETLIST=$(abspath $(NETLIST)) $(PNR) -exit $(1) > $(2)/stage.log 2>&1 \
+	  || { tail -n 30 $(2)/stage.log; echo "$(2): failed, see $(2)/stage.log"; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(2)/runtime.txt
+	@grep -E '^(floorplan|macros|supply|constraints|mfg|pdn|scan|stitch|place|timing):' $(2)/stage.log || true
+endef
+
+# manufacturability rules
+rules: $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+
+$(LAYOUT_BUILD)/rules/inputs.sig: scripts/mfg_rules.py layout-force
+	$(call layout_signature,scripts/mfg_rules.py,$(KIT_SETTINGS))
+
+$(LAYOUT_BUILD)/rules/mfg_rules.tcl: $(LAYOUT_BUILD)/rules/inputs.sig
+	@mkdir -p $(@D)/kit
+	cp $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(@D)/kit/
+	$(PYTHON) scripts/mfg_rules.py --platform $(PLATFORM_DIR) --tech-lef $(TECH_LEF) \
+	  $(foreach lef,$(CELL_LEFS),--cell-lef $(lef)) --output $@
+
+# floorplan
+floorplan: $(LAYOUT_BUILD)/floorplan/fms.odb
+
+$(LAYOUT_BUILD)/floorplan/inputs.sig: $(NETLIST) $(LAYOUT_SDC) $(LAYOUT_BUILD)/rules/mfg_rules.tcl flow/floorplan.tcl layout-force
+	$(call layout_signature,$(NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
+
+$(LAYOUT_BUILD)/floorplan/fms.odb: $(LAYOUT_BUILD)/floorplan/inputs.sig
+	$(call layout_run,flow/floorplan.tcl,$(@D))
+
+# power grid
+pdn: $(LAYOUT_BUILD)/pdn/fms.odb
+
+$(LAYOUT_BUILD)/pdn/inputs.sig: $(LAYOUT_BUILD)/floorplan/fms.odb flow/pdn.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/floorplan/fms.odb flow/pdn.tcl $(LAYOUT_COMMON),$(PDN_SETTINGS))
+
+$(LAYOUT_BUILD)/pdn/fms.odb: $(LAYOUT_BUILD)/pdn/inputs.sig
+	$(call layout_run,flow/pdn.tcl,$(@D),$(LAYOUT_BUILD)/floorplan/fms.odb)
+
+# scan flip-flops
+scan: $(LAYOUT_BUILD)/scan/fms.odb
+
+$(LAYOUT_BUILD)/scan/inputs.sig: $(LAYOUT_BUILD)/pdn/fms.odb flow/scan_swap.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/pdn/fms.odb flow/scan_swap.tcl $(LAYOUT_COMMON),$(KIT_SETTINGS))
+
+$(LAYOUT_BUILD)/scan/fms.odb: $(LAYOUT_BUILD)/scan/inputs.sig
+	$(call layout_run,flow/scan_swap.tcl,$(@D),$(LAYOUT_BUILD)/pdn/fms.odb)
+
+# first global placement
+gpl: $(LAYOUT_BUILD)/gpl/fms.odb
+
+$(LAYOUT_BUILD)/gpl/inputs.sig: $(LAYOUT_BUILD)/scan/fms.odb $(LAYOUT_SDC) flow/global_place.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/scan/fms.odb $(LAYOUT_SDC) flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS))
+
+$(LAYOUT_BUILD)/gpl/fms.odb: $(LAYOUT_BUILD)/gpl/inputs.sig
+	$(call layout_run,flow/global_place.tcl,$(@D),$(LAYOUT_BUILD)/scan/fms.odb)
+
+# scan chains
+stitch: $(LAYOUT_BUILD)/stitch/fms.odb
+
+$(LAYOUT_BUILD)/stitch/inputs.sig: $(LAYOUT_BUILD)/gpl/fms.odb $(LAYOUT_SDC) flow/stitch.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/gpl/fms.odb $(LAYOUT_SDC) flow/stitch.tcl $(LAYOUT_COMMON),$(STITCH_SETTINGS))
+
+$(LAYOUT_BUILD)/stitch/fms.odb: $(LAYOUT_BUILD)/stitch/inputs.sig
+	$(call layout_run,flow/stitch.tcl,$(@D),$(LAYOUT_BUILD)/gpl/fms.odb)
+
+# detailed placement
+place: $(LAYOUT_BUILD)/place/fms.odb $(LAYOUT_BUILD)/place/fms.png
+
+$(LAYOUT_BUILD)/place/inputs.sig: $(LAYOUT_BUILD)/stitch/fms.odb $(LAYOUT_SDC) flow/detail_place.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/stitch/fms.odb $(LAYOUT_SDC) flow/detail_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS))
+
+$(LAYOUT_BUILD)/place/fms.odb: $(LAYOUT_BUILD)/place/inputs.sig
+	$(call layout_run,flow/detail_place.tcl,$(@D),$(LAYOUT_BUILD)/stitch/fms.odb)
+
+$(LAYOUT_BUILD)/place/fms.def $(LAYOUT_BUILD)/place/fms.v: $(LAYOUT_BUILD)/place/fms.odb
+
+$(LAYOUT_BUILD)/place/fms.png: $(LAYOUT_BUILD)/place/fms.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_IMAGE=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
+	  > $(LAYOUT_BUILD)/place/picture.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/place/picture.log; exit 1; }
+
+layout-picture: $(LAYOUT_BUILD)/place/fms.png
+
+# floorplan and scan targets held against the placed design
+layout-check: $(LAYOUT_BUILD)/place/fms.def
+	$(PYTHON) scripts/check_layout.py --def $(LAYOUT_BUILD)/place/fms.def --config flow/config.mk \
+	  --chains $(LAYOUT_BUILD)/stitch/chains.txt --rules $(LAYOUT_BUILD)/rules/mfg_rules.tcl

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(INPUT_DB)
+read_constraints $::env(LAYOUT_SDC)
+check_constraints
+source $::env(KIT_RC)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+mfg_routing_adjustment
+mfg_apply_padding
+set dir $::env(STAGE_DIR)
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# reports at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $dir/wns.rpt
+report_tns -max -digits 1 > $dir/tns.rpt
+puts "timing: [string trim [read [open $dir/wns.rpt]]], [string trim [read [open $dir/tns.rpt]]] (ps, slow corner)"
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $dir/timing_setup.rpt
+report_checks -path_delay max -format end -group_path_count 100 -digits 1 > $dir/timing_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
+report_design_area > $dir/utilization.rpt
+report_design_area
+
+global_connect
+check_supply
+check_macros
+write_db $dir/fms.odb
+write_def $dir/fms.def
+write_verilog $dir/fms.v
+
+# congestion from a global route of the placed cells
+global_route -verbose -congestion_report_file $dir/congestion.rpt -allow_congestion

@@ -1,0 +1,24 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+read_def $::env(PICTURE_DEF)
+
+# cells and macros with the rails, without the mesh, the signal wires and the reserved-track obstructions
+set shown {}
+foreach layer {M6 M7 M8 M9 V5 V6 V7 V8 Pad} {
+    lappend shown -display_option [list "Layers/$layer" false]
+}
+lappend shown -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDefUnits]
+set resolution [expr {double([$die dx]) / $units / $::env(PICTURE_WIDTH)}]
+file delete $::env(PICTURE_IMAGE)
+save_image -resolution $resolution {*}$shown $::env(PICTURE_IMAGE)
+if {![file exists $::env(PICTURE_IMAGE)]} {
+    error "picture: $::env(PICTURE_IMAGE) was not written"
+}
+puts "picture: $::env(PICTURE_IMAGE)"

@@ -121,7 +121,7 @@ module fms_decide import fms_pkg::*; #(
     end
   end
 
-  // counters, one gate each; a clear loads the increment of the same cycle
+  // counters, one gate each, with a clear loading the increment of the same cycle
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [COUNTER_BITS-1:0] value;
 

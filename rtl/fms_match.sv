@@ -149,7 +149,7 @@ module fms_match import fms_pkg::*; #(
   assign near_aged = is_aged(near_entry.last_seen, window_start, now, window_wraps, time_valid);
   assign far_aged = is_aged(far_entry.last_seen, window_start, now, window_wraps, time_valid);
 
-  // s4: merge and flags per way; flags of the read word are formed before the merge
+  // s4: merge and flags per way, with the flags of the read word formed before the merge
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
       for (int way = 0; way < WAYS; way++) begin

@@ -166,7 +166,7 @@ module fms_update import fms_pkg::*; #(
   assign fail_d = tracked & ~any_match & ~any_free;
   assign insert_d = tracked & ~hit & ~fail_d;
 
-  // count of a hit; the same flow directly ahead counts from its own new entry
+  // count of a hit, taken from the new entry when the same flow is directly ahead
   always_comb begin
     hit_count = '0;
     hit_wrapped = 1'b0;
@@ -233,7 +233,7 @@ module fms_update import fms_pkg::*; #(
   assign sweep_row_next = (~rst_n | flush_next) ? '0 : sweep_row + 1'b1;
 
   // write port register, loaded with the s5 result so that every macro pin starts at a
-  // flip-flop; a sweep takes all ports, and a clear writes the valid bit alone
+  // flip-flop. A sweep takes all ports, and a clear writes the valid bit alone.
   always_ff @(posedge gclk_s5) begin
     for (int table_index = 0; table_index < 2; table_index++) begin
       port_row[table_index] <= sweep_next ? sweep_row_next : op_row[table_index];
@@ -263,7 +263,7 @@ module fms_update import fms_pkg::*; #(
     end
   end
 
-  // s6 register; a sweep at the write edge leaves the operation untracked and unwritten
+  // s6 register, where a sweep at the write edge leaves the operation untracked and unwritten
   always_ff @(posedge gclk_s6) begin
     far_row <= near_row;
     far_full <= sweep_write ? '0 : near_full;

@@ -27,6 +27,10 @@ report_tns -max -digits 1 > $dir/tns.rpt
 puts "timing: [string trim [read [open $dir/wns.rpt]]], [string trim [read [open $dir/tns.rpt]]] (ps, slow corner)"
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $dir/timing_setup.rpt
 report_checks -path_delay max -format end -group_path_count 100 -digits 1 > $dir/timing_endpoints.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 10 \
+    -fields {slew capacitance fanout} -digits 1 > $dir/timing_registers.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 > $dir/timing_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 > $dir/timing_outputs.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
 report_design_area > $dir/utilization.rpt
 report_design_area

@@ -117,6 +117,29 @@ $(LAYOUT_BUILD)/place/fms.png: $(LAYOUT_BUILD)/place/fms.def scripts/layout_pict
 layout-picture: $(LAYOUT_BUILD)/place/fms.png
 
 # floorplan and scan targets held against the placed design
+CHECK_LAYOUT = $(PYTHON) scripts/check_layout.py --config flow/config.mk --rules $(LAYOUT_BUILD)/rules/mfg_rules.tcl \
+  --netlist $(NETLIST) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
+
+LAYOUT_CASES = $(LAYOUT_BUILD)/layout-work/cases
+
+# each case under tests/cases edits the placed DEF into one fault that the check must name
 layout-check: $(LAYOUT_BUILD)/place/fms.def
-	$(PYTHON) scripts/check_layout.py --def $(LAYOUT_BUILD)/place/fms.def --config flow/config.mk \
-	  --chains $(LAYOUT_BUILD)/stitch/chains.txt --rules $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+	$(CHECK_LAYOUT) --def $(LAYOUT_BUILD)/place/fms.def --chains $(LAYOUT_BUILD)/stitch/chains.txt
+	@mkdir -p $(LAYOUT_CASES)
+	@passed=1; failed=0; \
+	for case in tests/cases/layout_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $< > $(LAYOUT_CASES)/$$name.def; \
+	  if cmp -s $< $(LAYOUT_CASES)/$$name.def; then \
+	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); \
+	  elif $(CHECK_LAYOUT) --def $(LAYOUT_CASES)/$$name.def > $(LAYOUT_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a faulty layout"; failed=$$((failed + 1)); \
+	  elif grep -qF "FAIL $$expect" $(LAYOUT_CASES)/$$name.log; then \
+	    echo "$$name: $$(grep -m1 -F "FAIL $$expect" $(LAYOUT_CASES)/$$name.log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: failed, but not on '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "layout-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

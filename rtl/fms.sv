@@ -130,11 +130,11 @@ module fms import fms_pkg::*; #(
   logic [1:0][ROW_BITS-1:0]           near_row;
   logic [1:0][WAYS-1:0]               near_full;
   logic [1:0][WAYS-1:0]               near_clear;
-  entry_t                             near_entry;
+  flow_t                              near_entry;
   logic [1:0][ROW_BITS-1:0]           far_row;
   logic [1:0][WAYS-1:0]               far_full;
   logic [1:0][WAYS-1:0]               far_clear;
-  entry_t                             far_entry;
+  flow_t                              far_entry;
   logic                               far_hit;
   logic                               far_insert;
   logic                               far_fail;

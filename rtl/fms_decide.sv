@@ -117,7 +117,7 @@ module fms_decide import fms_pkg::*; #(
     increment[CNT_CONFIG][0] = is_config;
     increment[CNT_RECLAIMS] = (is_data | is_scrub) ? reclaims : '0;
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_clear[index] = counter_read & op_config.clear & (op_config.index[2:0] == 3'(index));
+      counter_clear[index] = counter_read & op_config.clear & (op_config.index == 4'(index));
     end
   end
 

@@ -24,12 +24,12 @@ module fms_match import fms_pkg::*; #(
   input  logic [1:0][ROW_BITS-1:0]                 near_row,
   input  logic [1:0][WAYS-1:0]                     near_full,
   input  logic [1:0][WAYS-1:0]                     near_clear,
-  input  entry_t                                   near_entry,
+  input  flow_t                                    near_entry,
   input  logic                                     far_valid,
   input  logic [1:0][ROW_BITS-1:0]                 far_row,
   input  logic [1:0][WAYS-1:0]                     far_full,
   input  logic [1:0][WAYS-1:0]                     far_clear,
-  input  entry_t                                   far_entry,
+  input  flow_t                                    far_entry,
   input  logic [TIME_BITS-1:0]                     time_now,
   input  logic                                     time_valid,
   input  logic [LIMIT_BITS-1:0]                    age_limit_next,
@@ -169,14 +169,14 @@ module fms_match import fms_pkg::*; #(
         far_clears = far_hit_row[table_index] & far_clear[table_index][way];
 
         if (near_writes) begin
-          valid = near_entry.valid;
+          valid = 1'b1;
           same_fingerprint = near_fingerprint;
           aged = near_aged;
           count_d[table_index][way] = near_entry.count + 1'b1;
           wrapped_d[table_index][way] = near_entry.wrapped | (&near_entry.count);
           class_d[table_index][way] = near_entry.flow_class;
         end else if (far_writes) begin
-          valid = far_entry.valid & ~near_clears;
+          valid = ~near_clears;
           same_fingerprint = far_fingerprint;
           aged = far_aged;
           count_d[table_index][way] = far_entry.count + 1'b1;

@@ -29,6 +29,15 @@ package fms_pkg;
     logic                  valid;
   } entry_t;
 
+  // an entry above its valid bit, as written and forwarded
+  typedef struct packed {
+    logic [CLASS_BITS-1:0] flow_class;
+    logic [TIME_BITS-1:0]  last_seen;
+    logic [COUNT_BITS-1:0] count;
+    logic [FP_BITS-1:0]    fingerprint;
+    logic                  wrapped;
+  } flow_t;
+
   // class table entry
   typedef struct packed {
     logic [1:0]  mode;

@@ -38,13 +38,13 @@ module fms_update import fms_pkg::*; #(
   output logic [1:0][ROW_BITS-1:0]                 near_row,
   output logic [1:0][WAYS-1:0]                     near_full,
   output logic [1:0][WAYS-1:0]                     near_clear,
-  output entry_t                                   near_entry,
+  output flow_t                                    near_entry,
 
   // s6 register, forwarded to s4 and read by the decision
   output logic [1:0][ROW_BITS-1:0]                 far_row,
   output logic [1:0][WAYS-1:0]                     far_full,
   output logic [1:0][WAYS-1:0]                     far_clear,
-  output entry_t                                   far_entry,
+  output flow_t                                    far_entry,
   output logic                                     far_hit,
   output logic                                     far_insert,
   output logic                                     far_fail,
@@ -74,7 +74,7 @@ module fms_update import fms_pkg::*; #(
   logic [COUNT_BITS-1:0]     hit_count;
   logic                      hit_wrapped;
   logic [CLASS_BITS-1:0]     hit_class;
-  entry_t                    entry_d;
+  flow_t                     entry_d;
 
   logic                      near_hit;
   logic                      near_insert;
@@ -85,7 +85,7 @@ module fms_update import fms_pkg::*; #(
   logic                      sweep_next;
   logic [ROW_BITS-1:0]       sweep_row_next;
   logic [1:0][ROW_BITS-1:0]  port_row;
-  logic [ENTRY_BITS-1:1]     port_data;
+  flow_t                     port_data;
   logic [1:0][WAYS-1:0]      port_full;
   logic [1:0][WAYS-1:0]      port_valid;
 
@@ -189,7 +189,6 @@ module fms_update import fms_pkg::*; #(
 
   // new entry
   always_comb begin
-    entry_d.valid = 1'b1;
     entry_d.fingerprint = op_fingerprint;
     entry_d.last_seen = op_now;
     if (hit) begin
@@ -238,7 +237,7 @@ module fms_update import fms_pkg::*; #(
     for (int table_index = 0; table_index < 2; table_index++) begin
       port_row[table_index] <= sweep_next ? sweep_row_next : op_row[table_index];
     end
-    port_data <= sweep_next ? '0 : entry_d[ENTRY_BITS-1:1];
+    port_data <= sweep_next ? '0 : entry_d;
     port_full <= sweep_next ? '1 : full_d;
     port_valid <= sweep_next ? '0 : full_d;
   end

@@ -15,6 +15,7 @@ corner_libs = $(foreach vt,$(VT_NAMES),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_*.lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIBS = $(call corner_libs,SS)
+export TYPICAL_LIBS = $(call corner_libs,TT)
 export SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 
@@ -38,9 +39,12 @@ export TIME_CAPTURE_DEPTH = 4
 export INPUT_GATE_PATTERN = ^u_gate_s0_
 
 # power grid
-export SUPPLY_STRAP_PITCH = 5.12
+export SUPPLY_STRAP_PITCH = 2.56
 export SUPPLY_BRIDGE_PITCH = 2.56
 export SUPPLY_MESH_PITCH = 10.24
+export SUPPLY_VOLTAGE = 0.7
+export MACRO_POWER_MW = 2
+export IR_INPUT_ACTIVITY = 0.2
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -18,7 +18,7 @@ STITCH_SETTINGS = $(KIT_SETTINGS) SCAN_CHAINS SCAN_DOMAINS SCAN_CHAIN_LIMIT SCAN
 
 LAYOUT_COMMON = flow/load.tcl flow/checks.tcl $(LAYOUT_BUILD)/rules/mfg_rules.tcl
 
-.PHONY: rules floorplan pdn scan gpl stitch place layout-check layout-picture layout-force
+.PHONY: rules floorplan pdn scan gpl stitch place layout-check layout-picture layout-ir layout-force
 layout-force:
 
 # A stage reruns only when the hash of its inputs and settings changes: the signature
@@ -115,6 +115,12 @@ $(LAYOUT_BUILD)/place/fms.png: $(LAYOUT_BUILD)/place/fms.def scripts/layout_pict
 	  > $(LAYOUT_BUILD)/place/picture.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/place/picture.log; exit 1; }
 
 layout-picture: $(LAYOUT_BUILD)/place/fms.png
+
+# static drop of the placed grid at the typical corner, the estimate behind SUPPLY_STRAP_PITCH
+layout-ir: $(LAYOUT_BUILD)/place/fms.odb flow/ir_estimate.tcl
+	STAGE_DIR=$(abspath $(LAYOUT_BUILD)/place) INPUT_DB=$(abspath $<) $(PNR) -exit flow/ir_estimate.tcl \
+	  > $(LAYOUT_BUILD)/place/ir.log 2>&1 || { tail -n 30 $(LAYOUT_BUILD)/place/ir.log; exit 1; }
+	grep -A9 "IR report" $(LAYOUT_BUILD)/place/ir.log | grep "Net\|Worstcase IR\|Percentage" | tee $(LAYOUT_BUILD)/place/ir.rpt
 
 # floorplan and scan targets held against the placed design
 CHECK_LAYOUT = $(PYTHON) scripts/check_layout.py --config flow/config.mk --rules $(LAYOUT_BUILD)/rules/mfg_rules.tcl \

@@ -23,12 +23,13 @@
   "more_resets": [{"port": "tb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "fms_tb",
-    "files": ["model/fms_model.sv", "tb/fms_tb.sv"],
-    "inc": [],
+    "files": ["model/fms_model.sv", "tb/fms_tb_pkg.sv", "tb/fms_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_time", "+test=reset_interplay",
+                 "+test=config", "+test=flush", "+test=collide", "+test=wrap", "+test=aging", "+test=dr1"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fms_model.sv",

@@ -1,0 +1,740 @@
+  // sustained load, then idle with the time base running
+
+  task automatic test_workload();
+    bit [7:0] tag_a;
+    bit [7:0] tag_b;
+    bit [7:0] tags[8];
+    bit [63:0] c[8];
+    longint window;
+    real rate;
+    watchdog_cycles = 40000;
+    start();
+    class_write(1, 1, 4);
+    class_write(2, 1, 1);
+    class_write(3, 2, 0, 0);
+    class_write(4, 2, 0, 1);
+    class_write(5, 2, 0, 3);
+    class_write(6, 1, 100);
+    class_write(7, 3, 5, 2);
+    class_write(8, 2, 0, 4);
+    class_write(9, 1, 16);
+    class_write(10, 2, 0, 2);
+    class_write(11, 1, 0);
+    class_write(12, 2, 0, 15);
+    class_write(13, 1, 65535);
+    class_write(14, 2, 0, 6);
+    class_write(15, 0, 7, 3);
+    fill(4);
+
+    action(IT_MARK, MARK_FULL_START);
+    mixed_traffic(4000, 487);
+    tag_a = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    mixed_traffic(12000, 0);
+    tag_b = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    mixed_traffic(4000, 487);
+    action(IT_MARK, MARK_FULL_END);
+    idle(40);
+    action(IT_MARK, MARK_IDLE_START);
+    idle(3000);
+    action(IT_MARK, MARK_IDLE_END);
+    for (int i = 0; i < 8; i++) tags[i] = cfg(OP_COUNTER_READ, 8'(i));
+    settle(20);
+
+    // throughput from the counter, between two reads with only descriptors in between
+    window = sc.cfg_cycle[tag_b] - sc.cfg_cycle[tag_a] - 1;
+    rate = real'(resp(tag_b) - resp(tag_a)) / real'(window);
+    for (int i = 0; i < 8; i++) c[i] = resp(tags[i]);
+    check(window == 12000, $sformatf("throughput window is %0d cycles, not 12000", window));
+    check(c[CNT_INSERT_FAILS] < 8, $sformatf("%0d insert failures in the workload", c[CNT_INSERT_FAILS]));
+    check(c[CNT_MIRRORS] == 64'(sc.mirrors_seen), "MIRRORS differs from the mirror requests seen");
+    $display("FIGURE descriptors_per_cycle %0.4f", rate);
+    $display("FIGURE latency_cycles %0d", sc.latency_max);
+    $display("FIGURE full_start_ns %0.1f", mark_ns[MARK_FULL_START]);
+    $display("FIGURE full_end_ns %0.1f", mark_ns[MARK_FULL_END]);
+    $display("FIGURE idle_start_ns %0.1f", mark_ns[MARK_IDLE_START]);
+    $display("FIGURE idle_end_ns %0.1f", mark_ns[MARK_IDLE_END]);
+    check(rate >= 1.0, "sustained rate below one descriptor per cycle");
+    check(sc.latency_min == LATENCY && sc.latency_max == LATENCY,
+          $sformatf("latency %0d to %0d cycles", sc.latency_min, sc.latency_max));
+  endtask
+
+  // core reset in mid-traffic
+
+  task automatic test_reset_core();
+    bit [7:0] t[16];
+    bit [63:0] v;
+    watchdog_cycles = 20000;
+    start();
+    class_write(3, 2, 0, 0);
+    aging_write(5000, 4);
+    write_secret({33'h1_0000_0001, 256'h1234_5678_9ABC_DEF0_0FED_CBA9_8765_4321_0011_2233_4455_6677_8899_AABB_CCDD_EEFF,
+                  64'h0});
+    class_write(4, 1, 3);
+    fill(6);
+    mixed_traffic(300, 0, 5000, 96);
+
+    // reset 1: held three cycles, a descriptor in the first cycle after it, then reads
+    action(IT_RST);
+    mixed_traffic(3, 0, 5000, 96);
+    action(IT_RST_RELEASE);
+    mixed_traffic(2, 0, 5000, 96);
+    desc(flow_key(5001), 5001, 4'd3);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
+    t[2] = cfg(OP_CLASS_READ, 8'd3);
+    t[3] = cfg(OP_AGING_READ);
+    t[4] = cfg(OP_SECRET_READ, 8'd0);
+    t[5] = cfg(OP_SECRET_READ, 8'd13);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_CONFIG));
+    class_write(3, 2, 0, 0);
+    mixed_traffic(150, 0, 5000, 96);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
+    settle(12);
+    check(resp(t[0]) == 1, $sformatf("DESCRIPTORS after reset reads %0d, not 1", resp(t[0])));
+    check(resp(t[1]) == 1, $sformatf("UNTRACKED after reset reads %0d, not 1", resp(t[1])));
+    check(resp(t[2]) == 0, "class entry not cleared by the reset");
+    check(resp(t[3]) == 64'h000C_7FFF, $sformatf("aging register %h after reset", resp(t[3])));
+    check(resp(t[4]) == DEFAULT_SECRET[63:0], "shadow secret word 0 not reset");
+    check(resp(t[5]) == 64'(DEFAULT_SECRET[352:320]), "active secret word 5 not reset");
+    check(resp(t[6]) == 6, $sformatf("CONFIG after reset reads %0d, not 6", resp(t[6])));
+    // descriptors in the cycles r to r + 124: one, then 116 of the 150 behind the eight packets
+    check(resp(t[7]) == 117, $sformatf("UNTRACKED after the sweep reads %0d, not 117", resp(t[7])));
+
+    // reset 2: one-cycle pulse, a read in the first cycle after it, then a descriptor
+    mixed_traffic(200, 0, 5000, 96);
+    action(IT_RST);
+    mixed_traffic(1, 0, 5000, 96);
+    action(IT_RST_RELEASE);
+    mixed_traffic(2, 0, 5000, 96);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    desc(flow_key(5002), 5002, 4'd3);
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    class_write(3, 2, 0, 0);
+    fill(130);
+    mixed_traffic(300, 0, 5000, 96);
+    settle(12);
+    check(resp(t[0]) == 0, $sformatf("DESCRIPTORS in the first cycle reads %0d, not 0", resp(t[0])));
+    check(resp(t[1]) == 1, $sformatf("DESCRIPTORS after one descriptor reads %0d, not 1", resp(t[1])));
+
+    // reset 3: during a flush sweep
+    void'(cfg(OP_FLUSH));
+    mixed_traffic(60, 0, 5000, 96);
+    action(IT_RST);
+    mixed_traffic(5, 0, 5000, 96);
+    action(IT_RST_RELEASE);
+    mixed_traffic(2, 0, 5000, 96);
+    class_write(3, 2, 0, 0);
+    mixed_traffic(300, 0, 5000, 96);
+
+    // reset 4: with a mirror request in every slot in flight
+    for (int i = 0; i < 40; i++) desc(flow_key(5000 + i % 4), 5000 + i % 4, 4'd3);
+    action(IT_RST);
+    for (int i = 0; i < 4; i++) desc(flow_key(5000 + i % 4), 5000 + i % 4, 4'd3);
+    action(IT_RST_RELEASE);
+    mixed_traffic(2, 0, 5000, 96);
+    class_write(3, 2, 0, 0);
+    mixed_traffic(300, 0, 5000, 96);
+
+    // reset 5: long, with the time base running
+    action(IT_RST);
+    idle(200);
+    action(IT_RST_RELEASE);
+    idle(2);
+    for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i));
+    class_write(3, 2, 0, 0);
+    mixed_traffic(400, 0, 5000, 96);
+    settle(12);
+    for (int i = 0; i < 8; i++)
+      check(resp(t[i]) == ((i == CNT_CONFIG) ? i : 0), $sformatf("counter %0d reads %0d after reset", i, resp(t[i])));
+  endtask
+
+  // time-base reset in mid-traffic
+
+  task automatic test_reset_time();
+    bit [7:0] t;
+    localparam int Z = 1000;
+    localparam int Q = 1001;
+    watchdog_cycles = 12000;
+    start();
+    steer_secret();
+    class_write(3, 2, 0, 0);
+    aging_write(200, 0);
+    fill(14);
+
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    round_robin(1100, 8, 70, 1000);
+
+    // aging pauses: the aged entry of Z is hit
+    action(IT_TB_RST);
+    round_robin(1100, 8, 70, 152);
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    round_robin(1100, 8, 70, 152);
+
+    // a descriptor and a read in the first cycle after the time base leaves reset
+    action(IT_TB_RST_RELEASE);
+    action(IT_WAIT_TB_UP);
+    desc(steer_key(Q, 60, 60, 20'h12345), Q, 4'd3);
+    t = cfg(OP_AGING_READ);
+    round_robin(1100, 8, 70, 904);
+
+    // aging resumed: Z reuses its entry
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    round_robin(1100, 8, 70, 40);
+    settle(12);
+    check(resp(t) == 64'h0000_00C8, $sformatf("aging register %h", resp(t)));
+    check(mirrors_of(Z) == 3, $sformatf("flow Z mirrored %0d times, not 3", mirrors_of(Z)));
+    expect_at(Z, 0, 50, 0, 1, "Z after the time-base reset");
+    expect_at(Q, 0, 60, 0, 1, "first descriptor after the time-base reset");
+    for (int i = 0; i < 8; i++)
+      check(mirrors_of(1100 + i) == 281, $sformatf("background flow %0d mirrored %0d times", 1100 + i,
+                                                    mirrors_of(1100 + i)));
+  endtask
+
+  // tb_clk starts 1,000 cycles after the core reset ends
+
+  task automatic test_reset_interplay();
+    bit [7:0] t;
+    watchdog_cycles = 8000;
+    tb_run = 1'b0;
+    start();
+    class_write(3, 2, 0, 0);
+    aging_write(1, 12);
+    // with no time base nothing ages, even with an age limit of one
+    for (int i = 0; i < 800; i++) desc(flow_key(600 + i % 24), 600 + i % 24, 4'd3);
+    // start() put the release 2 cycles before the first cycle after the reset
+    fill(1002 - 140 - 2 - 800);
+    action(IT_TB_RUN, 1);
+    fill(60);
+
+    // entries written with no time are flushed before any descriptor can age them
+    void'(cfg(OP_FLUSH));
+    fill(132);
+    aging_write(20, 0);
+    fill(14);
+    for (int i = 0; i < 24; i++) desc(flow_key(600 + i), 600 + i, 4'd3);
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 12; i++) desc(flow_key(600 + i), 600 + i, 4'd3);
+      fill(18);
+    end
+    for (int i = 0; i < 24; i++) desc(flow_key(600 + i), 600 + i, 4'd3);
+    t = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    for (int i = 0; i < 12; i++)
+      check(count_of(600 + i) == 10, $sformatf("live flow %0d count %0d, not 10", 600 + i, count_of(600 + i)));
+    for (int i = 12; i < 24; i++)
+      check(count_of(600 + i) == 1, $sformatf("idle flow %0d count %0d, not 1", 600 + i, count_of(600 + i)));
+    check(mirrors_of(600) == 34 + 10, $sformatf("flow 600 mirrored %0d times, not 44", mirrors_of(600)));
+  endtask
+
+  // configuration operations
+
+  task automatic test_config();
+    bit [7:0] t[64];
+    bit [7:0] u[64];
+    bit [63:0] cls_val[16];
+    bit [352:0] s;
+    localparam int G = 700;
+    localparam int H = 701;
+    watchdog_cycles = 12000;
+    st.idle_noise = 1'b1;
+    start();
+
+    // reset values
+    for (int c = 0; c < 16; c++) t[c] = cfg(OP_CLASS_READ, 8'(c));
+    t[16] = cfg(OP_AGING_READ);
+    for (int w = 0; w < 6; w++) begin
+      t[17 + w] = cfg(OP_SECRET_READ, 8'(w));
+      t[23 + w] = cfg(OP_SECRET_READ, 8'(8 + w));
+    end
+    for (int i = 0; i < 8; i++) t[29 + i] = cfg(OP_COUNTER_READ, 8'(i));
+    settle(12);
+    for (int c = 0; c < 16; c++) check(resp(t[c]) == 0, $sformatf("class %0d reads %h after reset", c, resp(t[c])));
+    check(resp(t[16]) == 64'h000C_7FFF, $sformatf("aging register reads %h after reset", resp(t[16])));
+    for (int w = 0; w < 6; w++) begin
+      bit [63:0] d;
+      d = (w < 5) ? DEFAULT_SECRET[w * 64 +: 64] : 64'(DEFAULT_SECRET[352:320]);
+      check(resp(t[17 + w]) == d, $sformatf("shadow secret word %0d reads %h", w, resp(t[17 + w])));
+      check(resp(t[23 + w]) == d, $sformatf("active secret word %0d reads %h", w, resp(t[23 + w])));
+    end
+    for (int i = 0; i < 8; i++)
+      if (i != CNT_CONFIG) check(resp(t[29 + i]) == 0, $sformatf("counter %0d reads %0d", i, resp(t[29 + i])));
+    // start() puts two of its packets into cycles still in reset
+    check(resp(t[29 + CNT_CONFIG]) == 138 + 16 + 1 + 12 + 6, "CONFIG does not count exactly the packets ahead");
+
+    // class table, with reserved bits set
+    for (int c = 0; c < 16; c++) begin
+      cls_val[c] = st.rand64();
+      void'(cfg(OP_CLASS_WRITE, 8'(c), cls_val[c]));
+    end
+    for (int c = 0; c < 16; c++) t[c] = cfg(OP_CLASS_READ, 8'(c));
+    t[16] = cfg(OP_CLASS_WRITE, 8'd16, '1);
+    t[17] = cfg(OP_CLASS_WRITE, 8'd255, '1);
+    t[18] = cfg(OP_CLASS_READ, 8'd16);
+    t[19] = cfg(OP_CLASS_READ, 8'h80);
+    t[20] = cfg(OP_CLASS_READ, 8'd0);
+    settle(12);
+    for (int c = 0; c < 16; c++)
+      check(resp(t[c]) == (cls_val[c] & 64'h30F_FFFF), $sformatf("class %0d reads %h", c, resp(t[c])));
+    for (int i = 16; i < 20; i++)
+      check(resp_status(t[i]) == 2 && resp(t[i]) == 0, $sformatf("class index out of range, packet %0d", i));
+    check(resp(t[20]) == (cls_val[0] & 64'h30F_FFFF), "class 0 changed by a write out of range");
+
+    // secret: shadow, active, bad indices, commit
+    for (int i = 0; i < 6; i++) s[i * 64 +: 64] = st.rand64();
+    for (int w = 0; w < 5; w++) void'(cfg(OP_SECRET_WRITE, 8'(w), s[w * 64 +: 64]));
+    void'(cfg(OP_SECRET_WRITE, 8'd5, {31'h7FFF_FFFF, s[352:320]}));
+    t[0] = cfg(OP_SECRET_WRITE, 8'd6, '1);
+    t[1] = cfg(OP_SECRET_WRITE, 8'd8, '1);
+    t[2] = cfg(OP_SECRET_READ, 8'd6);
+    t[3] = cfg(OP_SECRET_READ, 8'd7);
+    t[4] = cfg(OP_SECRET_READ, 8'd14);
+    t[5] = cfg(OP_SECRET_READ, 8'd255);
+    for (int w = 0; w < 6; w++) begin
+      t[6 + w] = cfg(OP_SECRET_READ, 8'(w));
+      t[12 + w] = cfg(OP_SECRET_READ, 8'(8 + w));
+    end
+    t[18] = cfg(OP_SECRET_COMMIT, 8'd77);
+    for (int w = 0; w < 6; w++) t[19 + w] = cfg(OP_SECRET_READ, 8'(8 + w));
+    settle(12);
+    for (int i = 0; i < 6; i++)
+      check(resp_status(t[i]) == 2 && resp(t[i]) == 0, $sformatf("secret index out of range, packet %0d", i));
+    for (int w = 0; w < 6; w++) begin
+      bit [63:0] d;
+      d = (w < 5) ? s[w * 64 +: 64] : 64'(s[352:320]);
+      check(resp(t[6 + w]) == d, $sformatf("shadow word %0d reads %h, not %h", w, resp(t[6 + w]), d));
+      check(resp(t[12 + w]) == ((w < 5) ? DEFAULT_SECRET[w * 64 +: 64] : 64'(DEFAULT_SECRET[352:320])),
+            $sformatf("active word %0d changed before the commit", w));
+      check(resp(t[19 + w]) == d, $sformatf("active word %0d reads %h after the commit", w, resp(t[19 + w])));
+    end
+    check(resp_status(t[18]) == 0, "commit with an index gives a bad status");
+
+    // a commit in the slot right after a write
+    t[0] = cfg(OP_SECRET_WRITE, 8'd2, 64'h0123_4567_89AB_CDEF);
+    t[1] = cfg(OP_SECRET_COMMIT);
+    t[2] = cfg(OP_SECRET_READ, 8'd10);
+    t[3] = cfg(OP_SECRET_WRITE, 8'd1, 64'hFEDC_BA98_7654_3210);
+    t[4] = cfg(OP_SECRET_READ, 8'd1);
+    t[5] = cfg(OP_SECRET_READ, 8'd9);
+    settle(12);
+    check(resp(t[2]) == 64'h0123_4567_89AB_CDEF, "write followed by a commit in the next slot is lost");
+    check(resp(t[4]) == 64'hFEDC_BA98_7654_3210, "read in the slot after a write misses it");
+    check(resp(t[5]) == s[127:64], "active word 1 changed without a commit");
+
+    // aging register clamps
+    t[0] = cfg(OP_AGING_WRITE, 8'd0, 64'h0);
+    t[1] = cfg(OP_AGING_READ);
+    t[2] = cfg(OP_AGING_WRITE, 8'd0, 64'hFFFF_FFFF_FFE0_FFFF);
+    t[3] = cfg(OP_AGING_READ);
+    t[4] = cfg(OP_AGING_WRITE, 8'd0, 64'h0000_0000_0021_8000);
+    t[5] = cfg(OP_AGING_READ);
+    t[6] = cfg(OP_AGING_WRITE, 8'd0, 64'h0000_0000_0020_1234);
+    t[7] = cfg(OP_AGING_READ);
+    t[8] = cfg(OP_AGING_WRITE, 8'd0, 64'h0000_0000_001F_7FFF);
+    t[9] = cfg(OP_AGING_READ, 8'd99);
+    t[10] = cfg(OP_AGING_WRITE, 8'd0, 64'h0000_0000_000C_7FFF);
+    settle(12);
+    check(resp(t[1]) == 64'h0000_0001, $sformatf("age limit 0 reads back %h", resp(t[1])));
+    check(resp(t[3]) == 64'h0020_7FFF, $sformatf("all ones reads back %h", resp(t[3])));
+    check(resp(t[5]) == 64'h0020_0001, $sformatf("shift 33 and limit 0x8000 read back %h", resp(t[5])));
+    check(resp(t[7]) == 64'h0020_1234, $sformatf("shift 32 reads back %h", resp(t[7])));
+    check(resp(t[9]) == 64'h001F_7FFF, $sformatf("shift 31 reads back %h", resp(t[9])));
+
+    // counters with and without clear
+    for (int i = 0; i < 20; i++) desc(flow_key(650 + i % 5), 650 + i % 5, 4'd0);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS), 64'd0, 1'b1);
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    desc(flow_key(650), 650, 4'd0);
+    desc(flow_key(651), 651, 4'd0);
+    t[2] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    desc(flow_key(652), 652, 4'd0);
+    desc(flow_key(653), 653, 4'd0);
+    t[3] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    t[4] = cfg(OP_COUNTER_READ, 8'(CNT_HITS));
+    t[5] = cfg(OP_COUNTER_READ, 8'(CNT_HITS), 64'd0, 1'b1);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_HITS));
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_CONFIG), 64'd0, 1'b1);
+    t[8] = cfg(OP_COUNTER_READ, 8'(CNT_CONFIG));
+    t[9] = cfg(OP_COUNTER_READ, 8'd8, 64'd0, 1'b1);
+    t[10] = cfg(OP_COUNTER_READ, 8'd200);
+    t[11] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(resp(t[1]) == 0, "DESCRIPTORS not cleared by a read with clear");
+    check(resp(t[2]) == 2 && resp(t[3]) == 4, "counter read does not see exactly the slots ahead");
+    check(resp(t[4]) == resp(t[5]) && resp(t[6]) == 0, "HITS read with clear");
+    check(resp(t[8]) == 1, $sformatf("CONFIG after a read with clear reads %0d, not 1", resp(t[8])));
+    check(resp_status(t[9]) == 2 && resp_status(t[10]) == 2 && resp(t[9]) == 0, "counter index out of range");
+    check(resp(t[11]) == 5, $sformatf("INSERTS reads %0d, not 5", resp(t[11])));
+
+    // unknown opcodes and ignored indices
+    t[0] = cfg(8'h0A);
+    t[1] = cfg(8'h55, 8'd3, '1);
+    t[2] = cfg(8'hFF, 8'd0, '1, 1'b1);
+    t[3] = cfg(OP_NOP, 8'd200);
+    t[4] = cfg(OP_FLUSH, 8'd250);
+    fill(130);
+    t[5] = cfg(OP_CLASS_READ, 8'd5);
+    settle(12);
+    for (int i = 0; i < 3; i++)
+      check(resp_status(t[i]) == 1 && resp(t[i]) == 0, $sformatf("unknown opcode packet %0d", i));
+    check(resp_status(t[3]) == 0 && resp_status(t[4]) == 0, "ignored index gives a bad status");
+    check(resp(t[5]) == (cls_val[5] & 64'h30F_FFFF), "unknown opcode changed the class table");
+
+    // two packets back to back
+    t[0] = cfg(OP_CLASS_WRITE, 8'd7, 64'h0000_0000_0209_0010);
+    t[1] = cfg(OP_CLASS_READ, 8'd7);
+    t[2] = cfg(OP_AGING_WRITE, 8'd0, 64'h0000_0000_0005_0123);
+    t[3] = cfg(OP_AGING_READ);
+    settle(12);
+    check(resp(t[1]) == 64'h0209_0010, "class read in the slot after its write");
+    check(resp(t[3]) == 64'h0005_0123, "aging read in the slot after its write");
+
+    // ordering: age limit with descriptors just ahead and behind, time held
+    steer_secret();
+    class_write(3, 2, 0, 0);
+    aging_write(300, 0);
+    action(IT_TIME_COUNT, 0);
+    time_load(48'h0000_0000_0BB8);
+    for (int i = 0; i < 6; i++) desc(steer_key(720 + i, 7'(100 + i), 7'(100 + i), 20'h7_2000 + 20'(i)), 720 + i, 4'd3);
+    time_load(48'h0000_0000_0C80);
+    for (int i = 0; i < 3; i++) desc(steer_key(720 + i, 7'(100 + i), 7'(100 + i), 20'h7_2000 + 20'(i)), 720 + i, 4'd3);
+    aging_write(100, 0);
+    for (int i = 3; i < 6; i++) desc(steer_key(720 + i, 7'(100 + i), 7'(100 + i), 20'h7_2000 + 20'(i)), 720 + i, 4'd3);
+
+    // ordering: class entry
+    class_write(5, 0);
+    for (int i = 0; i < 4; i++) desc(steer_key(G, 110, 111, 20'h7_7000), G, 4'd5);
+    class_write(5, 2, 0, 0);
+    for (int i = 0; i < 3; i++) desc(steer_key(G, 110, 111, 20'h7_7000), G, 4'd5);
+
+    // ordering: secret commit, descriptors hashed with the old and the new secret
+    for (int w = 0; w < 5; w++) void'(cfg(OP_SECRET_WRITE, 8'(w), DEFAULT_SECRET[w * 64 +: 64]));
+    void'(cfg(OP_SECRET_WRITE, 8'd5, 64'(DEFAULT_SECRET[352:320])));
+    desc(steer_key(H, 115, 116, 20'h7_8000), H, 4'd3);
+    desc(steer_key(H, 115, 116, 20'h7_8000), H, 4'd3);
+    void'(cfg(OP_SECRET_COMMIT));
+    desc(steer_key(H, 115, 116, 20'h7_8000), H, 4'd3);
+    desc(steer_key(H, 115, 116, 20'h7_8000), H, 4'd3);
+    settle(12);
+    for (int i = 0; i < 3; i++)
+      expect_at(720 + i, 0, 100 + i, 0, 2, "descriptor ahead of the age limit write");
+    for (int i = 3; i < 6; i++)
+      expect_at(720 + i, 0, 100 + i, 0, 1, "descriptor behind the age limit write");
+    check(mirrors_of(G) == 3 && count_of(G) == 7, $sformatf("class write ordering: %0d mirrors, last count %0d",
+                                                                mirrors_of(G), count_of(G)));
+    check(mirrors_of(H) == 4 && count_of(H) == 2 && sc.last_mirror(H)[91:85] != 7'd115,
+          "descriptors behind the commit are not hashed with the new secret");
+  endtask
+
+  // flush and re-key
+
+  task automatic test_flush();
+    bit [7:0] t[8];
+    bit [352:0] s;
+    localparam int B = 420;
+    watchdog_cycles = 14000;
+    start();
+    steer_secret();
+    class_write(3, 2, 0, 0);
+    class_write(9, 1, 16);
+    fill(4);
+
+    // both buckets full: one more flow is never tracked
+    for (int i = 0; i <= 2 * WAYS; i++) desc(steer_key(300 + i, 5, 9, 20'h9_0000 + 20'(i)), 300 + i, 4'd3);
+    void'(cfg(OP_COUNTER_READ, 8'(CNT_INSERT_FAILS), 64'd0, 1'b1));
+    void'(cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED), 64'd0, 1'b1));
+    for (int i = 0; i < 1000; i++) desc(steer_key(300 + 2 * WAYS, 5, 9, 20'h9_0000 + 20'(2 * WAYS)), 300 + 2 * WAYS, 4'd3);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERT_FAILS));
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
+    settle(12);
+    check(resp(t[0]) == 1000 && resp(t[1]) == 1000,
+          $sformatf("full buckets: %0d insert failures, %0d untracked", resp(t[0]), resp(t[1])));
+    check(mirrors_of(300 + 2 * WAYS) == 0, "a flow with no entry was mirrored");
+    for (int i = 0; i < 2 * WAYS; i++) expect_at(300 + i, i % 2, (i % 2) ? 9 : 5, i / 2, 1, "bucket fill");
+
+    // re-key and flush, the flows come back spread out
+    for (int i = 0; i < 6; i++) s[i * 64 +: 64] = st.rand64();
+    write_secret(s);
+    void'(cfg(OP_FLUSH));
+    for (int i = 0; i < 130; i++)
+      desc(steer_key(300 + i % 9, 5, 9, 20'h9_0000 + 20'(i % 9)), 300 + i % 9, 4'd3);
+    for (int i = 0; i <= 2 * WAYS; i++) desc(steer_key(300 + i, 5, 9, 20'h9_0000 + 20'(i)), 300 + i, 4'd3);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERT_FAILS));
+    settle(12);
+    check(resp(t[0]) == 1000, "insert failures after the re-key");
+    for (int i = 0; i <= 2 * WAYS; i++)
+      check(count_of(300 + i) == 1, $sformatf("flow %0d count %0d after the flush", 300 + i, count_of(300 + i)));
+
+    // existing flows in rows 0 to 6 right behind a flush
+    steer_secret();
+    void'(cfg(OP_FLUSH));
+    fill(132);
+    for (int k = 0; k < 2; k++)
+      for (int d = 1; d <= 7; d++) desc(steer_key(400 + d, 7'(d - 1), 7'(100 + d), 20'hA_0000 + 20'(d)), 400 + d, 4'd3);
+    fill(4);
+    void'(cfg(OP_FLUSH));
+    for (int d = 1; d <= 7; d++) desc(steer_key(400 + d, 7'(d - 1), 7'(100 + d), 20'hA_0000 + 20'(d)), 400 + d, 4'd3);
+    fill(124);
+    for (int d = 1; d <= 7; d++) desc(steer_key(400 + d, 7'(d - 1), 7'(100 + d), 20'hA_0000 + 20'(d)), 400 + d, 4'd3);
+    settle(12);
+    for (int d = 1; d <= 7; d++) begin
+      check(mirrors_of(400 + d) == 3, $sformatf("flow in row %0d mirrored %0d times", d - 1, mirrors_of(400 + d)));
+      expect_at(400 + d, 0, d - 1, 0, 1, "entry behind the flush");
+    end
+
+    // flush during a first-16 burst
+    for (int i = 0; i < 10; i++) desc(steer_key(B, 64, 65, 20'hB_0000), B, 4'd9);
+    void'(cfg(OP_FLUSH));
+    for (int i = 0; i < 200; i++) desc(steer_key(B, 64, 65, 20'hB_0000), B, 4'd9);
+    settle(12);
+    check(mirrors_of(B) == 26 && count_of(B) == 16,
+          $sformatf("first-16 burst across a flush: %0d mirrors, last count %0d", mirrors_of(B), count_of(B)));
+
+    // a flush during a sweep restarts it
+    void'(cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED), 64'd0, 1'b1));
+    void'(cfg(OP_FLUSH));
+    for (int i = 0; i < 59; i++) desc(steer_key(430 + i % 9, 7'(20 + i % 9), 7'(30 + i % 9), 20'hC_0000), 430 + i % 9, 4'd3);
+    void'(cfg(OP_FLUSH));
+    for (int i = 0; i < 200; i++) desc(steer_key(430 + i % 9, 7'(20 + i % 9), 7'(30 + i % 9), 20'hC_0000), 430 + i % 9, 4'd3);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
+    settle(12);
+    check(resp(t[0]) == 189, $sformatf("restarted sweep: %0d untracked, not 189", resp(t[0])));
+  endtask
+
+  // forwarding and collisions
+
+  task automatic test_collide();
+    int seq_flows[$];
+    watchdog_cycles = 12000;
+    st.idle_noise = 1'b1;
+    start();
+    steer_secret();
+    class_write(3, 2, 0, 0);
+    fill(4);
+
+    // one flow back to back
+    for (int i = 0; i < 20; i++) desc(steer_key(100, 10, 11, 20'h0_0100), 100, 4'd3);
+
+    // one bucket pair at distances 2, 3 and 4, with gaps
+    for (int k = 0; k < 6; k++)
+      for (int i = 0; i < 2; i++) desc(steer_key(101 + i, 20, 21, 20'h0_0200 + 20'(i)), 101 + i, 4'd3);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 3; i++) desc(steer_key(101 + i, 20, 21, 20'h0_0200 + 20'(i)), 101 + i, 4'd3);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) desc(steer_key(101 + i, 20, 21, 20'h0_0200 + 20'(i)), 101 + i, 4'd3);
+      idle(k);
+    end
+
+    // two new flows into one bucket in consecutive cycles
+    desc(steer_key(110, 30, 31, 20'h0_0300), 110, 4'd3);
+    desc(steer_key(111, 30, 31, 20'h0_0301), 111, 4'd3);
+    desc(steer_key(112, 32, 33, 20'h0_0302), 112, 4'd3);
+    desc(steer_key(113, 32, 34, 20'h0_0303), 113, 4'd3);
+
+    // filling one bucket pair back to back, one flow too many, then one with a free table 1 bucket
+    for (int i = 0; i <= 2 * WAYS; i++) desc(steer_key(120 + i, 40, 41, 20'h0_0400 + 20'(i)), 120 + i, 4'd3);
+    desc(steer_key(119, 40, 42, 20'h0_04FF), 119, 4'd3);
+    for (int i = 0; i <= 2 * WAYS; i++) desc(steer_key(120 + i, 40, 41, 20'h0_0400 + 20'(i)), 120 + i, 4'd3);
+
+    // equal hashes from different keys share one entry
+    desc(steer_key(140, 50, 51, 20'h0_0500), 140, 4'd3);
+    desc(steer_key(141, 50, 51, 20'h0_0500), 141, 4'd3);
+    settle(12);
+
+    check(count_of(100) == 20, "back-to-back counts");
+    check(mirrors_of(100) == 20, $sformatf("back-to-back flow mirrored %0d times", mirrors_of(100)));
+    expect_at(101, 0, 20, 0, 6 + 4 + 4, "distance patterns, first flow");
+    expect_at(102, 1, 21, 0, 6 + 4 + 4, "distance patterns, second flow");
+    expect_at(103, 0, 20, 1, 4 + 4, "distance patterns, third flow");
+    expect_at(104, 1, 21, 1, 4, "distance patterns, fourth flow");
+    expect_at(110, 0, 30, 0, 1, "first new flow in a bucket");
+    expect_at(111, 1, 31, 0, 1, "second new flow in the same buckets");
+    expect_at(112, 0, 32, 0, 1, "new flow sharing bucket 0");
+    expect_at(113, 1, 34, 0, 1, "next flow with a free table 1 bucket");
+    for (int i = 0; i < 2 * WAYS; i++) expect_at(120 + i, i % 2, (i % 2) ? 41 : 40, i / 2, 2, "filled bucket pair");
+    check(mirrors_of(120 + 2 * WAYS) == 0, "flow with both buckets full was mirrored");
+    expect_at(119, 1, 42, 0, 1, "flow with bucket 0 full");
+    expect_at(141, 0, 50, 0, 2, "second key with the same hash");
+
+    // random traffic over a few rows, more flows than ways
+    for (int i = 0; i < 3000; i++) begin
+      int f;
+      int r;
+      r = st.rand_below(100);
+      if (r < 20 && seq_flows.size() > 0) f = seq_flows[seq_flows.size() - 1];
+      else if (r < 30 && seq_flows.size() > 2) f = seq_flows[seq_flows.size() - 3];
+      else f = st.rand_below(40);
+      seq_flows.push_back(f);
+      if (r >= 96) idle(st.rand_below(3) + 1);
+      desc(steer_key(200 + f, 7'(60 + f % 3), 7'(61 + (f / 3) % 3), 20'h0_0600 + 20'(f)), 200 + f, 4'd3);
+      throttle();
+    end
+  endtask
+
+  // packet count wrap
+
+  task automatic test_wrap();
+    int na;
+    int nb;
+    bit [7:0] t;
+    localparam int A = 10;
+    localparam int B = 11;
+    watchdog_cycles = 140000;
+    start();
+    class_write(1, 1, 8);
+    class_write(2, 2, 0, 6);
+    void'(cfg(OP_COUNTER_READ, 8'(CNT_MIRRORS), 64'd0, 1'b1));
+    na = 65545;
+    nb = 65545;
+    while (na > 0 || nb > 0) begin
+      if (na > 0 && (nb == 0 || st.rand_below(2) == 0)) begin
+        desc(flow_key(A), A, 4'd1);
+        na--;
+      end else begin
+        desc(flow_key(B), B, 4'd2);
+        nb--;
+      end
+      if ((na + nb) % 1024 == 0) throttle();
+    end
+    t = cfg(OP_COUNTER_READ, 8'(CNT_MIRRORS));
+    settle(12);
+    check(mirrors_of(A) == 8, $sformatf("first-8 flow mirrored %0d times, not 8", mirrors_of(A)));
+    check(mirrors_of(B) == 1024, $sformatf("every-64 flow mirrored %0d times, not 1024", mirrors_of(B)));
+    check(resp(t) == 1032, $sformatf("MIRRORS reads %0d, not 1032", resp(t)));
+    check(sc.last_mirror(A)[80] == 0 && count_of(A) == 8, "last mirror of the first-8 flow");
+    check(sc.last_mirror(B)[80] == 1 && count_of(B) == 0, "last mirror of the every-64 flow is not at the wrap");
+  endtask
+
+  // aging, time wrap and scrubber
+
+  // keeps the slots busy, so no scrub is issued until the bench wants one
+  task automatic test_aging();
+    bit [7:0] t[8];
+    watchdog_cycles = 30000;
+    busy_mode = 1'b1;
+    start();
+    steer_secret();
+    class_write(3, 2, 0, 0);
+    aging_write(100, 0);
+    action(IT_TIME_COUNT, 0);
+    time_load(48'd1000);
+
+    // aged entries reclaimed by a new flow, the owner inserts afresh
+    for (int i = 0; i < 6; i++) desc(steer_key(800 + i, 10, 20, 20'h8_0000 + 20'(i)), 800 + i, 4'd3);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS), 64'd0, 1'b1);
+    time_load(48'd1200);
+    desc(steer_key(806, 10, 20, 20'h8_0006), 806, 4'd3);
+    desc(steer_key(801, 10, 20, 20'h8_0001), 801, 4'd3);
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS), 64'd0, 1'b1);
+
+    // the age limit is exceeded, not reached
+    desc(steer_key(810, 30, 31, 20'h8_1000), 810, 4'd3);
+    time_load(48'd1300);
+    desc(steer_key(810, 30, 31, 20'h8_1000), 810, 4'd3);
+    time_load(48'd1401);
+    desc(steer_key(810, 30, 31, 20'h8_1000), 810, 4'd3);
+    settle(12);
+    check(resp(t[1]) == 5, $sformatf("a new flow reclaimed %0d aged entries, not 5", resp(t[1])));
+    expect_at(806, 0, 10, 0, 1, "new flow over aged entries");
+    expect_at(801, 1, 20, 0, 1, "owner of a reclaimed entry");
+    expect_at(810, 0, 30, 0, 1, "flow one unit past the age limit");
+    check(mirrors_of(810) == 3, "flow at the age limit");
+
+    // returning flows reuse their aged entries in place
+    for (int i = 0; i < 4; i++) desc(steer_key(820 + i, 40, 41, 20'h8_2000 + 20'(i)), 820 + i, 4'd3);
+    time_load(48'd1600);
+    desc(steer_key(822, 40, 41, 20'h8_2002), 822, 4'd3);
+    desc(steer_key(822, 40, 41, 20'h8_2002), 822, 4'd3);
+    desc(steer_key(820, 40, 41, 20'h8_2000), 820, 4'd3);
+    t[2] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS), 64'd0, 1'b1);
+    settle(12);
+    expect_at(822, 0, 40, 1, 2, "returning flow on its aged entry");
+    expect_at(820, 1, 41, 0, 1, "owner of an entry reclaimed by a returning flow");
+    check(resp(t[2]) == 3, $sformatf("returning flow reclaimed %0d entries, not 3", resp(t[2])));
+
+    // running time across the 16-bit wrap, one unit per tb_clk
+    action(IT_TIME_COUNT, 1);
+    time_load(48'h0000_0001_FF00);
+    for (int i = 0; i < 4; i++) desc(steer_key(830 + i, 7'(50 + i), 7'(50 + i), 20'h8_3000 + 20'(i)), 830 + i, 4'd3);
+    fill(60);
+    desc(steer_key(834, 54, 54, 20'h8_3004), 834, 4'd3);
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 0; i < 4; i++) desc(steer_key(830 + i, 7'(50 + i), 7'(50 + i), 20'h8_3000 + 20'(i)), 830 + i, 4'd3);
+      fill(96);
+    end
+    desc(steer_key(834, 54, 54, 20'h8_3004), 834, 4'd3);
+    for (int i = 0; i < 4; i++) desc(steer_key(830 + i, 7'(50 + i), 7'(50 + i), 20'h8_3000 + 20'(i)), 830 + i, 4'd3);
+    action(IT_TIME_COUNT, 0);
+    fill(8);
+
+    // a full turn of the time slice in steps of 4,096 units, at the widest age limit
+    aging_write(32767, 0);
+    time_load(48'h0000_0002_0100);
+    for (int i = 0; i < 4; i++) desc(steer_key(840 + i, 7'(90 + i), 7'(90 + i), 20'h8_4000 + 20'(i)), 840 + i, 4'd3);
+    for (int k = 1; k <= 16; k++) begin
+      time_load(48'h0000_0002_0100 + 48'(k * 4096));
+      desc(steer_key(840, 90, 90, 20'h8_4000), 840, 4'd3);
+      if (k == 8) begin
+        time_load(48'h0000_0002_0100 + 48'(32767));
+        desc(steer_key(841, 91, 91, 20'h8_4001), 841, 4'd3);
+        time_load(48'h0000_0002_0100 + 48'(32768));
+        desc(steer_key(842, 92, 92, 20'h8_4002), 842, 4'd3);
+        time_load(48'h0000_0002_0100 + 48'(k * 4096));
+      end
+    end
+    time_load(48'h0000_0002_0100 + 48'(65536 + 50));
+    desc(steer_key(843, 93, 93, 20'h8_4003), 843, 4'd3);
+    settle(12);
+    for (int i = 0; i < 4; i++)
+      check(count_of(830 + i) == 14, $sformatf("flow %0d across the wrap counts %0d, not 14", 830 + i,
+                                                 count_of(830 + i)));
+    expect_at(834, 0, 54, 0, 1, "flow idle across the wrap");
+    check(count_of(840) == 17, $sformatf("flow refreshed every 4,096 units counts %0d", count_of(840)));
+    expect_at(841, 0, 91, 0, 2, "age equal to the widest limit");
+    expect_at(842, 0, 92, 0, 1, "age one above the widest limit");
+    expect_at(843, 0, 93, 0, 2, "age after a full turn of the time slice");
+
+    // dead flows reclaimed by the scrubber
+    aging_write(100, 0);
+    time_load(48'd5000);
+    for (int i = 0; i < 16; i++) begin
+      desc(steer_key(850 + 2 * i, 7'(70 + i), 7'(70 + i), 20'h8_5000 + 20'(2 * i)), 850 + 2 * i, 4'd3);
+      desc(steer_key(851 + 2 * i, 7'(70 + i), 7'(70 + i), 20'h8_5001 + 20'(2 * i)), 851 + 2 * i, 4'd3);
+    end
+    t[3] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS), 64'd0, 1'b1);
+    time_load(48'd5300);
+    action(IT_ALIGN_SCRUB);
+    idle(128 * 64 + 400);
+    fill(2);
+    t[4] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS));
+    for (int i = 0; i < 16; i++) desc(steer_key(851 + 2 * i, 7'(70 + i), 7'(70 + i), 20'h8_5001 + 20'(2 * i)), 851 + 2 * i, 4'd3);
+    t[5] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS));
+    settle(12);
+    // every reclaim so far is counted, including those of the earlier phases
+    check(resp(t[4]) >= 32, $sformatf("scrubber reclaimed %0d entries", resp(t[4])));
+    check(resp(t[5]) == resp(t[4]), "returning flows found entries the scrubber should have cleared");
+    for (int i = 0; i < 16; i++) expect_at(851 + 2 * i, 0, 70 + i, 0, 1, "flow returning after the scrubber");
+  endtask
+
+  // power-up with unknown state, the four-state run
+
+  task automatic test_dr1();
+    bit [7:0] t[8];
+    bit [7:0] first;
+    watchdog_cycles = 3000;
+    idle(6);
+    action(IT_TB_RST_RELEASE);
+    idle(4);
+    action(IT_RST_RELEASE);
+    idle(152);
+    for (int c = 0; c < 16; c++) desc(flow_key(3000 + c), 3000 + c, 4'(c));
+    first = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    for (int c = 0; c < 16; c++) class_write(c, 2, 0, 0);
+    for (int c = 0; c < 16; c++) desc(flow_key(3000 + c), 3000 + c, 4'(c));
+    for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i));
+    settle(12);
+    check(resp(first) == 16, "descriptor count after power-up");
+    check(resp(t[CNT_DESCRIPTORS]) == 32, "descriptor count after power-up");
+    check(resp(t[CNT_HITS]) == 16 && resp(t[CNT_INSERTS]) == 16, "hits and inserts after power-up");
+    check(resp(t[CNT_MIRRORS]) == 16, "mirror count after power-up");
+    for (int c = 0; c < 16; c++) check(count_of(3000 + c) == 2, "mirror count of a class");
+  endtask

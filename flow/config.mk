@@ -55,3 +55,4 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAIN_LIMIT = 400
 export SIGNAL_LAYERS = M2-M7
 export SETUP_MARGIN = 0
+export UNIT_BANDS = hash ^u_hash\. hash secret ^u_config\.(secret|g_shadow) hash match ^u_match\. centre update ^u_update\. centre decide ^u_decide\. east class ^u_config\.g_class east

@@ -5,12 +5,9 @@ read_constraints $::env(LAYOUT_SDC)
 check_constraints
 source $::env(KIT_RC)
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+mfg_routing_layers $::env(SIGNAL_LAYERS)
 mfg_routing_adjustment
 mfg_apply_padding
-
-# scan_en gets its tree by location once the chains are stitched
-set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 

@@ -185,23 +185,26 @@ proc split_loads {loads limit} {
            [split_loads [lrange $sorted $half end] $limit]
 }
 
-# buffers that placement put on the net are taken out first
-proc enable_loads {net} {
+# the buffers and inverter pairs that placement put on the net are taken out first
+proc enable_loads {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
             foreach pin [$inst getITerms] {
                 if {[$pin isOutputSignal]} {
                     set out [$pin getNet]
                 }
             }
-            set loads [concat $loads [enable_loads $out]]
+            set loads [concat $loads [enable_loads $out [expr {$inverted ^ [string match *INV* $master]}]]]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $out
+        } elseif {$inverted} {
+            error "stitch: [$inst getName] takes scan_en inverted"
         } else {
             lappend loads [list $iterm {*}[center $inst]]
         }

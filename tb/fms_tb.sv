@@ -10,8 +10,8 @@ module fms_tb;
 
   logic clk = 1'b0;
   logic tb_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic tb_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic tb_rst_n = 1'b1;
   logic desc_valid = 1'b0;
   logic [319:0] desc_key = '0;
   logic [63:0] desc_meta = '0;
@@ -45,6 +45,7 @@ module fms_tb;
   fms_model m;
   fms_scoreboard sc;
   fms_stimulus st;
+  longint cycle = 0;
 
   // clocks
 
@@ -53,6 +54,13 @@ module fms_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // both resets fall just after power-up, so flip-flops with an asynchronous clear see an edge
+  initial begin
+    #0.01;
+    rst_n = 1'b0;
+    tb_rst_n = 1'b0;
   end
 
   // tb_clk edges sit 50 ps off the clk grid, so the two never share a time step
@@ -117,7 +125,6 @@ module fms_tb;
 
   // core reset synchronizer as seen from the ports, and the model feed
 
-  longint cycle = 0;
   bit rst_sync1 = 1'b0;
   bit rst_sync2 = 1'b0;
   bit checking = 1'b0;

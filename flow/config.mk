@@ -37,6 +37,7 @@ export PORT_STRIP_WIDTH = 4
 export PORT_BAND_LENGTH = 6
 export TIME_CAPTURE_DEPTH = 4
 export INPUT_GATE_PATTERN = ^u_gate_s0_
+export ROOT_GATE_BOX = 12 6
 
 # power grid
 export SUPPLY_STRAP_PITCH = 2.56

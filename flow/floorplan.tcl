@@ -290,10 +290,15 @@ foreach channel_west $channels {
 
 # port register regions
 # input, output and time capture registers are held in short boxes beside their own pins.
-# their loads would otherwise pull them up to 80 um along or away from the edge (the
+# Their loads would otherwise pull them up to 80 um along or away from the edge (the
 # metadata rides to the east edge), and the port budgets leave no room for that wire. The
 # time capture registers load through their enable gate. The S0 clock gates take
 # desc_valid in its own cycle, so they sit in the input strip beside its pin.
+#
+# the hash, the centre logic and the east logic get no region. The netlist is flat and
+# their gates carry no unit name, so a region would hold the registers away from their
+# logic, and placement keeps non-members out of a region. Pins and data flow place them,
+# and detailed placement reports each unit's share of registers in its band.
 proc pin_center {bterm} {
     set box [$bterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -383,6 +388,26 @@ port_regions input_registers $inputs y $core_y $core_top $core_x [expr {$core_x 
 port_regions output_registers [port_registers mir_*] y $core_y $core_top [expr {$core_right - $strip}] $core_right
 port_regions time_capture [port_registers tb_time* 1] x $core_x $core_right \
     [expr {$core_top - $::env(TIME_CAPTURE_DEPTH)}] $core_top
+
+# root-level clock gates
+# every gate but the S0 ones sits beside the clock root in the centre band, so that the
+# trunk ends at the gates and only the gated branches reach out to the registers.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match ICG* [[$inst getMaster] getName]]
+        && ![regexp $::env(INPUT_GATE_PATTERN) [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+lassign $::env(ROOT_GATE_BOX) gate_width gate_height
+set band_y [expr {($south_y + $macro_height + $north_y) / 2}]
+set gate_region [odb::dbRegion_create $block root_gates]
+odb::dbBox_create $gate_region {*}[lmap value [list [expr {$center - $gate_width / 2}] [expr {$band_y - $gate_height / 2}] \
+    [expr {$center + $gate_width / 2}] [expr {$band_y + $gate_height / 2}]] {expr {round($value * $units)}}]
+foreach inst $gates {
+    $gate_region addInst $inst
+}
+puts [format "floorplan: %d root-level clock gates at (%.1f, %.1f)" [llength $gates] $center $band_y]
 
 # reserved tracks
 mfg_reserve_tracks

@@ -68,7 +68,18 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_MA
     -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+file delete $::env(STAGE_DIR)/failed_vias.rpt
 pdngen -failed_via_report $::env(STAGE_DIR)/failed_vias.rpt
+
+# a strap that only grazes the end of a macro stripe gets no via there; the stripe
+# still joins the other straps, which check_supply proves below
+set failed 0
+if {[file exists $::env(STAGE_DIR)/failed_vias.rpt]} {
+    set report [open $::env(STAGE_DIR)/failed_vias.rpt]
+    set failed [llength [regexp -all -inline {violation type} [read $report]]]
+    close $report
+}
+puts "pdn: $failed vias not built, listed in failed_vias.rpt"
 
 check_supply
 check_macros

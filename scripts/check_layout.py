@@ -336,6 +336,30 @@ def check_pins(check, layout):
         check.expect(along == sorted(along), "buses in bit order along their edge", bus)
 
 
+def check_padding(check, layout, masters, settings):
+    site = layout.rows[0][3]
+    padded = {
+        name for name, master in masters.items()
+        if sum(1 for pin in master["pins"].values() if pin["use"] not in ("POWER", "GROUND")) >= 5
+    }
+    rows = defaultdict(list)
+    for name, comp in layout.components.items():
+        master = masters.get(comp["master"])
+        if master is None or comp["origin"] is None or comp["master"] == settings["MACRO_MASTER"]:
+            continue
+        x, y = comp["origin"]
+        rows[y].append((x, x + round(master["size"][0] * layout.units), comp["master"] in padded, name))
+    tight = []
+    for cells in rows.values():
+        cells.sort()
+        for left, right in zip(cells, cells[1:]):
+            need = site * (left[2] + right[2])
+            if right[0] - left[1] < need:
+                tight.append(f"{left[3]} and {right[3]}")
+    check.expect(not tight, "one site of padding beside every cell with five or more signal pins",
+                 f"{len(tight)} pairs too close, first {tight[0] if tight else ''}")
+
+
 def check_layers(check, layout, settings, rules, layers, lef_vias):
     low, high = settings["SIGNAL_LAYERS"].split("-")
     check.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, "signal routing on M1 to M7",
@@ -585,6 +609,7 @@ def main():
     core = check_outline(check, layout, masters, settings, args.netlist)
     check_macros(check, layout, masters, settings, core)
     check_pins(check, layout)
+    check_padding(check, layout, masters, settings)
     check_layers(check, layout, settings, rules, layers, lef_vias)
     check_chains(check, layout, masters, settings, args.chains)
 

@@ -32,12 +32,13 @@ EQ_WALL := 1500
 equiv: $(EQ_NETLIST) $(SYNTH_DIR)/fms.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	@echo "equiv: reference of the RTL"
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/drop_outputs.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(TOP) scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	{ echo "input_paths:"; \
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
@@ -54,6 +55,7 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/fms.v
 	  echo "budget_wall_s: $(EQ_WALL)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" || exit 1; \
+	@echo "equiv: $(EQ_NETLIST) against the RTL"
+	@cd "$$(realpath $(EQ_DIR))" || exit 1; \
 	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict\|diagnosis" run.log; exit $$status

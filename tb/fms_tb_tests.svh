@@ -406,6 +406,21 @@
     class_write(5, 2, 0, 0);
     for (int i = 0; i < 3; i++) desc(steer_key(G, 110, 111, 20'h7_7000), G, 4'd5);
 
+    // ordering for every class entry: a write between two packets of one flow
+    for (int c = 0; c < 16; c++) class_write(c, 0);
+    for (int c = 0; c < 16; c++) desc(flow_key(740 + c), 740 + c, 4'(c));
+    for (int c = 0; c < 16; c++) begin
+      desc(flow_key(740 + c), 740 + c, 4'(c));
+      class_write(c, 2, 0, 0);
+      desc(flow_key(740 + c), 740 + c, 4'(c));
+    end
+    for (int c = 0; c < 16; c++) begin
+      desc(flow_key(740 + c), 740 + c, 4'(c));
+      class_write(c, 0);
+      desc(flow_key(740 + c), 740 + c, 4'(c));
+    end
+    class_write(3, 2, 0, 0);
+
     // ordering: secret commit, descriptors hashed with the old and the new secret
     for (int w = 0; w < 5; w++) void'(cfg(OP_SECRET_WRITE, 8'(w), DEFAULT_SECRET[w * 64 +: 64]));
     void'(cfg(OP_SECRET_WRITE, 8'd5, 64'(DEFAULT_SECRET[352:320])));
@@ -421,6 +436,10 @@
       expect_at(720 + i, 0, 100 + i, 0, 1, "descriptor behind the age limit write");
     check(mirrors_of(G) == 3 && count_of(G) == 7, $sformatf("class write ordering: %0d mirrors, last count %0d",
                                                                 mirrors_of(G), count_of(G)));
+    for (int c = 0; c < 16; c++)
+      check(mirrors_of(740 + c) == 2 && count_of(740 + c) == 4,
+            $sformatf("class %0d write ordering: %0d mirrors, last count %0d", c, mirrors_of(740 + c),
+                      count_of(740 + c)));
     check(mirrors_of(H) == 4 && count_of(H) == 2 && sc.last_mirror(H)[91:85] != 7'd115,
           "descriptors behind the commit are not hashed with the new secret");
   endtask
@@ -578,27 +597,37 @@
     bit [7:0] t;
     localparam int A = 10;
     localparam int B = 11;
-    watchdog_cycles = 140000;
+    localparam int F = 12;
+    watchdog_cycles = 180000;
     start();
     class_write(1, 1, 8);
     class_write(2, 2, 0, 6);
     void'(cfg(OP_COUNTER_READ, 8'(CNT_MIRRORS), 64'd0, 1'b1));
+
+    // each flow returns at distances 1, 2, 3 and 4, so the wrapped bit is set and kept through every
+    // forwarding path; the lone first B puts the two wraps at different distances
     na = 65545;
-    nb = 65545;
+    nb = 65545 - 1;
+    desc(flow_key(B), B, 4'd2);
     while (na > 0 || nb > 0) begin
-      if (na > 0 && (nb == 0 || st.rand_below(2) == 0)) begin
-        desc(flow_key(A), A, 4'd1);
-        na--;
-      end else begin
-        desc(flow_key(B), B, 4'd2);
-        nb--;
+      for (int pos = 0; pos < 10; pos++) begin
+        if ((pos == 0 || pos == 1 || pos == 3 || pos == 6) && na > 0) begin
+          desc(flow_key(A), A, 4'd1);
+          na--;
+        end else if ((pos == 2 || pos == 4 || pos == 5 || pos == 8) && nb > 0) begin
+          desc(flow_key(B), B, 4'd2);
+          nb--;
+        end else begin
+          desc(flow_key(F), F, 4'd0);
+        end
       end
-      if ((na + nb) % 1024 == 0) throttle();
+      throttle();
     end
     t = cfg(OP_COUNTER_READ, 8'(CNT_MIRRORS));
     settle(12);
     check(mirrors_of(A) == 8, $sformatf("first-8 flow mirrored %0d times, not 8", mirrors_of(A)));
     check(mirrors_of(B) == 1024, $sformatf("every-64 flow mirrored %0d times, not 1024", mirrors_of(B)));
+    check(mirrors_of(F) == 0, "flow of class 0 mirrored");
     check(resp(t) == 1032, $sformatf("MIRRORS reads %0d, not 1032", resp(t)));
     check(sc.last_mirror(A)[80] == 0 && count_of(A) == 8, "last mirror of the first-8 flow");
     check(sc.last_mirror(B)[80] == 1 && count_of(B) == 0, "last mirror of the every-64 flow is not at the wrap");
@@ -609,6 +638,8 @@
   // keeps the slots busy, so no scrub is issued until the bench wants one
   task automatic test_aging();
     bit [7:0] t[8];
+    // every Gray bit above 16 is set here, and clear in the later phases
+    localparam bit [47:0] GRAY_HIGH = 48'hAAAA_AAAA_0000;
     watchdog_cycles = 30000;
     busy_mode = 1'b1;
     start();
@@ -616,21 +647,21 @@
     class_write(3, 2, 0, 0);
     aging_write(100, 0);
     action(IT_TIME_COUNT, 0);
-    time_load(48'd1000);
+    time_load(GRAY_HIGH + 48'd1000);
 
     // aged entries reclaimed by a new flow, the owner inserts afresh
     for (int i = 0; i < 6; i++) desc(steer_key(800 + i, 10, 20, 20'h8_0000 + 20'(i)), 800 + i, 4'd3);
     t[0] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS), 64'd0, 1'b1);
-    time_load(48'd1200);
+    time_load(GRAY_HIGH + 48'd1200);
     desc(steer_key(806, 10, 20, 20'h8_0006), 806, 4'd3);
     desc(steer_key(801, 10, 20, 20'h8_0001), 801, 4'd3);
     t[1] = cfg(OP_COUNTER_READ, 8'(CNT_RECLAIMS), 64'd0, 1'b1);
 
     // the age limit is exceeded, not reached
     desc(steer_key(810, 30, 31, 20'h8_1000), 810, 4'd3);
-    time_load(48'd1300);
+    time_load(GRAY_HIGH + 48'd1300);
     desc(steer_key(810, 30, 31, 20'h8_1000), 810, 4'd3);
-    time_load(48'd1401);
+    time_load(GRAY_HIGH + 48'd1401);
     desc(steer_key(810, 30, 31, 20'h8_1000), 810, 4'd3);
     settle(12);
     check(resp(t[1]) == 5, $sformatf("a new flow reclaimed %0d aged entries, not 5", resp(t[1])));
@@ -641,7 +672,7 @@
 
     // returning flows reuse their aged entries in place
     for (int i = 0; i < 4; i++) desc(steer_key(820 + i, 40, 41, 20'h8_2000 + 20'(i)), 820 + i, 4'd3);
-    time_load(48'd1600);
+    time_load(GRAY_HIGH + 48'd1600);
     desc(steer_key(822, 40, 41, 20'h8_2002), 822, 4'd3);
     desc(steer_key(822, 40, 41, 20'h8_2002), 822, 4'd3);
     desc(steer_key(820, 40, 41, 20'h8_2000), 820, 4'd3);
@@ -692,6 +723,29 @@
     expect_at(841, 0, 91, 0, 2, "age equal to the widest limit");
     expect_at(842, 0, 92, 0, 1, "age one above the widest limit");
     expect_at(843, 0, 93, 0, 2, "age after a full turn of the time slice");
+
+    // other time slices: shift 5, and a shift of 63 stored as 32
+    aging_write(100, 5);
+    time_load(48'h5555_0000_1000);
+    desc(steer_key(860, 100, 100, 20'h8_6000), 860, 4'd3);
+    time_load(48'h5555_0000_1000 + 48'(64 * 32 + 31));
+    desc(steer_key(860, 100, 100, 20'h8_6000), 860, 4'd3);
+    settle(12);
+    check(count_of(860) == 2, $sformatf("age 64 at shift 5 gives count %0d, not 2", count_of(860)));
+    time_load(48'h5555_0000_1000 + 48'((64 + 101) * 32));
+    desc(steer_key(860, 100, 100, 20'h8_6000), 860, 4'd3);
+    aging_write(100, 63);
+    time_load(48'h0005_0000_0000);
+    desc(steer_key(861, 101, 101, 20'h8_6001), 861, 4'd3);
+    time_load(48'h0005_FFFF_FFFF);
+    desc(steer_key(861, 101, 101, 20'h8_6001), 861, 4'd3);
+    settle(12);
+    check(count_of(861) == 2, $sformatf("same unit at shift 32 gives count %0d, not 2", count_of(861)));
+    time_load(48'h006A_0000_0000);
+    desc(steer_key(861, 101, 101, 20'h8_6001), 861, 4'd3);
+    settle(12);
+    expect_at(860, 0, 100, 0, 1, "age 101 at shift 5");
+    expect_at(861, 0, 101, 0, 1, "age 101 at shift 32");
 
     // dead flows reclaimed by the scrubber
     aging_write(100, 0);

@@ -71,15 +71,26 @@ foreach inst [$block getInsts] {
 puts "stitch: [dict size $first_stages] synchronizer first stages"
 
 # chains of each clock
-# the core clock's flops are cut into strips of equal count from west to east. A chain
-# climbs the west half of its strip from its input pin on the south edge and comes back
-# down the east half to its output pin.
+# the core clock's flops are cut into strips of equal count from west to east. Each strip
+# is cut again into an even number of columns about SCAN_COLUMN_WIDTH wide, which the
+# chain climbs and descends in turn, so that it starts and ends at its pins on the south
+# edge.
 proc order_strip {members} {
     set placed [lsort -real -index 1 [lmap inst $members {list $inst {*}[center $inst]}]]
-    set half [expr {[llength $placed] / 2}]
-    set west [lsort -real -index 2 [lrange $placed 0 [expr {$half - 1}]]]
-    set east [lsort -real -decreasing -index 2 [lrange $placed $half end]]
-    lmap entry [concat $west $east] {lindex $entry 0}
+    set width [expr {double([lindex $placed end 1] - [lindex $placed 0 1]) / [[ord::get_db_block] getDefUnits]}]
+    set columns [expr {2 * max(1, round($width / (2 * $::env(SCAN_COLUMN_WIDTH))))}]
+    set order {}
+    set count [llength $placed]
+    for {set column 0} {$column < $columns} {incr column} {
+        set slice [lrange $placed [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+        if {$column % 2} {
+            set slice [lsort -real -decreasing -index 2 $slice]
+        } else {
+            set slice [lsort -real -index 2 $slice]
+        }
+        lappend order {*}[lmap entry $slice {lindex $entry 0}]
+    }
+    return $order
 }
 
 set chains {}
@@ -163,7 +174,15 @@ foreach chain $chains {
     foreach inst $order {
         puts $chain_file "  [$inst getName]"
     }
-    puts [format "stitch: chain %2d clock %-6s %3d flops, ends on %s" $index $clock [llength $order] [[lindex $order end] getName]]
+    set length 0
+    set last [center [lindex $order 0]]
+    foreach inst [lrange $order 1 end] {
+        set here [center $inst]
+        set length [expr {$length + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+        set last $here
+    }
+    puts [format "stitch: chain %2d clock %-6s %3d flops, %6.0f um between flops, ends on %s" \
+        $index $clock [llength $order] [expr {$length / double([$block getDefUnits])}] [[lindex $order end] getName]]
 }
 close $chain_file
 

@@ -40,8 +40,11 @@ export INPUT_GATE_PATTERN = ^u_gate_s0_
 export ROOT_GATE_BOX = 12 6
 
 # power grid
+export SUPPLY_STRAP_WIDTH = 0.12
 export SUPPLY_STRAP_PITCH = 2.56
+export SUPPLY_BRIDGE_WIDTH = 0.2
 export SUPPLY_BRIDGE_PITCH = 2.56
+export SUPPLY_MESH_WIDTH = 1.6
 export SUPPLY_MESH_PITCH = 10.24
 export SUPPLY_VOLTAGE = 0.7
 export MACRO_POWER_MW = 2

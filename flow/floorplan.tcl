@@ -112,28 +112,76 @@ proc snap_site {x} {
 }
 
 # west edge and pin side of each way, and the channels between them
-set x [expr {$core_x + $::env(HASH_WIDTH)}]
-set slots {}
-set channels {}
-for {set way 0} {$way < $ways} {incr way} {
-    if {$way % 2 == 0 && $way < $ways - 1} {
-        set x [snap_site $x]
-        dict set slots $way [list $x east]
-        lappend channels [expr {$x + $macro_width}]
-        set x [expr {$x + $macro_width + $channel}]
-    } else {
-        if {$way % 2 == 0} {
-            lappend channels $x
-            set x [expr {$x + $channel}]
+proc macro_slots {start} {
+    global ways macro_width channel
+    set x $start
+    set slots {}
+    set channels {}
+    for {set way 0} {$way < $ways} {incr way} {
+        if {$way % 2 == 0 && $way < $ways - 1} {
+            set x [snap_site $x]
+            dict set slots $way [list $x east]
+            lappend channels [expr {$x + $macro_width}]
+            set x [expr {$x + $macro_width + $channel}]
+        } else {
+            if {$way % 2 == 0} {
+                lappend channels $x
+                set x [expr {$x + $channel}]
+            }
+            set x [snap_site $x]
+            dict set slots $way [list $x west]
+            set x [expr {$x + $macro_width}]
         }
-        set x [snap_site $x]
-        dict set slots $way [list $x west]
-        set x [expr {$x + $macro_width}]
+    }
+    list $slots $channels $x
+}
+
+# the row moves east by whole sites until no M5 supply strap only grazes the end of a
+# macro's M4 supply stripes, where it could get no via
+lassign [free_gap_offset M7 $core_x] strap_offset period
+set strap_step [expr {$period * round($::env(SUPPLY_STRAP_PITCH) / $period) / 2}]
+set strap_half [expr {$::env(SUPPLY_STRAP_WIDTH) / 2}]
+set stripe_ends {}
+foreach mterm [$macro_master getMTerms] {
+    if {[$mterm getSigType] eq "POWER"} {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend stripe_ends [expr {double([$box xMin]) / $units}] [expr {double([$box xMax]) / $units}]
+            }
+        }
     }
 }
-set macro_east $x
+set stripe_ends [list [tcl::mathfunc::min {*}$stripe_ends] [tcl::mathfunc::max {*}$stripe_ends]]
+
+proc grazing_straps {slots} {
+    global core_x strap_offset strap_step strap_half stripe_ends macro_width
+    set count 0
+    dict for {way slot} $slots {
+        set x [lindex $slot 0]
+        foreach end $stripe_ends {
+            foreach edge [list [expr {$x + $end}] [expr {$x + $macro_width - $end}]] {
+                set nearest [expr {$core_x + $strap_offset + round(($edge - $core_x - $strap_offset) / $strap_step) * $strap_step}]
+                if {abs($nearest - $edge) < $strap_half} {
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+set start [expr {$core_x + $::env(HASH_WIDTH)}]
+for {set shift 0} {$shift <= round(2 * $strap_step / $site_width)} {incr shift} {
+    lassign [macro_slots [expr {$start + $shift * $site_width}]] slots channels macro_east
+    set grazes [grazing_straps $slots]
+    if {$grazes == 0} {
+        break
+    }
+}
+puts "floorplan: macro rows moved $shift sites east, $grazes stripe ends grazed by a strap"
 puts [format "floorplan: hash region %.1f um, macro rows %.1f to %.1f um, east region %.1f um" \
-    $::env(HASH_WIDTH) [expr {$core_x + $::env(HASH_WIDTH)}] $macro_east [expr {double([$core xMax]) / $units - $macro_east}]]
+    [expr {[lindex [dict get $slots 0] 0] - $core_x}] [lindex [dict get $slots 0] 0] $macro_east \
+    [expr {double([$core xMax]) / $units - $macro_east}]]
 
 set pin_center 0
 foreach mterm [$macro_master getMTerms] {

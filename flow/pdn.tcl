@@ -11,30 +11,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strap centres between reserved tracks
-# every via stack that lands on M5 or M8 passes M6 and M7, and the stack is checked over
-# the whole crossing of its two straps. Both straps are therefore narrower than the gap
-# between two reserved tracks and centred in it, so no supply shape lies on a reserved track.
-proc free_gap_offset {layer origin} {
-    set rule [dict get $::mfg_reserved_tracks $layer]
-    set pitch [dict get $rule pitch]
-    set tech [ord::get_db_tech]
-    set grid [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
-    if {[dict get $rule direction] eq "horizontal"} {
-        set first [lindex [$grid getGridY] 0]
-    } else {
-        set first [lindex [$grid getGridX] 0]
-    }
-    set units [[ord::get_db_block] getDefUnits]
-    set period [expr {$::mfg_reserved_period * $pitch}]
-    set center [expr {double($first) / $units + ($::mfg_reserved_phase + $::mfg_reserved_period / 2.0) * $pitch}]
-    set offset [expr {fmod($center - $origin, $period)}]
-    if {$offset < 0} {
-        set offset [expr {$offset + $period}]
-    }
-    return [list $offset $period]
-}
-
 set core_x [expr {double([$core xMin]) / $units}]
 set core_y [expr {double([$core yMin]) / $units}]
 lassign [free_gap_offset M7 $core_x] m5_offset period
@@ -52,12 +28,12 @@ puts [format "pdn: M5 straps every %.3f um from %.3f, M8 every %.3f um from %.3f
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $m5_pitch -offset $m5_offset \
-    -spacing [expr {$m5_pitch / 2 - 0.12}]
-add_pdn_stripe -grid core -layer M8 -width 0.2 -pitch $m8_pitch -offset $m8_offset \
-    -spacing [expr {$m8_pitch / 2 - 0.2}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] \
-    -spacing [expr {$m9_pitch / 2 - 1.6}]
+add_pdn_stripe -grid core -layer M5 -width $::env(SUPPLY_STRAP_WIDTH) -pitch $m5_pitch -offset $m5_offset \
+    -spacing [expr {$m5_pitch / 2 - $::env(SUPPLY_STRAP_WIDTH)}]
+add_pdn_stripe -grid core -layer M8 -width $::env(SUPPLY_BRIDGE_WIDTH) -pitch $m8_pitch -offset $m8_offset \
+    -spacing [expr {$m8_pitch / 2 - $::env(SUPPLY_BRIDGE_WIDTH)}]
+add_pdn_stripe -grid core -layer M9 -width $::env(SUPPLY_MESH_WIDTH) -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] \
+    -spacing [expr {$m9_pitch / 2 - $::env(SUPPLY_MESH_WIDTH)}]
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

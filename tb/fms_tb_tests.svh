@@ -523,7 +523,7 @@
 
   task automatic test_collide();
     int seq_flows[$];
-    watchdog_cycles = 12000;
+    watchdog_cycles = 30000;
     st.idle_noise = 1'b1;
     start();
     steer_secret();
@@ -574,6 +574,13 @@
     expect_at(119, 1, 42, 0, 1, "flow with bucket 0 full");
     expect_at(141, 0, 50, 0, 2, "second key with the same hash");
 
+    // a flow in every way of one bucket pair, counted past 1,024, so every macro stores count bits 0 to 10
+    for (int k = 0; k < 1100; k++) begin
+      for (int i = 0; i < 2 * WAYS; i++)
+        desc(steer_key(160 + i, 44, 45, 20'h5_5000 ^ (20'h0_1111 * 20'(i))), 160 + i, 4'd3);
+      throttle();
+    end
+
     // random traffic over a few rows, more flows than ways
     for (int i = 0; i < 3000; i++) begin
       int f;
@@ -587,6 +594,8 @@
       desc(steer_key(200 + f, 7'(60 + f % 3), 7'(61 + (f / 3) % 3), 20'h0_0600 + 20'(f)), 200 + f, 4'd3);
       throttle();
     end
+    settle(12);
+    for (int i = 0; i < 2 * WAYS; i++) expect_at(160 + i, i % 2, (i % 2) ? 45 : 44, i / 2, 1100, "flow in every way");
   endtask
 
   // packet count wrap

@@ -22,16 +22,16 @@ S3 to S6 alone
 ``clk``, with their S3, S4, S5 and S6 registers. Read data was given 240 ps after the edge (218 ps macro
 access and wire), other inputs 98 ps, and outputs were required 50 ps before the edge.
 
-==========  =====  ========  =======  =========  ======================  ======================
-Commit      WAYS   Build     Cells    Registers  Layout estimate         Deepest stage
-==========  =====  ========  =======  =========  ======================  ======================
-9351442     6      default   5,067    612        met, 35 ps spare        S4, -70 ps before repair
-9351442     6      speed     5,683    612        period 422 ps           S5, 391 ps
-9d99e50     6      default   5,357    752        met, 11 ps spare        S5, 29 ps before repair
-9d99e50     6      speed     6,012    752        period 433 ps           S5
-9d99e50     7      default   5,999    816        met, 7 ps spare         S4, -16 ps before repair
-9d99e50     7      speed     6,791    816        period 460 ps           S5
-==========  =====  ========  =======  =========  ======================  ======================
+==========  =====  ========  =======  =========  ======================  =========================
+Commit      WAYS   Build     Cells    Registers  Layout estimate         Least slack before repair
+==========  =====  ========  =======  =========  ======================  =========================
+9351442     6      default   5,067    612        met, 35 ps spare        S4, -70 ps
+9351442     6      speed     5,683    612        period 422 ps           S4, 375 ps
+027de18     6      default   5,331    750        met, 14 ps spare        S5, 45 ps
+027de18     6      speed     6,003    750        period 420 ps           S4, 373 ps
+027de18     7      default   5,954    814        met, 23 ps spare        S5, 37 ps
+027de18     7      speed     6,865    814        period 455 ps           S4, 383 ps
+==========  =====  ========  =======  =========  ======================  =========================
 
 The first run put the start of S4 at the age limit register. S4 subtracted the age limit from ``now``,
 compared the result with ``now`` to find whether the window wraps, and only then compared each way's
@@ -41,39 +41,39 @@ and the window start and wrap flag are now registered one cycle ahead from the t
 that S4 will see (9d99e50). An aging write still acts for the descriptor directly behind it, because
 the window is formed from the limit's next value. S4 now starts at the macro data and at registers.
 
-The S5 loop is the deepest stage in the speed build: from the forwarded compares of the operation
-ahead through the adjusted free flags, the free counts of both buckets, the table choice and the way
-one-hot to the write port register. It reached its register at 391 ps in the unit at ``WAYS`` = 6
-(9351442) and at 600 ps in the full design at ``WAYS`` = 7, where its loads are real.
+The S5 loop holds the deepest logic of any stage, from the forwarded compares of the operation ahead
+through the adjusted free flags, the free counts of both buckets, the table choice and the way one-hot
+to the write port register. S4 arrives later only because it starts behind the 218 ps macro access. It reached its register at 391 ps in the unit at ``WAYS`` = 6
+(9351442) and at 568 ps in the full design at ``WAYS`` = 7, where its loads are real.
 
 The counts of free ways and the lowest free way are formed in S5 from the flags adjusted for the
 operation directly ahead, not in S4 as the plan proposed. An exact adjustment of counts formed in S4
 needs the same population count over the ways that the operation ahead cleared (a way it clears need
 not be free in the view of the next operation, for example after the time-valid flag drops), so the
-count was placed after the adjustment. The stage still closes with about 350 ps to spare at
+count was placed after the adjustment. The stage still closes with about 390 ps to spare at
 ``WAYS`` = 7.
 
 Full design
 -----------
 
-The full design at ``WAYS`` = 7 (commit 9d99e50), LVT only, gave these worst arrivals per stage,
-measured from the launching edge. Required times lie at 949 to 963 ps.
+The full design at ``WAYS`` = 7 (RTL of commit 027de18), LVT only, gave these worst arrivals per stage,
+measured from the launching edge. Required times lie at 951 to 963 ps.
 
 ======================  ==========================================  ==========  ==========
 Stage                   Worst path                                  Speed       Default
 ======================  ==========================================  ==========  ==========
 S0 input                ``desc_valid`` to ``s0_valid``              419 ps      418 ps
-S1 hash                 S0 key register to a partial parity         503 ps      656 ps
-S4 match                macro data to a free flag                   571 ps      805 ps
-S5 update               compare ahead to the write port register    600 ps      830 ps
-S7 decide               S6 register to a counter                    599 ps      955 ps
-time base               synchronizer to ``now``                     584 ps      829 ps
+S1 hash                 S0 key or active secret to a partial        496 ps      683 ps
+S4 match                macro data or S4 time to a way flag         594 ps      836 ps
+S5 update               compare ahead to the write port register    568 ps      820 ps
+S7 decide               S6 register to a counter                    556 ps      943 ps
+time base               synchronizer to the core time               579 ps      817 ps
 S8 output               ``mir_valid`` register to its port          slack 403 ps
 ======================  ==========================================  ==========  ==========
 
-In the speed build every stage leaves more than 340 ps. The default build met the clock by the layout
-estimate with 39 ps to spare; before repair its counters miss by 2 ps, because their 40-bit adders
-were built small.
+In the speed build every stage leaves more than 360 ps. The default build met the clock by the layout
+estimate with 52 ps to spare; before repair its tightest register path is a 40-bit counter, with
+10 ps left, because the counter adders were built small.
 
 The write ports first hung behind the sweep flag, which reached the enable, mask, row and data of every
 macro through about 150 loads and missed by 1,400 ps before repair. The row, data, mask and enable of
@@ -84,16 +84,16 @@ its macro, which layout must buffer.
 Cells and WAYS
 --------------
 
-Cells of the flat netlist at commit 9d99e50, SS, LVT and SLVT. The counts include the macros and the
-42 clock gates and exclude scan, which is added in layout.
+Cells of the flat netlist at RTL commit 027de18, SS, LVT and SLVT. The counts include the macros and
+the 42 clock gates and exclude scan, which is added in layout.
 
 ======  ========  ============  ========  ==========
 WAYS    Cells     Flip-flops    Macros    Area
 ======  ========  ============  ========  ==========
-4       28,510    3,705         8         6,204 um2
-5       28,976    3,769         10        6,816 um2
-6       29,403    3,833         12        7,417 um2
-7       29,897    3,897         14        8,031 um2
+4       28,567    3,704         8         6,207 um2
+5       28,977    3,768         10        6,811 um2
+6       29,445    3,832         12        7,422 um2
+7       29,815    3,896         14        8,028 um2
 ======  ========  ============  ========  ==========
 
 All four lie far below the planned 50,000 cells, and ``WAYS`` = 7 comes nearest, so the RTL default is
@@ -102,23 +102,23 @@ cells at ``WAYS`` = 6. The difference is almost all in the S1 hash, whose parity
 full-adder cells used as three-input XOR gates. Five of the flip-flops have an asynchronous reset or
 clear: the four of the reset synchronizers and the time-valid flag.
 
-Cells per module, from a build that keeps the hierarchy (kept borders add about 1,280 cells to the
+Cells per module, from a build that keeps the hierarchy (kept borders add about 1,300 cells to the
 flat count):
 
 ==================================  ===========  ===========
 Module                              WAYS = 7     WAYS = 6
 ==================================  ===========  ===========
-``fms_hash``                        18,796       18,774
-``fms_match``                       3,510        3,108
-``fms_config``                      2,629        2,615
-``fms_decide``                      2,220        2,251
-``fms`` (S0, slot pipeline)         2,002        2,000
-``fms_update``                      1,315        1,208
-``fms_timebase`` with synchronizers 637          609
+``fms_hash``                        18,757       18,771
+``fms_match``                       3,492        3,119
+``fms_config``                      2,622        2,619
+``fms_decide``                      2,257        2,199
+``fms`` (S0, slot pipeline)         2,003        2,005
+``fms_update``                      1,310        1,207
+``fms_timebase`` with synchronizers 639          635
 ``fms_reset_sync`` (two)            11           11
 ``fms_clock_gate`` (42)             42           42
 ``fms_sram_2p`` (macros)            14           12
-total                               31,176       30,630
+total                               31,147       30,620
 ==================================  ===========  ===========
 
 Not checked here

@@ -42,14 +42,14 @@ Descriptor
 
 A data descriptor has ``desc_meta[63]`` low.
 
-==================  =====  ======================================================
-Field               Bits   Meaning
-==================  =====  ======================================================
-``desc_key``        320    flow key, hashed whole
-``desc_meta[3:0]``  4      sampling class given to the flow if it is inserted
-``desc_meta[62:4]`` 59     opaque metadata, copied to the mirror request
-``desc_meta[63]``   1      0 for a data descriptor
-==================  =====  ======================================================
+===================  ====  ==================================================
+Field                Bits  Meaning
+===================  ====  ==================================================
+``desc_key``         320   flow key, hashed whole
+``desc_meta[3:0]``   4     sampling class given to the flow if it is inserted
+``desc_meta[62:4]``  59    opaque metadata, copied to the mirror request
+``desc_meta[63]``    1     0 for a data descriptor
+===================  ====  ==================================================
 
 Mirror request
 --------------
@@ -85,20 +85,20 @@ Field                  Bits   Meaning
 
 Other key bits are ignored. Every configuration packet gives exactly one response (``mir_type`` 1) in its own output slot.
 
-======  ================  ======================================  ==========================================
-Opcode  Name              Index                                   Action and response data
-======  ================  ======================================  ==========================================
-0x00    ``NOP``           ignored                                 none, data 0
-0x01    ``CLASS_WRITE``   class, 0 to 15                          class entry := write data bits [25:0], data 0
-0x02    ``CLASS_READ``    class, 0 to 15                          data = class entry
-0x03    ``SECRET_WRITE``  word, 0 to 5                            shadow secret word := write data, data 0
-0x04    ``SECRET_READ``   0 to 5 shadow word, 8 to 13 active word  data = the word
-0x05    ``SECRET_COMMIT`` ignored                                 active secret := shadow secret, data 0
-0x06    ``AGING_WRITE``   ignored                                 age limit and time shift := write data, data 0
-0x07    ``AGING_READ``    ignored                                 data = aging register
-0x08    ``COUNTER_READ``  counter, 0 to 7                         data = counter, cleared if key bit 24 is set
-0x09    ``FLUSH``         ignored                                 starts the flush sweep, data 0
-======  ================  ======================================  ==========================================
+======  =================  =======================================  ==============================================
+Opcode  Name               Index                                    Action and response data
+======  =================  =======================================  ==============================================
+0x00    ``NOP``            ignored                                  none, data 0
+0x01    ``CLASS_WRITE``    class, 0 to 15                           class entry := write data bits [25:0], data 0
+0x02    ``CLASS_READ``     class, 0 to 15                           data = class entry
+0x03    ``SECRET_WRITE``   word, 0 to 5                             shadow secret word := write data, data 0
+0x04    ``SECRET_READ``    0 to 5 shadow word, 8 to 13 active word  data = the word
+0x05    ``SECRET_COMMIT``  ignored                                  active secret := shadow secret, data 0
+0x06    ``AGING_WRITE``    ignored                                  age limit and time shift := write data, data 0
+0x07    ``AGING_READ``     ignored                                  data = aging register
+0x08    ``COUNTER_READ``   counter, 0 to 7                          data = counter, cleared if key bit 24 is set
+0x09    ``FLUSH``          ignored                                  starts the flush sweep, data 0
+======  =================  =======================================  ==============================================
 
 An index outside the range of its opcode gives status 2 and changes nothing. An opcode above 0x09 gives status 1 and changes nothing. Both return data 0.
 
@@ -120,14 +120,14 @@ Registers
 
 Class entry (16 entries, reset value 0):
 
-======  =====  =================================================================
-Bits    Name   Meaning
-======  =====  =================================================================
-[15:0]  limit  N of the first-N rule
-[19:16] shift  the every-Nth rule uses N = 2 to the power shift (N from 1 to 32,768)
-[23:20]        zero
-[25:24] mode   0 never mirror, 1 first-N, 2 every-Nth, 3 never mirror
-======  =====  =================================================================
+=======  ======  =====================================================================
+Bits     Name    Meaning
+=======  ======  =====================================================================
+[15:0]   limit   N of the first-N rule
+[19:16]  shift   the every-Nth rule uses N = 2 to the power shift (N from 1 to 32,768)
+[23:20]  (zero)  zero
+[25:24]  mode    0 never mirror, 1 first-N, 2 every-Nth, 3 never mirror
+=======  ======  =====================================================================
 
 ``CLASS_READ`` returns bits [23:20] and [63:26] as zero.
 

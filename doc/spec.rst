@@ -22,19 +22,19 @@ Pipeline
 
 A transfer presented in cycle 0 is loaded into the input registers at edge 1 and leaves the output registers at edge 9, so its output is at the ports in cycle 9. The requirement is at most 10 cycles, and one cycle is held in reserve. Every transfer keeps a fixed slot, so the decision rejoins its metadata without a queue, and a configuration response takes the output slot of its own packet.
 
-=========  =========  =============================================================================
-Stage      Edge       Work
-=========  =========  =============================================================================
-S0 ingress 1          input registers, transfer type decode
-S1 hash    2          key cut into ten 32-bit slices, each slice gives 34 partial parities; secret commit
-S2 hash    3          partials reduced to bucket index 0, bucket index 1 and the fingerprint
-S3 read    4          registered indices drive the read ports of all macros; scrub operation issue
-S4 match   5          read data merged with forwarded entries; fingerprint, valid and age per way; count plus one; compares with the operation ahead
-S5 update  6          hit, reuse or insert decided with the operation directly ahead forwarded; new entry and clear mask built
-S6 write   7          entry and clears written to the macros; sweep writes; class table read
-S7 decide  8          first-N or every-Nth rule; counters; mirror request or response built
-S8 output  9          output registers at the east edge
-=========  =========  =============================================================================
+==========  ====  =============================================================================================================================
+Stage       Edge  Work
+==========  ====  =============================================================================================================================
+S0 ingress  1     input registers, transfer type decode
+S1 hash     2     key cut into ten 32-bit slices, 34 partial parities per slice, secret commit
+S2 hash     3     partials reduced to the two bucket indices and the fingerprint
+S3 read     4     registered indices drive the read ports of all macros, scrub issue
+S4 match    5     read data merged with forwarded entries, match, age and free flags per way, count plus one, compares with the operation ahead
+S5 update   6     hit, reuse or insert decided with the operation directly ahead forwarded, new entry and clear mask built
+S6 write    7     entry and clears written to the macros, sweep writes, class table read
+S7 decide   8     first-N or every-Nth rule, counters, mirror request or response built
+S8 output   9     output registers at the east edge
+==========  ====  =============================================================================================================================
 
 Each slot holds one operation: a data descriptor, a configuration packet, a scrub operation or nothing. A scrub operation is put into an empty slot as it enters S3.
 
@@ -43,17 +43,17 @@ Flow entry
 
 Each table has ``WAYS`` macros, one per way, and one bucket per row (128 buckets). An entry is one 64-bit word.
 
-=======  ==========  =====================================================
-Bits     Field       Meaning
-=======  ==========  =====================================================
-[0]      valid       the entry holds a flow
-[1]      wrapped     the packet count has wrapped at least once
-[21:2]   fingerprint fingerprint of the flow's key
-[37:22]  count       packet count, wrapping at 2 to the power 16
-[53:38]  last_seen   core time of the flow's last packet
-[57:54]  class       sampling class
-[63:58]              written as zero
-=======  ==========  =====================================================
+=======  ===========  ===========================================
+Bits     Field        Meaning
+=======  ===========  ===========================================
+[0]      valid        the entry holds a flow
+[1]      wrapped      the packet count has wrapped at least once
+[21:2]   fingerprint  fingerprint of the flow's key
+[37:22]  count        packet count, wrapping at 2 to the power 16
+[53:38]  last_seen    core time of the flow's last packet
+[57:54]  class        sampling class
+[63:58]  (reserved)   written as zero
+=======  ===========  ===========================================
 
 The macro contents are undefined after power-up and after a reset, so every core reset starts a flush sweep.
 
@@ -172,12 +172,12 @@ All counters update in S7 from the operation in S7, so a counter read sees every
 Clocks, resets and crossings
 ----------------------------
 
-==========  ========  ==========  ========  =======================================
-Clock       Port      func        shift     Domain
-==========  ========  ==========  ========  =======================================
-core        ``clk``   1.000 ns    10.0 ns   everything but the time capture
-time base   ``tb_clk`` 3.200 ns   10.0 ns   time capture register and time-valid flag
-==========  ========  ==========  ========  =======================================
+=========  ==========  ========  =======  =========================================
+Clock      Port        func      shift    Domain
+=========  ==========  ========  =======  =========================================
+core       ``clk``     1.000 ns  10.0 ns  everything but the time capture
+time base  ``tb_clk``  3.200 ns  10.0 ns  time capture register and time-valid flag
+=========  ==========  ========  =======  =========================================
 
 The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops and the result is converted from Gray code to binary there, after which the core time is sliced by ``time_shift`` and registered. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
 
@@ -203,3 +203,45 @@ shift    1            1              both 10.0 ns
 =======  ===========  =============  =========================
 
 The design has full scan. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after the first global placement, in ``SCAN_CHAINS`` chains of one clock domain each, of at most 400 flip-flops. No chain ends on the first stage of a synchronizer. The reset synchronizers and the time-valid flag need an asynchronous clear and stay plain flip-flops. ``scan_en`` is buffered as a tree.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed at RTL freeze.
+
+===================================  ==================
+Quantity                             Value
+===================================  ==================
+standard cells (scan sizes)          4,479 um2
+macros (14 x 8.36 x 33.6 um)         3,933 um2
+core at 46%, 2:1                     191.16 x 95.58 um
+die (one row of margin and more)     195.48 x 97.74 um
+starting utilization                 46.0%
+===================================  ==================
+
+Data flows from west to east. The descriptor pins are on the west edge, and the hash takes the west 64 um beside them, with the input registers and the S0 clock gates in a strip along the edge. Table 0 is a row of seven macros along the north edge and table 1 a row along the south edge. Each row is 7 x 8.36 + 4 x 10 = 98.5 um long: the macro pins lie on one long edge, so macros stand in mirrored pairs whose pins face a 10 um channel, the pairs stand back to back, and the seventh macro faces a channel of its own. Soft placement blockages near the channel mouths keep logic out of the routing entry to the pins. Match and update sit in the 28 um band between the rows, where the read data of all fourteen macros converges. Decide, configuration and the output registers take the remaining 28 um at the east edge beside the mirror pins. The time capture sits at the north-east corner near the ``tb_time`` pins, and the clock root and the root-level gates sit in a box at the centre of the die.
+
+=========================================================  =====  =====
+Pins                                                       Edge   Layer
+=========================================================  =====  =====
+``desc_valid``, ``desc_key``, ``desc_meta``                west   M4
+``mir_valid``, ``mir_type``, ``mir_data``                  east   M4
+``clk``, ``rst_n``, ``tb_clk``, ``tb_rst_n``, ``tb_time``  north  M5
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      south  M5
+=========================================================  =====  =====
+
+Input, output and other port-facing registers are placed in boxes of 6 um beside their pins.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails, straps on M5 that reach the rails through via stacks and cross the macros' M4 supply stripes, and a mesh of M8 and M9 fed at the chip's bumps over the block. No supply shape lies on a reserved M6 or M7 track. The strap pitch was chosen from a static drop estimate at the typical corner with 2 mW per macro: M5 pitches of 5.12, 3.84 and 2.56 um gave 2.9%, 2.2% and 1.3% on VDD, and 2.56 um was taken. The limit is 3% per rail.
+
+Manufacturability rules
+-----------------------
+
+A script reads the installed kit at build time and writes three rules that the flow applies. They only tighten the kit.
+
+* Every cell with five or more signal pins (supply pins are not counted) gets one site of placement padding on each side, before every legalization.
+* One track in five of M6 and of M7, evenly spread over the die, carries a routing obstruction, reserved for the chip's own routes over the block. Global routing loses a fifth of the capacity of those layers to match.
+* Clock nets from the root through the last gating level are routed on M6 and M7, apart from pin access.

@@ -11,7 +11,7 @@ SYNTH_LIBS = $(wildcard $(foreach vt,LVT SLVT RVT,$(PLATFORM_DIR)/lib/NLDM/asap7
              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # synthesis
-$(eval $(call signature,synth,design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/fms_common.sdc, \
+$(eval $(call signature,synth,design.json $(RTL_FILES) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) constraints/fms_common.sdc /opt/signoff/sdc.tcl, \
     $(shell $(SYNTH) --version) $(PLATFORM_DIR)))
 
 $(SYNTH_DIR)/fms.v: $(SIG_DIR)/synth.sig

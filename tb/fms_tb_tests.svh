@@ -62,7 +62,6 @@
 
   task automatic test_reset_core();
     bit [7:0] t[16];
-    bit [63:0] v;
     watchdog_cycles = 20000;
     start();
     class_write(3, 2, 0, 0);
@@ -224,13 +223,13 @@
     for (int i = 12; i < 24; i++)
       check(count_of(600 + i) == 1, $sformatf("idle flow %0d count %0d, not 1", 600 + i, count_of(600 + i)));
     check(mirrors_of(600) == 34 + 10, $sformatf("flow 600 mirrored %0d times, not 44", mirrors_of(600)));
+    check(resp(t) == 24 + 24 + 12, $sformatf("INSERTS reads %0d, not 60", resp(t)));
   endtask
 
   // configuration operations
 
   task automatic test_config();
     bit [7:0] t[64];
-    bit [7:0] u[64];
     bit [63:0] cls_val[16];
     bit [352:0] s;
     localparam int G = 700;

@@ -59,3 +59,11 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/fms.v
 	@cd "$$(realpath $(EQ_DIR))" || exit 1; \
 	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict\|diagnosis" run.log; exit $$status
+
+# commands the flow needs on the machine
+REQUIRED_TOOLS = $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad klayout
+.PHONY: tools-check
+tools-check:
+	@missing=""; \
+	for tool in $(REQUIRED_TOOLS); do command -v $$tool >/dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "missing on this machine:$$missing" >&2; exit 1; fi

@@ -61,3 +61,24 @@ export SCAN_CHAIN_LIMIT = 400
 export SIGNAL_LAYERS = M2-M7
 export SETUP_MARGIN = 0
 export UNIT_BANDS = hash ^u_hash\. hash secret ^u_config\.(secret|g_shadow) hash match ^u_match\. centre update ^u_update\. centre decide ^u_decide\. east class ^u_config\.g_class east
+
+# clock tree
+export BACKEND_THREADS = 8
+export FAST_LIBS = $(call corner_libs,FF)
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_MAX_SKEW = 25
+export CLOCK_MAX_SLEW = 50
+export HOLD_MARGIN = 5
+
+# routing
+export ROUTE_ITERATIONS = 100
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export KIT_RCX = $(abspath $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules)
+
+# stream and views
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_BLACK_BOXES = ^fakeregfile_

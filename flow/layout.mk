@@ -38,7 +38,7 @@ define layout_run
 	STAGE_DIR=$(abspath $(2)) INPUT_DB=$(abspath $(3)) NETLIST=$(abspath $(NETLIST)) $(PNR) -exit $(1) > $(2)/stage.log 2>&1 \
 	  || { tail -n 30 $(2)/stage.log; echo "$(2): failed, see $(2)/stage.log"; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(2)/runtime.txt
-	@grep -E '^(floorplan|macros|supply|constraints|mfg|pdn|scan|stitch|place|timing):' $(2)/stage.log || true
+	@grep -E '^(floorplan|macros|supply|constraints|mfg|pdn|scan|stitch|place|timing|cts|route|final):' $(2)/stage.log || true
 endef
 
 # manufacturability rules
@@ -149,3 +149,68 @@ layout-check: $(LAYOUT_BUILD)/place/fms.def
 	done; \
 	echo "layout-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# back end: clock tree, routing, final views
+BACKEND_SETTINGS = $(KIT_SETTINGS) FAST_LIBS BACKEND_THREADS SIGNAL_LAYERS SETUP_MARGIN HOLD_MARGIN
+CTS_SETTINGS = $(BACKEND_SETTINGS) CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW
+ROUTE_SETTINGS = $(BACKEND_SETTINGS) ROUTE_ITERATIONS ANTENNA_MARGIN FILL_CELLS
+BACKEND_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
+
+.PHONY: cts grt route final layout-final
+
+$(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules: $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+	cp $(PLATFORM_DIR)/rcx_patterns.rules $@
+
+# clock tree
+cts: $(LAYOUT_BUILD)/cts/fms.odb
+
+$(LAYOUT_BUILD)/cts/inputs.sig: $(LAYOUT_BUILD)/place/fms.odb $(LAYOUT_SDC) flow/cts.tcl flow/corners.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/place/fms.odb $(LAYOUT_SDC) flow/cts.tcl $(BACKEND_COMMON),$(CTS_SETTINGS))
+
+$(LAYOUT_BUILD)/cts/fms.odb: $(LAYOUT_BUILD)/cts/inputs.sig
+	$(call layout_run,flow/cts.tcl,$(@D),$(LAYOUT_BUILD)/place/fms.odb)
+
+# global route
+# overflow over the adjusted capacity passes only where the router finds free tracks (GRT-9010)
+grt: $(LAYOUT_BUILD)/grt/fms.odb
+
+$(LAYOUT_BUILD)/grt/inputs.sig: $(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl flow/corners.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS))
+
+$(LAYOUT_BUILD)/grt/fms.odb: $(LAYOUT_BUILD)/grt/inputs.sig
+	$(call layout_run,flow/global_route.tcl,$(@D),$(LAYOUT_BUILD)/cts/fms.odb)
+	@if grep 'GRT-9010' $(@D)/stage.log | tail -n 1 | grep -qv 'all have free tracks'; then \
+	  rm -f $@; echo "$(@D): overflow on edges without free tracks, see $(@D)/congestion.rpt"; exit 1; fi
+
+# detailed route, antennas and fill
+route: $(LAYOUT_BUILD)/route/fms.odb
+
+$(LAYOUT_BUILD)/route/inputs.sig: $(LAYOUT_BUILD)/grt/fms.odb $(LAYOUT_SDC) flow/detail_route.tcl flow/corners.tcl layout-force
+	$(call layout_signature,$(LAYOUT_BUILD)/grt/fms.odb $(LAYOUT_SDC) flow/detail_route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS))
+
+$(LAYOUT_BUILD)/route/fms.odb: $(LAYOUT_BUILD)/route/inputs.sig
+	$(call layout_run,flow/detail_route.tcl,$(@D),$(LAYOUT_BUILD)/grt/fms.odb)
+
+# final views of the routed design: DEF, netlist, extracted timing, GDS and picture
+ROUTED_DB ?= $(LAYOUT_BUILD)/route/fms.odb
+final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png
+
+$(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules layout-force
+	$(call layout_signature,$(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl $(BACKEND_COMMON) $(KIT_RCX),$(BACKEND_SETTINGS))
+
+$(LAYOUT_BUILD)/final/fms.odb: $(LAYOUT_BUILD)/final/inputs.sig
+	$(call layout_run,flow/final.tcl,$(@D),$(ROUTED_DB))
+
+$(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.v: $(LAYOUT_BUILD)/final/fms.odb
+
+$(LAYOUT_BUILD)/final/fms.gds: $(LAYOUT_BUILD)/final/fms.def scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py --def $< --tech $(KLAYOUT_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --black-box '$(GDS_BLACK_BOXES)' --output $@
+
+$(LAYOUT_BUILD)/final/fms.png: $(LAYOUT_BUILD)/final/fms.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_IMAGE=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
+	  > $(LAYOUT_BUILD)/final/picture.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/final/picture.log; exit 1; }
+
+layout-final: final

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+check_constraints
+source $::env(KIT_RC)
+
+mfg_routing_layers $::env(SIGNAL_LAYERS)
+mfg_routing_adjustment
+mfg_apply_padding
+route_trunk_on_trunk_layers
+set dir $::env(STAGE_DIR)
+
+file delete $dir/congestion.rpt
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
+estimate_parasitics -global_routing
+report_stage_timing route
+
+# repair on the routes
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# the repair moved cells and added buffers: a full route again costs seconds here
+file delete $dir/congestion.rpt
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing repaired
+report_stage_paths
+report_trunk_guides
+
+global_connect
+check_supply
+write_db $dir/fms.odb
+report_overflow $dir/congestion.rpt

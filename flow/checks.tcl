@@ -140,3 +140,10 @@ proc check_supply {{grid full}} {
     }
     puts "supply: every supply pin connected"
 }
+
+# Both sign-off modes hold test_mode constant, and the flow constraints leave it free. Its
+# path through the scan_out gates is then timed port to port within one clk period, which
+# no mode has, so it is cut here for the flow alone.
+proc cut_test_mode_to_scan_out {} {
+    set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
+}

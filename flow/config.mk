@@ -57,6 +57,7 @@ export SCAN_DOMAINS = clk 11 tb_clk 1
 export SCAN_COLUMN_WIDTH = 4
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 export SCAN_CHAIN_LIMIT = 400
 export SIGNAL_LAYERS = M2-M7
 export SETUP_MARGIN = 0
@@ -71,6 +72,11 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 25
 export CLOCK_MAX_SLEW = 50
 export HOLD_MARGIN = 5
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# The timer here read the reset assertion paths 85 ps better than sign-off, whose extraction
+# gives those nets about twice the load, so setup repair after the tree aims this much higher.
+export BACKEND_SETUP_MARGIN = 40
 
 # routing
 export ROUTE_ITERATIONS = 100

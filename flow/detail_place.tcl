@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(LAYOUT_SDC)
+cut_test_mode_to_scan_out
 check_constraints
 source $::env(KIT_RC)
 

@@ -138,6 +138,8 @@ proc port_net {name} {
     return $net
 }
 
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+set test_mode [port_net test_mode]
 set chain_file [open $::env(STAGE_DIR)/chains.txt w]
 foreach chain $chains {
     lassign $chain index clock order
@@ -161,7 +163,18 @@ foreach chain $chains {
     }
     set tie_net [$input getNet]
     $input disconnect
-    $input connect $previous
+
+    # In functional mode the chains run with the logic, and the interface promises a low
+    # scan_out there, so each chain reaches its port through an AND with test_mode.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    lassign [$port_buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $gated
+    $input connect $gated
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
         set tie [driver_of $tie_net]
         if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {

@@ -531,7 +531,27 @@ def check_chains(check, layout, masters, settings, chain_file):
                 out = pin_net.get((inst, "Y"))
                 if out:
                     found.extend(onward(out, depth + 1))
+            elif depth < 6 and gated_by_test_mode(inst, pin):
+                out = pin_net.get((inst, "Y"))
+                if out:
+                    found.extend(onward(out, depth + 1))
         return found
+
+    # each chain reaches its port through an AND with test_mode
+    def gated_by_test_mode(inst, pin):
+        if pin != "A" or not master(inst).startswith("AND2"):
+            return False
+        net = pin_net.get((inst, "B"))
+        for _ in range(8):
+            if net is None:
+                return False
+            if ("PIN", "test_mode") in layout.nets.get(net, []):
+                return True
+            source = driver(net)
+            if source is None or not PASS_THROUGH.match(master(source[0])):
+                return False
+            net = input_net(source[0], ["A"])
+        return False
 
     scan_flops = {name for name, comp in layout.components.items() if comp["master"].startswith("SDFH")}
     limit = int(settings["SCAN_CHAIN_LIMIT"])

@@ -142,3 +142,35 @@ proc count_markers {file} {
     close $channel
     return $count
 }
+
+# Every port that switches meets a buffer or a register first. Repair takes some of the
+# synthesized port buffers away, so the bare ones get a buffer again here.
+proc buffer_bare_ports {cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk tb_clk}} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [$iterm getInst]
+            set name [[$master getMaster] getName]
+            if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} {
+                continue
+            }
+            if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {![regexp {^(BUF|TIE)} $name] && ![[$master getMaster] isSequential]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            incr count
+            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer_$count -net_name port_net_$count
+        }
+    }
+    puts "cts: $count ports buffered"
+}

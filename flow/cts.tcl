@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(LAYOUT_SDC)
+cut_test_mode_to_scan_out
 check_constraints
 source $::env(KIT_RC)
 
@@ -44,12 +45,14 @@ detailed_placement
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
+cut_test_mode_to_scan_out
 estimate_parasitics -placement
 report_stage_timing tree
 
 # repair at both corners
+buffer_bare_ports $::env(PORT_BUFFER)
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

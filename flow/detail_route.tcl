@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
+cut_test_mode_to_scan_out
 check_constraints
 source $::env(KIT_RC)
 

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
+cut_test_mode_to_scan_out
 check_constraints
 source $::env(KIT_RC)
 
@@ -19,7 +20,7 @@ report_stage_timing route
 
 # repair on the routes
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -107,9 +107,7 @@ idle-power-activity:
 
 # $(call power_analysis,full activity,idle activity,folder)
 define power_analysis
-	$(call check_inputs,$(CHECK_DEF) $(CHECK_NETLIST) $(1) $(2) $(CHECK_SPEF))
-	@test -n "$(CHECK_SPEF)" -o "$(CHECK_STAGE)" = "$(BUILD)/place" \
-	  || { echo "missing input: the typical-corner SPEF of $(CHECK_STAGE)"; exit 1; }
+	$(call check_inputs,$(CHECK_DEF) $(CHECK_NETLIST) $(1) $(2))
 	@mkdir -p $(3)
 	cp $(PLATFORM_DIR)/setRC.tcl $(3)/setRC.tcl
 	$(PYTHON) scripts/idle_power.py pins --saif $(1) --scope power_top/bench/dut --netlist $(CHECK_NETLIST) \
@@ -128,7 +126,14 @@ define power_analysis
 	$(call judged,$(PYTHON) scripts/idle_power.py judge --full $(3)/full.rpt --idle $(3)/idle.rpt,$(3)/result.txt)
 endef
 
-check-idle-power: idle-power-activity
+# the layout's own parasitics come first, so a missing SPEF fails before the simulations
+.PHONY: idle-power-parasitics
+idle-power-parasitics:
+	$(call check_inputs,$(CHECK_DEF) $(CHECK_SPEF))
+	@test -n "$(CHECK_SPEF)" -o "$(CHECK_STAGE)" = "$(BUILD)/place" \
+	  || { echo "missing input: the typical-corner SPEF of $(CHECK_STAGE)"; exit 1; }
+
+check-idle-power: idle-power-parasitics idle-power-activity
 	$(call power_analysis,$(POWER_WORK)/full.saif,$(POWER_WORK)/idle.saif,$(POWER_WORK))
 
 # clock trunk layers in the routed DEF
@@ -166,7 +171,11 @@ checks:
 # Each case makes a faulty input from a good file of the build, runs its check on it, and
 # expects the check to fail with the text on the case's 'expect' line.
 CASES_DIR := $(CHECKS_DIR)/cases
-CASE_DEF ?= $(BUILD)/place/fms.def
+# the layout cases start from the placed design, which needs no SPEF for its power
+CASE_STAGE ?= $(BUILD)/place
+CASE_DEF ?= $(CASE_STAGE)/fms.def
+CASE_POWER = CHECK_STAGE=$(CASE_STAGE) CHECK_NETLIST=$(CASE_STAGE)/fms.v CHECK_DEF=$(CASE_DEF) \
+  POWER_WORK=$(CASES_DIR)/idle_power_gates_open/good
 
 # $(call expect_case,name,check target,variable settings,expected text)
 define expect_case
@@ -188,7 +197,7 @@ CHECK_CASES = scan_shift_enable_cut xprop_output_register_open slvt_share_flavou
 checks-selftest:
 	rm -rf $(CASES_DIR)
 	mkdir -p $(addprefix $(CASES_DIR)/,$(CHECK_CASES))
-	$(call check_inputs,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CASE_DEF))
+	$(call check_inputs,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CASE_DEF) $(CASE_STAGE)/fms.v)
 
 	$(PYTHON) tests/cases/scan_shift_enable_cut.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	  --output $(CASES_DIR)/scan_shift_enable_cut/fms.v
@@ -205,11 +214,11 @@ checks-selftest:
 	$(call expect_case,slvt_share_flavour_swap,check-slvt,CHECK_NETLIST=$(CASES_DIR)/slvt_share_flavour_swap/fms.v \
 	  SLVT_WORK=$(CASES_DIR)/slvt_share_flavour_swap,$(call case_expect,tests/cases/slvt_share_flavour_swap.sed))
 
-	$(CHECK_MAKE) idle-power-activity POWER_WORK=$(CASES_DIR)/idle_power_gates_open/good
-	$(PYTHON) tests/cases/idle_power_gates_open.py --netlist $(CHECK_NETLIST) \
+	$(CHECK_MAKE) idle-power-activity $(CASE_POWER)
+	$(PYTHON) tests/cases/idle_power_gates_open.py --netlist $(CASE_STAGE)/fms.v \
 	  --full $(CASES_DIR)/idle_power_gates_open/good/full.saif --idle $(CASES_DIR)/idle_power_gates_open/good/idle.saif \
 	  --output $(CASES_DIR)/idle_power_gates_open/idle.saif
-	$(call expect_case,idle_power_gates_open,idle-power-case,POWER_WORK=$(CASES_DIR)/idle_power_gates_open/good \
+	$(call expect_case,idle_power_gates_open,idle-power-case,$(CASE_POWER) \
 	  POWER_CASE_IDLE=$(CASES_DIR)/idle_power_gates_open/idle.saif POWER_CASE_WORK=$(CASES_DIR)/idle_power_gates_open,\
 	  $(call case_expect,tests/cases/idle_power_gates_open.py))
 
@@ -241,5 +250,5 @@ checks-selftest:
 POWER_CASE_IDLE ?=
 POWER_CASE_WORK ?= $(CASES_DIR)/power
 .PHONY: idle-power-case
-idle-power-case:
+idle-power-case: idle-power-parasitics
 	$(call power_analysis,$(POWER_WORK)/full.saif,$(POWER_CASE_IDLE),$(POWER_CASE_WORK))

@@ -101,6 +101,7 @@ def command_pins(args):
         fail(str(error))
     missing = []
     unknown_nets = 0
+    written = 0
     lines = [
         "(SAIFILE",
         '(SAIFVERSION "2.0")',
@@ -133,6 +134,7 @@ def command_pins(args):
                 continue
             entries.append(f"({escape(pin)} {states(nets[net])})")
         if entries:
+            written += 1
             lines.append(f"(INSTANCE {escape(instance.name)}")
             lines.append("(NET " + " ".join(entries) + ")")
             lines.append(")")
@@ -144,7 +146,7 @@ def command_pins(args):
         fail(f"{args.saif}: {len(set(missing))} nets of the netlist have no activity, {sorted(set(missing))[:5]}")
     Path(args.output).write_text("\n".join(lines) + "\n")
     print(f"idle_power: {len(nets)} nets from {args.saif}, {unknown_nets} unknown for part of the window, "
-          f"{len(netlist.instances)} instances written")
+          f"pins of {written} instances written")
 
 
 # the two reports

@@ -214,3 +214,36 @@ $(LAYOUT_BUILD)/final/fms.png: $(LAYOUT_BUILD)/final/fms.def scripts/layout_pict
 	  > $(LAYOUT_BUILD)/final/picture.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/final/picture.log; exit 1; }
 
 layout-final: final
+
+# hand-off views of the final layout
+HANDOFF = $(LAYOUT_BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+handoff_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fms_$(corner).lib) $(HANDOFF)/fms_shift.sdc \
+  $(HANDOFF)/fms.gds $(HANDOFF)/fms.v $(HANDOFF)/chains.txt
+
+# the mode SDCs without set_driving_cell, beside the files they source
+$(HANDOFF)/sdc/fms_%.sdc: constraints/fms_%.sdc constraints/fms_common.sdc
+	@mkdir -p $(@D)
+	for file in constraints/fms_*.sdc; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF)/fms_%.lib: $(LAYOUT_BUILD)/final/fms.odb $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$(abspath $(HANDOFF)/sdc/fms_func.sdc) \
+	  STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) $(PNR) -exit flow/handoff.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+$(HANDOFF)/fms_shift.sdc: $(LAYOUT_BUILD)/final/fms.odb $(HANDOFF)/sdc/fms_shift.sdc flow/handoff_sdc.tcl
+	HANDOFF_SDC=$(abspath $(HANDOFF)/sdc/fms_shift.sdc) STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) \
+	  $(PNR) -exit flow/handoff_sdc.tcl > $(@D)/shift.log 2>&1 || { tail -n 20 $(@D)/shift.log; exit 1; }
+
+$(HANDOFF)/fms.gds: $(LAYOUT_BUILD)/final/fms.gds
+	cp $< $@
+
+$(HANDOFF)/fms.v: $(LAYOUT_BUILD)/final/fms.v
+	cp $< $@
+
+$(HANDOFF)/chains.txt: $(LAYOUT_BUILD)/stitch/chains.txt
+	cp $< $@

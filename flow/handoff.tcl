@@ -1,0 +1,25 @@
+# One corner a session: with several loaded, the fast view takes the slow clock-to-output
+set_thread_count $::env(BACKEND_THREADS)
+set corner $::env(HANDOFF_CORNER)
+set dir $::env(STAGE_DIR)
+
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_liberty $::env(MACRO_LIB)
+read_db $::env(INPUT_DB)
+
+# the view SDC is the mode's own with set_driving_cell taken out, so that no arc carries a
+# driver that the chip's own top supplies
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+write_spef $dir/fms_$corner.spef
+write_timing_model -library_name fms_$corner -cell_name fms $dir/fms_$corner.lib
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $dir/fms.lef
+    write_sdc -no_timestamp $dir/fms_func.sdc
+}
+puts "handoff: $corner views in $dir"

@@ -8,10 +8,10 @@ sign-off run. Area is the standard-cell area without fill, taps and macros.
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC markers   Area (um2)
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
-1      grt         -41.2      -599   +19.4     +5.2      7 edges, free                 
-1      sign-off    -21.8      -107   +4.6 (all corners)  7 edges, free   1,259         4,644
-2      grt         -47.2      -1285  +27.6     +6.4      7 edges, free                 
-2      sign-off    -28.5      -103   met                 7 edges, free   1,267         
+1      grt         -41.2      -599   +19.4     +5.2      7 edges, free   n/a           n/a
+1      sign-off    -21.8      -107   +4.6      +4.6      7 edges, free   1,259         4,644
+2      grt         -47.2      -1285  +27.6     +6.4      7 edges, free   n/a           n/a
+2      sign-off    -28.5      -103   +7.3      +7.3      7 edges, free   1,258         4,690
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
-The records: ``backend_first_route.rst`` (run 1) and ``backend_second_route.rst`` (run 2).
+Sign-off gives one hold figure, the least over every corner. The records: ``backend_first_route.rst`` (run 1) and ``backend_second_route.rst`` (run 2).

@@ -24,10 +24,12 @@ set_max_delay $tb_clk_period -ignore_clock_latency -from [get_clocks tb_clk] -to
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n asserts asynchronously and is released through its synchronizer, so its path is bounded by one clk period and has no removal check
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# the synchronizer output stays low through the second clk edge after rst_n falls, so every register sees the reset
+# when its path from the pin takes at most one clk period. The port's input delay is added to the bound because
+# the path counts from that delay and not from the pin. The release reaches only the synchronizer, so no removal check.
+set_max_delay [expr {$clk_period + $reset_input_delay}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # tb_rst_n is bounded the same way against tb_clk
-set_max_delay $tb_clk_period -ignore_clock_latency -from [get_ports tb_rst_n]
+set_max_delay [expr {$tb_clk_period + $reset_input_delay}] -ignore_clock_latency -from [get_ports tb_rst_n]
 set_false_path -hold -from [get_ports tb_rst_n]

@@ -1,5 +1,6 @@
 set clk_period 1000
 set tb_clk_period 3200
+set reset_input_delay 500
 
 # functional mode
 # scan shift and the reset bypass are off in functional mode. The layout flow sets test_pins_free to leave both pins timed, so that shift paths get hold repair.
@@ -28,9 +29,9 @@ set_input_delay {*}$timebase -max 1300 [get_ports tb_time*]
 
 # resets and test pins
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode}]
-set_input_delay {*}$core -max 500 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$core -max $reset_input_delay [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$timebase -min 0 [get_ports tb_rst_n]
-set_input_delay {*}$timebase -max 500 [get_ports tb_rst_n]
+set_input_delay {*}$timebase -max $reset_input_delay [get_ports tb_rst_n]
 
 # scan chains
 # chains 0 to 10 hold clk registers and chain 11 holds the tb_clk registers

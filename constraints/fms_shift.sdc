@@ -1,5 +1,6 @@
 set clk_period 10000
 set tb_clk_period 10000
+set reset_input_delay 3000
 
 # scan shift mode
 # scan_en selects the scan inputs and test_mode bypasses the reset synchronizers while the chains shift

@@ -16,7 +16,7 @@ PDN_SETTINGS = $(KIT_SETTINGS) MACRO_MASTER MACRO_HALO SUPPLY_STRAP_WIDTH SUPPLY
 PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS SETUP_MARGIN UNIT_BANDS
 STITCH_SETTINGS = $(KIT_SETTINGS) SCAN_CHAINS SCAN_DOMAINS SCAN_CHAIN_LIMIT SCAN_COLUMN_WIDTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_OUT_GATE
 
-LAYOUT_COMMON = flow/load.tcl flow/checks.tcl $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+LAYOUT_COMMON = flow/load.tcl flow/checks.tcl $(LAYOUT_BUILD)/rules/mfg_rules.tcl $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: rules floorplan pdn scan gpl stitch place layout-check layout-picture layout-ir layout-force
 layout-force:

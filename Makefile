@@ -44,17 +44,24 @@ help:
 	@echo "make early-synth   early sign-off on the synthesized netlist"
 	@echo "make bench         sign-off's lock, design and testbench checks"
 	@echo "make mutants       sign-off's mutant check of the testbench"
+	@echo "make coverage      sign-off's line and branch coverage of the testbench"
+	@echo "make final         every stage through routing, $(BUILD)/final/fms.def, fms.v and fms.gds"
+	@echo "make handoff       hand-off views: Liberty and SPEF per corner, LEF, SDC per mode, GDS, netlist, chains"
+	@echo "make checks        the project's own sign-off scripts on the latest stage"
+	@echo "make signoff       the routed layout, its hand-off views, the whole sign-off run and the own scripts"
+	@echo "make record        the whole sign-off run, with its figures written to runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
 
 include flow/config.mk
 include tools/flow.mk
 include flow/layout.mk
+include tools/checks.mk
 
 .PHONY: synth
 synth: $(BUILD)/synth/fms.v
 
 # sign-off runs
-.PHONY: early early-synth bench mutants ci
+.PHONY: early early-synth bench mutants coverage signoff record ci
 
 early: $(BUILD)/place/fms.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/fms.def -j $(SIGNOFF_THREADS) --out $(BUILD)/early/place
@@ -68,8 +75,20 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/mutants
 
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/coverage
+
+# the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
+signoff: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory checks CHECK_STAGE=$(BUILD)/final CHECK_SPEF=$(BUILD)/handoff/fms_typical.spef
+
+record: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full
+
 ci:
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory layout-check

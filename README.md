@@ -24,6 +24,10 @@ The design is **not signed off**. The table gives each target of the specificati
 | Starting utilization | 46% | 46.04% | `make layout-check`, commit d6d319f |
 | Cells (estimate about 50,000) | bound 100,000 | 30,128 at synthesis | `make synth`, commit 6288165 |
 
+## RTL freeze
+
+The RTL is frozen at commit 027de18, the last change to `rtl/`. The testbench passes on it in the simulators and at gate level, coverage and mutants pass, and the whole sign-off runs on the routed layout called for no RTL change. The outline (die 195.48 x 97.74 um, core 191.16 x 95.58 um) is fixed with it. A later RTL change needs a reason from a report, a review or a failing test.
+
 ## Building
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the design tools listed with their versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.

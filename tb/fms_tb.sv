@@ -104,8 +104,18 @@ module fms_tb;
       tb_sync1 = 1'b0;
       tb_sync2 = 1'b0;
     end
-    in_reset = !tb_sync2;
-    if (!in_reset) begin
+    in_reset = (test_mode === 1'b1) ? tb_rst_n !== 1'b1 : !tb_sync2;
+    if (!in_reset && test_mode === 1'b1) begin
+      // bypassed: the first edge with tb_rst_n high captures and the next sets the time-valid flag,
+      // after which aging resumes within 6 clk cycles
+      tb_up++;
+      m.capture(cycle + 1, tb_time, 1'b1, tb_up == 1);
+      if (tb_up == 1) begin
+        m.tv_event(cycle + 1, TV_UNKNOWN);
+        tb_release_cycle = cycle + 1;
+      end
+      if (tb_up == 2) m.tv_event(cycle + 1 + 6, TV_ON);
+    end else if (!in_reset) begin
       tb_up++;
       m.capture(cycle + 1, tb_time, tb_up > 2, tb_up == 1);
       if (tb_up == 3) m.tv_event(cycle + 1 + 6, TV_ON);
@@ -139,7 +149,8 @@ module fms_tb;
       rst_sync1 = 1'b0;
       rst_sync2 = 1'b0;
     end
-    reset_here = !rst_sync2;
+    // in test mode the synchronous resets follow rst_n at every edge
+    reset_here = (test_mode === 1'b1) ? rst_n !== 1'b1 : !rst_sync2;
     if (rst_n === 1'b1) begin
       rst_sync2 = rst_sync1;
       rst_sync1 = 1'b1;
@@ -165,12 +176,12 @@ module fms_tb;
     out_t e;
     e = m.expected(cycle);
     compared++;
-    if ($isunknown({mir_valid, mir_type, mir_data, scan_out})) begin
-      sc.fail($sformatf("unknown output: valid %b type %b data %h scan_out %b", mir_valid, mir_type, mir_data,
-                        scan_out));
+    if ($isunknown({mir_valid, mir_type, mir_data})) begin
+      sc.fail($sformatf("unknown output: valid %b type %b data %h", mir_valid, mir_type, mir_data));
       return;
     end
-    if (scan_out !== 12'd0) sc.fail($sformatf("scan_out %h in functional mode", scan_out));
+    // the netlist passes the chain ends to scan_out in test mode
+    if (test_mode !== 1'b1 && scan_out !== 12'd0) sc.fail($sformatf("scan_out %b in functional mode", scan_out));
     if (mir_valid !== 1'b1 && (mir_type !== 1'b0 || mir_data !== 96'd0))
       sc.fail($sformatf("mir_type %b mir_data %h while mir_valid is low", mir_type, mir_data));
     if ({mir_valid, mir_type, mir_data} !== {e.valid, e.kind, e.data})
@@ -235,7 +246,8 @@ module fms_tb;
         IT_TB_RUN: tb_run = it.arg[0];
         IT_WAIT_TB_UP:
           if (tb_release_cycle > cycle) begin
-            drive_idle();
+            if (busy_mode) drive_nop();
+            else drive_idle();
             return;
           end
         // busy until the next empty slot is far from a scrub request, so its scrub slot is exact

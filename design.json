@@ -29,7 +29,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_time", "+test=reset_interplay",
-                 "+test=config", "+test=flush", "+test=collide", "+test=wrap", "+test=aging", "+test=dr1"]
+                 "+test=config", "+test=flush", "+test=collide", "+test=wrap", "+test=aging", "+test=dr1",
+                 "+test=testmode"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fms_model.sv",

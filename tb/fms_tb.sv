@@ -425,6 +425,7 @@ module fms_tb;
       "wrap": test_wrap();
       "aging": test_aging();
       "dr1": test_dr1();
+      "testmode": test_testmode();
       default: begin
         $display("BENCH ERROR unknown test %s", test_name);
         $display("BENCH FAIL");

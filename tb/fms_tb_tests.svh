@@ -800,3 +800,97 @@
     check(resp(t[CNT_MIRRORS]) == 16, "mirror count after power-up");
     for (int c = 0; c < 16; c++) check(count_of(3000 + c) == 2, "mirror count of a class");
   endtask
+
+  // test mode with scan_en low: both resets act and release straight from their ports
+
+  task automatic test_testmode();
+    bit [7:0] t[12];
+    localparam int Z = 1250;
+    localparam bit [47:0] HELD = 48'h0000_0777_1000;
+    watchdog_cycles = 8000;
+    test_mode = 1'b1;
+
+    // power-up: the first edge that samples rst_n high ends the reset
+    idle(6);
+    action(IT_TB_RST_RELEASE);
+    idle(3);
+    desc(flow_key(1201), 1201, 4'd3);
+    action(IT_RST_RELEASE);
+    desc(flow_key(1202), 1202, 4'd3);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_CONFIG));
+    fill(130);
+
+    // traffic as in functional mode, with idle gaps for the scrubber
+    class_write(1, 1, 4);
+    class_write(3, 2, 0, 0);
+    class_write(5, 2, 0, 3);
+    class_write(9, 1, 16);
+    fill(4);
+    for (int k = 0; k < 4; k++) begin
+      mixed_traffic(400, 97, 1400, 200);
+      idle(80);
+    end
+
+    // one-cycle core reset with mirror requests in flight
+    for (int i = 0; i < 40; i++) desc(flow_key(1300 + i % 4), 1300 + i % 4, 4'd3);
+    action(IT_RST);
+    desc(flow_key(1300), 1300, 4'd3);
+    action(IT_RST_RELEASE);
+
+    // cycles r to r + 124 untracked, r + 125 tracked
+    desc(flow_key(1310), 1310, 4'd3);
+    class_write(3, 2, 0, 0);
+    t[2] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
+    for (int i = 0; i < 122; i++) desc(flow_key(1311), 1311, 4'd3);
+    desc(flow_key(1312), 1312, 4'd3);
+    desc(flow_key(1312), 1312, 4'd3);
+    t[3] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
+    t[4] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    t[5] = cfg(OP_COUNTER_READ, 8'(CNT_CONFIG));
+    settle(12);
+    check(resp(t[0]) == 1, $sformatf("DESCRIPTORS after power-up reads %0d, not 1", resp(t[0])));
+    check(resp(t[1]) == 1, $sformatf("CONFIG after power-up reads %0d, not 1", resp(t[1])));
+    check(resp(t[2]) == 1, $sformatf("DESCRIPTORS after the pulse reads %0d, not 1", resp(t[2])));
+    check(resp(t[3]) == 123, $sformatf("UNTRACKED after the sweep reads %0d, not 123", resp(t[3])));
+    check(resp(t[4]) == 1, $sformatf("INSERTS after the sweep reads %0d, not 1", resp(t[4])));
+    check(resp(t[5]) == 4, $sformatf("CONFIG after the pulse reads %0d, not 4", resp(t[5])));
+    check(mirrors_of(1310) == 0 && mirrors_of(1311) == 0, "descriptor inside the reset sweep was mirrored");
+    check(mirrors_of(1312) == 2 && count_of(1312) == 2,
+          $sformatf("first tracked flow: %0d mirrors, last count %0d", mirrors_of(1312), count_of(1312)));
+
+    // time-base reset with the slots busy and the time held, so nothing ages before a probe
+    busy_mode = 1'b1;
+    void'(cfg(OP_FLUSH));
+    fill(132);
+    steer_secret();
+    class_write(3, 2, 0, 0);
+    aging_write(100, 0);
+    action(IT_TIME_COUNT, 0);
+    time_load(HELD);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    fill(8);
+
+    // a new time during the reset is not captured, so Z stays live
+    action(IT_TB_RST);
+    fill(12);
+    time_load(HELD + 48'd1000);
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    fill(8);
+
+    // captured at the first tb_clk edge after the release; Z is probed in S4 ten cycles after the clk edge
+    // that follows it, where aging has resumed in test mode and not yet through the synchronizers
+    action(IT_TB_RST_RELEASE);
+    action(IT_WAIT_TB_UP);
+    fill(6);
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    fill(6);
+    desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(resp(t[7]) == resp(t[6]) + 2, $sformatf("%0d inserts of Z across the time-base reset, not 2",
+                                                   resp(t[7]) - resp(t[6])));
+    check(mirrors_of(Z) == 4, $sformatf("flow Z mirrored %0d times, not 4", mirrors_of(Z)));
+    expect_at(Z, 0, 50, 0, 2, "Z after the time-base reset");
+  endtask

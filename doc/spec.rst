@@ -113,9 +113,9 @@ second ahead              S5 register      S4 merge, by table, bucket and way
 directly ahead            S5 register      S5, in the same cycle
 ========================  ===============  ===============================================
 
-The S5 loop is the hardest path of the block. S4 does the long work ahead of it: it merges the forwarded entries, computes the age, match and free flags of every way, forms count plus one for every way, counts free ways and finds the lowest and second lowest free way in each bucket, and compares the descriptor's buckets and fingerprint with those of the operation directly ahead. S5 then only adjusts those results for the one write and the clear mask of the operation directly ahead, selects the way, and builds the new entry. When the operation ahead is a packet of the same flow, the new count is the forwarded count plus one, computed from the S5 register in parallel with the selection.
+The S5 loop is the hardest path of the block. S4 does the long work ahead of it: it merges the forwarded entries, computes the age, match and free flags of every way, forms count plus one for every way, and compares the descriptor's buckets and fingerprint with those of the operation directly ahead. S5 adjusts the flags for the one write and the clear mask of the operation directly ahead, counts the free ways of each bucket, selects the way and builds the new entry. The free counts stay in S5 because the operation ahead can clear a way that is not free in the view of the one behind it (after the time-valid flag drops, for example), so counts formed in S4 could not be corrected exactly. When the operation ahead is a packet of the same flow, the new count is the forwarded count plus one, computed from the S5 register in parallel with the selection.
 
-The age limit is at least 1 and the core time advances by at most one unit per cycle, so an entry written by the operation directly ahead is never aged.
+An entry written by the operation directly ahead is checked for age like any other, so a jump of the time input is handled exactly.
 
 Sampling
 --------

@@ -111,15 +111,69 @@ proc snap_site {x} {
     expr {$core_x + ceil(($x - $core_x) / $site_width - 1e-6) * $site_width}
 }
 
+# pin column of the macro, west side, in database units
+set pin_west_edge [$macro_master getWidth]
+set pin_east_edge 0
+foreach mterm [$macro_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set pin_west_edge [expr {min($pin_west_edge, [$box xMin])}]
+            set pin_east_edge [expr {max($pin_east_edge, [$box xMax])}]
+        }
+    }
+}
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set pin_clearance [expr {round(0.006 * $units)}]
+
+# The pin column must lie between two M5 tracks. Where a track runs over the pins, the
+# router drops its vias onto them, and their M4 pads reach the ends of the macro's supply
+# stripes 24 nm inside the edge (shorts and spacing faults at every pin). 6 nm of clearance
+# to the nearest track is the phase of the columns that routed clean.
+proc pins_between_tracks {x side} {
+    global units macro_master pin_west_edge pin_east_edge m5_origin m5_pitch pin_clearance
+    set x [expr {round($x * $units)}]
+    if {$side eq "west"} {
+        set low [expr {$x + $pin_west_edge}]
+        set high [expr {$x + $pin_east_edge}]
+    } else {
+        set low [expr {$x + [$macro_master getWidth] - $pin_east_edge}]
+        set high [expr {$x + [$macro_master getWidth] - $pin_west_edge}]
+    }
+    set offset [expr {($low - $m5_origin) % $m5_pitch}]
+    expr {$offset >= $pin_clearance && $offset + $high - $low + $pin_clearance <= $m5_pitch}
+}
+
+proc snap_slot {x side} {
+    global site_width
+    set x [snap_site $x]
+    for {set step 0} {![pins_between_tracks $x $side]} {incr step} {
+        if {$step > 16} {
+            error "floorplan: no site puts the macro pins between M5 tracks"
+        }
+        set x [expr {$x + $site_width}]
+    }
+    return $x
+}
+
 # west edge and pin side of each way, and the channels between them
 proc macro_slots {start} {
-    global ways macro_width channel
+    global ways macro_width channel site_width
     set x $start
     set slots {}
     set channels {}
     for {set way 0} {$way < $ways} {incr way} {
         if {$way % 2 == 0 && $way < $ways - 1} {
-            set x [snap_site $x]
+            # back to back with the way before, a whole site apart, since the few nm that
+            # rounding to the site grid leaves are under the spacing of their M1 to M3 obstructions
+            if {$way > 0} {
+                set x [expr {$x + $site_width}]
+            }
+            set x [snap_slot $x east]
             dict set slots $way [list $x east]
             lappend channels [expr {$x + $macro_width}]
             set x [expr {$x + $macro_width + $channel}]
@@ -128,7 +182,7 @@ proc macro_slots {start} {
                 lappend channels $x
                 set x [expr {$x + $channel}]
             }
-            set x [snap_site $x]
+            set x [snap_slot $x west]
             dict set slots $way [list $x west]
             set x [expr {$x + $macro_width}]
         }

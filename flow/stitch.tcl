@@ -226,7 +226,7 @@ proc enable_loads {net {inverted 0}} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             foreach pin [$inst getITerms] {
                 if {[$pin isOutputSignal]} {
                     set out [$pin getNet]

@@ -45,23 +45,32 @@ Pins                                    Edge     Layer  Place
 ``tb_clk``, ``tb_rst_n``, ``tb_time``   north    M5     x from 167.6 to 191.1 um
 ``scan_en``, ``test_mode``              south    M5     x 97.3 and 98.2 um
 ``scan_in``, ``scan_out``               south    M5     x from 9.9 to 185.6 um
-``VDD``, ``VSS``                        top      M9     the mesh straps, 1.6 um wide every 10.24 um
+``VDD``, ``VSS``                        top      M9     the mesh straps, 1.5 um wide every 5.12 um
 ======================================  =======  =====  =================================================
 
-The output ports and ``tb_rst_n`` aside, every input port meets a buffer or a register first.
+Every input port meets a buffer, a register's data input or a clock gate's enable first. The scan
+inputs and the reset ports reach their scan and clear pins through a buffer.
 
 Supply
 ------
 
-The block's grid is M1 rails, M5 straps every 2.56 um, M8 straps and an M9 mesh. The M9 straps run
-north to south, VSS at x = 4.72 um and VDD at x = 9.84 um, each net repeating every 10.24 um. The
-chip's bumps over the block feed the mesh directly.
+The block's grid is M1 rails, M5 straps every 2.56 um, M8 straps 0.25 um wide every 1.28 um and an
+M9 mesh. The M9 straps run north to south, 1.5 um wide, VSS at x = 3.44 um and VDD at x = 6.00 um,
+each net repeating every 5.12 um. The chip's bumps over the block feed the mesh directly.
 
 The drop analysis assumes 16 um bump pads on a 40 um pitch, VDD and VSS in a checkerboard, with
 columns at x = 17.74 + 40 k um and rows at y = 8.87, 48.87 and 88.87 um. The pad at column k and row
-j is VDD when k + j is even. Each pad feeds the M9 straps of its net that it covers, at its centre and
-6 um to either side of it. A chip whose bumps lie elsewhere must repeat the drop analysis, since M9 is
-thin and the specification allows 3% per rail. Each macro is taken at 2 mW.
+j is VDD when k + j is even. Each pad feeds the M9 straps of its net that lie wholly under it, three
+straps a pad, at its centre and 6 um to either side of it. A chip whose bumps lie elsewhere must
+repeat the drop analysis, since M9 is thin and the specification allows 3% per rail. Each macro is
+taken at 2 mW.
+
+The bump plan is the one the first layouts were judged against. Only the grid under it changed: with
+M8 straps 0.2 um wide every 2.56 um and M9 straps every 10.24 um, the drop reached 5.6% on VDD and
+6.5% on VSS at the macros between bump columns. Most of it was in carrying current east and west on
+the thin M8 straps from the one or two M9 straps under each pad. The M8 straps cannot be wider than
+the gap between two reserved M6 tracks, since their via stacks to M5 pass M6 and M7, so they were
+made denser instead, and the M9 straps were doubled, which puts three of them under every pad.
 
 Clocks and latency
 ------------------

@@ -1,10 +1,14 @@
 include = "signoff/fms.limits.toml"
 design = "design.json"
 
+# the layout judged; a scratch layout is given with -D layout=FOLDER
+[vars]
+layout = "build/final"
+
 [files]
 synth = "build/synth/fms.v"
-def = "build/final/fms.def"
-gds = "build/final/fms.gds"
+def = "$layout/fms.def"
+gds = "$layout/fms.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -28,18 +32,27 @@ reason = "the chains are stitched in layout, and the RTL ties scan_out low"
 # the chip's bumps over the block: 16 um pads at a 40 um pitch, VDD and VSS in a checkerboard,
 # each fed at three points on every M9 strap of its net that the pad covers
 [power]
-sources.VDD = [["M9", 20.08, 2.87], ["M9", 20.08, 8.87], ["M9", 20.08, 14.87], ["M9", 20.08, 82.87], ["M9", 20.08, 88.87], ["M9", 20.08, 94.87],
-               ["M9", 50.8, 42.87], ["M9", 50.8, 48.87], ["M9", 50.8, 54.87], ["M9", 61.04, 42.87], ["M9", 61.04, 48.87], ["M9", 61.04, 54.87],
-               ["M9", 91.76, 2.87], ["M9", 91.76, 8.87], ["M9", 91.76, 14.87], ["M9", 91.76, 82.87], ["M9", 91.76, 88.87], ["M9", 91.76, 94.87],
-               ["M9", 102.0, 2.87], ["M9", 102.0, 8.87], ["M9", 102.0, 14.87], ["M9", 102.0, 82.87], ["M9", 102.0, 88.87], ["M9", 102.0, 94.87],
-               ["M9", 132.72, 42.87], ["M9", 132.72, 48.87], ["M9", 132.72, 54.87], ["M9", 142.96, 42.87], ["M9", 142.96, 48.87], ["M9", 142.96, 54.87],
-               ["M9", 173.68, 2.87], ["M9", 173.68, 8.87], ["M9", 173.68, 14.87], ["M9", 173.68, 82.87], ["M9", 173.68, 88.87], ["M9", 173.68, 94.87],
-               ["M9", 183.92, 2.87], ["M9", 183.92, 8.87], ["M9", 183.92, 14.87], ["M9", 183.92, 82.87], ["M9", 183.92, 88.87], ["M9", 183.92, 94.87]]
-sources.VSS = [["M9", 14.96, 42.87], ["M9", 14.96, 48.87], ["M9", 14.96, 54.87],
-               ["M9", 55.92, 2.87], ["M9", 55.92, 8.87], ["M9", 55.92, 14.87], ["M9", 55.92, 82.87], ["M9", 55.92, 88.87], ["M9", 55.92, 94.87],
-               ["M9", 96.88, 42.87], ["M9", 96.88, 48.87], ["M9", 96.88, 54.87],
-               ["M9", 137.84, 2.87], ["M9", 137.84, 8.87], ["M9", 137.84, 14.87], ["M9", 137.84, 82.87], ["M9", 137.84, 88.87], ["M9", 137.84, 94.87],
-               ["M9", 178.8, 42.87], ["M9", 178.8, 48.87], ["M9", 178.8, 54.87]]
+sources.VDD = [["M9", 11.12, 2.87], ["M9", 11.12, 8.87], ["M9", 11.12, 14.87], ["M9", 11.12, 82.87], ["M9", 11.12, 88.87], ["M9", 11.12, 94.87],
+               ["M9", 16.24, 2.87], ["M9", 16.24, 8.87], ["M9", 16.24, 14.87], ["M9", 16.24, 82.87], ["M9", 16.24, 88.87], ["M9", 16.24, 94.87],
+               ["M9", 21.36, 2.87], ["M9", 21.36, 8.87], ["M9", 21.36, 14.87], ["M9", 21.36, 82.87], ["M9", 21.36, 88.87], ["M9", 21.36, 94.87],
+               ["M9", 52.08, 42.87], ["M9", 52.08, 48.87], ["M9", 52.08, 54.87], ["M9", 57.2, 42.87], ["M9", 57.2, 48.87], ["M9", 57.2, 54.87],
+               ["M9", 62.32, 42.87], ["M9", 62.32, 48.87], ["M9", 62.32, 54.87], ["M9", 93.04, 2.87], ["M9", 93.04, 8.87], ["M9", 93.04, 14.87],
+               ["M9", 93.04, 82.87], ["M9", 93.04, 88.87], ["M9", 93.04, 94.87], ["M9", 98.16, 2.87], ["M9", 98.16, 8.87], ["M9", 98.16, 14.87],
+               ["M9", 98.16, 82.87], ["M9", 98.16, 88.87], ["M9", 98.16, 94.87], ["M9", 103.28, 2.87], ["M9", 103.28, 8.87], ["M9", 103.28, 14.87],
+               ["M9", 103.28, 82.87], ["M9", 103.28, 88.87], ["M9", 103.28, 94.87], ["M9", 134, 42.87], ["M9", 134, 48.87], ["M9", 134, 54.87],
+               ["M9", 139.12, 42.87], ["M9", 139.12, 48.87], ["M9", 139.12, 54.87], ["M9", 144.24, 42.87], ["M9", 144.24, 48.87], ["M9", 144.24, 54.87],
+               ["M9", 174.96, 2.87], ["M9", 174.96, 8.87], ["M9", 174.96, 14.87], ["M9", 174.96, 82.87], ["M9", 174.96, 88.87], ["M9", 174.96, 94.87],
+               ["M9", 180.08, 2.87], ["M9", 180.08, 8.87], ["M9", 180.08, 14.87], ["M9", 180.08, 82.87], ["M9", 180.08, 88.87], ["M9", 180.08, 94.87]]
+sources.VSS = [["M9", 13.68, 42.87], ["M9", 13.68, 48.87], ["M9", 13.68, 54.87], ["M9", 18.8, 42.87], ["M9", 18.8, 48.87], ["M9", 18.8, 54.87],
+               ["M9", 23.92, 42.87], ["M9", 23.92, 48.87], ["M9", 23.92, 54.87], ["M9", 54.64, 2.87], ["M9", 54.64, 8.87], ["M9", 54.64, 14.87],
+               ["M9", 54.64, 82.87], ["M9", 54.64, 88.87], ["M9", 54.64, 94.87], ["M9", 59.76, 2.87], ["M9", 59.76, 8.87], ["M9", 59.76, 14.87],
+               ["M9", 59.76, 82.87], ["M9", 59.76, 88.87], ["M9", 59.76, 94.87], ["M9", 64.88, 2.87], ["M9", 64.88, 8.87], ["M9", 64.88, 14.87],
+               ["M9", 64.88, 82.87], ["M9", 64.88, 88.87], ["M9", 64.88, 94.87], ["M9", 95.6, 42.87], ["M9", 95.6, 48.87], ["M9", 95.6, 54.87],
+               ["M9", 100.72, 42.87], ["M9", 100.72, 48.87], ["M9", 100.72, 54.87], ["M9", 131.44, 2.87], ["M9", 131.44, 8.87], ["M9", 131.44, 14.87],
+               ["M9", 131.44, 82.87], ["M9", 131.44, 88.87], ["M9", 131.44, 94.87], ["M9", 136.56, 2.87], ["M9", 136.56, 8.87], ["M9", 136.56, 14.87],
+               ["M9", 136.56, 82.87], ["M9", 136.56, 88.87], ["M9", 136.56, 94.87], ["M9", 141.68, 2.87], ["M9", 141.68, 8.87], ["M9", 141.68, 14.87],
+               ["M9", 141.68, 82.87], ["M9", 141.68, 88.87], ["M9", 141.68, 94.87], ["M9", 172.4, 42.87], ["M9", 172.4, 48.87], ["M9", 172.4, 54.87],
+               ["M9", 177.52, 42.87], ["M9", 177.52, 48.87], ["M9", 177.52, 54.87], ["M9", 182.64, 42.87], ["M9", 182.64, 48.87], ["M9", 182.64, 54.87]]
 
 # time base into the core clock
 [[crossing]]

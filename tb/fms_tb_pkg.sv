@@ -235,13 +235,16 @@ package fms_tb_pkg;
       next_tag = (next_tag == 8'd239) ? 8'd0 : next_tag + 8'd1;
       it = '{default: 0};
       it.kind = IT_XFER;
-      it.key = idle_noise ? rand_key() : '0;
+      // a Verilator build calls a function in the arm of a ?: that is not taken, so the draws are guarded by an if
+      if (idle_noise) begin
+        it.key = rand_key();
+        it.meta = rand64();
+      end
       it.key[7:0] = op;
       it.key[15:8] = tag;
       it.key[23:16] = idx;
       it.key[24] = clr;
       it.key[127:64] = data;
-      it.meta = idle_noise ? rand64() : 64'd0;
       it.meta[63] = 1'b1;
       sc.resp_seen[tag] = 1'b0;
       if (op == OP_COUNTER_READ && clr) cleared = 1;
@@ -312,14 +315,26 @@ package fms_tb_pkg;
       fill(busy);
     endfunction
 
+    // the order in which a simulator evaluates operands and arguments is not defined,
+    // so each draw is taken on its own line and every simulator drives the same packets
     function void pick_config();
+      int first;
+      int second;
       case (rand_below(7))
         0: void'(cfg(OP_CLASS_READ, 8'(rand_below(16)), 64'd0, 1'b0));
         1: void'(cfg(OP_COUNTER_READ, 8'(rand_below(8)), 64'd0, 1'b0));
         2: void'(cfg(OP_AGING_READ, 8'd0, 64'd0, 1'b0));
-        3: void'(cfg(OP_SECRET_READ, 8'(rand_below(2) * 8 + rand_below(6)), 64'd0, 1'b0));
+        3: begin
+          first = rand_below(2);
+          second = rand_below(6);
+          void'(cfg(OP_SECRET_READ, 8'(first * 8 + second), 64'd0, 1'b0));
+        end
         4: void'(cfg(OP_NOP, 8'(rand_below(256)), 64'd0, 1'b0));
-        5: class_write(15, 0, rand_below(65536), rand_below(16));
+        5: begin
+          first = rand_below(65536);
+          second = rand_below(16);
+          class_write(15, 0, first, second);
+        end
         default: void'(cfg(OP_CLASS_READ, 8'd15, 64'd0, 1'b0));
       endcase
     endfunction

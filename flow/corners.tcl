@@ -104,22 +104,45 @@ proc route_trunk_on_trunk_layers {} {
 }
 
 # guide layers of the trunk nets after global routing
+# A guide below M6 passes only where it touches a pin of its net, as the way into that pin.
 proc report_trunk_guides {} {
     set low 0
+    set stray 0
     set total 0
     set layers {}
     foreach net [trunk_nets] {
+        set pins {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            lappend pins [$term getBBox]
+        }
         foreach guide [$net getGuides] {
             set layer [[$guide getLayer] getName]
             incr total
             dict incr layers $layer
-            if {$layer ni {M6 M7}} {
-                incr low
+            if {$layer in {M6 M7}} {
+                continue
+            }
+            incr low
+            set box [$guide getBox]
+            set access 0
+            foreach pin $pins {
+                if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] &&
+                    [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+                    set access 1
+                    break
+                }
+            }
+            if {!$access} {
+                puts "route: trunk net [$net getName] leaves M6-M7 on $layer away from its pins"
+                incr stray
             }
         }
     }
     puts "route: trunk of [llength [trunk_nets]] nets, guides by layer: $layers"
-    puts "route: $low of $total trunk guides below M6 (pin access)"
+    puts "route: $low of $total trunk guides below M6, all but $stray at a pin of the net"
+    if {$stray} {
+        error "route: $stray trunk guides below M6 away from any pin"
+    }
 }
 
 # Overflow here is counted against the adjusted capacity, which leaves room for the reserved
@@ -143,9 +166,12 @@ proc count_markers {file} {
     return $count
 }
 
-# Every port that switches meets a buffer or a register first. Repair takes some of the
-# synthesized port buffers away, so the bare ones get a buffer again here.
+# Every port that switches meets a buffer, a register's D pin or a clock gate's enable first.
+# Repair takes some of the synthesized port buffers away, so the bare ones get a buffer again
+# here. A hold buffer serves as well. A scan input or an asynchronous set or clear counts as
+# logic, since sign-off asks for a buffer in front of those.
 proc buffer_bare_ports {cell} {
+    set stage [file tail $::env(STAGE_DIR)]
     set block [ord::get_db_block]
     set count 0
     foreach bterm [$block getBTerms] {
@@ -163,14 +189,15 @@ proc buffer_bare_ports {cell} {
             if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
                 continue
             }
-            if {![regexp {^(BUF|TIE)} $name] && ![[$master getMaster] isSequential]} {
+            set data [expr {[$bterm getIoType] eq "OUTPUT" || [regexp {^(D|ENA)$} [[$iterm getMTerm] getName]]}]
+            if {![regexp {^(BUF|HB|TIE)} $name] && !([[$master getMaster] isSequential] && $data)} {
                 set bare 1
             }
         }
         if {$bare} {
             incr count
-            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer_$count -net_name port_net_$count
+            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${stage}_port_buffer -net_name ${stage}_port_net
         }
     }
-    puts "cts: $count ports buffered"
+    puts "$stage: $count ports buffered"
 }

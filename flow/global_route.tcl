@@ -22,6 +22,10 @@ report_stage_timing route
 repair_design
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# the hold buffers and the ports that repair left bare get the slew repair too
+buffer_bare_ports $::env(PORT_BUFFER)
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -603,30 +603,41 @@
     int na;
     int nb;
     bit [7:0] t;
+    bit [319:0] key_a;
+    bit [319:0] key_b;
+    bit [319:0] key_f;
     localparam int A = 10;
     localparam int B = 11;
     localparam int F = 12;
     watchdog_cycles = 180000;
     start();
+    steer_secret();
     class_write(1, 1, 8);
     class_write(2, 2, 0, 6);
     void'(cfg(OP_COUNTER_READ, 8'(CNT_MIRRORS), 64'd0, 1'b1));
+    key_a = steer_key(A, 90, 91, 20'h0_A000);
+    key_b = steer_key(B, 100, 101, 20'h0_B000);
+    key_f = steer_key(F, 110, 111, 20'h0_F000);
+
+    // seven flows ahead of A alternate between the tables and leave A table 1 way 3, so the wrapped
+    // bit also crosses a macro other than table 0 way 0
+    for (int i = 0; i < 7; i++) desc(steer_key(20 + i, 90, 91, 20'h0_2000 + 20'(i)), 20 + i, 4'd0);
 
     // each flow returns at distances 1, 2, 3 and 4, so the wrapped bit is set and kept through every
     // forwarding path; the lone first B puts the two wraps at different distances
     na = 65545;
     nb = 65545 - 1;
-    desc(flow_key(B), B, 4'd2);
+    desc(key_b, B, 4'd2);
     while (na > 0 || nb > 0) begin
       for (int pos = 0; pos < 10; pos++) begin
         if ((pos == 0 || pos == 1 || pos == 3 || pos == 6) && na > 0) begin
-          desc(flow_key(A), A, 4'd1);
+          desc(key_a, A, 4'd1);
           na--;
         end else if ((pos == 2 || pos == 4 || pos == 5 || pos == 8) && nb > 0) begin
-          desc(flow_key(B), B, 4'd2);
+          desc(key_b, B, 4'd2);
           nb--;
         end else begin
-          desc(flow_key(F), F, 4'd0);
+          desc(key_f, F, 4'd0);
         end
       end
       throttle();
@@ -638,6 +649,7 @@
     check(mirrors_of(F) == 0, "flow of class 0 mirrored");
     check(resp(t) == 1032, $sformatf("MIRRORS reads %0d, not 1032", resp(t)));
     check(sc.last_mirror(A)[80] == 0 && count_of(A) == 8, "last mirror of the first-8 flow");
+    expect_at(A, 1, 91, 3, 8, "first-8 flow");
     check(sc.last_mirror(B)[80] == 1 && count_of(B) == 0, "last mirror of the every-64 flow is not at the wrap");
   endtask
 

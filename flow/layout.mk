@@ -107,9 +107,11 @@ $(LAYOUT_BUILD)/place/inputs.sig: $(LAYOUT_BUILD)/stitch/fms.odb $(LAYOUT_SDC) f
 $(LAYOUT_BUILD)/place/fms.odb: $(LAYOUT_BUILD)/place/inputs.sig
 	$(call layout_run,flow/detail_place.tcl,$(@D),$(LAYOUT_BUILD)/stitch/fms.odb)
 
+# The stage writes its DEF and netlist with the database. Rules that read them name the database
+# too, since make keeps the old date of a target that has no recipe of its own.
 $(LAYOUT_BUILD)/place/fms.def $(LAYOUT_BUILD)/place/fms.v: $(LAYOUT_BUILD)/place/fms.odb
 
-$(LAYOUT_BUILD)/place/fms.png: $(LAYOUT_BUILD)/place/fms.def scripts/layout_picture.tcl
+$(LAYOUT_BUILD)/place/fms.png: $(LAYOUT_BUILD)/place/fms.def $(LAYOUT_BUILD)/place/fms.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_IMAGE=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
 	  > $(LAYOUT_BUILD)/place/picture.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/place/picture.log; exit 1; }
@@ -203,12 +205,12 @@ $(LAYOUT_BUILD)/final/fms.odb: $(LAYOUT_BUILD)/final/inputs.sig
 
 $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.v: $(LAYOUT_BUILD)/final/fms.odb
 
-$(LAYOUT_BUILD)/final/fms.gds: $(LAYOUT_BUILD)/final/fms.def scripts/def_to_gds.py
+$(LAYOUT_BUILD)/final/fms.gds: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py --def $< --tech $(KLAYOUT_TECH) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --black-box '$(GDS_BLACK_BOXES)' --output $@
 
-$(LAYOUT_BUILD)/final/fms.png: $(LAYOUT_BUILD)/final/fms.def scripts/layout_picture.tcl
+$(LAYOUT_BUILD)/final/fms.png: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_IMAGE=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
 	  > $(LAYOUT_BUILD)/final/picture.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/final/picture.log; exit 1; }
@@ -242,7 +244,7 @@ $(HANDOFF)/fms_shift.sdc: $(LAYOUT_BUILD)/final/fms.odb $(HANDOFF)/sdc/fms_shift
 $(HANDOFF)/fms.gds: $(LAYOUT_BUILD)/final/fms.gds
 	cp $< $@
 
-$(HANDOFF)/fms.v: $(LAYOUT_BUILD)/final/fms.v
+$(HANDOFF)/fms.v: $(LAYOUT_BUILD)/final/fms.v $(LAYOUT_BUILD)/final/fms.odb
 	cp $< $@
 
 $(HANDOFF)/chains.txt: $(LAYOUT_BUILD)/stitch/chains.txt

@@ -47,8 +47,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 file delete $::env(STAGE_DIR)/failed_vias.rpt
 pdngen -failed_via_report $::env(STAGE_DIR)/failed_vias.rpt
 
-# a strap that only grazes the end of a macro stripe gets no via there; the stripe
-# still joins the other straps, which check_supply proves below
+# a strap that only grazes the end of a macro stripe or of a rail beside a channel gets
+# no via there; the stripe or rail still joins the other straps, which check_supply proves below
 set failed 0
 if {[file exists $::env(STAGE_DIR)/failed_vias.rpt]} {
     set report [open $::env(STAGE_DIR)/failed_vias.rpt]
@@ -56,6 +56,43 @@ if {[file exists $::env(STAGE_DIR)/failed_vias.rpt]} {
     close $report
 }
 puts "pdn: $failed vias not built, listed in failed_vias.rpt"
+
+# V1 keep-out around the rail vias
+# The deck asks 30 nm corner to corner between V1 cuts with no M2 end-cap, where the router
+# holds only the LEF's 18 nm, and its pin vias next to a rail via array broke that rule.
+# Each array gets a V1 obstruction 30 nm larger on every side. The router keeps its own
+# spacing from most obstructions but lets some pin vias come closer, so the obstruction
+# covers the whole 30 nm and only an overlap would break it.
+set v1 [[ord::get_db_tech] findLayer V1]
+set keep_out [expr {round(0.030 * $units)}]
+set kept 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+                continue
+            }
+            set cuts {}
+            foreach box [[$sbox getBlockVia] getBoxes] {
+                if {[$box getTechLayer] eq $v1} {
+                    lappend cuts [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+            if {![llength $cuts]} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            set x0 [tcl::mathfunc::min {*}[lmap {a b c d} $cuts {set a}]]
+            set y0 [tcl::mathfunc::min {*}[lmap {a b c d} $cuts {set b}]]
+            set x1 [tcl::mathfunc::max {*}[lmap {a b c d} $cuts {set c}]]
+            set y1 [tcl::mathfunc::max {*}[lmap {a b c d} $cuts {set d}]]
+            odb::dbObstruction_create $block $v1 [expr {$x + $x0 - $keep_out}] [expr {$y + $y0 - $keep_out}] \
+                [expr {$x + $x1 + $keep_out}] [expr {$y + $y1 + $keep_out}]
+            incr kept
+        }
+    }
+}
+puts "pdn: $kept rail via arrays kept clear of the router's V1 by [expr {double($keep_out) / $units}] um"
 
 check_supply
 check_macros

@@ -201,3 +201,147 @@ proc buffer_bare_ports {cell} {
     }
     puts "$stage: $count ports buffered"
 }
+
+# rail vias trimmed clear of the cells' own V1
+# The deck asks 30 nm corner to corner between V1 cuts whose facing ends have no M2 cap.
+# Scan flip-flops and the large clock gates have V1 cuts 27 nm from a rail, and wherever
+# one of them lands beside a rail via array of the grid, the array's nearest cuts go. The
+# rail keeps its other cuts and straps, so no cell loses its supply.
+proc trim_rail_vias {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set v1 [$tech findLayer V1]
+    set m1 [$tech findLayer M1]
+    set m2 [$tech findLayer M2]
+    set reach [expr {0.031 * [$block getDefUnits]}]
+
+    # arrays by rail: x, box and cuts
+    set arrays {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+                    continue
+                }
+                set cuts {}
+                foreach box [[$sbox getBlockVia] getBoxes] {
+                    if {[$box getTechLayer] eq $v1} {
+                        lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                if {[llength $cuts]} {
+                    lassign [$sbox getViaXY] x y
+                    dict lappend arrays $y [list $x $sbox [lsort -integer -index 0 $cuts]]
+                }
+            }
+        }
+    }
+
+    # V1 cuts of each master within reach of its top or bottom edge
+    set master_cuts {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set height [$master getHeight]
+            set boxes [$master getObstructions]
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    lappend boxes {*}[$mpin getGeometry]
+                }
+            }
+            set near {}
+            foreach box $boxes {
+                if {[$box getTechLayer] eq $v1 && ([$box yMin] < 2 * $reach || [$box yMax] > $height - 2 * $reach)} {
+                    lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {[llength $near]} {
+                dict set master_cuts [$master getName] $near
+            }
+        }
+    }
+
+    # cuts of the arrays that come too close to a cell's cut
+    set drop {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $master_cuts [$master getName]]} {
+            continue
+        }
+        set x [[$inst getBBox] xMin]
+        set y [[$inst getBBox] yMin]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set orient [$inst getOrient]
+        foreach cut [dict get $master_cuts [$master getName]] {
+            lassign $cut x0 y0 x1 y1
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+            }
+            set cell [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+            foreach rail [list $y [expr {$y + $height}]] {
+                if {![dict exists $arrays $rail]} {
+                    continue
+                }
+                foreach array [dict get $arrays $rail] {
+                    lassign $array via_x sbox cuts
+                    set index 0
+                    foreach grid_cut $cuts {
+                        lassign $grid_cut gx0 gy0 gx1 gy1
+                        set dx [expr {max(0, $via_x + $gx0 - [lindex $cell 2], [lindex $cell 0] - $via_x - $gx1)}]
+                        set dy [expr {max(0, $rail + $gy0 - [lindex $cell 3], [lindex $cell 1] - $rail - $gy1)}]
+                        if {hypot($dx, $dy) < $reach} {
+                            dict set drop $sbox $index 1
+                        }
+                        incr index
+                    }
+                }
+            }
+        }
+    }
+
+    # each trimmed array becomes a via of its remaining cuts, or goes
+    set trimmed 0
+    set removed 0
+    foreach array [concat {*}[dict values $arrays]] {
+        lassign $array via_x sbox cuts
+        if {![dict exists $drop $sbox]} {
+            continue
+        }
+        set kept {}
+        set index 0
+        foreach cut $cuts {
+            if {![dict exists $drop $sbox $index]} {
+                lappend kept $cut
+            }
+            incr index
+        }
+        set swire [$sbox getSWire]
+        set shape [$sbox getWireShapeType]
+        set via_y [lindex [$sbox getViaXY] 1]
+        odb::dbSBox_destroy $sbox
+        if {![llength $kept]} {
+            incr removed
+            continue
+        }
+        set name "rail_v1_[join [lmap cut $kept {lindex $cut 0}] _]"
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+            set via [odb::dbVia_create $block $name]
+            set left [lindex $kept 0 0]
+            set right [lindex $kept end 2]
+            set low [lindex $kept 0 1]
+            set high [lindex $kept 0 3]
+            odb::dbBox_create $via $m1 $left $low $right $high
+            odb::dbBox_create $via $m2 [expr {$left - 2}] $low [expr {$right + 2}] $high
+            foreach cut $kept {
+                odb::dbBox_create $via $v1 {*}$cut
+            }
+        }
+        odb::dbSBox_create $swire $via $via_x $via_y $shape
+        incr trimmed
+    }
+    puts "route: $trimmed rail via arrays trimmed and $removed removed beside the cells' own V1"
+}

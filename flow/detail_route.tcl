@@ -9,6 +9,7 @@ source $::env(KIT_RC)
 
 mfg_routing_layers $::env(SIGNAL_LAYERS)
 route_trunk_on_trunk_layers
+trim_rail_vias
 set dir $::env(STAGE_DIR)
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 

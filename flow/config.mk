@@ -44,6 +44,7 @@ export SUPPLY_STRAP_WIDTH = 0.12
 export SUPPLY_STRAP_PITCH = 2.56
 export SUPPLY_BRIDGE_WIDTH = 0.25
 export SUPPLY_BRIDGE_PITCH = 1.28
+# an M9 strap over 1.0 um wide needs 1.0 um to the next one, which 1.5 um leaves between the nets
 export SUPPLY_MESH_WIDTH = 1.5
 export SUPPLY_MESH_PITCH = 5.12
 export SUPPLY_VOLTAGE = 0.7
@@ -71,7 +72,8 @@ export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 25
 export CLOCK_MAX_SLEW = 50
-export HOLD_MARGIN = 5
+# At 5 ps the fast corner came back +0.4 ps at sign-off on the write-mask pins of the macros.
+export HOLD_MARGIN = 10
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # The timer here read the reset assertion paths 85 ps better than sign-off, whose extraction

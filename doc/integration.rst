@@ -35,18 +35,18 @@ model would add its delay to every arc from a port, and the chip's top supplies 
 Pins
 ----
 
-======================================  =======  =====  =================================================
-Pins                                    Edge     Layer  Place
-======================================  =======  =====  =================================================
-``desc_key``, ``desc_valid``            west     M4     y from 1.2 to 80.7 um
-``desc_meta``                           west     M4     y from 80.9 to 96.5 um
-``mir_data``, ``mir_type``, ``mir_valid``  east  M4     y from 1.5 to 96.2 um
-``clk``, ``rst_n``                      north    M5     x 97.3 and 98.2 um
-``tb_clk``, ``tb_rst_n``, ``tb_time``   north    M5     x from 167.6 to 191.1 um
-``scan_en``, ``test_mode``              south    M5     x 97.3 and 98.2 um
-``scan_in``, ``scan_out``               south    M5     x from 9.9 to 185.6 um
-``VDD``, ``VSS``                        top      M9     the mesh straps, 1.5 um wide every 5.12 um
-======================================  =======  =====  =================================================
+=========================================  =====  =====  ==========================================
+Pins                                       Edge   Layer  Place
+=========================================  =====  =====  ==========================================
+``desc_key``, ``desc_valid``               west   M4     y from 1.2 to 80.7 um
+``desc_meta``                              west   M4     y from 80.9 to 96.5 um
+``mir_data``, ``mir_type``, ``mir_valid``  east   M4     y from 1.5 to 96.2 um
+``clk``, ``rst_n``                         north  M5     x 97.3 and 98.2 um
+``tb_clk``, ``tb_rst_n``, ``tb_time``      north  M5     x from 168.4 to 191.1 um
+``scan_en``, ``test_mode``                 south  M5     x 97.3 and 98.2 um
+``scan_in``, ``scan_out``                  south  M5     x from 9.9 to 185.6 um
+``VDD``, ``VSS``                           top    M9     the mesh straps, 1.5 um wide every 5.12 um
+=========================================  =====  =====  ==========================================
 
 Every input port meets a buffer, a register's data input or a clock gate's enable first. The scan
 inputs and the reset ports reach their scan and clear pins through a buffer.
@@ -60,8 +60,8 @@ each net repeating every 5.12 um. The chip's bumps over the block feed the mesh 
 
 The drop analysis assumes 16 um bump pads on a 40 um pitch, VDD and VSS in a checkerboard, with
 columns at x = 17.74 + 40 k um and rows at y = 8.87, 48.87 and 88.87 um. The pad at column k and row
-j is VDD when k + j is even. Each pad feeds the M9 straps of its net that lie wholly under it, three
-straps a pad, at its centre and 6 um to either side of it. A chip whose bumps lie elsewhere must
+j is VDD when k + j is even. Each pad feeds the M9 straps of its net that lie wholly under it, two or
+three straps a pad, at its centre and 6 um to either side of it. A chip whose bumps lie elsewhere must
 repeat the drop analysis, since M9 is thin and the specification allows 3% per rail. Each macro is
 taken at 2 mW.
 
@@ -70,7 +70,8 @@ M8 straps 0.2 um wide every 2.56 um and M9 straps every 10.24 um, the drop reach
 6.5% on VSS at the macros between bump columns. Most of it was in carrying current east and west on
 the thin M8 straps from the one or two M9 straps under each pad. The M8 straps cannot be wider than
 the gap between two reserved M6 tracks, since their via stacks to M5 pass M6 and M7, so they were
-made denser instead, and the M9 straps were doubled, which puts three of them under every pad.
+made denser instead, and the M9 straps were doubled, which puts two or three of them under every pad.
+The drop is now 2.45% on VDD and 2.59% on VSS.
 
 Clocks and latency
 ------------------

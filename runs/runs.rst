@@ -12,6 +12,10 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 1      sign-off    -21.8      -107   +4.6      +4.6      7 edges, free   1,259         4,644
 2      grt         -47.2      -1285  +27.6     +6.4      7 edges, free   n/a           n/a
 2      sign-off    -28.5      -103   +7.3      +7.3      7 edges, free   1,258         4,690
+3      grt         +57.6      0      +30.0     +9.9      23 edges, free  n/a           n/a
+3      sign-off    +75.7      0      +4.9      +4.9      23 edges, free  0             4,658
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
-Sign-off gives one hold figure, the least over every corner. The records: ``backend_first_route.rst`` (run 1) and ``backend_second_route.rst`` (run 2).
+Sign-off gives one hold figure, the least over every corner. The records: ``backend_first_route.rst``
+(run 1), ``backend_second_route.rst`` (run 2) and ``backend_third_route.rst`` (run 3, the first to pass
+the whole sign-off run).

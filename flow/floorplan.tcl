@@ -132,7 +132,7 @@ set pin_clearance [expr {round(0.006 * $units)}]
 
 # The pin column must lie between two M5 tracks. Where a track runs over the pins, the
 # router drops its vias onto them, and their M4 pads reach the ends of the macro's supply
-# stripes 24 nm inside the edge (shorts and spacing faults at every pin). 6 nm of clearance
+# stripes 24 nm past the pins (shorts and spacing faults at every pin). 6 nm of clearance
 # to the nearest track is the phase of the columns that routed clean.
 proc pins_between_tracks {x side} {
     global units macro_master pin_west_edge pin_east_edge m5_origin m5_pitch pin_clearance

@@ -36,7 +36,7 @@ own vias away (63 markers to 7 with 12 nm, 8 with 30 nm). The rest were the V1 c
 flip-flops (the ``SE`` pin at 27 nm from the rail) and the large clock gates, which placement puts
 beside an array. Before detailed routing the flow now drops the array cuts within 31 nm of such a cell
 cut: 413 arrays keep one or two cuts and 7 lose their V1, and every rail stays joined to its other
-straps. The default and a second draw of DRC windows found no V1.S.3 marker.
+straps. Three draws of DRC windows found no V1.S.3 marker.
 
 Supply drop
 -----------
@@ -100,6 +100,7 @@ any other.
 Left unchecked
 --------------
 
-DRC runs on 40 of the 200 windows of the die, and two draws were clean. The macros have no layout
+DRC runs on 40 of the 200 windows of the die. The whole run's draw and two more (``--seed`` 5 and 9)
+were clean on this layout, so some windows were never checked. The macros have no layout
 and a typical view only, so their timing, power and drop are estimates. The hold margin at FF is
 4.9 ps.

@@ -81,10 +81,10 @@ reason = "time-base reset synchronizer, asynchronous clear and two-stage release
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "assertion reaches the synchronous resets through the synchronizer's clear, as the specification asks; release is synchronized, and set_max_delay of one clk period bounds the path"
+reason = "assertion reaches the synchronous resets through the clear of the core reset synchronizer, as the specification asks; the release comes from its second stage, and set_max_delay bounds the assertion to one clk period from the pin"
 
 [[crossing]]
 scheme = "other"
 from = ["tb_rst_n"]
 to = ["u_timebase.captured_valid", "u_timebase.capture_seen", "u_timebase.captured"]
-reason = "the time-valid flag is cleared asynchronously and released while its D input is still low; the capture register and capture_seen take the raw reset as an enable, and the flag rises only a tb_clk cycle after a capture that followed the release, so a capture torn at the release is never used"
+reason = "assertion reaches the capture enable, capture_seen and the time-valid flag's clear through the clear of the time-base reset synchronizer, whose output they take; the release comes from the synchronizer's second stage, and the flag rises only a tb_clk cycle after a capture that followed it"

@@ -26,6 +26,21 @@ clock trunk layers     fails, no wires yet                     2 s     17 nets, 
 reserved tracks        0 shapes on 916 reserved tracks         7 s     0 shapes on 916 reserved tracks
 =====================  ======================================  ======  ======================================
 
+On the third routed layout, the one that passes the whole sign-off run, ``make checks`` was run at
+commit 06b7d37 with the typical-corner parasitics of the hand-off (``CHECK_SPEF`` set to
+``build/handoff/fms_typical.spef``). All six pass.
+
+=====================  =========================================================  ======
+Check                  Third routed layout                                        Time
+=====================  =========================================================  ======
+scan shift             12 of 12 chains shift their pattern through 414 cycles     7 s
+four-state power-up    BENCH PASS and no unknown output after reset                3 s
+SLVT share             4.39% of 34,509 standard cells                              4 s
+idle power             9.71% of full load, TT, routed parasitics                   196 s
+clock trunk layers     22 trunk nets, none without wires, none off M6 and M7       12 s
+reserved tracks        0 shapes on the reserved tracks                             39 s
+=====================  =========================================================  ======
+
 ``make checks-selftest`` builds a faulty input for every check from a good file of the build and
 expects the check to fail on it with a given message. The seven failing cases fail with their
 messages, and a clean trunk route, the one case that must pass, passes (4.5 minutes in all).

@@ -2,27 +2,32 @@
 
 Khunjerab-FMS is the flow-aware mirror sampler of one ingress pipeline of a 12.8 Tb/s switch. Each 1.0 GHz cycle it takes one 384-bit descriptor from the parser, hashes the 320-bit flow key with a Toeplitz hash, looks the flow up in two tables of seven ways held in fourteen 128x64 two-port SRAM macros, updates the flow's packet count and last-seen time, and decides by the flow's sampling class (first-N or every-Nth) whether to send a 96-bit mirror request to the replication engine. Configuration packets travel in the same stream. The block is built in ASAP7 as one flat level.
 
-![Placed layout](runs/fms_placed.png)
+![Routed layout](runs/fms_routed.png)
 
-The picture shows the placed design: the hash in the west, the table 0 macros along the north edge and table 1 along the south edge, match and update between the rows, and decide and the output registers in the east.
+The picture shows the routed block, 195.48 x 97.74 um: the hash in the west, the seven table 0 macros along the north edge and the seven table 1 macros along the south edge, match and update between the rows, the root-level clock gates at the centre, and decide and the output registers in the east.
 
 ## Targets
 
-The design is **not signed off**. The table gives each target of the specification with the latest measured figure and the run that gave it.
+The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run (`make record`, layout of commit dfea022, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks` on that layout (commit 06b7d37). The record of the run that closed the layout is [runs/backend_third_route.rst](runs/backend_third_route.rst).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 1 descriptor per cycle | 1.000 | testbench `workload`, commit f420be6 |
-| Descriptor to mirror decision | at most 10 cycles | 9 | testbench `workload`, commit f420be6 |
-| Setup at SS with OCV | WNS >= 0 | +53.8 ps after detailed placement, ideal clocks, estimated parasitics | `make place`, commit d6d319f |
-| Hold at SS and FF | WNS >= 0 | not yet measured (no clock tree) | |
-| SLVT share of cells | at most 25% | 1.8% (synthesized netlist) | `make synth`, commit 6288165 |
-| Standard-cell idle power against full load | at most 15% | not yet measured | |
-| Static IR drop per rail | at most 3% | 1.46% VDD, 2.02% VSS (estimate, assumed activity) | `make layout-ir`, commit d6d319f |
-| Clock trunk on M6 and M7 | every trunk net | not yet routed | |
-| Shapes on reserved tracks | none | none from the supply grid (placed design) | `make layout-check`, commit d6d319f |
-| Starting utilization | 46% | 46.04% | `make layout-check`, commit d6d319f |
-| Cells (estimate about 50,000) | bound 100,000 | 30,128 at synthesis | `make synth`, commit 6288165 |
+| Throughput | 1 descriptor per cycle | 1.000 | sign-off, testbench `workload` |
+| Descriptor to mirror decision | at most 10 cycles | 9 | sign-off, testbench `workload` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +75.7 ps (func), +6.69 ns (shift) | sign-off `slack` |
+| Hold at SS and FF | WNS >= 0 | +28.7 ps at SS, +4.9 ps at FF | sign-off `slack` |
+| SLVT share of cells | at most 25% | 4.39% of 34,509 standard cells | `make check-slvt` |
+| Standard-cell idle power against full load | at most 15% | 9.71% (TT, routed parasitics) | `make check-idle-power` |
+| Static IR drop per rail | at most 3% | 2.45% VDD, 2.59% VSS | sign-off `ir` |
+| Clock trunk on M6 and M7 | every trunk net | 22 of 22 nets, lower layers only at pins | `make check-trunk` |
+| Shapes on reserved M6 and M7 tracks | none | none | `make check-tracks` |
+| Scan chains | every chain shifts | 12 of 12 | `make check-scan` |
+| No unknown control output after reset | none | none (four-state run) | `make check-xprop` |
+| DRC, LVS, router markers | none | none | sign-off `drc`, `lvs`, `routing` |
+| Starting utilization | 46% | 46.04% | `make layout-check` |
+| Cells (estimate about 50,000) | bound 100,000 | 30,114 | sign-off `size` |
+
+Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows. That draw and two more were clean, so some windows were never checked. The hold margin at FF on the paths into the macros is 4.9 ps.
 
 ## RTL freeze
 
@@ -30,11 +35,13 @@ The RTL is frozen at commit 027de18, the last change to `rtl/`. The testbench pa
 
 ## Building
 
-The project needs the installed sign-off command `signoff`, the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the design tools listed with their versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the design tools listed with their versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, mutants, layout through detailed placement, layout check, early sign-off and equivalence (about 10 minutes) |
+| `bash .ci/run` | the test command: testbench, coverage, mutants, layout through detailed placement, layout check, early sign-off and equivalence (about 11 minutes) |
+| `make signoff` | the routed layout, the hand-off views, the whole sign-off run and the own scripts (about 30 minutes) |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, SDC per mode, scan-inserted netlist and chain list in `build/handoff/` |
 | `make synth` | synthesis into `build/synth/fms.v` |
 | `make place` | floorplan, power grid, scan, placement and stitching into `build/place/` |
 | `make help` | every target |
@@ -46,4 +53,5 @@ The project needs the installed sign-off command `signoff`, the ASAP7 platform i
 - [doc/spec.rst](doc/spec.rst): the specification, with the pipeline, table rules, clocking, floorplan and power grid
 - [doc/interface.rst](doc/interface.rst): ports, packet formats, registers and the outcome wherever requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the runs that cover each fault
+- [doc/integration.rst](doc/integration.rst): views, pins, supply feed points, clocks and constraints for the chip integrator
 - [runs/](runs/): the records of the runs that decided something

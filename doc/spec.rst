@@ -235,7 +235,7 @@ Input, output and other port-facing registers are placed in boxes of 6 um beside
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails, straps on M5 that reach the rails through via stacks and cross the macros' M4 supply stripes, and a mesh of M8 and M9 fed at the chip's bumps over the block. No supply shape lies on a reserved M6 or M7 track. The strap pitch was chosen from a static drop estimate at the typical corner with 2 mW per macro: M5 pitches of 5.12, 3.84 and 2.56 um gave 2.9%, 2.2% and 1.3% on VDD, and 2.56 um was taken. The limit is 3% per rail.
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails, straps on M5 every 2.56 um that reach the rails through via stacks and cross the macros' M4 supply stripes, M8 straps of 0.25 um every 1.28 um, and M9 straps of 1.5 um every 5.12 um, fed at the chip's bumps over the block. The bump plan (16 um pads on a 40 um pitch, VDD and VSS in a checkerboard) is given in the integration notes. No supply shape lies on a reserved M6 or M7 track, so an M8 strap can be no wider than the gap between two reserved M6 tracks, which its via stacks pass. Most of the drop builds up in the M8 straps, then in M9 and in the stacks, so those were sized from the sign-off drop analysis: with M8 of 0.2 um and M9 of 1.6 um every 10.24 um the drop was 5.6% on VDD and 6.5% on VSS, and with the grid above it is 2.45% and 2.59%. The limit is 3% per rail, with 2 mW per macro.
 
 Manufacturability rules
 -----------------------

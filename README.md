@@ -27,7 +27,7 @@ The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on 
 | Starting utilization | 46% | 46.04% | `make layout-check` |
 | Cells (estimate about 50,000) | bound 100,000 | 30,114 | sign-off `size` |
 
-Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows. That draw and two more were clean, so some windows were never checked. The hold margin at FF on the paths into the macros is 4.9 ps.
+Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. Eight draws were clean ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The hold margin at FF on the paths into the macros is 4.9 ps.
 
 ## RTL freeze
 

@@ -183,13 +183,15 @@ Two configuration packets back to back                     Each acts in its own 
 Resets
 ------
 
-The core reset ``rst_n`` and the time-base reset ``tb_rst_n`` are independent. Each is asserted asynchronously and released through a two-stage synchronizer in its own clock domain, so the core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. The cycle that starts at that edge is the first cycle after the core reset. In test mode the synchronizers are bypassed.
+The core reset ``rst_n`` and the time-base reset ``tb_rst_n`` are independent and may change at any time. Each passes a reset synchronizer and two retiming flip-flops in its own clock domain, so the logic sees both edges of the reset on its clock. The core enters reset at the third rising edge of ``clk`` after ``rst_n`` falls, and transfers sampled at the two edges before it are lost with the rest in flight. The core leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises. The cycle that starts at that edge is the first cycle after the core reset. In test mode the synchronizers are bypassed and the port acts at the next edge.
 
 While the core is in reset, transfers on ``desc_valid`` are ignored and ``mir_valid`` is low. A core reset clears every transfer in flight (none of them gives an output), the counters, the class table, the aging register and both secrets to their reset values, and starts a flush sweep. The 125 descriptors presented in the first 125 cycles after the core reset are accepted and counted as ``UNTRACKED``. A configuration packet in those cycles executes normally. The time base is not affected by a core reset.
 
-While the time base is in reset, ``tb_time`` is ignored and the time held by the core stays at its last value. Aging pauses: no entry counts as aged, descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time. A time-base reset has no effect on the core otherwise.
+The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and the time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then steps to the new value as described below. While the core is in reset and the time-valid flag, as the core sees it, is low, the core time is set to 0. A time-base reset has no effect on the core otherwise.
 
 Time base
 ---------
 
 ``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle. The core's time is bits [time_shift + 15 : time_shift] of its binary value (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles. A test may also load ``tb_time`` with any value, which the core then sees after the same delay.
+
+An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. A change of ``time_shift`` changes the core time at once and counts as such a step.

@@ -29,7 +29,7 @@ S0 ingress  1     input registers, transfer type decode
 S1 hash     2     key cut into ten 32-bit slices, 34 partial parities per slice, secret commit
 S2 hash     3     partials reduced to the two bucket indices and the fingerprint
 S3 read     4     registered indices drive the read ports of all macros, scrub issue
-S4 match    5     read data merged with forwarded entries, match, age and free flags per way, count plus one, compares with the operation ahead
+S4 match    5     read data merged with forwarded entries, match, age and free flags per way, count plus one, compares with the operation ahead, row ages
 S5 update   6     hit, reuse or insert decided with the operation directly ahead forwarded, new entry and clear mask built
 S6 write    7     entry and clears written to the macros, sweep writes, class table read
 S7 decide   8     first-N or every-Nth rule, counters, mirror request or response built
@@ -90,7 +90,7 @@ Lookup, update and insert
 
 The result of every operation is the one it would have if operations were executed one at a time in slot order. The pipeline gives that result by forwarding, described below. Each data descriptor is executed as follows, with ``now`` the core time in its S4 cycle and ``class_in`` its ``desc_meta[3:0]``.
 
-1. An entry is aged when the time-valid flag is set and (``now`` - ``last_seen``) modulo 2 to the power 16 exceeds ``age_limit``. A way is free when its entry is not valid or is aged.
+1. An entry is aged when its age, the core time that has passed since its ``last_seen`` as defined under "Aging", exceeds ``age_limit``. A way is free when its entry is not valid or is aged.
 2. The descriptor probes bucket ``b0`` of table 0 and bucket ``b1`` of table 1. A way matches when its entry is valid and its fingerprint equals the descriptor's, aged or not. Ways are searched in the order table 0 way 0 to ``WAYS`` - 1, then table 1 way 0 to ``WAYS`` - 1, and the first match is taken.
 3. On a match with a live entry (a hit), the count is incremented modulo 2 to the power 16, the wrapped bit is set if the count was 0xFFFF, ``last_seen`` becomes ``now`` and the class is kept. ``HITS`` counts it.
 4. On a match with an aged entry, the way is reused in place as for an insert. A flow therefore never holds two entries.
@@ -113,7 +113,7 @@ second ahead              S5 register      S4 merge, by table, bucket and way
 directly ahead            S5 register      S5, in the same cycle
 ========================  ===============  ===============================================
 
-The S5 loop is the hardest path of the block. S4 does the long work ahead of it: it merges the forwarded entries, computes the age, match and free flags of every way, forms count plus one for every way, and compares the descriptor's buckets and fingerprint with those of the operation directly ahead. S5 adjusts the flags for the one write and the clear mask of the operation directly ahead, counts the free ways of each bucket, selects the way and builds the new entry. The free counts stay in S5 because the operation ahead can clear a way that is not free in the view of the one behind it (after the time-valid flag drops, for example), so counts formed in S4 could not be corrected exactly. When the operation ahead is a packet of the same flow, the new count is the forwarded count plus one, computed from the S5 register in parallel with the selection.
+The S5 loop is the hardest path of the block. S4 does the long work ahead of it: it merges the forwarded entries, computes the age, match and free flags of every way, forms count plus one for every way, and compares the descriptor's buckets and fingerprint with those of the operation directly ahead. S5 adjusts the flags for the one write and the clear mask of the operation directly ahead, counts the free ways of each bucket, selects the way and builds the new entry. The free counts stay in S5 because the operation ahead can clear a way that is not free in the view of the one behind it (after a step of the time, for example), so counts formed in S4 could not be corrected exactly. When the operation ahead is a packet of the same flow, the new count is the forwarded count plus one, computed from the S5 register in parallel with the selection.
 
 An entry written by the operation directly ahead is checked for age like any other, so a jump of the time input is handled exactly.
 
@@ -134,12 +134,18 @@ The count wraps at 16 bits and the wrapped bit is sticky, so a first-N flow is n
 
 A descriptor that is not tracked (its insert failed, or it falls in a sweep) is never mirrored and is counted in ``UNTRACKED``.
 
-Aging and the scrubber
-----------------------
+Aging
+-----
 
-The age limit is at most 32,767 units, half the wrap of the 16-bit last-seen time, so the age of a live entry is never misread after the time wraps. Aged entries are cleared in two ways. Each descriptor clears the aged ways of its two buckets with the write ports it leaves idle. The scrubber clears the aged ways of one row of every macro in a slot that has no operation.
+The core time advances once per ``clk`` cycle by a step, the difference between the new and the previous core time modulo 2 to the power 16, so a step is never negative. The age of an entry is the sum of the steps since the cycle in which it was written. The age limit is at most 32,767 units.
 
-A six-bit interval counter counts every ``clk`` cycle from the end of the core reset. Each time it reaches 63 a scrub becomes pending. A pending scrub is issued into the first slot that enters S3 empty while no sweep is running, and then reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. A full pass over the tables takes at least 8,192 cycles. The scrubber reads at most one row in 64 cycles, which keeps idle power low.
+An entry keeps only the low 16 bits of its time, and a row that no operation reads can go unvisited for any length of time at line rate. Each row of each table therefore has a two-bit row age, held in flip-flops beside the match stage. An operation visits a row when it reads it and clears its aged ways: a tracked data descriptor visits its bucket in each table, and a scrub operation its row in both tables. A visit sets the row age at the end of the operation's S4 cycle to the number of multiples of 16,384 that the step of that edge passes, and every other row age adds that number, saturating at 3. Every row age is held at zero while a sweep runs.
+
+With ``d`` = (``now`` - ``last_seen``) modulo 2 to the power 16 and ``r`` the row age read in S4, an entry is aged when ``r`` is 3, when ``d`` exceeds ``age_limit``, or when ``r`` is 2 and ``d`` is below 16,384. This is exact. Every entry left valid by a visit is at most ``age_limit`` old, so if ``e`` is the time since the row's last visit, its age lies between ``e`` and ``e`` + ``age_limit``. A row age of 0 or 1 means ``e`` is below 32,768, so every age is below 2 to the power 16 and ``d`` is the age. A row age of 2 means ``e`` lies between 16,384 and 49,152, so a ``d`` below 16,384 can only be an age that has wrapped. A row age of 3 means more than 32,768 units have passed, which exceeds any limit.
+
+Aged entries are cleared in two ways. Each descriptor clears the aged ways of its two buckets with the write ports it leaves idle, and the scrubber clears the aged ways of one row of every macro in a slot that has no operation.
+
+A six-bit interval counter counts every ``clk`` cycle from the end of the core reset. Each time it reaches 63 a scrub becomes pending. A pending scrub is issued into the first slot that enters S3 empty while no sweep is running, and then reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. A full pass over the tables takes at least 8,192 cycles. The scrubber reads at most one row in 64 cycles, which keeps idle power low. Correct ages do not depend on it, because the row ages hold for rows that are never scrubbed.
 
 Flush sweep
 -----------
@@ -181,16 +187,16 @@ time base  ``tb_clk``  3.200 ns  10.0 ns  time capture register and time-valid f
 
 The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops and the result is converted from Gray code to binary there, after which the core time is sliced by ``time_shift`` and registered. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
 
-The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the core holds its last time and no entry counts as aged.
+The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the core holds its last time, so every step is zero and no age grows. While the core is in reset and the synchronized flag is low, the core time is set to 0.
 
-Each domain has an active-low reset, asserted asynchronously and released through a two-stage reset synchronizer. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset from the synchronizer output. ``test_mode`` bypasses the synchronizers so that the resets are controlled from the port during test.
+Each domain has an active-low reset. Its reset synchronizer has two stages with an asynchronous clear, followed by two retiming flip-flops without one. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset, and every synchronous reset and clock-gate enable is driven by the second retiming flip-flop. Assertion and release therefore both reach the logic at a clock edge with settled data, and no register or gate sees the port's asynchronous edge. The only asynchronous clear outside the synchronizers is that of the time-valid flag, which takes the second cleared stage. A domain enters reset at the third rising edge of its clock after its reset pin falls and leaves it at the fourth rising edge after the pin rises. The time base captures ``tb_time`` up to the second ``tb_clk`` edge after ``tb_rst_n`` falls. ``test_mode`` bypasses the synchronizers and the retiming flip-flops so that the resets are controlled from the port during test.
 
 Clock gating
 ------------
 
-Clock gates are placed near the clock root. Each stage group has a root-level gate that is enabled only while its stage holds an operation. Configuration registers and counters have gates enabled by their writes. Every gate is also enabled while its domain's synchronized reset is asserted, so the synchronous resets act, and the update and write group is enabled while a sweep or a scrub operation runs. The S0 gates take ``desc_valid`` in its own cycle as their enable, so they sit beside the input registers at the west edge, where the trunk reaches them on M6 and M7. Every gate takes ``scan_en`` on its test enable.
+Clock gates are placed near the clock root. Each stage group has a root-level gate that is enabled only while its stage holds an operation. Configuration registers and counters have gates enabled by their writes. Every gate is also enabled while its domain's retimed reset is asserted, so the synchronous resets act, and the update and write group is enabled while a sweep or a scrub operation runs. The S0 gates take ``desc_valid`` in its own cycle as their enable, so they sit beside the input registers at the west edge, where the trunk reaches them on M6 and M7. Every gate takes ``scan_en`` on its test enable.
 
-In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the always-on registers toggle: the valid chain, the scrub interval counter, the time synchronizers and the reset synchronizers.
+The row ages have a gate of their own, enabled by a visit, a step that passes a multiple of 16,384 and a sweep. In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the always-on registers toggle: the valid chain, the scrub interval counter, the time synchronizers and the reset synchronizers.
 
 Modes and test
 --------------
@@ -202,7 +208,7 @@ func     0            0              clk 1.0 ns, tb_clk 3.2 ns
 shift    1            1              both 10.0 ns
 =======  ===========  =============  =========================
 
-The design has full scan. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after the first global placement, in ``SCAN_CHAINS`` chains of one clock domain each, of at most 400 flip-flops. No chain ends on the first stage of a synchronizer. The reset synchronizers and the time-valid flag need an asynchronous clear and stay plain flip-flops. ``scan_en`` is buffered as a tree.
+The design has full scan. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after the first global placement, in ``SCAN_CHAINS`` chains of one clock domain each, of at most 400 flip-flops. No chain ends on the first stage of a synchronizer. The cleared stages of the reset synchronizers and the time-valid flag need an asynchronous clear and stay plain flip-flops. The retiming flip-flops are scanned. ``scan_en`` is buffered as a tree.
 
 Floorplan
 ---------

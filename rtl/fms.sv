@@ -23,10 +23,8 @@ module fms import fms_pkg::*; #(
 );
 
   logic                               core_rst_n;
-  // the capture register holds on the reset that clears the time-valid flag
-  /* verilator lint_off SYNCASYNCNET */
   logic                               time_rst_n;
-  /* verilator lint_on SYNCASYNCNET */
+  logic                               time_clear_n;
 
   logic                               gclk_s0_key;
   logic                               gclk_s0_meta;
@@ -92,7 +90,6 @@ module fms import fms_pkg::*; #(
 
   // time
   logic [TIME_BITS-1:0]               now;
-  logic                               time_valid;
 
   // hash
   logic [ROW_BITS-1:0]                bucket0;
@@ -144,17 +141,19 @@ module fms import fms_pkg::*; #(
 
   // resets
   fms_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_sync_n(core_rst_n)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_clear_n(),
+    .rst_sync_n (core_rst_n)
   );
 
   fms_reset_sync u_time_reset (
-    .clk       (tb_clk),
-    .rst_n     (tb_rst_n),
-    .test_mode (test_mode),
-    .rst_sync_n(time_rst_n)
+    .clk        (tb_clk),
+    .rst_n      (tb_rst_n),
+    .test_mode  (test_mode),
+    .rst_clear_n(time_clear_n),
+    .rst_sync_n (time_rst_n)
   );
 
   // stage clock gates
@@ -351,11 +350,12 @@ module fms import fms_pkg::*; #(
   fms_timebase u_timebase (
     .tb_clk    (tb_clk),
     .tb_rst_n  (time_rst_n),
+    .tb_clear_n(time_clear_n),
     .tb_time   (tb_time),
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .time_shift(time_shift),
-    .now       (now),
-    .time_valid(time_valid)
+    .now       (now)
   );
 
   // flow tables, one macro per way
@@ -377,6 +377,7 @@ module fms import fms_pkg::*; #(
   fms_match #(.WAYS(WAYS)) u_match (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .gclk_s3          (gclk_s3),
     .gclk_s4          (gclk_s4),
     .slot_valid       (s2_valid),
@@ -401,7 +402,6 @@ module fms import fms_pkg::*; #(
     .far_clear        (far_clear),
     .far_entry        (far_entry),
     .time_now         (now),
-    .time_valid       (time_valid),
     .age_limit_next   (age_limit_next),
     .way_match        (way_match),
     .way_live         (way_live),

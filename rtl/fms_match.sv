@@ -3,6 +3,7 @@ module fms_match import fms_pkg::*; #(
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic                                     gclk_s3,
   input  logic                                     gclk_s4,
 
@@ -31,7 +32,6 @@ module fms_match import fms_pkg::*; #(
   input  logic [1:0][WAYS-1:0]                     far_clear,
   input  flow_t                                    far_entry,
   input  logic [TIME_BITS-1:0]                     time_now,
-  input  logic                                     time_valid,
   input  logic [LIMIT_BITS-1:0]                    age_limit_next,
 
   // s4 register
@@ -63,13 +63,23 @@ module fms_match import fms_pkg::*; #(
   logic [TIME_BITS-1:0]      now;
   logic [TIME_BITS-1:0]      window_start;
   logic                      window_wraps;
+  logic [TIME_BITS-1:0]      recent_start;
+  logic                      recent_wraps;
+
+  logic [2:0]                step_passed;
+  logic [1:0]                step_epochs;
+  logic [1:0]                last_epochs;
+  logic                      s3_visit;
+  logic                      gclk_age;
+  logic [1:0][ROWS-1:0][1:0] row_age;
+  logic [1:0][1:0]           s4_row_age;
 
   logic [1:0]                near_hit_row;
   logic [1:0]                far_hit_row;
   logic                      near_fingerprint;
   logic                      far_fingerprint;
-  logic                      near_aged;
-  logic                      far_aged;
+  logic [1:0]                near_aged;
+  logic [1:0]                far_aged;
 
   logic [1:0][WAYS-1:0]                 match_d;
   logic [1:0][WAYS-1:0]                 live_d;
@@ -79,20 +89,28 @@ module fms_match import fms_pkg::*; #(
   logic [1:0][WAYS-1:0]                 wrapped_d;
   logic [1:0][WAYS-1:0][CLASS_BITS-1:0] class_d;
 
-  // an entry is live while last_seen lies in [now - age_limit, now], modulo the time wrap
+  // Live means last_seen in [now - age_limit, now] modulo the time wrap. The row age resolves
+  // the wrap: at 2 a last_seen in the last 16,384 units has wrapped, and at 3 every entry is aged.
   function automatic logic is_aged(input logic [TIME_BITS-1:0] seen,
                                    input logic [TIME_BITS-1:0] start,
-                                   input logic [TIME_BITS-1:0] current,
                                    input logic                 wraps,
-                                   input logic                 enabled);
-    logic after_start;
+                                   input logic [TIME_BITS-1:0] recent,
+                                   input logic                 recent_wrap,
+                                   input logic [TIME_BITS-1:0] current,
+                                   input logic [1:0]           age);
     logic before_now;
-    after_start = seen >= start;
+    logic in_window;
+    logic in_recent;
     before_now = seen <= current;
-    if (wraps) begin
-      return enabled && !(after_start || before_now);
-    end
-    return enabled && !(after_start && before_now);
+    in_window = wraps ? (seen >= start || before_now) : (seen >= start && before_now);
+    in_recent = recent_wrap ? (seen >= recent || before_now) : (seen >= recent && before_now);
+    return (age == 2'd3) || !in_window || (age == 2'd2 && in_recent);
+  endfunction
+
+  function automatic logic [1:0] add_epochs(input logic [1:0] age, input logic [1:0] epochs);
+    logic [2:0] sum;
+    sum = age + epochs;
+    return sum[2] ? 2'd3 : sum[1:0];
   endfunction
 
   // scrub interval and issue
@@ -128,12 +146,52 @@ module fms_match import fms_pkg::*; #(
     s3_untracked <= sweep_write;
   end
 
+  always_ff @(posedge clk) begin
+    s3_visit <= rst_n & read_enable;
+  end
+
   // s4 time and age window, registered a cycle ahead from the age limit that s4 will see,
   // so that an aging write still takes effect for the descriptor directly behind it
   always_ff @(posedge clk) begin
     now <= time_now;
     window_start <= time_now - TIME_BITS'(age_limit_next);
     window_wraps <= TIME_BITS'(age_limit_next) > time_now;
+    recent_start <= time_now - TIME_BITS'(EPOCH_UNITS - 1);
+    recent_wraps <= TIME_BITS'(EPOCH_UNITS - 1) > time_now;
+    last_epochs <= step_epochs;
+  end
+
+  // row ages
+  // the step of each edge is the distance from the s4 time to the next one, and it passes
+  // at most four multiples of the epoch, which saturate at 3
+  assign step_passed = 3'((17'(now[EPOCH_BITS-1:0]) + 17'(TIME_BITS'(time_now - now))) >> EPOCH_BITS);
+  assign step_epochs = step_passed[2] ? 2'd3 : step_passed[1:0];
+
+  fms_clock_gate u_gate_age (
+    .clk    (clk),
+    .enable (s3_visit | (|step_epochs) | sweep_write | ~rst_n),
+    .scan_en(scan_en),
+    .gclk   (gclk_age)
+  );
+
+  always_ff @(posedge gclk_age) begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (!rst_n || sweep_write) begin
+          row_age[table_index][row] <= '0;
+        end else if (s3_visit && s3_row[table_index] == ROW_BITS'(row)) begin
+          row_age[table_index][row] <= step_epochs;
+        end else begin
+          row_age[table_index][row] <= add_epochs(row_age[table_index][row], step_epochs);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      s4_row_age[table_index] = row_age[table_index][s3_row[table_index]];
+    end
   end
 
   // s4: forwarded entries of the second and third operation ahead
@@ -146,8 +204,14 @@ module fms_match import fms_pkg::*; #(
 
   assign near_fingerprint = near_entry.fingerprint == s3_fingerprint;
   assign far_fingerprint = far_entry.fingerprint == s3_fingerprint;
-  assign near_aged = is_aged(near_entry.last_seen, window_start, now, window_wraps, time_valid);
-  assign far_aged = is_aged(far_entry.last_seen, window_start, now, window_wraps, time_valid);
+  always_comb begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      near_aged[table_index] = is_aged(near_entry.last_seen, window_start, window_wraps, recent_start, recent_wraps,
+                                       now, s4_row_age[table_index]);
+      far_aged[table_index] = is_aged(far_entry.last_seen, window_start, window_wraps, recent_start, recent_wraps,
+                                      now, s4_row_age[table_index]);
+    end
+  end
 
   // s4: merge and flags per way, with the flags of the read word formed before the merge
   always_comb begin
@@ -171,21 +235,22 @@ module fms_match import fms_pkg::*; #(
         if (near_writes) begin
           valid = 1'b1;
           same_fingerprint = near_fingerprint;
-          aged = near_aged;
+          aged = near_aged[table_index];
           count_d[table_index][way] = near_entry.count + 1'b1;
           wrapped_d[table_index][way] = near_entry.wrapped | (&near_entry.count);
           class_d[table_index][way] = near_entry.flow_class;
         end else if (far_writes) begin
           valid = ~near_clears;
           same_fingerprint = far_fingerprint;
-          aged = far_aged;
+          aged = far_aged[table_index];
           count_d[table_index][way] = far_entry.count + 1'b1;
           wrapped_d[table_index][way] = far_entry.wrapped | (&far_entry.count);
           class_d[table_index][way] = far_entry.flow_class;
         end else begin
           valid = stored.valid & ~near_clears & ~far_clears;
           same_fingerprint = stored.fingerprint == s3_fingerprint;
-          aged = is_aged(stored.last_seen, window_start, now, window_wraps, time_valid);
+          aged = is_aged(stored.last_seen, window_start, window_wraps, recent_start, recent_wraps, now,
+                         s4_row_age[table_index]);
           count_d[table_index][way] = stored.count + 1'b1;
           wrapped_d[table_index][way] = stored.wrapped | (&stored.count);
           class_d[table_index][way] = stored.flow_class;
@@ -215,7 +280,7 @@ module fms_match import fms_pkg::*; #(
     ahead_row[0] <= ahead_valid && op_row[0] == s3_row[0];
     ahead_row[1] <= ahead_valid && op_row[1] == s3_row[1];
     ahead_fingerprint <= op_fingerprint == s3_fingerprint;
-    ahead_aged <= is_aged(op_now, window_start, now, window_wraps, time_valid);
+    ahead_aged <= is_aged(op_now, window_start, window_wraps, recent_start, recent_wraps, now, last_epochs);
   end
 
 endmodule

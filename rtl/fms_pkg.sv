@@ -2,6 +2,7 @@ package fms_pkg;
 
   // table geometry
   localparam int ROW_BITS = 7;
+  localparam int ROWS = 1 << ROW_BITS;
   localparam int WORD_BITS = 64;
 
   // descriptor and hash
@@ -17,6 +18,8 @@ package fms_pkg;
   // flow entry
   localparam int COUNT_BITS = 16;
   localparam int TIME_BITS = 16;
+  localparam int EPOCH_BITS = 14;
+  localparam int EPOCH_UNITS = 1 << EPOCH_BITS;
   localparam int CLASS_BITS = 4;
   localparam int ENTRY_BITS = 58;
 

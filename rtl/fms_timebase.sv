@@ -1,16 +1,18 @@
 module fms_timebase import fms_pkg::*; (
   input  logic                    tb_clk,
   input  logic                    tb_rst_n,
+  input  logic                    tb_clear_n,
   input  logic [TB_TIME_BITS-1:0] tb_time,
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic [SHIFT_BITS-1:0]   time_shift,
-  output logic [TIME_BITS-1:0]    now,
-  output logic                    time_valid
+  output logic [TIME_BITS-1:0]    now
 );
 
   logic [TB_TIME_BITS-1:0] captured;
   logic                    capture_seen;
   logic                    captured_valid;
+  logic                    time_valid;
   logic [TB_TIME_BITS-1:0] gray;
   logic [TB_TIME_BITS-1:0] binary;
   logic [TIME_BITS-1:0]    sliced;
@@ -27,8 +29,8 @@ module fms_timebase import fms_pkg::*; (
   end
 
   // set one cycle after the first capture behind the reset
-  always_ff @(posedge tb_clk or negedge tb_rst_n) begin
-    if (!tb_rst_n) begin
+  always_ff @(posedge tb_clk or negedge tb_clear_n) begin
+    if (!tb_clear_n) begin
       captured_valid <= 1'b0;
     end else begin
       captured_valid <= capture_seen;
@@ -58,9 +60,12 @@ module fms_timebase import fms_pkg::*; (
 
   assign sliced = TIME_BITS'(binary >> time_shift);
 
+  // held while the flag is low, and 0 after a core reset that found no time
   always_ff @(posedge clk) begin
     if (time_valid) begin
       now <= sliced;
+    end else if (!rst_n) begin
+      now <= '0;
     end
   end
 

@@ -24,9 +24,9 @@ set_max_delay $tb_clk_period -ignore_clock_latency -from [get_clocks tb_clk] -to
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# the synchronizer output stays low through the second clk edge after rst_n falls, so every register sees the reset
-# when its path from the pin takes at most one clk period. The port's input delay is added to the bound because
-# the path counts from that delay and not from the pin. The release reaches only the synchronizer, so no removal check.
+# In functional mode rst_n reaches only the clears of its synchronizer's two stages, whose release the stages
+# resolve, so no removal check applies. The bound of one clk period from the port's input delay keeps that wire
+# short and also times the test-mode bypass into every synchronous reset, which the layout flow leaves live.
 set_max_delay [expr {$clk_period + $reset_input_delay}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

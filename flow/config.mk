@@ -24,7 +24,9 @@ export THREADS = 6
 export PLACE_SEED = 1
 
 # floorplan
-export CORE_UTILIZATION = 46
+# the outline was sized at RTL freeze for 46% and stays fixed; later growth is held under the ceiling
+export CORE_ROWS = 354
+export UTILIZATION_LIMIT = 50
 export CORE_ASPECT = 2
 export CORE_MARGIN_ROWS = 4
 export HASH_WIDTH = 64

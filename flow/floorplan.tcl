@@ -22,7 +22,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
 
-# outline from the scan netlist's area
+# area of the scan netlist
 set cell_area 0.0
 set macro_area 0.0
 set twins 0
@@ -39,10 +39,8 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+set rows $::env(CORE_ROWS)
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$aspect * $core_height}]
 set margin [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
@@ -50,8 +48,6 @@ set die_width [expr {$core_width + 2 * $aspect * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 puts "floorplan: cells $cell_area um2 ($twins flip-flops counted as their scan twins), macros $macro_area um2"
-puts [format "floorplan: core area %.1f / %.2f = %.1f um2, height sqrt(%.1f / %g) = %.2f um" \
-    [expr {$cell_area + $macro_area}] $utilization $core_target $core_target $aspect [expr {sqrt($core_target / $aspect)}]]
 puts [format "floorplan: %d rows of %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
     $rows $row_height $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: margins %.3f um north and south, %.3f um east and west, die %.3f x %.3f um" \

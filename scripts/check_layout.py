@@ -8,7 +8,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-UTILIZATION_TOLERANCE = 0.5
 ASPECT_TOLERANCE = 0.01
 CHANNEL_TOLERANCE = 0.5
 SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
@@ -239,9 +238,12 @@ def check_outline(check, layout, masters, settings, netlist):
                  "core 2:1", f"core {core_w:.3f} x {core_h:.3f} um")
     cell, macro, twins = netlist_area(netlist, masters, settings)
     utilization = 100 * (cell + macro) / (core_w * core_h)
-    target = float(settings["CORE_UTILIZATION"])
-    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {target:g}% within {UTILIZATION_TOLERANCE} points",
+    rows = len({y for _, y, _, _ in layout.rows})
+    check.expect(rows == int(settings["CORE_ROWS"]), f"core of {settings['CORE_ROWS']} rows, as fixed at RTL freeze",
+                 f"{rows} rows")
+    limit = float(settings["UTILIZATION_LIMIT"])
+    check.expect(utilization <= limit,
+                 f"starting utilization at most {limit:g}%",
                  f"{utilization:.2f}% ({cell:.1f} um2 of cells with {twins} scan twins, {macro:.1f} um2 of macros, "
                  f"core {core_w * core_h:.1f} um2)")
     print(f"outline: die {width:.3f} x {height:.3f} um, core {core_w:.3f} x {core_h:.3f} um, "

@@ -43,8 +43,12 @@ package fms_model_pkg;
   localparam int TV_ON = 1;
   localparam int TV_UNKNOWN = 2;
 
-  // a span this wide means the time is not known at all
-  localparam int SPAN_UNKNOWN = 65535;
+  // kinds of core time value
+  localparam int TIME_CAPTURE = 0;
+  localparam int TIME_ZERO = 1;
+  localparam int TIME_SHIFT = 2;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // scrub issue tolerance, in cycles and slots, and how far ahead of a slot the schedule looks
   localparam int PEND_TOL = 2;
@@ -56,8 +60,9 @@ package fms_model_pkg;
     bit wrapped;
     bit [19:0] fp;
     bit [15:0] count;
-    bit [15:0] seen;
-    int seen_span;
+    longint seen_lo;
+    longint seen_hi;
+    bit seen_known;
     bit [3:0] cls;
   } entry_t;
 
@@ -78,12 +83,20 @@ package fms_model_pkg;
     int amb_hi;
   } slot_t;
 
+  // One value that the core time can take. Values follow each other in the order of the list, and
+  // elapsed is the sum of the steps from the first, so an age is a difference of two of them.
   typedef struct {
+    int kind;
     longint e;
+    longint sure;
     bit [47:0] gray;
-    bit definite;
     bit after_reset;
-  } capture_t;
+    bit doubt;
+    bit hold;
+    bit [5:0] shift;
+    bit [15:0] value;
+    longint elapsed;
+  } time_value_t;
 
   typedef struct {
     longint from;
@@ -140,8 +153,6 @@ package fms_model_pkg;
     bit [352:0] active_secret;
     bit [14:0] age_limit;
     bit [5:0] time_shift;
-    bit [5:0] shift_prev;
-    longint shift_change;
     bit [39:0] cnt[8];
 
     // sweep in write edges
@@ -167,8 +178,8 @@ package fms_model_pkg;
     bit inexact[int];
     int scrubs_done;
 
-    // time base
-    capture_t caps[$];
+    // core time
+    time_value_t times[$];
     tv_event_t tv_events[$];
 
     string errors[$];
@@ -180,6 +191,10 @@ package fms_model_pkg;
       scrubs_done = 0;
       for (int i = 0; i < 16; i++) ring_cyc[i] = -1;
       tv_events.push_back('{from: 0, state: TV_UNKNOWN});
+      // the time at power-up is not known
+      times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1, hold: 0,
+                        shift: TIME_SHIFT_RESET, value: 0, elapsed: 0});
+      time_shift = TIME_SHIFT_RESET;
       reset_state();
     endfunction
 
@@ -194,10 +209,8 @@ package fms_model_pkg;
       foreach (class_tbl[i]) class_tbl[i] = '0;
       shadow_secret = DEFAULT_SECRET;
       active_secret = DEFAULT_SECRET;
-      shift_prev = time_shift;
       age_limit = AGE_LIMIT_RESET;
       time_shift = TIME_SHIFT_RESET;
-      shift_change = r;
       foreach (cnt[i]) cnt[i] = '0;
       sweep_s = r + 1;
       sweep_e = r + 128;
@@ -237,9 +250,26 @@ package fms_model_pkg;
       slot_t s;
       cyc = p;
       if (core_reset) begin
+        int tv;
+        time_value_t last;
         pend.delete();
         for (int i = 0; i < 16; i++) if (ring_cyc[i] >= p) ring_cyc[i] = -1;
+        if (!in_reset && time_shift != TIME_SHIFT_RESET) add_shift(p, TIME_SHIFT_RESET);
+        time_shift = TIME_SHIFT_RESET;
         in_reset = 1;
+
+        // the core time is set to 0 while the time-valid flag is low
+        tv = tv_at(p);
+        last = times[times.size() - 1];
+        if (tv != TV_ON && !(last.kind == TIME_ZERO && last.doubt == (tv != TV_OFF))) begin
+          time_value_t z;
+          z = '{default: 0};
+          z.kind = TIME_ZERO;
+          z.e = p;
+          z.sure = (tv == TV_OFF) ? p : NEVER;
+          z.doubt = tv != TV_OFF;
+          add_time(z);
+        end
         return;
       end
       if (in_reset) begin
@@ -263,26 +293,18 @@ package fms_model_pkg;
     endfunction
 
     function void capture(longint e, bit [47:0] gray, bit definite, bit after_reset);
-      capture_t c;
+      time_value_t c;
+      c = '{default: 0};
+      c.kind = TIME_CAPTURE;
       c.e = e;
+      c.sure = definite ? e + 6 : NEVER;
       c.gray = gray;
-      c.definite = definite;
       c.after_reset = after_reset;
-      caps.push_back(c);
-      if (caps.size() > 16) begin
-        int keep;
-        keep = 0;
-        for (int i = caps.size() - 1; i > 0; i--)
-          if (caps[i].definite && caps[i].e + 40 < cyc) begin
-            keep = i;
-            break;
-          end
-        for (int i = 0; i < keep; i++) void'(caps.pop_front());
-      end
+      add_time(c);
     endfunction
 
     function void tb_reset_asserted(longint e);
-      foreach (caps[i]) if (caps[i].e >= e - 8) caps[i].definite = 0;
+      foreach (times[i]) if (times[i].kind == TIME_CAPTURE && times[i].e >= e - 8) times[i].sure = NEVER;
       tv_event(e, TV_UNKNOWN);
       tv_event(e + 5, TV_OFF);
     endfunction
@@ -371,84 +393,123 @@ package fms_model_pkg;
       return st;
     endfunction
 
-    // add v to the modular interval [lo, lo + span]
-    function void span_add(ref bit [15:0] lo, ref int span, input bit [15:0] v, input bit first);
-      bit [15:0] d;
-      if (first) begin
-        lo = v;
-        span = 0;
-        return;
-      end
-      if (span >= SPAN_UNKNOWN) return;
-      d = v - lo;
-      if (int'(d) <= span) return;
-      if (d < 16'h8000) span = int'(d);
-      else begin
-        span = span + (65536 - int'(d));
-        lo = v;
-      end
-      if (span >= 32768) span = SPAN_UNKNOWN;
+    // places a value in the list by its first cycle and renews the values behind it
+    function void add_time(time_value_t t);
+      int i;
+      i = times.size();
+      while (i > 1 && times[i - 1].e > t.e) i--;
+      times.insert(i, t);
+      for (int j = i; j < times.size(); j++) renew_time(j);
+      prune_times();
     endfunction
 
-    // Core time in cycle c as a modular interval over every capture that may have reached the core.
-    // A jump of more than one Gray step may be seen half changed, so it makes the time unknown.
-    function void now_at(longint c, output bit [15:0] lo, output int span);
+    function void renew_time(int i);
+      time_value_t p;
+      p = times[i - 1];
+      case (times[i].kind)
+        TIME_CAPTURE: begin
+          times[i].shift = p.shift;
+          times[i].value = time_slice(gray_to_bin(times[i].gray), p.shift);
+        end
+        TIME_ZERO: begin
+          times[i].shift = p.shift;
+          times[i].value = 0;
+        end
+        default: begin
+          // a new slice of the capture in the core, unless the time is held
+          times[i].value = p.value;
+          if (!times[i].hold)
+            for (int j = i - 1; j >= 0; j--)
+              if (times[j].kind == TIME_CAPTURE) begin
+                times[i].value = time_slice(gray_to_bin(times[j].gray), times[i].shift);
+                break;
+              end else if (times[j].kind == TIME_ZERO) begin
+                break;
+              end
+        end
+      endcase
+      times[i].elapsed = p.elapsed + longint'(16'(times[i].value - p.value));
+    endfunction
+
+    // keeps the list from the last value that was surely in the core well before now
+    function void prune_times();
+      int keep;
+      if (times.size() < 48) return;
+      keep = 0;
+      for (int i = times.size() - 1; i > 0; i--)
+        if (times[i].sure <= cyc - 64) begin
+          keep = i;
+          break;
+        end
+      for (int i = 0; i < keep; i++) void'(times.pop_front());
+    endfunction
+
+    // a change of time_shift in cycle x
+    function void add_shift(longint x, bit [5:0] shift);
+      time_value_t t;
+      int tv;
+      tv = tv_at(x);
+      t = '{default: 0};
+      t.kind = TIME_SHIFT;
+      t.e = x;
+      t.sure = x + 4;
+      t.shift = shift;
+      t.hold = tv == TV_OFF;
+      t.doubt = tv == TV_UNKNOWN;
+      add_time(t);
+    endfunction
+
+    // The core time in cycle c as an interval of elapsed time. The core holds the last value that is
+    // surely in it or one of those behind it that may have arrived. A jump of more than one Gray step
+    // may be seen half changed, so the time is not known while it may be arriving.
+    function void now_at(longint c, output longint lo, output longint hi, output bit known);
       int base;
-      bit first;
       bit [47:0] prev;
-      bit two_shifts;
+      bit have_prev;
       lo = 0;
-      span = SPAN_UNKNOWN;
+      hi = 0;
+      known = 0;
       base = -1;
-      for (int i = caps.size() - 1; i >= 0; i--)
-        if (caps[i].definite && caps[i].e + 6 <= c) begin
+      for (int i = times.size() - 1; i >= 0; i--)
+        if (times[i].sure <= c) begin
           base = i;
           break;
         end
       if (base < 0) return;
-      two_shifts = (c <= shift_change + 3) && (shift_prev != time_shift);
-      first = 1;
-      prev = caps[base].gray;
-      for (int i = base; i < caps.size(); i++) begin
-        bit [47:0] b;
-        if (i != base && caps[i].e > c) break;
-        if (i != base && !caps[i].after_reset && popcount48(caps[i].gray ^ prev) > 1) begin
-          span = SPAN_UNKNOWN;
-          return;
+      lo = times[base].elapsed;
+      hi = lo;
+      have_prev = 0;
+      for (int j = base; j >= 0; j--)
+        if (times[j].kind == TIME_CAPTURE) begin
+          prev = times[j].gray;
+          have_prev = 1;
+          break;
         end
-        prev = caps[i].gray;
-        b = gray_to_bin(caps[i].gray);
-        span_add(lo, span, time_slice(b, time_shift), first);
-        first = 0;
-        if (two_shifts) span_add(lo, span, time_slice(b, shift_prev), 0);
+      for (int i = base + 1; i < times.size() && times[i].e <= c; i++) begin
+        if (times[i].doubt) return;
+        if (times[i].kind == TIME_CAPTURE) begin
+          if (have_prev && !times[i].after_reset && popcount48(times[i].gray ^ prev) > 1) return;
+          prev = times[i].gray;
+          have_prev = 1;
+        end
+        hi = times[i].elapsed;
       end
+      known = 1;
     endfunction
 
     // 0 live, 1 aged, 2 not known
-    function int aged3(entry_t e, bit [15:0] now_lo, int now_span, int tv);
-      int lo;
-      int hi;
-      int res;
-      if (!e.valid || tv == TV_OFF) return 0;
-      if (now_span >= SPAN_UNKNOWN || e.seen_span >= SPAN_UNKNOWN) res = 2;
-      else begin
-        // the core time never runs backwards between two loads, so overlapping spans mean an age from 0
-        lo = int'(16'(now_lo - e.seen - 16'(e.seen_span)));
-        if (lo >= 32768) lo -= 65536;
-        hi = lo + now_span + e.seen_span;
-        if (hi < 0) begin
-          lo += 65536;
-          hi += 65536;
-        end else if (lo < 0) begin
-          lo = 0;
-        end
-        if (hi > 65535) res = 2;
-        else if (lo > int'(age_limit)) res = 1;
-        else if (hi <= int'(age_limit)) res = 0;
-        else res = 2;
-      end
-      if (tv == TV_UNKNOWN && res != 0) res = 2;
-      return res;
+    function int aged3(entry_t e, longint now_lo, longint now_hi, bit now_known);
+      longint lo;
+      longint hi;
+      if (!e.valid) return 0;
+      if (!now_known || !e.seen_known) return 2;
+      // the core time never runs backwards, so overlapping intervals mean an age from 0
+      lo = now_lo - e.seen_hi;
+      if (lo < 0) lo = 0;
+      hi = now_hi - e.seen_lo;
+      if (lo > longint'(age_limit)) return 1;
+      if (hi <= longint'(age_limit)) return 0;
+      return 2;
     endfunction
 
     // execution in slot order
@@ -478,9 +539,9 @@ package fms_model_pkg;
       return (n + 4 <= sweep_e) && (n + 7 >= sweep_s);
     endfunction
 
-    function bit any_aged(int t, int row, bit [15:0] now_lo, int now_span, int tv);
+    function bit any_aged(int t, int row, longint now_lo, longint now_hi, bit now_known);
       for (int w = 0; w < WAYS; w++)
-        if (tbl[t][row][w].valid && aged3(tbl[t][row][w], now_lo, now_span, tv) != 0) return 1;
+        if (tbl[t][row][w].valid && aged3(tbl[t][row][w], now_lo, now_hi, now_known) != 0) return 1;
       return 0;
     endfunction
 
@@ -489,9 +550,9 @@ package fms_model_pkg;
       bit [33:0] h;
       int rows[2];
       bit [19:0] fp;
-      bit [15:0] now_lo;
-      int now_span;
-      int tv;
+      longint now_lo;
+      longint now_hi;
+      bit now_known;
       int ag[2][WAYS];
       bit found;
       int mt;
@@ -515,21 +576,25 @@ package fms_model_pkg;
       rows[0] = int'(h[6:0]);
       rows[1] = int'(h[13:7]);
       fp = h[33:14];
-      now_at(s.slot + 4, now_lo, now_span);
-      tv = tv_at(s.slot + 4);
+      now_at(s.slot + 4, now_lo, now_hi, now_known);
 
       for (int t = 0; t < 2; t++)
         for (int w = 0; w < WAYS; w++) begin
-          ag[t][w] = aged3(tbl[t][rows[t]][w], now_lo, now_span, tv);
-          if (ag[t][w] == 2)
-            error($sformatf("slot %0d: age of table %0d row %0d way %0d is not known (now %0d+%0d, seen %0d+%0d, limit %0d, valid flag %0d)",
-                            s.slot, t, rows[t], w, now_lo, now_span, tbl[t][rows[t]][w].seen,
-                            tbl[t][rows[t]][w].seen_span, age_limit, tv));
+          ag[t][w] = aged3(tbl[t][rows[t]][w], now_lo, now_hi, now_known);
+          if (ag[t][w] == 2) begin
+            string now_s;
+            string seen_s;
+            now_s = now_known ? $sformatf("%0d to %0d", now_lo, now_hi) : "unknown";
+            seen_s = tbl[t][rows[t]][w].seen_known ?
+                     $sformatf("%0d to %0d", tbl[t][rows[t]][w].seen_lo, tbl[t][rows[t]][w].seen_hi) : "unknown";
+            error($sformatf("slot %0d: age of table %0d row %0d way %0d is not known (now %s, seen %s, limit %0d)",
+                            s.slot, t, rows[t], w, now_s, seen_s, age_limit));
+          end
         end
 
       for (int j = s.amb_lo; j < s.amb_hi; j++) begin
-        if (j % ROWS == rows[0] && any_aged(0, rows[0], now_lo, now_span, tv) ||
-            j % ROWS == rows[1] && any_aged(1, rows[1], now_lo, now_span, tv))
+        if (j % ROWS == rows[0] && any_aged(0, rows[0], now_lo, now_hi, now_known) ||
+            j % ROWS == rows[1] && any_aged(1, rows[1], now_lo, now_hi, now_known))
           error($sformatf("slot %0d: outcome depends on the exact slot of a scrub of row %0d",
                           s.slot, j % ROWS));
       end
@@ -548,8 +613,9 @@ package fms_model_pkg;
       ne = '{default: 0};
       ne.valid = 1;
       ne.fp = fp;
-      ne.seen = now_lo;
-      ne.seen_span = now_span;
+      ne.seen_lo = now_lo;
+      ne.seen_hi = now_hi;
+      ne.seen_known = now_known;
       if (found && ag[mt][mw] == 0) begin
         e = tbl[mt][rows[mt]][mw];
         ne.count = e.count + 16'd1;
@@ -644,10 +710,11 @@ package fms_model_pkg;
         OP_SECRET_COMMIT:
           active_secret = shadow_secret;
         OP_AGING_WRITE: begin
-          shift_prev = time_shift;
-          shift_change = s.slot + 4;
+          bit [5:0] shift;
           age_limit = (wd[14:0] == 0) ? 15'd1 : wd[14:0];
-          time_shift = (wd[21:16] > 32) ? 6'd32 : wd[21:16];
+          shift = (wd[21:16] > 32) ? 6'd32 : wd[21:16];
+          if (shift != time_shift) add_shift(s.slot + 4, shift);
+          time_shift = shift;
         end
         OP_AGING_READ:
           rd = {42'b0, time_shift, 1'b0, age_limit};
@@ -674,37 +741,29 @@ package fms_model_pkg;
 
     function void exec_scrub(slot_t s);
       int row;
-      bit [15:0] now_lo;
-      int now_span;
-      int tv;
-      bit first;
+      longint now_lo;
+      longint now_hi;
+      bit now_known;
       row = s.scrub_index % ROWS;
       scrubs_done++;
 
       // the exact slot of a scrub is known only to a few cycles
-      first = 1;
-      tv = tv_at(s.slot + 4);
-      now_span = 0;
-      now_lo = 0;
+      now_known = 1;
       for (longint c = s.slot + 4 - PEND_TOL; c <= s.slot + 4 + PEND_TOL; c++) begin
-        bit [15:0] l;
-        int sp;
-        now_at(c, l, sp);
-        if (tv_at(c) != tv) tv = TV_UNKNOWN;
-        if (sp >= SPAN_UNKNOWN) begin
-          now_span = SPAN_UNKNOWN;
-        end else if (now_span < SPAN_UNKNOWN) begin
-          span_add(now_lo, now_span, l, first);
-          first = 0;
-          span_add(now_lo, now_span, 16'(l + 16'(sp)), 0);
-        end
+        longint l;
+        longint h;
+        bit k;
+        now_at(c, l, h, k);
+        if (c == s.slot + 4 - PEND_TOL) now_lo = l;
+        now_hi = h;
+        now_known &= k;
       end
 
       if (inexact.exists(s.scrub_index) || rows_uncertain) begin
         for (int dr = -(slack + 1); dr <= slack + 1; dr++) begin
           int rr;
           rr = (row + dr + ROWS) % ROWS;
-          if (any_aged(0, rr, now_lo, now_span, tv) || any_aged(1, rr, now_lo, now_span, tv))
+          if (any_aged(0, rr, now_lo, now_hi, now_known) || any_aged(1, rr, now_lo, now_hi, now_known))
             error($sformatf("slot %0d: scrub %0d of row %0d meets aged entries while its timing is not exact",
                             s.slot, s.scrub_index, row));
         end
@@ -714,7 +773,7 @@ package fms_model_pkg;
         for (int w = 0; w < WAYS; w++)
           if (tbl[t][row][w].valid) begin
             int a;
-            a = aged3(tbl[t][row][w], now_lo, now_span, tv);
+            a = aged3(tbl[t][row][w], now_lo, now_hi, now_known);
             if (a == 2)
               error($sformatf("slot %0d: scrub of row %0d finds table %0d way %0d of unknown age",
                               s.slot, row, t, w));

@@ -51,9 +51,16 @@ module fms_tb;
 
   bit tb_run = 1'b1;
 
+  realtime last_rise = 0.0;
+
+  // the time of each rising edge is taken before any process sees the edge
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (clk) last_rise = $realtime;
+    end
   end
 
   // both resets fall just after power-up, so flip-flops with an asynchronous clear see an edge
@@ -92,24 +99,39 @@ module fms_tb;
 
   assign tb_time = tb_bin ^ (tb_bin >> 1);
 
-  // time-base reset synchronizer as seen from the ports
-  bit tb_sync1 = 1'b0;
-  bit tb_sync2 = 1'b0;
+  // Each reset as the logic sees it: two stages cleared by the pin, then two retiming flip-flops.
+  // A domain enters reset at the third edge after the pin falls and leaves it at the fourth after
+  // it rises; in test mode the pin acts at the next edge.
+
+  // time base
+  bit tb_stage1 = 1'b0;
+  bit tb_stage2 = 1'b0;
+  bit tb_retime1 = 1'b0;
+  bit tb_retime2 = 1'b0;
+  bit tb_falling = 1'b0;
   int tb_up = 0;
   longint tb_release_cycle = 0;
 
+  always @(negedge tb_rst_n) begin
+    tb_stage1 = 1'b0;
+    tb_stage2 = 1'b0;
+    tb_falling = 1'b1;
+    m.tb_reset_asserted(cycle + 1);
+  end
+
   always @(posedge tb_clk) begin
     bit in_reset;
-    if (tb_rst_n !== 1'b1) begin
-      tb_sync1 = 1'b0;
-      tb_sync2 = 1'b0;
-    end
-    in_reset = (test_mode === 1'b1) ? tb_rst_n !== 1'b1 : !tb_sync2;
-    if (!in_reset && test_mode === 1'b1) begin
+    if (test_mode === 1'b1) in_reset = tb_rst_n !== 1'b1;
+    else in_reset = !tb_retime2;
+    if (in_reset) tb_falling = 1'b0;
+    if (!in_reset && tb_falling) begin
+      // the two captures behind the fall may or may not reach the core before the flag drops
+      m.capture(cycle + 1, tb_time, 1'b0, 1'b0);
+    end else if (!in_reset && test_mode === 1'b1) begin
       // bypassed: the first edge with tb_rst_n high captures and the next sets the time-valid flag,
       // after which aging resumes within 6 clk cycles
       tb_up++;
-      m.capture(cycle + 1, tb_time, 1'b1, tb_up == 1);
+      m.capture(cycle + 1, tb_time, tb_up >= 2, tb_up == 1);
       if (tb_up == 1) begin
         m.tv_event(cycle + 1, TV_UNKNOWN);
         tb_release_cycle = cycle + 1;
@@ -119,45 +141,50 @@ module fms_tb;
       tb_up++;
       m.capture(cycle + 1, tb_time, tb_up > 2, tb_up == 1);
       if (tb_up == 3) m.tv_event(cycle + 1 + 6, TV_ON);
-    end else if (tb_sync1 && tb_rst_n === 1'b1) begin
-      // the release edge: an implementation may capture here already
+    end else if (test_mode !== 1'b1 && tb_retime1 && tb_rst_n === 1'b1) begin
+      // the edge that ends the reset: an implementation may capture here already
       m.capture(cycle + 1, tb_time, 1'b0, 1'b1);
       m.tv_event(cycle + 1, TV_UNKNOWN);
       tb_release_cycle = cycle + 1;
     end
+    if (in_reset) tb_up = 0;
+    tb_retime2 = tb_retime1;
+    tb_retime1 = tb_stage2;
     if (tb_rst_n === 1'b1) begin
-      tb_sync2 = tb_sync1;
-      tb_sync1 = 1'b1;
-    end else begin
-      tb_up = 0;
+      tb_stage2 = tb_stage1;
+      tb_stage1 = 1'b1;
     end
   end
 
-  // core reset synchronizer as seen from the ports, and the model feed
-
-  bit rst_sync1 = 1'b0;
-  bit rst_sync2 = 1'b0;
+  // core, and the model feed
+  bit rst_stage1 = 1'b0;
+  bit rst_stage2 = 1'b0;
+  bit rst_retime1 = 1'b0;
+  bit rst_retime2 = 1'b0;
   bit checking = 1'b0;
   int reset_edges = 0;
   longint watchdog_cycles = 400000;
+
+  always @(negedge rst_n) begin
+    rst_stage1 = 1'b0;
+    rst_stage2 = 1'b0;
+  end
 
   always @(posedge clk) begin
     bit reset_here;
     cycle++;
     sc.cycle = cycle;
-    if (rst_n !== 1'b1) begin
-      rst_sync1 = 1'b0;
-      rst_sync2 = 1'b0;
-    end
-    // in test mode the synchronous resets follow rst_n at every edge
-    reset_here = (test_mode === 1'b1) ? rst_n !== 1'b1 : !rst_sync2;
+    if (test_mode === 1'b1) reset_here = rst_n !== 1'b1;
+    else reset_here = !rst_retime2;
+    rst_retime2 = rst_retime1;
+    rst_retime1 = rst_stage2;
     if (rst_n === 1'b1) begin
-      rst_sync2 = rst_sync1;
-      rst_sync1 = 1'b1;
+      rst_stage2 = rst_stage1;
+      rst_stage1 = 1'b1;
     end
-    // the synchronous resets act from the second reset edge after power-up
-    if (reset_here && reset_edges < 2) reset_edges++;
-    if (reset_here && reset_edges == 2) checking = 1'b1;
+    // the retiming flip-flops start unknown, so the resets surely act from the third edge after power-up
+    if (reset_here && reset_edges < 3) reset_edges++;
+    if (reset_here && reset_edges == 3) checking = 1'b1;
     else if (desc_valid === 1'b1) sc.sent(cycle - 1, desc_key, desc_meta);
     m.clock_edge(cycle, reset_here, desc_valid === 1'b1, desc_key, desc_meta);
     if (cycle > watchdog_cycles) begin
@@ -209,6 +236,30 @@ module fms_tb;
     desc_meta = it.meta;
   endfunction
 
+  // resets that fall between clock edges, arg picoseconds after a falling edge of clk
+  real rst_delay_ns = 0.0;
+  real tb_rst_delay_ns = 0.0;
+  event rst_drop;
+  event tb_rst_drop;
+
+  always begin
+    @(rst_drop);
+    #(rst_delay_ns);
+    rst_n = 1'b0;
+  end
+
+  always begin
+    @(tb_rst_drop);
+    #(tb_rst_delay_ns);
+    tb_rst_n = 1'b0;
+  end
+
+  // outputs change only in the time step of a rising edge of clk
+  always @(mir_valid or mir_type or mir_data)
+    if (checking && $realtime != last_rise)
+      sc.fail($sformatf("outputs change at %0.3f ns, %0.3f ns after the last rising edge of clk", $realtime,
+                        $realtime - last_rise));
+
   // in busy mode an empty queue gives configuration packets, so no scrub is issued unless a test asks
   bit busy_mode = 1'b0;
 
@@ -228,12 +279,19 @@ module fms_tb;
           desc_key = it.key;
           desc_meta = it.meta;
         end
-        IT_RST: rst_n = 1'b0;
+        IT_RST:
+          if (it.arg == 0) rst_n = 1'b0;
+          else begin
+            rst_delay_ns = real'(it.arg) / 1000.0;
+            ->rst_drop;
+          end
         IT_RST_RELEASE: rst_n = 1'b1;
-        IT_TB_RST: begin
-          tb_rst_n = 1'b0;
-          m.tb_reset_asserted(cycle + 1);
-        end
+        IT_TB_RST:
+          if (it.arg == 0) tb_rst_n = 1'b0;
+          else begin
+            tb_rst_delay_ns = real'(it.arg) / 1000.0;
+            ->tb_rst_drop;
+          end
         IT_TB_RST_RELEASE: begin
           tb_rst_n = 1'b1;
           tb_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -412,7 +470,6 @@ module fms_tb;
     m = new();
     sc = new();
     st = new(sc);
-    m.tb_reset_asserted(0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
       "workload": test_workload();

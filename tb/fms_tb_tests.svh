@@ -72,11 +72,13 @@
     fill(6);
     mixed_traffic(300, 0, 5000, 96);
 
-    // reset 1: held three cycles, a descriptor in the first cycle after it, then reads
-    action(IT_RST);
+    // reset 1: rst_n falls 0.37 ns after a falling edge of clk and is held three cycles, so the two
+    // descriptors sampled before the reset acts are lost; the four edges behind the release are still
+    // in reset, then a descriptor in the first cycle after it, then reads
+    action(IT_RST, 370);
     mixed_traffic(3, 0, 5000, 96);
     action(IT_RST_RELEASE);
-    mixed_traffic(2, 0, 5000, 96);
+    mixed_traffic(4, 0, 5000, 96);
     desc(flow_key(5001), 5001, 4'd3);
     t[0] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
     t[1] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
@@ -99,12 +101,13 @@
     // descriptors in the cycles r to r + 124: one, then 116 of the 150 behind the eight packets
     check(resp(t[7]) == 117, $sformatf("UNTRACKED after the sweep reads %0d, not 117", resp(t[7])));
 
-    // reset 2: one-cycle pulse, a read in the first cycle after it, then a descriptor
+    // reset 2: rst_n low for 0.39 ns, just after a rising edge, so the three descriptors sampled
+    // before the reset acts are lost; a read in the first cycle after it, then a descriptor
     mixed_traffic(200, 0, 5000, 96);
-    action(IT_RST);
+    action(IT_RST, 610);
     mixed_traffic(1, 0, 5000, 96);
     action(IT_RST_RELEASE);
-    mixed_traffic(2, 0, 5000, 96);
+    mixed_traffic(4, 0, 5000, 96);
     t[0] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
     desc(flow_key(5002), 5002, 4'd3);
     t[1] = cfg(OP_COUNTER_READ, 8'(CNT_DESCRIPTORS));
@@ -121,7 +124,7 @@
     action(IT_RST);
     mixed_traffic(5, 0, 5000, 96);
     action(IT_RST_RELEASE);
-    mixed_traffic(2, 0, 5000, 96);
+    mixed_traffic(4, 0, 5000, 96);
     class_write(3, 2, 0, 0);
     mixed_traffic(300, 0, 5000, 96);
 
@@ -130,7 +133,7 @@
     action(IT_RST);
     for (int i = 0; i < 4; i++) desc(flow_key(5000 + i % 4), 5000 + i % 4, 4'd3);
     action(IT_RST_RELEASE);
-    mixed_traffic(2, 0, 5000, 96);
+    mixed_traffic(4, 0, 5000, 96);
     class_write(3, 2, 0, 0);
     mixed_traffic(300, 0, 5000, 96);
 
@@ -138,21 +141,24 @@
     action(IT_RST);
     idle(200);
     action(IT_RST_RELEASE);
-    idle(2);
+    idle(4);
     for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i));
     class_write(3, 2, 0, 0);
     mixed_traffic(400, 0, 5000, 96);
     settle(12);
     for (int i = 0; i < 8; i++)
       check(resp(t[i]) == ((i == CNT_CONFIG) ? i : 0), $sformatf("counter %0d reads %0d after reset", i, resp(t[i])));
+
   endtask
 
   // time-base reset in mid-traffic
 
   task automatic test_reset_time();
     bit [7:0] t;
+    int rounds;
     localparam int Z = 1000;
     localparam int Q = 1001;
+    localparam int W = 1002;
     watchdog_cycles = 12000;
     start();
     steer_secret();
@@ -160,14 +166,24 @@
     aging_write(200, 0);
     fill(14);
 
+    // Z is aged when the time base stops, W is 125 units old
     desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
-    round_robin(1100, 8, 70, 1000);
+    round_robin(1100, 8, 70, 600);
+    desc(steer_key(W, 55, 55, 20'h2468A), W, 4'd3);
+    round_robin(1100, 8, 70, 400);
 
-    // aging pauses: the aged entry of Z is hit
-    action(IT_TB_RST);
-    round_robin(1100, 8, 70, 152);
+    // tb_rst_n falls 0.29 ns after a falling edge of clk; the time is held, so Z stays aged and is
+    // inserted afresh, and W is still live 750 cycles (234 units of the time base) later
+    action(IT_TB_RST, 290);
+    round_robin(1100, 8, 70, 16);
+    // the count stops behind the last two captures, so the time resumes where it stopped
+    action(IT_TIME_COUNT, 0);
+    round_robin(1100, 8, 70, 136);
     desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
+    round_robin(1100, 8, 70, 600);
+    desc(steer_key(W, 55, 55, 20'h2468A), W, 4'd3);
     round_robin(1100, 8, 70, 152);
+    action(IT_TIME_COUNT, 1);
 
     // a descriptor and a read in the first cycle after the time base leaves reset
     action(IT_TB_RST_RELEASE);
@@ -180,13 +196,16 @@
     desc(steer_key(Z, 50, 50, 20'hABCDE), Z, 4'd3);
     round_robin(1100, 8, 70, 40);
     settle(12);
+    rounds = (600 + 400 + 16 + 136 + 600 + 152 + 904 + 40) / 8;
     check(resp(t) == 64'h0000_00C8, $sformatf("aging register %h", resp(t)));
     check(mirrors_of(Z) == 3, $sformatf("flow Z mirrored %0d times, not 3", mirrors_of(Z)));
     expect_at(Z, 0, 50, 0, 1, "Z after the time-base reset");
+    check(mirrors_of(W) == 2, $sformatf("flow W mirrored %0d times, not 2", mirrors_of(W)));
+    expect_at(W, 0, 55, 0, 2, "W, live when the time base stopped");
     expect_at(Q, 0, 60, 0, 1, "first descriptor after the time-base reset");
     for (int i = 0; i < 8; i++)
-      check(mirrors_of(1100 + i) == 281, $sformatf("background flow %0d mirrored %0d times", 1100 + i,
-                                                    mirrors_of(1100 + i)));
+      check(mirrors_of(1100 + i) == rounds, $sformatf("background flow %0d mirrored %0d times, not %0d", 1100 + i,
+                                                       mirrors_of(1100 + i), rounds));
   endtask
 
   // tb_clk starts 1,000 cycles after the core reset ends
@@ -198,12 +217,16 @@
     start();
     class_write(3, 2, 0, 0);
     aging_write(1, 12);
-    // with no time base nothing ages, even with an age limit of one
+    // with no time base the core time is 0 and nothing ages, even with an age limit of one
     for (int i = 0; i < 800; i++) desc(flow_key(600 + i % 24), 600 + i % 24, 4'd3);
-    // start() put the release 2 cycles before the first cycle after the reset
-    fill(1002 - 140 - 2 - 800);
+    // start() put the release 4 cycles before the first cycle after the reset
+    fill(1004 - 140 - 2 - 800);
     action(IT_TB_RUN, 1);
     fill(60);
+
+    // the first time that reaches the core is 4,660 units past 0, so an entry written before is aged
+    desc(flow_key(600), 600, 4'd3);
+    fill(12);
 
     // entries written with no time are flushed before any descriptor can age them
     void'(cfg(OP_FLUSH));
@@ -222,8 +245,8 @@
       check(count_of(600 + i) == 10, $sformatf("live flow %0d count %0d, not 10", 600 + i, count_of(600 + i)));
     for (int i = 12; i < 24; i++)
       check(count_of(600 + i) == 1, $sformatf("idle flow %0d count %0d, not 1", 600 + i, count_of(600 + i)));
-    check(mirrors_of(600) == 34 + 10, $sformatf("flow 600 mirrored %0d times, not 44", mirrors_of(600)));
-    check(resp(t) == 24 + 24 + 12, $sformatf("INSERTS reads %0d, not 60", resp(t)));
+    check(mirrors_of(600) == 34 + 1 + 10, $sformatf("flow 600 mirrored %0d times, not 45", mirrors_of(600)));
+    check(resp(t) == 24 + 1 + 24 + 12, $sformatf("INSERTS reads %0d, not 61", resp(t)));
   endtask
 
   // configuration operations
@@ -257,8 +280,8 @@
     end
     for (int i = 0; i < 8; i++)
       if (i != CNT_CONFIG) check(resp(t[29 + i]) == 0, $sformatf("counter %0d reads %0d", i, resp(t[29 + i])));
-    // start() puts two of its packets into cycles still in reset
-    check(resp(t[29 + CNT_CONFIG]) == 138 + 16 + 1 + 12 + 6, "CONFIG does not count exactly the packets ahead");
+    // start() puts four of its packets into cycles still in reset
+    check(resp(t[29 + CNT_CONFIG]) == 136 + 16 + 1 + 12 + 6, "CONFIG does not count exactly the packets ahead");
 
     // class table, with reserved bits set
     for (int c = 0; c < 16; c++) begin
@@ -721,16 +744,15 @@
     aging_write(32767, 0);
     time_load(48'h0000_0002_0100);
     for (int i = 0; i < 4; i++) desc(steer_key(840 + i, 7'(90 + i), 7'(90 + i), 20'h8_4000 + 20'(i)), 840 + i, 4'd3);
+    // every load moves the time forward, because a load one unit back is a step of 65,535
     for (int k = 1; k <= 16; k++) begin
-      time_load(48'h0000_0002_0100 + 48'(k * 4096));
-      desc(steer_key(840, 90, 90, 20'h8_4000), 840, 4'd3);
       if (k == 8) begin
         time_load(48'h0000_0002_0100 + 48'(32767));
         desc(steer_key(841, 91, 91, 20'h8_4001), 841, 4'd3);
-        time_load(48'h0000_0002_0100 + 48'(32768));
-        desc(steer_key(842, 92, 92, 20'h8_4002), 842, 4'd3);
-        time_load(48'h0000_0002_0100 + 48'(k * 4096));
       end
+      time_load(48'h0000_0002_0100 + 48'(k * 4096));
+      desc(steer_key(840, 90, 90, 20'h8_4000), 840, 4'd3);
+      if (k == 8) desc(steer_key(842, 92, 92, 20'h8_4002), 842, 4'd3);
     end
     time_load(48'h0000_0002_0100 + 48'(65536 + 50));
     desc(steer_key(843, 93, 93, 20'h8_4003), 843, 4'd3);
@@ -742,7 +764,7 @@
     check(count_of(840) == 17, $sformatf("flow refreshed every 4,096 units counts %0d", count_of(840)));
     expect_at(841, 0, 91, 0, 2, "age equal to the widest limit");
     expect_at(842, 0, 92, 0, 1, "age one above the widest limit");
-    expect_at(843, 0, 93, 0, 2, "age after a full turn of the time slice");
+    expect_at(843, 0, 93, 0, 1, "age 65,586 after a full turn of the time slice");
 
     // other time slices: shift 5, and a shift of 63 stored as 32
     aging_write(100, 5);
@@ -906,3 +928,4 @@
     check(mirrors_of(Z) == 4, $sformatf("flow Z mirrored %0d times, not 4", mirrors_of(Z)));
     expect_at(Z, 0, 50, 0, 2, "Z after the time-base reset");
   endtask
+

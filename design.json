@@ -30,7 +30,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_time", "+test=reset_interplay",
                  "+test=config", "+test=flush", "+test=collide", "+test=wrap", "+test=aging", "+test=dr1",
-                 "+test=testmode"]
+                 "+test=testmode", "+test=starve"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fms_model.sv",

@@ -384,6 +384,13 @@ module fms_tb;
     st.time_load(value, busy);
   endfunction
 
+  // a jump of the time with empty slots around it
+  function automatic void jump(bit [47:0] value);
+    idle(6);
+    action(IT_TIME_LOAD, 0, value);
+    idle(14);
+  endfunction
+
   function automatic void mixed_traffic(int n, int config_every, int base = 0, int flows = 640);
     st.mixed_traffic(n, config_every, base, flows);
   endfunction
@@ -483,6 +490,7 @@ module fms_tb;
       "aging": test_aging();
       "dr1": test_dr1();
       "testmode": test_testmode();
+      "starve": test_starve();
       default: begin
         $display("BENCH ERROR unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -929,3 +929,87 @@
     expect_at(Z, 0, 50, 0, 2, "Z after the time-base reset");
   endtask
 
+  // line rate starves the scrubber while the time runs past a wrap
+
+  task automatic test_starve();
+    localparam int F = 900;
+    localparam int G = 901;
+    localparam int H = 902;
+    localparam int H2 = 903;
+    localparam int X = 904;
+    localparam int Y = 905;
+    localparam bit [47:0] BASE = 48'h0000_0005_0000;
+    localparam bit [47:0] BASE2 = 48'h0000_0007_0000;
+    bit [319:0] key_f;
+    bit [319:0] key_g;
+    bit [319:0] key_h;
+    bit [319:0] key_h2;
+    bit [319:0] key_x;
+    bit [319:0] key_y;
+    bit [7:0] t[4];
+    watchdog_cycles = 8000;
+    start();
+    steer_secret();
+    class_write(6, 1, 100);
+    class_write(3, 2, 0, 0);
+    aging_write(1000, 0);
+    action(IT_TIME_COUNT, 0);
+    time_load(BASE + 48'd500);
+    key_f = steer_key(F, 100, 110, 20'h9_0F00);
+    key_g = steer_key(G, 20, 21, 20'h9_0A00);
+    key_h = steer_key(H, 70, 71, 20'h9_0B00);
+    key_h2 = steer_key(H2, 80, 81, 20'h9_0C00);
+    key_x = steer_key(X, 90, 91, 20'h9_0D00);
+    key_y = steer_key(Y, 90, 92, 20'h9_0E00);
+
+    // F counted past its first 100, then G alone at line rate while the time runs 65,600 units
+    for (int i = 0; i < 300; i++) desc(key_f, F, 4'd6);
+    for (int j = 1; j <= 5; j++) begin
+      for (int i = 0; i < 200; i++) desc(key_g, G, 4'd0);
+      jump(BASE + 48'd500 + 48'(j * 13120));
+    end
+    for (int i = 0; i < 200; i++) desc(key_g, G, 4'd0);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(key_f, F, 4'd6);
+    for (int i = 0; i < 6; i++) desc(key_g, G, 4'd0);
+    desc(key_f, F, 4'd6);
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(count_of(F) == 2 && mirrors_of(F) == 102,
+          $sformatf("flow unseen for 65,600 units at an age limit of 1,000: %0d mirrors, last count %0d, not 102 and 2",
+                    mirrors_of(F), count_of(F)));
+    expect_at(F, 0, 100, 0, 2, "flow unseen for 65,600 units");
+    check(resp(t[1]) == 1, $sformatf("%0d inserts behind the time run, not 1", resp(t[1])));
+
+    // Row ages at the widest limit, times from BASE2: H returns every 12,500 units or less, H2 every
+    // 25,000 or less (once with row age 2), X is left 31,800 units before Y visits its row and returns
+    // 74,000 units after it was written, where the 16-bit distance alone reads 8,464.
+    aging_write(32767, 0);
+    jump(BASE2 + 48'd1000);
+    desc(key_x, X, 4'd3);
+    desc(key_h, H, 4'd3);
+    desc(key_h2, H2, 4'd3);
+    begin
+      int points[8] = '{13500, 26000, 32800, 45000, 57000, 69000, 75000, 87000};
+      foreach (points[p]) begin
+        for (int i = 0; i < 100; i++) desc(key_g, G, 4'd0);
+        jump(BASE2 + 48'(points[p]));
+        desc(key_h, H, 4'd3);
+        if (p % 2 == 1) desc(key_h2, H2, 4'd3);
+        if (points[p] == 32800) desc(key_y, Y, 4'd3);
+        if (points[p] == 75000) begin
+          t[2] = cfg(OP_COUNTER_READ, 8'(CNT_HITS), 64'd0, 1'b1);
+          desc(key_x, X, 4'd3);
+          t[3] = cfg(OP_COUNTER_READ, 8'(CNT_HITS));
+        end
+      end
+    end
+    for (int i = 0; i < 100; i++) desc(key_g, G, 4'd0);
+    settle(12);
+    expect_at(H, 0, 70, 0, 9, "flow refreshed every 12,500 units across 86,000");
+    expect_at(H2, 0, 80, 0, 5, "flow refreshed every 25,000 units across 86,000");
+    expect_at(X, 0, 90, 0, 1, "flow 74,000 units old whose row was visited 42,200 units before");
+    check(mirrors_of(X) == 2, $sformatf("flow X mirrored %0d times, not 2", mirrors_of(X)));
+    check(resp(t[3]) == 0, "the return of X counts as a hit");
+    expect_at(Y, 1, 92, 0, 1, "flow visiting the row of X");
+  endtask

@@ -10,6 +10,7 @@ module fms_reset_sync (
   logic stage2;
   logic retime1;
   logic retime2;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,8 +29,22 @@ module fms_reset_sync (
     retime2 <= retime1;
   end
 
-  // test mode drives the reset straight from the port
+  // Test mode drives the reset straight from the port. The bypass of the retimed output is
+  // built from kit cells, so that synthesis cannot fold it into the reset logic behind it and
+  // test_mode at 0 still blocks every path from the pin.
   assign rst_clear_n = test_mode ? rst_n : stage2;
-  assign rst_sync_n = test_mode ? rst_n : retime2;
+
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(test_mode_n),
+    .B2(retime2),
+    .Y (rst_sync_n)
+  );
 
 endmodule

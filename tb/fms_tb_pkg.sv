@@ -217,6 +217,29 @@ package fms_tb_pkg;
       return k;
     endfunction
 
+    // A random key whose buckets under the secret are b0 and b1 (-1 for any). The search walks the low
+    // 16 key bits in Gray order, and each step flips one key bit, which flips one column of the
+    // Toeplitz matrix in the hash.
+    function bit [319:0] find_key(bit [352:0] secret, int b0, int b1);
+      bit [319:0] k;
+      bit [33:0] h;
+      while (1) begin
+        k = rand_key();
+        h = toeplitz(k, secret);
+        for (int n = 1; n <= 65536; n++) begin
+          int i;
+          if ((b0 < 0 || int'(h[6:0]) == b0) && (b1 < 0 || int'(h[13:7]) == b1)) begin
+            if (toeplitz(k, secret) != h) sc.fail("key search lost its hash");
+            return k;
+          end
+          i = 0;
+          while (!n[i]) i++;
+          k[i] = !k[i];
+          h = h ^ secret[i +: 34];
+        end
+      end
+    endfunction
+
     // meta: [3:0] class, [35:4] sequence number, [62:36] flow number
     function void desc(bit [319:0] key, int flow, bit [3:0] cls);
       item_t it;

@@ -62,6 +62,8 @@
 
   task automatic test_reset_core();
     bit [7:0] t[16];
+    bit [319:0] keys[4];
+    int rows[4][2] = '{'{126, -1}, '{127, -1}, '{126, 126}, '{127, 127}};
     watchdog_cycles = 20000;
     start();
     class_write(3, 2, 0, 0);
@@ -149,6 +151,46 @@
     for (int i = 0; i < 8; i++)
       check(resp(t[i]) == ((i == CNT_CONFIG) ? i : 0), $sformatf("counter %0d reads %0d after reset", i, resp(t[i])));
 
+    // reset 6: flows in rows 126 and 127, the last rows the sweep clears, counted to 500 under
+    // first-100; after the reset the class is written again, the descriptors of cycles r + 123 and
+    // r + 124 are untracked, and those from r + 125 on find every entry cleared
+    for (int i = 0; i < 4; i++) keys[i] = st.find_key(DEFAULT_SECRET, rows[i][0], rows[i][1]);
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < i; j++)
+        check(toeplitz(keys[i], DEFAULT_SECRET) != toeplitz(keys[j], DEFAULT_SECRET), "two flows of reset 6 share a hash");
+    void'(cfg(OP_FLUSH));
+    fill(130);
+    class_write(6, 1, 100);
+    for (int k = 0; k < 500; k++) begin
+      for (int i = 0; i < 4; i++) desc(keys[i], 5100 + i, 4'd6);
+      throttle();
+    end
+    settle(12);
+    // the flows in rows 126 and 127 of table 1 find their table 0 bucket one way fuller
+    for (int i = 0; i < 4; i++) expect_at(5100 + i, i / 2, rows[i][0], 0, 100, "flow ahead of reset 6");
+    action(IT_RST, 150);
+    idle(3);
+    action(IT_RST_RELEASE);
+    idle(4);
+    class_write(6, 1, 100);
+    fill(122);
+    desc(keys[2], 5102, 4'd6);
+    desc(keys[3], 5103, 4'd6);
+    desc(keys[3], 5103, 4'd6);
+    desc(keys[2], 5102, 4'd6);
+    desc(keys[0], 5100, 4'd6);
+    desc(keys[1], 5101, 4'd6);
+    for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i));
+    settle(12);
+    check(resp(t[CNT_DESCRIPTORS]) == 6 && resp(t[CNT_UNTRACKED]) == 2 && resp(t[CNT_INSERTS]) == 4 &&
+          resp(t[CNT_HITS]) == 0 && resp(t[CNT_MIRRORS]) == 4,
+          $sformatf("reset 6: %0d descriptors, %0d untracked, %0d inserts, %0d hits, %0d mirrors, not 6, 2, 4, 0, 4",
+                    resp(t[CNT_DESCRIPTORS]), resp(t[CNT_UNTRACKED]), resp(t[CNT_INSERTS]), resp(t[CNT_HITS]),
+                    resp(t[CNT_MIRRORS])));
+    for (int i = 0; i < 4; i++)
+      check(mirrors_of(5100 + i) == 101 && count_of(5100 + i) == 1,
+            $sformatf("flow %0d across reset 6: %0d mirrors, last count %0d, not 101 and 1", 5100 + i,
+                      mirrors_of(5100 + i), count_of(5100 + i)));
   endtask
 
   // time-base reset in mid-traffic

@@ -587,11 +587,51 @@
 
   task automatic test_collide();
     int seq_flows[$];
+    bit [319:0] fill_a[6];
+    bit [319:0] fill_b[8];
+    bit [319:0] key_a;
+    bit [319:0] key_b;
+    bit [7:0] t[4];
+    localparam int A = 270;
+    localparam int B = 271;
     watchdog_cycles = 30000;
     st.idle_noise = 1'b1;
     start();
-    steer_secret();
+    class_write(1, 1, 1);
     class_write(3, 2, 0, 0);
+    fill(4);
+
+    // Two new flows in one bucket back to back, under the default secret. Six flows in buckets
+    // (100, 101) and eight in (102, 103) leave ways 0 to 2 of table 0 bucket 100 and ways 0 to 3 of
+    // table 1 bucket 103 taken. A in (100, 101) goes to table 0 way 3 with 4 free ways against 4,
+    // and B in (100, 103) right behind it finds 3 against 3 only if it sees A's write, so it takes
+    // way 4; a B that missed A would overwrite way 3.
+    for (int i = 0; i < 6; i++) fill_a[i] = st.find_key(DEFAULT_SECRET, 100, 101);
+    for (int i = 0; i < 8; i++) fill_b[i] = st.find_key(DEFAULT_SECRET, 102, 103);
+    key_a = st.find_key(DEFAULT_SECRET, 100, 101);
+    key_b = st.find_key(DEFAULT_SECRET, 100, 103);
+    for (int i = 0; i < 6; i++) desc(fill_a[i], 250 + i, 4'd3);
+    for (int i = 0; i < 8; i++) desc(fill_b[i], 260 + i, 4'd3);
+    fill(4);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_HITS), 64'd0, 1'b1);
+    desc(key_a, A, 4'd1);
+    desc(key_b, B, 4'd1);
+    fill(3);
+    desc(key_a, A, 4'd1);
+    fill(5);
+    desc(key_b, B, 4'd1);
+    t[2] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    t[3] = cfg(OP_COUNTER_READ, 8'(CNT_HITS));
+    settle(12);
+    expect_at(A, 0, 100, 3, 1, "first of two new flows in one bucket");
+    expect_at(B, 0, 100, 4, 1, "second of two new flows in one bucket");
+    check(mirrors_of(A) == 1 && mirrors_of(B) == 1,
+          $sformatf("first-1 flows mirrored %0d and %0d times, not once each", mirrors_of(A), mirrors_of(B)));
+    check(resp(t[2]) == 2 && resp(t[3]) == 2, $sformatf("two new flows and their second packets: %0d inserts, %0d hits, not 2 and 2",
+                                                         resp(t[2]), resp(t[3])));
+
+    steer_secret();
     fill(4);
 
     // one flow back to back

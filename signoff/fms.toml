@@ -70,21 +70,17 @@ reason = "time-valid flag, through its own two-flop synchronizer into clk"
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "core reset synchronizer, asynchronous clear and two-stage release"
+reason = "core reset synchronizer, asynchronous clear and two-stage release; two retiming flip-flops follow it"
 
 [[crossing]]
 scheme = "reset"
 from = ["tb_rst_n"]
 to = ["u_time_reset.stage1", "u_time_reset.stage2"]
-reason = "time-base reset synchronizer, asynchronous clear and two-stage release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-reason = "assertion reaches the synchronous resets through the clear of the core reset synchronizer, as the specification asks; the release comes from its second stage, and set_max_delay bounds the assertion to one clk period from the pin"
+reason = "time-base reset synchronizer, asynchronous clear and two-stage release; two retiming flip-flops follow it"
 
 [[crossing]]
 scheme = "other"
 from = ["tb_rst_n"]
-to = ["u_timebase.captured_valid", "u_timebase.capture_seen", "u_timebase.captured"]
-reason = "assertion reaches the capture enable, capture_seen and the time-valid flag's clear through the clear of the time-base reset synchronizer, whose output they take; the release comes from the synchronizer's second stage, and the flag rises only a tb_clk cycle after a capture that followed it"
+to = ["u_timebase.captured_valid"]
+reason = "the time-valid flag takes the second cleared stage of the time-base reset synchronizer on its asynchronous clear, so that it clears without a running tb_clk; it is set in tb_clk and reaches clk only through its own synchronizer"
+

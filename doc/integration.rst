@@ -88,10 +88,13 @@ are asynchronous, and each has its own reset synchronizer.
 Constraints
 -----------
 
+The resets are asynchronous and may change at any time. In functional mode each reaches only the
+clears of its synchronizer, and two retiming flip-flops carry both edges to the logic, so the core
+enters reset at the third ``clk`` edge after ``rst_n`` falls and leaves it at the fourth after it rises.
 The functional SDC sets 500 ps of input delay on ``rst_n`` and ``tb_rst_n`` and bounds each by
-``set_max_delay`` of one period of its clock, with no hold check. The reset is asserted
-asynchronously through the synchronizer's clear into every register's synchronous reset, so the
-chip must drive ``rst_n`` within that budget. The time base crosses into ``clk`` bit by bit, bounded
+``set_max_delay`` of one period of its clock, with no hold check, which keeps the pin's wire short
+and times the test-mode bypass. ``tb_time`` must stay a valid count through the second ``tb_clk``
+edge after ``tb_rst_n`` falls. The time base crosses into ``clk`` bit by bit, bounded
 by one ``tb_clk`` period. In shift mode both clocks run at 10 ns and every port has a 3 ns budget.
 
 Scan
@@ -101,4 +104,4 @@ The block has twelve chains, chains 0 to 10 on ``clk`` and chain 11 on ``tb_clk`
 flip-flops each. The flip-flops are ASAP7 scan flip-flops with only a QN output, so each chain inverts
 at every stage, and ``chains.txt`` gives the order. Each chain reaches its ``scan_out`` port through an
 AND with ``test_mode``, so the outputs stay low in functional mode. ``scan_en`` is buffered as a tree.
-The reset synchronizers and the time-valid flag keep their asynchronous clear and are on no chain.
+The cleared stages of the reset synchronizers and the time-valid flag keep their asynchronous clear and are on no chain. The retiming flip-flops behind the synchronizers are scanned.

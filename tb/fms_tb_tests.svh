@@ -592,8 +592,12 @@
     bit [319:0] key_a;
     bit [319:0] key_b;
     bit [7:0] t[4];
+    bit [31:0] burst_seq[3];
     localparam int A = 270;
     localparam int B = 271;
+    localparam int V2 = 272;
+    localparam int V3 = 273;
+    localparam int V4 = 274;
     watchdog_cycles = 30000;
     st.idle_noise = 1'b1;
     start();
@@ -633,6 +637,35 @@
 
     steer_secret();
     fill(4);
+
+    // Back-to-back packets of flows with a stored count of 5: two under first-6 (the 6th mirrored,
+    // the 7th not), three under every-8 and four under first-9. A repeated count moves or adds a
+    // mirror request, and a skipped one moves the every-8 request.
+    class_write(5, 1, 6);
+    class_write(6, 2, 0, 3);
+    class_write(7, 1, 9);
+    fill(4);
+    for (int k = 0; k < 5; k++) begin
+      desc(steer_key(V2, 24, 25, 20'h0_0190), V2, 4'd5);
+      desc(steer_key(V3, 26, 27, 20'h0_0191), V3, 4'd6);
+      desc(steer_key(V4, 28, 29, 20'h0_0192), V4, 4'd7);
+      idle(4);
+    end
+    burst_seq[0] = st.seq + 32'd1;
+    for (int i = 0; i < 2; i++) desc(steer_key(V2, 24, 25, 20'h0_0190), V2, 4'd5);
+    idle(4);
+    burst_seq[1] = st.seq + 32'd2;
+    for (int i = 0; i < 3; i++) desc(steer_key(V3, 26, 27, 20'h0_0191), V3, 4'd6);
+    idle(4);
+    burst_seq[2] = st.seq;
+    for (int i = 0; i < 4; i++) desc(steer_key(V4, 28, 29, 20'h0_0192), V4, 4'd7);
+    settle(12);
+    check(mirrors_of(V2) == 6 && count_of(V2) == 6 && sc.last_mirror(V2)[35:4] == burst_seq[0] - 32'd1,
+          $sformatf("two back to back behind count 5: %0d mirrors, last count %0d", mirrors_of(V2), count_of(V2)));
+    check(mirrors_of(V3) == 1 && count_of(V3) == 8 && sc.last_mirror(V3)[35:4] == burst_seq[1],
+          $sformatf("three back to back behind count 5: %0d mirrors, last count %0d", mirrors_of(V3), count_of(V3)));
+    check(mirrors_of(V4) == 9 && count_of(V4) == 9 && sc.last_mirror(V4)[35:4] == burst_seq[2] + 32'd3,
+          $sformatf("four back to back behind count 5: %0d mirrors, last count %0d", mirrors_of(V4), count_of(V4)));
 
     // one flow back to back
     for (int i = 0; i < 20; i++) desc(steer_key(100, 10, 11, 20'h0_0100), 100, 4'd3);

@@ -513,6 +513,8 @@
   task automatic test_flush();
     bit [7:0] t[8];
     bit [352:0] s;
+    int edge_rows[4][2] = '{'{126, 60}, '{127, 61}, '{126, 126}, '{127, 127}};
+    int edge_order[6] = '{2, 3, 3, 2, 0, 1};
     localparam int B = 420;
     watchdog_cycles = 14000;
     start();
@@ -581,6 +583,33 @@
     t[0] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
     settle(12);
     check(resp(t[0]) == 189, $sformatf("restarted sweep: %0d untracked, not 189", resp(t[0])));
+
+    // Flows in rows 126 and 127 of both tables, the last rows a sweep clears, counted to 500 under
+    // first-100. The descriptors in slots 129 and 130 behind a FLUSH read those rows at the edges
+    // where the sweep writes them and are untracked; those from slot 131 on find the rows cleared.
+    class_write(10, 1, 100);
+    for (int k = 0; k < 500; k++) begin
+      for (int i = 0; i < 4; i++) desc(steer_key(440 + i, edge_rows[i][0], edge_rows[i][1], 20'hE_0000 + 20'(i)), 440 + i, 4'd10);
+      throttle();
+    end
+    settle(12);
+    for (int i = 0; i < 4; i++) expect_at(440 + i, i / 2, edge_rows[i][0], 0, 100, "flow ahead of the flush");
+    void'(cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED), 64'd0, 1'b1));
+    void'(cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1));
+    void'(cfg(OP_FLUSH));
+    fill(128);
+    foreach (edge_order[k])
+      desc(steer_key(440 + edge_order[k], edge_rows[edge_order[k]][0], edge_rows[edge_order[k]][1],
+                     20'hE_0000 + 20'(edge_order[k])), 440 + edge_order[k], 4'd10);
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_UNTRACKED));
+    t[1] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(resp(t[0]) == 2 && resp(t[1]) == 4,
+          $sformatf("slots 129 to 134 behind a flush: %0d untracked, %0d inserts, not 2 and 4", resp(t[0]), resp(t[1])));
+    for (int i = 0; i < 4; i++)
+      check(mirrors_of(440 + i) == 101 && count_of(440 + i) == 1,
+            $sformatf("flow %0d across the flush: %0d mirrors, last count %0d, not 101 and 1", 440 + i,
+                      mirrors_of(440 + i), count_of(440 + i)));
   endtask
 
   // forwarding and collisions

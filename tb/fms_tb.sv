@@ -384,13 +384,6 @@ module fms_tb;
     st.time_load(value, busy);
   endfunction
 
-  // a jump of the time with empty slots around it
-  function automatic void jump(bit [47:0] value);
-    idle(6);
-    action(IT_TIME_LOAD, 0, value);
-    idle(14);
-  endfunction
-
   function automatic void mixed_traffic(int n, int config_every, int base = 0, int flows = 640);
     st.mixed_traffic(n, config_every, base, flows);
   endfunction

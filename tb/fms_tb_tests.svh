@@ -1082,6 +1082,14 @@
     localparam int H2 = 903;
     localparam int X = 904;
     localparam int Y = 905;
+    localparam int N0 = 906;
+    localparam int N1 = 907;
+    localparam int L = 908;
+    localparam int NK = 909;
+    localparam int S0 = 920;
+    localparam int S1 = 940;
+    localparam int K = 960;
+    localparam int E = 2000;
     localparam bit [47:0] BASE = 48'h0000_0005_0000;
     localparam bit [47:0] BASE2 = 48'h0000_0007_0000;
     bit [319:0] key_f;
@@ -1090,8 +1098,9 @@
     bit [319:0] key_h2;
     bit [319:0] key_x;
     bit [319:0] key_y;
-    bit [7:0] t[4];
-    watchdog_cycles = 8000;
+    bit [7:0] t[8];
+    int rows[$];
+    watchdog_cycles = 12000;
     start();
     steer_secret();
     class_write(6, 1, 100);
@@ -1106,11 +1115,24 @@
     key_x = steer_key(X, 90, 91, 20'h9_0D00);
     key_y = steer_key(Y, 90, 92, 20'h9_0E00);
 
-    // F counted past its first 100, then G alone at line rate while the time runs 65,600 units
+    // F counted past its first 100, and an entry in every row of both tables
     for (int i = 0; i < 300; i++) desc(key_f, F, 4'd6);
+    for (int r = 0; r < ROWS; r++)
+      if (r < 40 || r > 47) begin
+        rows.push_back(r);
+        for (int i = 0; i < 2; i++) desc(steer_key(E + 2 * r + i, 7'(r), 7'(r), 20'h3_0000 + 20'(2 * r + i)), E + 2 * r + i, 4'd3);
+      end
+
+    // both buckets of (40, 41) and of (44, 45) full
+    for (int i = 0; i < 2 * WAYS; i++) begin
+      desc(steer_key(S0 + i, 40, 41, 20'h4_0000 + 20'(i)), S0 + i, 4'd3);
+      desc(steer_key(S1 + i, 44, 45, 20'h4_1000 + 20'(i)), S1 + i, 4'd3);
+    end
+
+    // G alone at line rate while the time runs 65,600 units; no slot is empty, so nothing is scrubbed
     for (int j = 1; j <= 5; j++) begin
       for (int i = 0; i < 200; i++) desc(key_g, G, 4'd0);
-      jump(BASE + 48'd500 + 48'(j * 13120));
+      time_load(BASE + 48'd500 + 48'(j * 13120));
     end
     for (int i = 0; i < 200; i++) desc(key_g, G, 4'd0);
     t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
@@ -1118,42 +1140,81 @@
     for (int i = 0; i < 6; i++) desc(key_g, G, 4'd0);
     desc(key_f, F, 4'd6);
     t[1] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+
+    // Entries whose row ages alone make them free: N0 finds 7 in table 0 against an empty table 1
+    // bucket and takes way 0 there; N1 finds 7 in table 1 against 6 free ways beside a fresh entry
+    // of L in table 0 and takes table 1. One way short in either table moves the flow.
+    desc(steer_key(N0, 40, 42, 20'h4_2000), N0, 4'd3);
+    desc(steer_key(L, 46, 47, 20'h4_2001), L, 4'd3);
+    fill(4);
+    desc(steer_key(N1, 46, 45, 20'h4_2002), N1, 4'd3);
+    desc(steer_key(S0 + 1, 40, 41, 20'h4_0001), S0 + 1, 4'd3);
+    desc(steer_key(S1, 44, 45, 20'h4_1000), S1, 4'd3);
+
+    // every row's entries return, aged by their row ages alone
+    foreach (rows[k])
+      for (int i = 0; i < 2; i++)
+        desc(steer_key(E + 2 * rows[k] + i, 7'(rows[k]), 7'(rows[k]), 20'h3_0000 + 20'(2 * rows[k] + i)), E + 2 * rows[k] + i,
+             4'd3);
     settle(12);
     check(count_of(F) == 2 && mirrors_of(F) == 102,
           $sformatf("flow unseen for 65,600 units at an age limit of 1,000: %0d mirrors, last count %0d, not 102 and 2",
                     mirrors_of(F), count_of(F)));
     expect_at(F, 0, 100, 0, 2, "flow unseen for 65,600 units");
     check(resp(t[1]) == 1, $sformatf("%0d inserts behind the time run, not 1", resp(t[1])));
+    expect_at(N0, 0, 40, 0, 1, "new flow over a table 0 bucket aged by its row age");
+    expect_at(N1, 1, 45, 0, 1, "new flow over a table 1 bucket aged by its row age");
+    expect_at(S0 + 1, 1, 41, 0, 1, "flow returning to a starved table 1 row");
+    expect_at(S1, 0, 44, 0, 1, "flow returning to a starved table 0 row");
+    foreach (rows[k])
+      for (int i = 0; i < 2; i++)
+        check(mirrors_of(E + 2 * rows[k] + i) == 2 && count_of(E + 2 * rows[k] + i) == 1,
+              $sformatf("flow %0d of starved row %0d: %0d mirrors, last count %0d, not 2 and 1", E + 2 * rows[k] + i,
+                        rows[k], mirrors_of(E + 2 * rows[k] + i), count_of(E + 2 * rows[k] + i)));
 
     // Row ages at the widest limit, times from BASE2: H returns every 12,500 units or less, H2 every
     // 25,000 or less (once with row age 2), X is left 31,800 units before Y visits its row and returns
-    // 74,000 units after it was written, where the 16-bit distance alone reads 8,464.
+    // 74,000 units after it was written, where the 16-bit distance alone reads 8,464. Both buckets of
+    // (30, 31) hold live flows from 32,800 on, past the point where the age window stops wrapping,
+    // so NK finds no free way.
+    void'(cfg(OP_FLUSH));
+    fill(130);
     aging_write(32767, 0);
-    jump(BASE2 + 48'd1000);
+    time_load(BASE2 + 48'd1000);
     desc(key_x, X, 4'd3);
     desc(key_h, H, 4'd3);
     desc(key_h2, H2, 4'd3);
+    t[2] = cfg(OP_COUNTER_READ, 8'(CNT_INSERT_FAILS), 64'd0, 1'b1);
     begin
       int points[8] = '{13500, 26000, 32800, 45000, 57000, 69000, 75000, 87000};
       foreach (points[p]) begin
         for (int i = 0; i < 100; i++) desc(key_g, G, 4'd0);
-        jump(BASE2 + 48'(points[p]));
+        time_load(BASE2 + 48'(points[p]));
         desc(key_h, H, 4'd3);
         if (p % 2 == 1) desc(key_h2, H2, 4'd3);
-        if (points[p] == 32800) desc(key_y, Y, 4'd3);
+        if (points[p] == 32800) begin
+          desc(key_y, Y, 4'd3);
+          for (int i = 0; i < 2 * WAYS; i++) desc(steer_key(K + i, 30, 31, 20'h5_0000 + 20'(i)), K + i, 4'd3);
+        end
+        if (points[p] == 45000 || points[p] == 57000) desc(steer_key(NK, 30, 31, 20'h5_0FFF), NK, 4'd3);
         if (points[p] == 75000) begin
-          t[2] = cfg(OP_COUNTER_READ, 8'(CNT_HITS), 64'd0, 1'b1);
+          t[4] = cfg(OP_COUNTER_READ, 8'(CNT_HITS), 64'd0, 1'b1);
           desc(key_x, X, 4'd3);
-          t[3] = cfg(OP_COUNTER_READ, 8'(CNT_HITS));
+          t[5] = cfg(OP_COUNTER_READ, 8'(CNT_HITS));
         end
       end
     end
+    t[3] = cfg(OP_COUNTER_READ, 8'(CNT_INSERT_FAILS));
     for (int i = 0; i < 100; i++) desc(key_g, G, 4'd0);
     settle(12);
     expect_at(H, 0, 70, 0, 9, "flow refreshed every 12,500 units across 86,000");
     expect_at(H2, 0, 80, 0, 5, "flow refreshed every 25,000 units across 86,000");
     expect_at(X, 0, 90, 0, 1, "flow 74,000 units old whose row was visited 42,200 units before");
     check(mirrors_of(X) == 2, $sformatf("flow X mirrored %0d times, not 2", mirrors_of(X)));
-    check(resp(t[3]) == 0, "the return of X counts as a hit");
+    check(resp(t[5]) == 0, "the return of X counts as a hit");
     expect_at(Y, 1, 92, 0, 1, "flow visiting the row of X");
+    check(resp(t[3]) == 2 && mirrors_of(NK) == 0,
+          $sformatf("new flow against two buckets of live flows: %0d insert failures, %0d mirrors, not 2 and 0",
+                    resp(t[3]), mirrors_of(NK)));
+    for (int i = 0; i < 2 * WAYS; i++) expect_at(K + i, i % 2, 30 + i % 2, i / 2, 1, "live flow beside a failed insert");
   endtask

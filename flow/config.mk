@@ -75,7 +75,7 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 25
 export CLOCK_MAX_SLEW = 50
 # At 5 ps the fast corner came back +0.4 ps at sign-off on the write-mask pins of the macros.
-export HOLD_MARGIN = 10
+export HOLD_MARGIN = 20
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # The timer here read the reset assertion paths 85 ps better than sign-off, whose extraction

@@ -33,6 +33,14 @@ check_placement -verbose
 file delete $dir/congestion.rpt
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
 
+# The slew repair resizes hold buffers that drive the wide write-mask nets of the macros, which
+# gives back most of their delay, so hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+file delete $dir/congestion.rpt
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
+
 estimate_parasitics -global_routing
 report_stage_timing repaired
 report_stage_paths

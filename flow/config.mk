@@ -74,7 +74,8 @@ export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 25
 export CLOCK_MAX_SLEW = 50
-# At 5 ps the fast corner came back +0.4 ps at sign-off on the write-mask pins of the macros.
+# At 10 ps the fast corner came back +0.6 ps at sign-off on the write-mask pins of the macros; the margin
+# is lost between global and detailed routing.
 export HOLD_MARGIN = 20
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 

@@ -62,3 +62,43 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - None. Synthesis settings alone move the count by half, so the bound stays. The count against the estimate of about 50,000 is kept in the README and moved by ``WAYS``.
      - cell count in the README
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first full pass, gave five more cases. Each was given a directed test or a check and run on the design as it then stood (RTL of commit 027de18). Two failed there and were fixed at their cause; the other three were already handled and the design was left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - On the design
+     - Fix
+     - Covered by
+   * - DR-11
+     - Two new flows presented back to back probe the same bucket, where the same way is the lowest free one. If the only bypass from the operation directly ahead needs a fingerprint match, the second flow also picks that way and overwrites the first, whose next packet is inserted and mirrored again.
+     - already handled
+     - None. S5 applies the write and clears of the operation directly ahead by table, bucket and way before it counts the free ways, so the second flow takes the next free way.
+     - ``collide`` (back-to-back inserts into one bucket with ways 0 to 2 taken)
+   * - DR-12
+     - Two packets of a flow with count 5 arrive back to back. A loop of way select, forward select and register, with every increment in S4, writes 6 for both.
+     - already handled
+     - None. The forwarded count plus one is formed from the S5 register in parallel with the selection (DR-8), and it meets timing.
+     - ``collide`` (runs of two to four packets of one flow after a stored count)
+   * - DR-13
+     - At line rate every slot holds a descriptor, so the scrubber never runs. A flow whose buckets no descriptor reads returns after 65,600 units with an apparent age of 64, keeps its count and is not mirrored. In idle, a scrubber that took every free slot would keep match and update running and break the idle-power target.
+     - failed (line rate); idle already handled
+     - Each row of each table has a two-bit row age, reset by a visit and advanced at every multiple of 16,384 units, which resolves the time wrap exactly for an age limit up to 32,767. The scrubber keeps its interval of 64 cycles, so idle power is unchanged in kind.
+     - ``starve``, idle power of the own checks
+   * - DR-14
+     - The descriptors right behind a flush, or right after a core reset, read rows 126 and 127 before the sweep has cleared them, hit old entries with count 500 and write them back, so first-N does not mirror them.
+     - already handled
+     - None. The 130 slots behind a ``FLUSH`` and the first 125 cycles after a core reset are untracked (DR-5), so the first tracked read follows the last sweep write.
+     - ``flush`` and ``reset_core`` (flows in rows 126 and 127 at the window edges)
+   * - DR-15
+     - The reset synchronizer's output falls as soon as the pin does and drives every synchronous reset and clock-gate enable, so a register or gate can see it change inside its setup window, and a gate can pass a short pulse. A zero-delay simulation shows a clean reset.
+     - failed
+     - Two retiming flip-flops follow each synchronizer, and every synchronous reset and gate enable takes the second. The test-mode bypass is a kit mux that synthesis keeps. The crossing check now verifies both resets as reset crossings, with only the time-valid flag's asynchronous clear listed with a reason.
+     - sign-off crossing check, reset runs with pin edges off the clock edge

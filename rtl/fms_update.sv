@@ -274,8 +274,9 @@ module fms_update import fms_pkg::*; #(
     far_untracked <= near_untracked | sweep_write;
   end
 
-  // one way written per operation at most, and never one it also clears
-  assert property (@(posedge gclk_s5) disable iff (!rst_n) $onehot0(full_d));
-  assert property (@(posedge gclk_s5) disable iff (!rst_n) (full_d & clear_d) == '0);
+  // One way written per operation at most, and never one it also clears. The retimed reset is
+  // unknown at power-up until its second edge, so only a known high enables the checks.
+  assert property (@(posedge gclk_s5) disable iff (rst_n !== 1'b1) $onehot0(full_d));
+  assert property (@(posedge gclk_s5) disable iff (rst_n !== 1'b1) (full_d & clear_d) == '0);
 
 endmodule

@@ -187,11 +187,11 @@ The core reset ``rst_n`` and the time-base reset ``tb_rst_n`` are independent an
 
 While the core is in reset, transfers on ``desc_valid`` are ignored and ``mir_valid`` is low. A core reset clears every transfer in flight (none of them gives an output), the counters, the class table, the aging register and both secrets to their reset values, and starts a flush sweep. The 125 descriptors presented in the first 125 cycles after the core reset are accepted and counted as ``UNTRACKED``. A configuration packet in those cycles executes normally. The time base is not affected by a core reset.
 
-The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and the time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then steps to the new value as described below. While the core is in reset and the time-valid flag, as the core sees it, is low, the core time is set to 0. A time-base reset has no effect on the core otherwise.
+The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then steps to the new value as described below. While the core is in reset and the time-valid flag, as the core sees it, is low, the core time is set to 0. A time-base reset has no effect on the core otherwise.
 
 Time base
 ---------
 
 ``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle. The core's time is bits [time_shift + 15 : time_shift] of its binary value (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles. A test may also load ``tb_time`` with any value, which the core then sees after the same delay.
 
-An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. A change of ``time_shift`` changes the core time at once and counts as such a step.
+An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. A change of ``time_shift`` changes the core time at once and counts as such a step. The time must never move backward, because a step back by one unit counts as 65,535 units forward and ages every entry. A load of ``tb_time`` by more than one code step should be made while the time base is in reset: outside a reset the core can see a mix of old and new bits for a cycle, each such value is a step, and entries can age early.

@@ -213,17 +213,17 @@ The design has full scan. Flip-flops are replaced by scan flip-flops after the f
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized at RTL freeze for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed since RTL freeze. The row ages and the retiming flip-flops of the resets, added after it, raised the starting utilization to 48.9% within the same outline, and the flow holds it to at most 50%.
+The outline is a 2:1 rectangle, long side east-west, sized at RTL freeze for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed since RTL freeze. The row ages and the retiming flip-flops of the resets, added after it, raised the starting utilization to 48.8% within the same outline, and the flow holds it to at most 50%.
 
 ===================================  ==================
 Quantity                             Value
 ===================================  ==================
 standard cells at RTL freeze         4,479 um2
-standard cells now (scan sizes)      5,001 um2
+standard cells now (scan sizes)      4,987 um2
 macros (14 x 8.36 x 33.6 um)         3,933 um2
 core (354 rows), 2:1                 191.16 x 95.58 um
 die (one row of margin and more)     195.48 x 97.74 um
-starting utilization                 48.9% (46.0% at RTL freeze)
+starting utilization                 48.8% (46.0% at RTL freeze)
 ===================================  ==================
 
 Data flows from west to east. The descriptor pins are on the west edge, and the hash takes the west 64 um beside them, with the input registers and the S0 clock gates in a strip along the edge. Table 0 is a row of seven macros along the north edge and table 1 a row along the south edge. Each row is 7 x 8.36 + 4 x 10 = 98.5 um long: the macro pins lie on one long edge, so macros stand in mirrored pairs whose pins face a 10 um channel, the pairs stand back to back, and the seventh macro faces a channel of its own. Soft placement blockages near the channel mouths keep logic out of the routing entry to the pins. Match and update sit in the 28 um band between the rows, where the read data of all fourteen macros converges. Decide, configuration and the output registers take the remaining 28 um at the east edge beside the mirror pins. The time capture sits at the north-east corner near the ``tb_time`` pins, and the clock root and the root-level gates sit in a box at the centre of the die.

@@ -14,8 +14,10 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 2      sign-off    -28.5      -103   +7.3      +7.3      7 edges, free   1,258         4,690
 3      grt         +57.6      0      +30.0     +9.9      23 edges, free  n/a           n/a
 3      sign-off    +75.7      0      +4.9      +4.9      23 edges, free  0             4,658
+4      grt         +8.3       0      +47.3     +19.2     31 edges, free  n/a           n/a
+4      sign-off    +109.4     0      +45.3     +14.9     31 edges, free  0             5,323
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
-Sign-off gives one hold figure, the least over every corner. The records: ``backend_first_route.rst``
-(run 1), ``backend_second_route.rst`` (run 2) and ``backend_third_route.rst`` (run 3, the first to pass
-the whole sign-off run).
+The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; run 4 gives each corner's figure from the run's report. The records: ``backend_first_route.rst``
+(run 1), ``backend_second_route.rst`` (run 2), ``backend_third_route.rst`` (run 3, the first to pass
+the whole sign-off run) and ``review_fixes.rst`` (run 4, the row ages and retimed resets).

@@ -41,6 +41,20 @@ clock trunk layers     22 trunk nets, none without wires, none off M6 and M7    
 reserved tracks        0 shapes on the reserved tracks                             39 s
 =====================  =========================================================  ======
 
+On the layout of run 4 (row ages and retimed resets, commit b726cbb), ``make checks`` was run the
+same way. All six pass.
+
+=====================  =========================================================  ======
+Check                  Run 4 layout                                               Time
+=====================  =========================================================  ======
+scan shift             12 of 12 chains shift their pattern through 462 cycles     8 s
+four-state power-up    BENCH PASS and no unknown output after reset                3 s
+SLVT share             7.23% of 39,295 standard cells                              5 s
+idle power             10.72% of full load, TT, routed parasitics                  207 s
+clock trunk layers     39 trunk nets, none without wires, none off M6 and M7       9 s
+reserved tracks        0 shapes on the reserved tracks                             22 s
+=====================  =========================================================  ======
+
 ``make checks-selftest`` builds a faulty input for every check from a good file of the build and
 expects the check to fail on it with a given message. The seven failing cases fail with their
 messages, and a clean trunk route, the one case that must pass, passes (4.5 minutes in all).

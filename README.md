@@ -8,30 +8,30 @@ The picture shows the routed block, 195.48 x 97.74 um: the hash in the west, the
 
 ## Targets
 
-The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run (`make record`, layout of commit dfea022, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks` on that layout (commit 06b7d37). The record of the run that closed the layout is [runs/backend_third_route.rst](runs/backend_third_route.rst).
+The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run (`make record`, layout of commit b726cbb, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks` on that layout. The record of that run is [runs/review_fixes.rst](runs/review_fixes.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 descriptor per cycle | 1.000 | sign-off, testbench `workload` |
 | Descriptor to mirror decision | at most 10 cycles | 9 | sign-off, testbench `workload` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +75.7 ps (func), +6.69 ns (shift) | sign-off `slack` |
-| Hold at SS and FF | WNS >= 0 | +28.7 ps at SS, +4.9 ps at FF | sign-off `slack` |
-| SLVT share of cells | at most 25% | 4.39% of 34,509 standard cells | `make check-slvt` |
-| Standard-cell idle power against full load | at most 15% | 9.71% (TT, routed parasitics) | `make check-idle-power` |
-| Static IR drop per rail | at most 3% | 2.45% VDD, 2.59% VSS | sign-off `ir` |
-| Clock trunk on M6 and M7 | every trunk net | 22 of 22 nets, lower layers only at pins | `make check-trunk` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +109.4 ps (func), +6.67 ns (shift) | sign-off `slack` |
+| Hold at SS and FF | WNS >= 0 | +45.3 ps at SS, +14.9 ps at FF | sign-off `slack` |
+| SLVT share of cells | at most 25% | 7.23% of 39,295 standard cells | `make check-slvt` |
+| Standard-cell idle power against full load | at most 15% | 10.72% (TT, routed parasitics) | `make check-idle-power` |
+| Static IR drop per rail | at most 3% | 2.47% VDD, 2.60% VSS | sign-off `ir` |
+| Clock trunk on M6 and M7 | every trunk net | 39 of 39 nets, lower layers only at pins | `make check-trunk` |
 | Shapes on reserved M6 and M7 tracks | none | none | `make check-tracks` |
 | Scan chains | every chain shifts | 12 of 12 | `make check-scan` |
 | No unknown control output after reset | none | none (four-state run) | `make check-xprop` |
 | DRC, LVS, router markers | none | none | sign-off `drc`, `lvs`, `routing` |
-| Starting utilization | 46% | 46.04% | `make layout-check` |
-| Cells (estimate about 50,000) | bound 100,000 | 30,114 | sign-off `size` |
+| Starting utilization | 46% at RTL freeze, at most 50% since | 48.82% in the frozen outline | `make layout-check` |
+| Cells (estimate about 50,000) | bound 100,000 | 33,373 | sign-off `size` |
 
-Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. Eight draws were clean ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The hold margin at FF on the paths into the macros is 4.9 ps.
+Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. On the current layout only the whole run's draw was made; on the layout of run 3 eight draws were clean ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The flow's own extraction reads the hold at FF on the macro write-mask pins and scan inputs 27 ps lower than sign-off does.
 
 ## RTL freeze
 
-The RTL is frozen at commit 027de18, the last change to `rtl/`. The testbench passes on it in the simulators and at gate level, coverage and mutants pass, and the whole sign-off runs on the routed layout called for no RTL change. The outline (die 195.48 x 97.74 um, core 191.16 x 95.58 um) is fixed with it. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 027de18, with the outline (die 195.48 x 97.74 um, core 191.16 x 95.58 um). A second review of the plan then found two faults ([doc/design_review.rst](doc/design_review.rst), DR-13 and DR-15): flows whose buckets no operation reads at line rate were never aged, and the resets reached synchronous resets and clock-gate enables asynchronously. The RTL was changed for both (row ages, retiming flip-flops and a kit mux for the test-mode bypass, last functional change c600c9d, an assertion guard in 7121567). The outline stayed, and the starting utilization rose from 46.04% to 48.82%. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building
 

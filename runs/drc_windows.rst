@@ -17,3 +17,22 @@ default (whole run)     PASS                   24,653
 ======================  =====================  ==============================================
 
 That is eight draws of 40 windows. The draws can overlap and the run output does not name the windows it drew, so the number of distinct windows checked is not known. If the draws were independent, about four in five windows would have been checked at least once. No draw covers the whole die, and no full-die run was made.
+
+Run 4 layout
+------------
+
+The same was done on the layout of run 4 (commit b726cbb), whose whole run made the default draw.
+Every draw was clean.
+
+======================  =====================  ==============================================
+Seed                    Verdict                Markers in rules that stock blocks also break
+======================  =====================  ==============================================
+default (whole run)     PASS                   24,975
+5                       PASS                   26,564
+9                       PASS                   24,428
+11                      PASS                   25,916
+12                      PASS                   25,950
+======================  =====================  ==============================================
+
+That is five draws of 40 windows on this layout, with the same caveats: the draws can overlap, and no
+full-die run was made.

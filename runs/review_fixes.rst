@@ -82,5 +82,5 @@ The run 4 figures come from the recorded whole run on the layout of commit b726c
 7121567 differs only in an assertion, and its netlist is the same) and from ``make checks`` on that
 layout with the typical-corner parasitics of the hand-off. The flow's own extraction still reads
 -12.2 ps of hold at FF after detailed routing, on scan inputs and macro pins that sign-off times at
-+14.9 ps, so the two extractions still disagree. DRC ran on the whole run's draw of 40 windows only;
-the extra draws of run 3 were not repeated.
++14.9 ps, so the two extractions still disagree. DRC ran on the whole run's draw of 40 windows and on
+four more draws, all clean (``drc_windows.rst``); no full-die run was made.

@@ -27,7 +27,7 @@ The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on 
 | Starting utilization | 46% at RTL freeze, at most 50% since | 48.82% in the frozen outline | `make layout-check` |
 | Cells (estimate about 50,000) | bound 100,000 | 33,373 | sign-off `size` |
 
-Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. On the current layout only the whole run's draw was made; on the layout of run 3 eight draws were clean ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The flow's own extraction reads the hold at FF on the macro write-mask pins and scan inputs 27 ps lower than sign-off does.
+Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. Five draws were clean on the current layout ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The flow's own extraction reads the hold at FF on the macro write-mask pins and scan inputs 27 ps lower than sign-off does.
 
 ## RTL freeze
 

@@ -60,7 +60,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - DR-10
      - The cells bound of the limits is twice the estimate, and sign-off allows 1.5 times the bound, so a netlist three times the estimate passes.
      - minor
-     - None. Synthesis settings alone move the count by half, so the bound stays. The count against the estimate of about 50,000 is kept in the README and moved by ``WAYS``.
+     - None. Synthesis settings alone move the count by half, so the bound stays. The count against the planned size is kept in the README and moved by ``WAYS``. The planned size was later corrected to about 33,500 cells at seven ways, with a bound of 67,000.
      - cell count in the README
 
 Second review

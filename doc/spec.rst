@@ -15,7 +15,7 @@ Name               Value   Meaning
 ``SCAN_CHAINS``    12      scan chains, one clock domain each
 =================  ======  =============================================================
 
-With ``WAYS`` = 7 the tables hold 2 x 7 x 128 = 1,792 flows in fourteen macros. The plan started from six ways and an estimate of about 50,000 cells. The trial syntheses (recorded with the runs) gave 28,300 to 29,600 cells for four to seven ways, because the hash parities map onto full-adder cells, so ``WAYS`` is set to 7, the value whose count comes nearest the estimate.
+With ``WAYS`` = 7 the tables hold 2 x 7 x 128 = 1,792 flows in fourteen macros. The plan started from six ways and an estimate of about 50,000 cells. The trial syntheses (recorded with the runs) gave 28,300 to 29,600 cells for four to seven ways, because the hash parities map onto full-adder cells, so ``WAYS`` is set to 7, the value whose count comes nearest the estimate. The planned size is corrected to about 33,500 cells at seven ways, and the limits bound the count at 67,000, twice that. The outline is fixed at its size from the RTL freeze, die 195.48 x 97.74 um (19,106.2 um2), and the limits hold the die area to it.
 
 Pipeline
 --------

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this bound is twice that
-cells = 100000
+# planned size, corrected by trial synthesis at seven ways: about 33,500 cells; this bound is twice that
+cells = 67000
 
 [limits]
 ir_drop_pct = 3.0
@@ -83,3 +83,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: die 195.48 x 97.74 um, 2:1, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19106.0
+max = 19106.5

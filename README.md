@@ -25,7 +25,7 @@ The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on 
 | No unknown control output after reset | none | none (four-state run) | `make check-xprop` |
 | DRC, LVS, router markers | none | none | sign-off `drc`, `lvs`, `routing` |
 | Starting utilization | 46% at RTL freeze, at most 50% since | 48.82% in the frozen outline | `make layout-check` |
-| Cells (estimate about 50,000) | bound 100,000 | 33,373 | sign-off `size` |
+| Cells (planned size about 33,500 at seven ways, corrected from 50,000 by trial synthesis) | bound 67,000 | 33,373 | sign-off `size` |
 
 Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. Five draws were clean on the current layout ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The flow's own extraction reads the hold at FF on the macro write-mask pins and scan inputs 27 ps lower than sign-off does.
 

@@ -15,11 +15,10 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer sees an extraction only once it is read back, so the model is written after
+# read_spef and carries the wires of the SPEF that goes with it.
 extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef $dir/fms_$corner.spef
-write_timing_model -library_name fms_$corner -cell_name fms $dir/fms_$corner.lib
-if {$corner eq "typical"} {
-    write_abstract_lef -bloat_occupied_layers $dir/fms.lef
-    write_sdc -no_timestamp $dir/fms_func.sdc
-}
-puts "handoff: $corner views in $dir"
+read_spef $dir/fms_$corner.spef
+write_timing_model -library_name fms_$corner -cell_name fms $dir/work/fms_$corner.lib
+puts "handoff: $corner timing model and SPEF in $dir"

@@ -53,6 +53,7 @@ class Lef:
 
     def _layer(self, name, lines, position):
         entry = {"name": name}
+        table = False
         while position < len(lines):
             line = lines[position]
             words = line.rstrip(";").split()
@@ -69,6 +70,14 @@ class Lef:
                 entry["width"] = float(words[1])
             elif words[0] == "PITCH" and len(words) == 2:
                 entry["pitch"] = float(words[1])
+            elif words[0] == "SPACING" and len(words) == 2:
+                entry.setdefault("spacing", float(words[1]))
+            elif words[0] == "SPACINGTABLE":
+                table = True
+            elif table and words[0] == "WIDTH":
+                # first row of the spacing table: the spacing at any width and run length
+                entry.setdefault("spacing", float(words[2]))
+                table = False
         self.layers[name] = entry
         if entry.get("type") == "ROUTING":
             self.routing.append(name)

@@ -285,3 +285,56 @@ $(HANDOFF)/chains.txt: $(LAYOUT_BUILD)/stitch/chains.txt
 $(HANDOFF)/mfg_rules.py: scripts/mfg_rules.py
 	cp $< $@
 
+# abstract against the routed layout
+CHECK_LEF ?= $(HANDOFF)/fms.lef
+CHECK_LEF_DEF ?= $(LAYOUT_BUILD)/final/fms.def
+
+.PHONY: check-lef check-model handoff-cases
+check-lef:
+	@for file in $(CHECK_LEF) $(CHECK_LEF_DEF); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+	$(PYTHON) scripts/check_lef.py --abstract $(CHECK_LEF) --def $(CHECK_LEF_DEF) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
+
+# timing models against the flat routed block, each corner with its own SPEF
+# The block bounds each reset port by a maximum delay that leaves out the clock latency, and the
+# model turns that bound into a setup arc against the clock pin, so a top reads those two ports
+# looser than the block does. They are printed as listed misses, and a listed port that comes
+# within the tolerance fails the check, so the list cannot go stale.
+MODEL_TOLERANCE = 2
+MODEL_LISTED = rst_n tb_rst_n
+MODEL_WORK ?= $(LAYOUT_BUILD)/checks/model
+MODEL_DIR ?= $(HANDOFF)
+MODEL_CORNERS ?= $(HANDOFF_CORNERS)
+
+check-model:
+	$(PYTHON) scripts/check_model.py --netlist $(HANDOFF)/fms.v --macro-lib $(MACRO_LIB) --sdc constraints/fms_func.sdc \
+	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) "$(call handoff_libs,$(corner))" \
+	    $(MODEL_DIR)/fms_$(corner).lib $(HANDOFF)/fms_$(corner).spef) \
+	  --tolerance $(MODEL_TOLERANCE) --listed $(MODEL_LISTED) --work $(MODEL_WORK)
+
+# failing cases of the two view checks, each made from a good view of the build
+HANDOFF_CASES = $(LAYOUT_BUILD)/checks/handoff-cases
+case_expect_line = $$(sed -n 's/^\# expect: //p' $(1))
+
+# $(call expect_view_case,name,make target and settings,case file)
+define expect_view_case
+	@if $(MAKE) --no-print-directory $(2) > $(HANDOFF_CASES)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a faulty view"; exit 1; \
+	elif grep -qF -- "$(call case_expect_line,$(3))" $(HANDOFF_CASES)/$(1).log; then \
+	  echo "$(1): failed as expected, $$(grep -m1 -F -- "$(call case_expect_line,$(3))" $(HANDOFF_CASES)/$(1).log)"; \
+	else \
+	  echo "$(1): failed, but not on '$(call case_expect_line,$(3))', see $(HANDOFF_CASES)/$(1).log"; exit 1; \
+	fi
+endef
+
+handoff-cases:
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/lef_reserved_track_covered.sed $(HANDOFF)/fms.lef > $(HANDOFF_CASES)/fms.lef
+	! cmp -s $(HANDOFF)/fms.lef $(HANDOFF_CASES)/fms.lef
+	$(call expect_view_case,lef_reserved_track_covered,check-lef CHECK_LEF=$(HANDOFF_CASES)/fms.lef,\
+	  tests/cases/lef_reserved_track_covered.sed)
+	$(PYTHON) tests/cases/model_arc_delay.py --lib $(HANDOFF)/fms_typical.lib --output $(HANDOFF_CASES)/fms_typical.lib
+	$(call expect_view_case,model_arc_delay,check-model MODEL_CORNERS=typical MODEL_DIR=$(HANDOFF_CASES) \
+	  MODEL_WORK=$(HANDOFF_CASES)/model,tests/cases/model_arc_delay.py)
+

@@ -47,6 +47,10 @@ help:
 	@echo "make coverage      sign-off's line and branch coverage of the testbench"
 	@echo "make final         every stage through routing, $(BUILD)/final/fms.def, fms.v and fms.gds"
 	@echo "make handoff       hand-off views: Liberty and SPEF per corner, LEF, SDC per mode, GDS, netlist, chains"
+	@echo "make views         the text views of the hand-off copied into views/"
+	@echo "make check-lef     the abstract held to the routed layout: reserved tracks, obstructions, pins"
+	@echo "make check-model   each corner's timing model in a top against the flat routed block"
+	@echo "make handoff-cases the two view checks on a faulty abstract and a faulty model"
 	@echo "make checks        the project's own sign-off scripts on the latest stage"
 	@echo "make signoff       the routed layout, its hand-off views, the whole sign-off run and the own scripts"
 	@echo "make record        the whole sign-off run, with its figures written to runs/signoff.csv"
@@ -82,6 +86,8 @@ coverage:
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks CHECK_STAGE=$(BUILD)/final CHECK_SPEF=$(BUILD)/handoff/fms_typical.spef
+	$(MAKE) --no-print-directory check-lef
+	$(MAKE) --no-print-directory check-model
 
 record: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full

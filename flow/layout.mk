@@ -338,3 +338,10 @@ handoff-cases:
 	$(call expect_view_case,model_arc_delay,check-model MODEL_CORNERS=typical MODEL_DIR=$(HANDOFF_CASES) \
 	  MODEL_WORK=$(HANDOFF_CASES)/model,tests/cases/model_arc_delay.py)
 
+# the text views committed under views/, which sign-off holds equal to a fresh build
+COMMITTED_VIEWS = fms.lef $(foreach corner,$(HANDOFF_CORNERS),fms_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),fms_$(mode).sdc) chains.txt
+
+.PHONY: views
+views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	cp $^ views/

@@ -22,6 +22,23 @@ sdc = ["constraints/fms_func.sdc"]
 name = "shift"
 sdc = ["constraints/fms_shift.sdc"]
 
+# hand-off text views, copied under views/ by make views from the last make handoff
+[[rebuilt]]
+committed = "views/fms.lef"
+built = "build/handoff/fms.lef"
+
+[[rebuilt]]
+committed = "views/fms_*.lib"
+built = "build/handoff/fms_*.lib"
+
+[[rebuilt]]
+committed = "views/fms_*.sdc"
+built = "build/handoff/fms_*.sdc"
+
+[[rebuilt]]
+committed = "views/chains.txt"
+built = "build/handoff/chains.txt"
+
 # scan flip-flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -61,7 +61,7 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/fms.v
 	    grep -h "Verdict\|diagnosis" run.log; exit $$status
 
 # commands the flow needs on the machine
-REQUIRED_TOOLS = $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad klayout
+REQUIRED_TOOLS = $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF) verilator openroad klayout sta
 .PHONY: tools-check
 tools-check:
 	@missing=""; \

@@ -133,7 +133,7 @@ def main():
             if layer in openings:
                 parts.append(f"{len(openings[layer])} pin openings")
             summary.append(f"{layer} but {' and '.join(parts)}" if parts else f"{layer} whole")
-        unused = sorted(set(obstruction) - set(used), key=lef.routing.index)
+        unused = sorted(set(obstruction) - set(used))
         notes.append(f"layers in use: {' '.join(used)}; obstructed: {', '.join(summary)}")
         if unused:
             notes.append(f"obstructions on layers the block does not use: {' '.join(unused)}")
@@ -213,11 +213,9 @@ def main():
                     if net != owners.get(name, name) and not common.empty() and common.area() > 0:
                         intruders.append(f"opening of pin {name} on {layer} holds {net or 'a cell'} "
                                          f"({microns(shape, units)})")
-        faults.extend(intruders[:REPORTED])
+        faults.extend(intruders)
         notes.append(f"block shapes on {' '.join(sorted(set(strips) | set(openings), key=lef.routing.index))}: "
                      f"{examined} examined, {len(intruders)} in a free strip or in another net's pin opening")
-        if len(intruders) > REPORTED:
-            faults.append(f"and {len(intruders) - REPORTED} more shapes of the block in free strips or pin openings")
     except (LayoutError, OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         print(f"check_lef: FAIL {error}")
         sys.exit(1)
@@ -225,8 +223,10 @@ def main():
     print(f"check_lef: {args.abstract} against {args.def_file}")
     for note in notes:
         print(note)
-    for fault in faults:
+    for fault in faults[:REPORTED]:
         print(f"check_lef: FAIL {fault}")
+    if len(faults) > REPORTED:
+        print(f"check_lef: FAIL and {len(faults) - REPORTED} more")
     if faults:
         print(f"check_lef: FAIL {len(faults)} fault{'s' if len(faults) > 1 else ''}")
     else:

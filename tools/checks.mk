@@ -87,8 +87,27 @@ check-slvt:
 # idle against full-load power of the standard cells
 # The workload runs once on the netlist for its verdict and its two windows, then once for each
 # window with the activity dump starting at the window and the run ending with it.
+# The activity is kept while the hash of everything the simulations read is unchanged, as a flow
+# stage is, so a rerun on the same netlist, or a fault planted in the activity, goes straight to
+# the power analysis.
+POWER_ACTIVITY_INPUTS = $(CHECK_NETLIST) design.json $(BENCH_FILES) tests/power/power_top.sv $(MACRO_MODEL) \
+  $(CELL_MODELS) $(CHECK_LEFS) scripts/sim_cells.py scripts/idle_power.py tools/checks.mk
+
 idle-power-activity:
 	$(call check_inputs,$(CHECK_NETLIST))
+	@mkdir -p $(POWER_WORK)
+	@{ sha256sum $(POWER_ACTIVITY_INPUTS); echo '$(GATE_SIM) $(BENCH_INCLUDES) $(POWER_RUN)'; $(SIM) --version; } \
+	  | sha256sum > $(POWER_WORK)/activity.sig.new
+	@if cmp -s $(POWER_WORK)/activity.sig.new $(POWER_WORK)/activity.sig \
+	  && test -s $(POWER_WORK)/full.saif -a -s $(POWER_WORK)/idle.saif; then \
+	  rm $(POWER_WORK)/activity.sig.new; echo "activity of $(CHECK_NETLIST) unchanged, kept from $(POWER_WORK)"; \
+	else \
+	  rm -f $(POWER_WORK)/activity.sig; \
+	  $(CHECK_MAKE) idle-power-simulation && mv $(POWER_WORK)/activity.sig.new $(POWER_WORK)/activity.sig; \
+	fi
+
+.PHONY: idle-power-simulation
+idle-power-simulation:
 	$(call gate_models,$(CHECK_NETLIST),$(POWER_WORK))
 	$(GATE_SIM) --top fms_tb $(BENCH_INCLUDES) $(BENCH_FILES) $(MACRO_MODEL) \
 	  $(POWER_WORK)/cells.v $(CHECK_NETLIST) $(POWER_RUN) > $(POWER_WORK)/workload.log 2>&1 \

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Idle activity in which every gated clock runs as under full load, as if the clock gates never closed."""
+"""Idle activity in which every gated clock runs as under full load, as if the clock gates never closed.
+
+After the clock tree is built a gate drives buffers and inverters before its registers, so every net
+of the tree below a gate is given its full-load activity, not only the gate's output.
+"""
 
 import argparse
 import re
@@ -11,6 +15,8 @@ from gate_netlist import Netlist  # noqa: E402
 
 # expect: idle_power: FAIL
 
+TREE_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--full", required=True, help="net activity of the full-load window")
@@ -18,10 +24,24 @@ parser.add_argument("--idle", required=True, help="net activity of the idle wind
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
-gated = {instance.pins["GCLK"] for instance in Netlist(args.netlist).instances.values()
-         if instance.master.startswith("ICG") and instance.pins.get("GCLK")}
-if not gated:
+instances = Netlist(args.netlist).instances.values()
+outputs = {instance.pins["GCLK"] for instance in instances
+           if instance.master.startswith("ICG") and instance.pins.get("GCLK")}
+if not outputs:
     sys.exit("no clock gates in the netlist")
+
+# tree below the gates
+repeaters = {}
+for instance in instances:
+    if TREE_CELL.match(instance.master) and instance.pins.get("A") and instance.pins.get("Y"):
+        repeaters.setdefault(instance.pins["A"], []).append(instance.pins["Y"])
+gated = set()
+pending = list(outputs)
+while pending:
+    net = pending.pop()
+    if net not in gated:
+        gated.add(net)
+        pending.extend(repeaters.get(net, []))
 
 entry = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)", re.M)
 duration = re.compile(r"^\(DURATION (\d+)\)", re.M)
@@ -44,4 +64,4 @@ changed = sum(1 for name in gated if name in full)
 if changed != len(gated):
     sys.exit(f"{len(gated) - changed} gated clocks have no activity in {args.full}")
 Path(args.output).write_text(text)
-print(f"{changed} gated clocks given their full-load activity")
+print(f"{changed} nets below {len(outputs)} clock gates given their full-load activity")

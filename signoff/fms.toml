@@ -84,3 +84,73 @@ from = ["tb_rst_n"]
 to = ["u_timebase.captured_valid"]
 reason = "the time-valid flag takes the second cleared stage of the time-base reset synchronizer on its asynchronous clear, so that it clears without a running tb_clk; it is set in tb_clk and reaches clk only through its own synchronizer"
 
+
+# own checks: each fault damages a built file of the copy in place, and the check's own command,
+# which passes on the clean copy, must then fail with the check's own verdict
+[[fault]]
+name = "scan_shift_enable_cut"
+build = "python3 tests/cases/scan_shift_enable_cut.py --netlist build/final/fms.v --chains build/stitch/chains.txt --output build/final/fms.v"
+command = "make check-scan CHECK_STAGE=build/final"
+needs = ["build/final/fms.v"]
+says = "scan_shift: FAIL 11 of 12 chains"
+
+[[fault]]
+name = "xprop_output_register_open"
+build = "python3 tests/cases/xprop_output_register_open.py --netlist build/final/fms.v --output build/final/fms.v"
+command = "make check-xprop CHECK_STAGE=build/final"
+needs = ["build/final/fms.v"]
+says = "cycles with an unknown mir_valid"
+
+[[fault]]
+name = "slvt_share_flavour_swap"
+build = "sed -i -f tests/cases/slvt_share_flavour_swap.sed build/final/fms.v"
+command = "make check-slvt CHECK_STAGE=build/final"
+needs = ["build/final/fms.v"]
+says = "slvt_share: FAIL SLVT"
+
+# the check keeps the activity that the build step simulated and damaged, because the netlist is
+# unchanged, and reads the typical-corner SPEF of the hand-off, which must be built first
+[[fault]]
+name = "idle_power_gates_open"
+build = """make idle-power-activity CHECK_STAGE=build/final \
+  && python3 tests/cases/idle_power_gates_open.py --netlist build/final/fms.v \
+  --full build/checks/power/full.saif --idle build/checks/power/idle.saif --output build/checks/power/idle.saif"""
+command = "make check-idle-power CHECK_STAGE=build/final CHECK_SPEF=build/handoff/fms_typical.spef"
+needs = ["build/final/fms.v", "build/final/fms.def", "build/handoff/fms_typical.spef"]
+says = "idle_power: FAIL idle"
+release = true
+
+[[fault]]
+name = "trunk_layers_low_wire"
+build = """python3 tests/cases/trunk_layers_routed.py --fault --def build/final/fms.def --output build/final/fms.def \
+  --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"""
+command = "make check-trunk CHECK_STAGE=build/final"
+needs = ["build/final/fms.def"]
+says = "clk: wire on M3"
+
+[[fault]]
+name = "reserved_tracks_supply_strap"
+build = "sed -i -f tests/cases/reserved_tracks_supply_strap.sed build/final/fms.def"
+command = "make check-tracks CHECK_STAGE=build/final"
+needs = ["build/final/fms.def"]
+says = "M6 track at 0.144 um: supply wire VDD"
+
+[[fault]]
+name = "reserved_tracks_signal_wire"
+build = "sed -i -f tests/cases/reserved_tracks_signal_wire.sed build/final/fms.def"
+command = "make check-tracks CHECK_STAGE=build/final"
+needs = ["build/final/fms.def"]
+says = "M7 track at 0.144 um: signal wire"
+
+# the layout check prints the messages of its own failing cases on a clean run too, so this fault
+# is known by the count of faults, and -o keeps make from remaking the placed design
+[[fault]]
+name = "layout_halo_missing"
+build = "sed -i -f tests/cases/layout_halo_missing.sed build/place/fms.def"
+command = "make layout-check -o build/place/fms.def"
+needs = ["build/place/fms.def", "build/synth/fms.v", "build/stitch/chains.txt"]
+says = "check_layout: 1 faults"

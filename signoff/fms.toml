@@ -171,3 +171,18 @@ build = "sed -i -f tests/cases/layout_halo_missing.sed build/place/fms.def"
 command = "make layout-check -o build/place/fms.def"
 needs = ["build/place/fms.def", "build/synth/fms.v", "build/stitch/chains.txt"]
 says = "check_layout: 1 faults"
+
+# hand-off views: the abstract and the timing model, each damaged in place in the copy's hand-off
+[[fault]]
+name = "lef_reserved_track_covered"
+build = "sed -i -f tests/cases/lef_reserved_track_covered.sed build/handoff/fms.lef"
+command = "make check-lef"
+needs = ["build/handoff/fms.lef", "build/final/fms.def"]
+says = "check_lef: FAIL M6 reserved track at y = 0.144 um under an obstruction"
+
+[[fault]]
+name = "model_arc_delay"
+build = "python3 tests/cases/model_arc_delay.py --lib build/handoff/fms_typical.lib --output build/handoff/fms_typical.lib"
+command = "make check-model MODEL_CORNERS=typical"
+needs = ["build/handoff/fms_typical.lib", "build/handoff/fms_typical.spef", "build/handoff/fms.v"]
+says = "check_model: FAIL typical mir_valid setup slack"

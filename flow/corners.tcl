@@ -30,18 +30,21 @@ proc corner_slack {corner side} {
             set worst $slack
         }
     }
+    if {$worst eq ""} {
+        error "timing: no $side path at the $corner corner"
+    }
     return $worst
 }
 
-# one line a stage: setup at the slow corner, hold at both
+# one line a stage: setup and hold at both corners
 proc report_stage_timing {stage} {
     set dir $::env(STAGE_DIR)
     report_tns -max -digits 1 > $dir/tns.rpt
     set channel [open $dir/tns.rpt]
     set tns [lindex [read $channel] end]
     close $channel
-    set line [format "timing: %s setup %s ps (tns %s), hold %s ps slow, %s ps fast" $stage \
-        [corner_slack slow max] $tns [corner_slack slow min] [corner_slack fast min]]
+    set line [format "timing: %s setup %s ps slow, %s ps fast (tns %s), hold %s ps slow, %s ps fast" $stage \
+        [corner_slack slow max] [corner_slack fast max] $tns [corner_slack slow min] [corner_slack fast min]]
     puts $line
     set channel [open $dir/timing.txt w]
     puts $channel $line

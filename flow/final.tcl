@@ -17,12 +17,7 @@ puts "final: $markers router markers, $opens wiring faults, $antennas antenna vi
 check_supply
 check_macros
 
-# the views are written before extraction, which drops the router's patches
 write_def $dir/fms.def
 write_verilog $dir/fms.v
 write_db $dir/fms.odb
-
-extract_parasitics -ext_model_file $::env(KIT_RCX) -allow_connection_faults
-report_stage_timing final
-report_stage_paths
 report_cell_usage -verbose > $dir/cells.rpt

@@ -30,12 +30,12 @@ define layout_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-# $(call layout_run,script,stage folder,input database)
+# $(call layout_run,script,stage folder,input database[,more environment])
 define layout_run
 	@rm -f $@
 	@echo "$(2): $(1)"
 	@start=$$(date +%s); \
-	STAGE_DIR=$(abspath $(2)) INPUT_DB=$(abspath $(3)) NETLIST=$(abspath $(NETLIST)) $(PNR) -exit $(1) > $(2)/stage.log 2>&1 \
+	$(4) STAGE_DIR=$(abspath $(2)) INPUT_DB=$(abspath $(3)) NETLIST=$(abspath $(NETLIST)) $(PNR) -exit $(1) > $(2)/stage.log 2>&1 \
 	  || { tail -n 30 $(2)/stage.log; echo "$(2): failed, see $(2)/stage.log"; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(2)/runtime.txt
 	@grep -E '^(floorplan|macros|supply|constraints|mfg|pdn|scan|stitch|place|timing|cts|route|final):' $(2)/stage.log || true
@@ -160,6 +160,9 @@ BACKEND_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
 .PHONY: cts grt route final layout-final
 
+# sign-off's modes, each timed on its own constraints after global and detailed routing
+TIMING_MODES = func shift
+
 $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules: $(LAYOUT_BUILD)/rules/mfg_rules.tcl
 	cp $(PLATFORM_DIR)/rcx_patterns.rules $@
 
@@ -174,7 +177,7 @@ $(LAYOUT_BUILD)/cts/fms.odb: $(LAYOUT_BUILD)/cts/inputs.sig
 
 # global route
 # overflow over the adjusted capacity passes only where the router finds free tracks (GRT-9010)
-grt: $(LAYOUT_BUILD)/grt/fms.odb
+grt: $(LAYOUT_BUILD)/grt/fms.odb $(foreach mode,$(TIMING_MODES),$(LAYOUT_BUILD)/grt/$(mode)/timing.txt)
 
 $(LAYOUT_BUILD)/grt/inputs.sig: $(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl flow/corners.tcl layout-force
 	$(call layout_signature,$(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS))
@@ -183,6 +186,11 @@ $(LAYOUT_BUILD)/grt/fms.odb: $(LAYOUT_BUILD)/grt/inputs.sig
 	$(call layout_run,flow/global_route.tcl,$(@D),$(LAYOUT_BUILD)/cts/fms.odb)
 	@if grep 'GRT-9010' $(@D)/stage.log | tail -n 1 | grep -qv 'all have free tracks'; then \
 	  rm -f $@; echo "$(@D): overflow on edges without free tracks, see $(@D)/congestion.rpt"; exit 1; fi
+
+# the global-route estimate, timed as sign-off times the routed layout
+$(LAYOUT_BUILD)/grt/%/timing.txt: $(LAYOUT_BUILD)/grt/fms.odb constraints/fms_%.sdc flow/mode_timing.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(call layout_run,flow/mode_timing.tcl,$(@D),$<,MODE_SDC=$(abspath constraints/fms_$*.sdc) STAGE_SPEF= STAGE_LABEL="grt $*")
 
 # detailed route, antennas and fill
 route: $(LAYOUT_BUILD)/route/fms.odb
@@ -193,17 +201,34 @@ $(LAYOUT_BUILD)/route/inputs.sig: $(LAYOUT_BUILD)/grt/fms.odb $(LAYOUT_SDC) flow
 $(LAYOUT_BUILD)/route/fms.odb: $(LAYOUT_BUILD)/route/inputs.sig
 	$(call layout_run,flow/detail_route.tcl,$(@D),$(LAYOUT_BUILD)/grt/fms.odb)
 
-# final views of the routed design: DEF, netlist, extracted timing, GDS and picture
+# final views of the routed design: DEF, netlist, parasitics, GDS and picture, and its timing
 ROUTED_DB ?= $(LAYOUT_BUILD)/route/fms.odb
-final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png
+final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png \
+  $(foreach mode,$(TIMING_MODES),$(LAYOUT_BUILD)/grt/$(mode)/timing.txt $(LAYOUT_BUILD)/final/$(mode)/timing.txt)
 
-$(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules layout-force
-	$(call layout_signature,$(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl $(BACKEND_COMMON) $(KIT_RCX),$(BACKEND_SETTINGS))
+$(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl layout-force
+	$(call layout_signature,$(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl $(BACKEND_COMMON),$(BACKEND_SETTINGS))
 
 $(LAYOUT_BUILD)/final/fms.odb: $(LAYOUT_BUILD)/final/inputs.sig
 	$(call layout_run,flow/final.tcl,$(@D),$(ROUTED_DB))
 
 $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.v: $(LAYOUT_BUILD)/final/fms.odb
+
+# The router's own extraction differs from the one that sign-off runs, so the routed DEF is
+# extracted in OpenROAD with the kit's rules and via resistances, as at sign-off.
+$(LAYOUT_BUILD)/final/fms.spef: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb flow/extract.tcl \
+  $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+	@rm -f $@
+	@echo "$(@D): flow/extract.tcl"
+	STAGE_DIR=$(abspath $(@D)) INPUT_DEF=$(abspath $<) $(OPENROAD) -no_splash -threads $(BACKEND_THREADS) -exit flow/extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
+	@grep '^extract:' $(@D)/extract.log
+
+# each mode at both corners on the extracted parasitics
+$(LAYOUT_BUILD)/final/%/timing.txt: $(LAYOUT_BUILD)/final/fms.spef $(LAYOUT_BUILD)/final/fms.odb constraints/fms_%.sdc \
+  flow/mode_timing.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(call layout_run,flow/mode_timing.tcl,$(@D),$(LAYOUT_BUILD)/final/fms.odb,MODE_SDC=$(abspath constraints/fms_$*.sdc) STAGE_SPEF=$(abspath $<) STAGE_LABEL="final $*")
 
 $(LAYOUT_BUILD)/final/fms.gds: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py --def $< --tech $(KLAYOUT_TECH) \

@@ -19,7 +19,7 @@ File                        Contents
 ``fms_slow.lib``            timing model at SS
 ``fms_typical.lib``         timing model at TT
 ``fms_fast.lib``            timing model at FF
-``fms_CORNER.spef``         extracted parasitics of each corner
+``fms_CORNER.spef``         parasitics, one extraction as at sign-off, the same file at every corner
 ``fms.v``                   final netlist, scan inserted, without filler cells
 ``fms_func.sdc``            functional mode as read on the final layout
 ``fms_shift.sdc``           scan shift mode
@@ -29,8 +29,10 @@ File                        Contents
 The macros have no layout in the kit, so the GDS leaves them as their LEF views. The chip's GDS merge
 must supply their layouts, or keep them as black boxes in the same way.
 
-The timing models are written from the mode SDC with ``set_driving_cell`` removed. A driver in the
-model would add its delay to every arc from a port, and the chip's top supplies the real one.
+The timing models are written on those parasitics from the mode SDC with ``set_driving_cell``
+removed. A driver in the model would add its delay to every arc from a port, and the chip's top
+supplies the real one. The kit has one set of extraction rules, so the corners differ only in their
+cell libraries.
 
 Pins
 ----

@@ -9,14 +9,15 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_liberty $::env(MACRO_LIB)
 read_db $::env(INPUT_DB)
 
+# the final layout's parasitics come first, so that the port budgets count from the wired tree
+read_spef $::env(HANDOFF_SPEF)
+
 # the view SDC is the mode's own with set_driving_cell taken out, so that no arc carries a
 # driver that the chip's own top supplies
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(KIT_RCX)
-write_spef $dir/fms_$corner.spef
 write_timing_model -library_name fms_$corner -cell_name fms $dir/fms_$corner.lib
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $dir/fms.lef

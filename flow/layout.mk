@@ -256,11 +256,13 @@ $(HANDOFF)/sdc/fms_%.sdc: constraints/fms_%.sdc constraints/fms_common.sdc
 	@mkdir -p $(@D)
 	for file in constraints/fms_*.sdc; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
-$(HANDOFF)/fms_%.lib: $(LAYOUT_BUILD)/final/fms.odb $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules
+# the kit has one set of extraction rules, so every corner's SPEF is the final one
+$(HANDOFF)/fms_%.lib: $(LAYOUT_BUILD)/final/fms.odb $(LAYOUT_BUILD)/final/fms.spef $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl
 	@mkdir -p $(@D)
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$(abspath $(HANDOFF)/sdc/fms_func.sdc) \
-	  STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) $(PNR) -exit flow/handoff.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+	  HANDOFF_SPEF=$(abspath $(LAYOUT_BUILD)/final/fms.spef) STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) \
+	  $(PNR) -exit flow/handoff.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	cp $(LAYOUT_BUILD)/final/fms.spef $(@D)/fms_$*.spef
 
 $(HANDOFF)/fms_shift.sdc: $(LAYOUT_BUILD)/final/fms.odb $(HANDOFF)/sdc/fms_shift.sdc flow/handoff_sdc.tcl
 	HANDOFF_SDC=$(abspath $(HANDOFF)/sdc/fms_shift.sdc) STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) \

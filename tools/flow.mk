@@ -4,6 +4,9 @@ SIM := poppy
 EQUIV := eqcheck
 SIGNOFF := signoff
 
+# settings of the place-and-route tool for timing that is compared with sign-off
+export PNR_TIMING := $(abspath tools/pnr_timing.tcl)
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/fms_func.sdc
 SYNTH_THREADS := 4

@@ -1,17 +1,29 @@
-set_thread_count $::env(BACKEND_THREADS)
-
-# the slow corner comes first, so setup repair and the plain reports read it
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
+if {[info exists ::env(STAGE_THREADS)]} {
+    set_thread_count $::env(STAGE_THREADS)
+} else {
+    set_thread_count $::env(BACKEND_THREADS)
 }
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+
+# The slow corner comes first, so setup repair and the plain reports read it. Timing for
+# comparison with sign-off loads one corner a session, as sign-off does, because the port
+# budgets and the latency of a generated clock depend on every corner that is loaded.
+if {[info exists ::env(STAGE_CORNER)]} {
+    set ::corners [list $::env(STAGE_CORNER)]
+} else {
+    set ::corners {slow fast}
+}
+set libraries [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)]
+define_corners {*}$::corners
+foreach corner $::corners {
+    foreach lib [dict get $libraries $corner] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # the macro has a typical view only, which serves both corners under the SDC's doubled derate
-read_liberty -corner slow $::env(MACRO_LIB)
-read_liberty -corner fast $::env(MACRO_LIB)
+foreach corner $::corners {
+    read_liberty -corner $corner $::env(MACRO_LIB)
+}
 
 source $::env(RULES)
 source [file join [file dirname [info script]] checks.tcl]
@@ -36,15 +48,16 @@ proc corner_slack {corner side} {
     return $worst
 }
 
-# one line a stage: setup and hold at both corners
+# one line a stage: setup and hold at each corner
 proc report_stage_timing {stage} {
     set dir $::env(STAGE_DIR)
     report_tns -max -digits 1 > $dir/tns.rpt
     set channel [open $dir/tns.rpt]
     set tns [lindex [read $channel] end]
     close $channel
-    set line [format "timing: %s setup %s ps slow, %s ps fast (tns %s), hold %s ps slow, %s ps fast" $stage \
-        [corner_slack slow max] [corner_slack fast max] $tns [corner_slack slow min] [corner_slack fast min]]
+    set setup [join [lmap corner $::corners {format "%s ps %s" [corner_slack $corner max] $corner}] ", "]
+    set hold [join [lmap corner $::corners {format "%s ps %s" [corner_slack $corner min] $corner}] ", "]
+    set line "timing: $stage setup $setup (tns $tns), hold $hold"
     puts $line
     set channel [open $dir/timing.txt w]
     puts $channel $line
@@ -53,10 +66,12 @@ proc report_stage_timing {stage} {
 
 proc report_stage_paths {} {
     set dir $::env(STAGE_DIR)
-    report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $dir/timing_setup.rpt
-    report_checks -path_delay max -scenes slow -format end -group_path_count 100 -digits 1 > $dir/timing_endpoints.rpt
-    report_checks -path_delay min -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $dir/timing_hold_slow.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $dir/timing_hold_fast.rpt
+    set first [lindex $::corners 0]
+    report_checks -path_delay max -scenes $first -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $dir/timing_setup.rpt
+    report_checks -path_delay max -scenes $first -format end -group_path_count 100 -digits 1 > $dir/timing_endpoints.rpt
+    foreach corner $::corners {
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $dir/timing_hold_$corner.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
     report_clock_skew > $dir/clock_skew.rpt
     report_clock_latency > $dir/clock_latency.rpt

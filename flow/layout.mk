@@ -160,8 +160,31 @@ BACKEND_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
 .PHONY: cts grt route final layout-final
 
-# sign-off's modes, each timed on its own constraints after global and detailed routing
+# Sign-off's modes and corners, each pair timed alone on its own constraints after global and
+# detailed routing, in folders MODE/CORNER. The runs of a stage go side by side, within the
+# back end's thread count.
 TIMING_MODES = func shift
+TIMING_RUNS = $(foreach mode,$(TIMING_MODES),$(mode)/slow $(mode)/fast)
+TIMING_THREADS = $(shell echo $$(( $(BACKEND_THREADS) / $(words $(TIMING_RUNS)) )))
+timing_mode = $(patsubst %/,%,$(dir $(1)))
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1 while the gate's
+# clock arc keeps the kit's condition, and shift mode holds it so. The timing reads copies of the
+# kit's sequential libraries without that condition, as sign-off does.
+TIMING_LIB_DIR = $(LAYOUT_BUILD)/rules/kit/timing
+timing_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TIMING_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMING_SLOW_LIBS = $(call timing_libs,$(SLOW_LIBS))
+TIMING_FAST_LIBS = $(call timing_libs,$(FAST_LIBS))
+TIMING_INPUTS = flow/mode_timing.tcl $(PNR_TIMING) $(BACKEND_COMMON) \
+  $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
+TIMING_ENV = SLOW_LIBS="$(abspath $(TIMING_SLOW_LIBS))" FAST_LIBS="$(abspath $(TIMING_FAST_LIBS))" \
+  STAGE_THREADS=$(TIMING_THREADS) MODE_SDC=$(abspath constraints/fms_$(call timing_mode,$*).sdc) STAGE_CORNER=$(notdir $*)
+
+$(TIMING_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *pin \(/ {arc = 0; gated = ($$0 ~ /pin \(GCLK\)/)} /^ *timing \(\) \{/ {arc = gated} /^ *internal_power \(\) \{/ {arc = 0} \
+	  arc && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ {count++; next} {print} END {if (!count) exit 1}' $< > $@ \
+	  || { rm -f $@; echo "$@: no condition on a clock gate's arc in $<"; exit 1; }
 
 $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules: $(LAYOUT_BUILD)/rules/mfg_rules.tcl
 	cp $(PLATFORM_DIR)/rcx_patterns.rules $@
@@ -177,7 +200,8 @@ $(LAYOUT_BUILD)/cts/fms.odb: $(LAYOUT_BUILD)/cts/inputs.sig
 
 # global route
 # overflow over the adjusted capacity passes only where the router finds free tracks (GRT-9010)
-grt: $(LAYOUT_BUILD)/grt/fms.odb $(foreach mode,$(TIMING_MODES),$(LAYOUT_BUILD)/grt/$(mode)/timing.txt)
+grt: $(LAYOUT_BUILD)/grt/fms.odb
+	@$(MAKE) --no-print-directory -O -j $(words $(TIMING_RUNS)) $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt)
 
 $(LAYOUT_BUILD)/grt/inputs.sig: $(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl flow/corners.tcl layout-force
 	$(call layout_signature,$(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS))
@@ -188,9 +212,9 @@ $(LAYOUT_BUILD)/grt/fms.odb: $(LAYOUT_BUILD)/grt/inputs.sig
 	  rm -f $@; echo "$(@D): overflow on edges without free tracks, see $(@D)/congestion.rpt"; exit 1; fi
 
 # the global-route estimate, timed as sign-off times the routed layout
-$(LAYOUT_BUILD)/grt/%/timing.txt: $(LAYOUT_BUILD)/grt/fms.odb constraints/fms_%.sdc flow/mode_timing.tcl $(BACKEND_COMMON)
+$(LAYOUT_BUILD)/grt/%/timing.txt: $(LAYOUT_BUILD)/grt/fms.odb $(TIMING_INPUTS)
 	@mkdir -p $(@D)
-	$(call layout_run,flow/mode_timing.tcl,$(@D),$<,MODE_SDC=$(abspath constraints/fms_$*.sdc) STAGE_SPEF= STAGE_LABEL="grt $*")
+	$(call layout_run,flow/mode_timing.tcl,$(@D),$<,$(TIMING_ENV) STAGE_SPEF= STAGE_LABEL="grt $(call timing_mode,$*)")
 
 # detailed route, antennas and fill
 route: $(LAYOUT_BUILD)/route/fms.odb
@@ -203,8 +227,9 @@ $(LAYOUT_BUILD)/route/fms.odb: $(LAYOUT_BUILD)/route/inputs.sig
 
 # final views of the routed design: DEF, netlist, parasitics, GDS and picture, and its timing
 ROUTED_DB ?= $(LAYOUT_BUILD)/route/fms.odb
-final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png \
-  $(foreach mode,$(TIMING_MODES),$(LAYOUT_BUILD)/grt/$(mode)/timing.txt $(LAYOUT_BUILD)/final/$(mode)/timing.txt)
+final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png $(LAYOUT_BUILD)/final/fms.spef
+	@$(MAKE) --no-print-directory -O -j $(words $(TIMING_RUNS)) \
+	  $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt $(LAYOUT_BUILD)/final/$(run)/timing.txt)
 
 $(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl layout-force
 	$(call layout_signature,$(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl $(BACKEND_COMMON),$(BACKEND_SETTINGS))
@@ -224,11 +249,16 @@ $(LAYOUT_BUILD)/final/fms.spef: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/fi
 	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
 	@grep '^extract:' $(@D)/extract.log
 
-# each mode at both corners on the extracted parasitics
-$(LAYOUT_BUILD)/final/%/timing.txt: $(LAYOUT_BUILD)/final/fms.spef $(LAYOUT_BUILD)/final/fms.odb constraints/fms_%.sdc \
-  flow/mode_timing.tcl $(BACKEND_COMMON)
+# each mode and corner on the extracted parasitics, in OpenROAD from the DEF
+$(LAYOUT_BUILD)/final/%/timing.txt: $(LAYOUT_BUILD)/final/fms.spef $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb \
+  $(TIMING_INPUTS)
+	@rm -f $@
 	@mkdir -p $(@D)
-	$(call layout_run,flow/mode_timing.tcl,$(@D),$(LAYOUT_BUILD)/final/fms.odb,MODE_SDC=$(abspath constraints/fms_$*.sdc) STAGE_SPEF=$(abspath $<) STAGE_LABEL="final $*")
+	@echo "$(@D): flow/mode_timing.tcl"
+	@$(TIMING_ENV) STAGE_SPEF=$(abspath $<) INPUT_DEF=$(abspath $(LAYOUT_BUILD)/final/fms.def) STAGE_LABEL="final $(call timing_mode,$*)" \
+	  STAGE_DIR=$(abspath $(@D)) $(OPENROAD) -no_splash -exit flow/mode_timing.tcl > $(@D)/stage.log 2>&1 \
+	  || { tail -n 30 $(@D)/stage.log; echo "$(@D): failed, see $(@D)/stage.log"; exit 1; }
+	@grep -E '^(constraints|timing):' $(@D)/stage.log
 
 $(LAYOUT_BUILD)/final/fms.gds: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py --def $< --tech $(KLAYOUT_TECH) \

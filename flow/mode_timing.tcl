@@ -1,15 +1,21 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $::env(INPUT_DB)
-source $::env(KIT_RC)
-
-# The parasitics come before the constraints, so that the port budgets count from the
-# clock arrivals of the wired tree, as at sign-off.
+# The routed layout is timed in OpenROAD from its DEF and extracted SPEF, as sign-off times it.
+# The global-route estimate needs the router's own database and its own timer settings. Either
+# way the parasitics come before the constraints, so that the port budgets count from the
+# clock arrivals of the wired tree.
 if {$::env(STAGE_SPEF) ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(STAGE_SPEF)
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
     }
+    read_lef $::env(MACRO_LEF)
+    read_def $::env(INPUT_DEF)
+    read_spef $::env(STAGE_SPEF)
 } else {
+    read_db $::env(INPUT_DB)
+    source $::env(PNR_TIMING)
+    source $::env(KIT_RC)
     mfg_routing_layers $::env(SIGNAL_LAYERS)
     mfg_routing_adjustment
     estimate_parasitics -global_routing
@@ -23,14 +29,6 @@ foreach clock [all_clocks] {
     }
 }
 check_constraints
-
-# Both corners share this session, where a generated clock would take the latency of one
-# corner into the other. Such a clock needs a session a corner.
-foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-        error "timing: [get_name $clock] is a generated clock, which this session would time with mixed corners"
-    }
-}
 
 report_stage_timing $::env(STAGE_LABEL)
 report_stage_paths

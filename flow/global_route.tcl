@@ -41,6 +41,16 @@ detailed_placement
 file delete $dir/congestion.rpt
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
 
+# A hold buffer of that repair can be too weak for its load (one drove three write-mask pins of a
+# macro at 346 ps of slew). The slews are repaired once more, and the hold that this takes back
+# once more after them.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+file delete $dir/congestion.rpt
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) -verbose
+
 estimate_parasitics -global_routing
 report_stage_timing repaired
 report_stage_paths

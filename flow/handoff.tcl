@@ -9,6 +9,9 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_liberty $::env(MACRO_LIB)
 read_db $::env(INPUT_DB)
 
+# the timer set to read as sign-off's
+source $::env(PNR_TIMING)
+
 # the final layout's parasitics come first, so that the port budgets count from the wired tree
 read_spef $::env(HANDOFF_SPEF)
 

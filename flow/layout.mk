@@ -287,7 +287,7 @@ $(HANDOFF)/sdc/fms_%.sdc: constraints/fms_%.sdc constraints/fms_common.sdc
 	for file in constraints/fms_*.sdc; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
 # the kit has one set of extraction rules, so every corner's SPEF is the final one
-$(HANDOFF)/fms_%.lib: $(LAYOUT_BUILD)/final/fms.odb $(LAYOUT_BUILD)/final/fms.spef $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl
+$(HANDOFF)/fms_%.lib: $(LAYOUT_BUILD)/final/fms.odb $(LAYOUT_BUILD)/final/fms.spef $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl $(PNR_TIMING)
 	@mkdir -p $(@D)
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$(abspath $(HANDOFF)/sdc/fms_func.sdc) \
 	  HANDOFF_SPEF=$(abspath $(LAYOUT_BUILD)/final/fms.spef) STAGE_DIR=$(abspath $(@D)) INPUT_DB=$(abspath $<) \

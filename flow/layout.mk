@@ -201,7 +201,7 @@ $(LAYOUT_BUILD)/cts/fms.odb: $(LAYOUT_BUILD)/cts/inputs.sig
 # global route
 # overflow over the adjusted capacity passes only where the router finds free tracks (GRT-9010)
 grt: $(LAYOUT_BUILD)/grt/fms.odb
-	@$(MAKE) --no-print-directory -O -j $(words $(TIMING_RUNS)) $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt)
+	@$(MAKE) -s --no-print-directory -O -j $(words $(TIMING_RUNS)) $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt)
 
 $(LAYOUT_BUILD)/grt/inputs.sig: $(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl flow/corners.tcl layout-force
 	$(call layout_signature,$(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS))
@@ -228,7 +228,7 @@ $(LAYOUT_BUILD)/route/fms.odb: $(LAYOUT_BUILD)/route/inputs.sig
 # final views of the routed design: DEF, netlist, parasitics, GDS and picture, and its timing
 ROUTED_DB ?= $(LAYOUT_BUILD)/route/fms.odb
 final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png $(LAYOUT_BUILD)/final/fms.spef
-	@$(MAKE) --no-print-directory -O -j $(words $(TIMING_RUNS)) \
+	@$(MAKE) -s --no-print-directory -O -j $(words $(TIMING_RUNS)) \
 	  $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt $(LAYOUT_BUILD)/final/$(run)/timing.txt)
 
 $(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl layout-force

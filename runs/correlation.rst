@@ -217,6 +217,19 @@ layout with the 10 ps aim, clock to ``mir_data[2]`` at SS read 227.7 ps in the o
 329.5 ps with the wires. The models are now written on the final SPEF, and each corner's SPEF is a
 copy of it.
 
+New checks
+----------
+
+Each check that the change added was seen to fail once on a bad input:
+
+- the extraction stops when the kit's estimate settings give no via resistance (a copy without
+  those lines),
+- the copy of a sequential library stops when it finds no condition on a clock gate's arc (the
+  macro's Liberty),
+- a stage line stops when a corner has no path to read (a session without constraints),
+- the constraint check stopped the shift-mode timing while the kit's own sequential libraries left
+  7,130 endpoints unconstrained.
+
 Unchecked and open
 ------------------
 

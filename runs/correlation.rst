@@ -23,7 +23,7 @@ router's extraction read back, flow constraints         +14.4      +46.1    +15.
 router's extraction read back                           +99.3      +46.1    +15.1
 sign-off's SPEF, both corners in one session            +108.8     +45.2    +14.9
 OpenROAD, one corner a session (the flow now)           +109.4     +45.3    +14.9
-sign-off run ``slack0``                                 +109.4     +45.3    +14.9
+sign-off, ``--only slack``                              +109.4     +45.3    +14.9
 ======================================================  =========  =======  =======
 
 No wires in the final report
@@ -51,16 +51,16 @@ Port budgets
     The constraints count the port delays from the register nearest the mean clock arrival, which
     the sign-off command's SDC helper (``at_mean_arrival``) chooses in the session. With both
     corners loaded it chooses the register nearest at both, and in the router's timer it also counts
-    the macros' read clocks into the mean. Registers within 0.02 ps of the mean differ by up to 17 ps in the early arrival and
-    common path that an output check uses, so output ports read up to 28 ps off sign-off on the
-    layout with a 10 ps setup aim. The routed layout is now timed in OpenROAD, one mode and corner
-    a session, so the helper chooses the register that sign-off chooses.
+    the macros' read clocks into the mean. Registers within 0.02 ps of the mean differ by up to 17
+    ps in the early arrival and common path that an output check uses, so output ports read up to 28
+    ps off sign-off on the layout of commit 7f7f8af. The routed layout is now timed in OpenROAD, one
+    mode and corner a session, so the helper chooses the register that sign-off chooses.
 
 Joined gate inputs
     The router's timer times the inputs of a gate that carry one signal as switching together, and
-    sign-off's timer one at a time. On the worst read path of the same layout that was 6 ps more on
-    each of two OA331 gates (setup 47.5 ps against 59.7). The global-route timing, which must run
-    in the router, has that turned off.
+    sign-off's timer one at a time. On the worst read path of the 7f7f8af layout it was 6 ps more on
+    each of two OA331 gates (setup 47.5 ps against 59.7). The global-route timing, which must run in
+    the router, has that turned off.
 
 Clock gates
     In OpenSTA a clock gate whose test enable is held at 1 passes no rising edge while its clock arc
@@ -107,14 +107,14 @@ slack                                           -11.9             +32.0         
 
 Other paths of the same layout, flow before, sign-off and flow after:
 
-=====================================================================  ======  ======  ======
-Path                                                                   Before  Sign    After
-=====================================================================  ======  ======  ======
-``s6_valid`` to ``u_decide.g_counter[2].value[39]/D``, setup SS        +187.9  +109.4  +109.4
-``scan_in[7]`` to ``u_match.op_fingerprint[1]/SI``, hold SS            -4.4    +62.7   +62.7
-``scan_in[7]`` to ``u_match.op_fingerprint[1]/SI``, hold FF            -12.2   +21.0   +21.0
-``u_match.row_age[437]`` to ``u_match.s3_row[8]/SI``, hold SS          +41.7   +45.3   +45.3
-=====================================================================  ======  ======  ======
+=================================================================  ======  ========  ======
+Path                                                               Before  Sign-off  After
+=================================================================  ======  ========  ======
+``s6_valid`` to ``u_decide.g_counter[2].value[39]/D``, setup SS    +187.9  +109.4    +109.4
+``scan_in[7]`` to ``u_match.op_fingerprint[1]/SI``, hold SS        -4.4    +62.7     +62.7
+``scan_in[7]`` to ``u_match.op_fingerprint[1]/SI``, hold FF        -12.2   +21.0     +21.0
+``u_match.row_age[437]`` to ``u_match.s3_row[8]/SI``, hold SS      +41.7   +45.3     +45.3
+=================================================================  ======  ========  ======
 
 Worst slack by corner
 ---------------------
@@ -141,7 +141,8 @@ Margins
 -------
 
 The global-route estimate was compared with the routed figures endpoint by endpoint, func mode, on
-both layouts. A negative change means the routed layout reads worse than the estimate.
+both layouts (efe3648 in the router's timer with both corners loaded and sign-off's SPEF, 7df3a1f as
+the flow now times). A negative change means the routed layout reads worse than the estimate.
 
 =========================================================  ==============  ==============
 Routed minus estimate                                      efe3648         7df3a1f
@@ -161,8 +162,8 @@ Setup repair after the tree aimed 40 ps high to cover the 85 ps by which the fin
 the reset paths better than sign-off. That gap came from the report without wires. The estimate
 reads at most 6 ps better than the routed layout, so the aim is now 10 ps.
 
-The first layout with the 10 ps aim read setup +59.7 ps and hold +44.0 and +15.4 ps at sign-off, but
-failed its electrical check:
+The first layout with the 10 ps aim (commit 7f7f8af) read setup +59.7 ps and hold +44.0 and +15.4 ps
+at sign-off, but failed its electrical check:
 
 ::
 
@@ -212,10 +213,9 @@ router markers, antenna violations           0, 0             0, 0
 Hand-off views
 --------------
 
-The hand-off session extracted in the router too, so its timing models had no wires. On the first
-layout with the 10 ps aim, clock to ``mir_data[2]`` at SS read 227.7 ps in the old model and
-329.5 ps with the wires. The models are now written on the final SPEF, and each corner's SPEF is a
-copy of it.
+The hand-off session extracted in the router too, so its timing models had no wires. On the 7f7f8af
+layout, clock to ``mir_data[2]`` at SS read 227.7 ps in the old model and 329.5 ps with the wires.
+The models are now written on the final SPEF, and each corner's SPEF is a copy of it.
 
 New checks
 ----------
@@ -242,7 +242,7 @@ Unchecked and open
 - Repair at the tree and at global route still reads the flow's constraints with both corners in
   one session and the router's joined-input timing, so those stage lines are not sign-off figures.
 - The macros' hold at FF rests on a typical-only view, so every figure at a macro pin is an estimate.
-- The choice of the reference register is sensitive. On the layout with a 10 ps aim, two registers
-  within 0.02 ps of the mean arrival at FF gave ``mir_data[2]`` an output setup of 362.6 and
-  380.1 ps. The flow agrees with sign-off only because it now makes the same choice.
+- The choice of the reference register is sensitive. On the 7f7f8af layout, two registers within
+  0.02 ps of the mean arrival at FF gave ``mir_data[2]`` an output setup of 362.6 and 380.1 ps. The
+  flow agrees with sign-off only because it now makes the same choice.
 - Routed timing takes about a minute for its four runs side by side.

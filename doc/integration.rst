@@ -33,7 +33,7 @@ File                     Committed  Contents
 ``fms_shift.sdc``        yes        shift-mode constraints, resolved against the routed design
 ``chains.txt``           yes        scan chains: clock, length, ``scan_in`` and ``scan_out`` port
 ``chain_order.txt``      no         flip-flops of each chain in shift order
-``fms_CORNER.spef``      no         parasitics of the routed design, one file for each corner
+``fms_CORNER.spef``      no         parasitics of the routed design, the extraction that sign-off reads
 ``fms.v``                no         routed netlist, scan inserted, without fill and tap cells
 ``fms.gds``              no         layout merged with the kit's cell layouts, macros as black boxes
 ``mfg_rules.py``         no         manufacturability-rule script (a copy of ``scripts/mfg_rules.py``)
@@ -163,8 +163,9 @@ block's netlist with its SPEF. A top built around a model takes the budgets as m
 
 ``fms_slow.spef``, ``fms_typical.spef`` and ``fms_fast.spef`` are the parasitics that the
 timing models were written with, named as in ``fms.v``. ASAP7 has one set of extraction rules, so the
-three files hold the same resistances and capacitances. They are the flow's extraction, which reads
-the hold at FF on the macro write-mask pins and scan inputs about 27 ps lower than sign-off's own.
+three files hold the same resistances and capacitances. Each is a copy of the final stage's
+extraction of the routed DEF, made in OpenROAD with the kit's rules and via resistances as sign-off
+makes its own, so the routed timing of the flow and of sign-off agree.
 
 Netlist, chains and layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,12 +30,12 @@ define layout_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-# $(call layout_run,script,stage folder,input database)
+# $(call layout_run,script,stage folder,input database[,more environment])
 define layout_run
 	@rm -f $@
 	@echo "$(2): $(1)"
 	@start=$$(date +%s); \
-	STAGE_DIR=$(abspath $(2)) INPUT_DB=$(abspath $(3)) NETLIST=$(abspath $(NETLIST)) $(PNR) -exit $(1) > $(2)/stage.log 2>&1 \
+	$(4) STAGE_DIR=$(abspath $(2)) INPUT_DB=$(abspath $(3)) NETLIST=$(abspath $(NETLIST)) $(PNR) -exit $(1) > $(2)/stage.log 2>&1 \
 	  || { tail -n 30 $(2)/stage.log; echo "$(2): failed, see $(2)/stage.log"; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(2)/runtime.txt
 	@grep -E '^(floorplan|macros|supply|constraints|mfg|pdn|scan|stitch|place|timing|cts|route|final):' $(2)/stage.log || true
@@ -160,6 +160,32 @@ BACKEND_COMMON = $(LAYOUT_COMMON) flow/corners.tcl
 
 .PHONY: cts grt route final layout-final
 
+# Sign-off's modes and corners, each pair timed alone on its own constraints after global and
+# detailed routing, in folders MODE/CORNER. The runs of a stage go side by side, within the
+# back end's thread count.
+TIMING_MODES = func shift
+TIMING_RUNS = $(foreach mode,$(TIMING_MODES),$(mode)/slow $(mode)/fast)
+TIMING_THREADS = $(shell echo $$(( $(BACKEND_THREADS) / $(words $(TIMING_RUNS)) )))
+timing_mode = $(patsubst %/,%,$(dir $(1)))
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1 while the gate's
+# clock arc keeps the kit's condition, and shift mode holds it so. The timing reads copies of the
+# kit's sequential libraries without that condition, as sign-off does.
+TIMING_LIB_DIR = $(LAYOUT_BUILD)/rules/kit/timing
+timing_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TIMING_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMING_SLOW_LIBS = $(call timing_libs,$(SLOW_LIBS))
+TIMING_FAST_LIBS = $(call timing_libs,$(FAST_LIBS))
+TIMING_INPUTS = flow/mode_timing.tcl $(PNR_TIMING) $(BACKEND_COMMON) \
+  $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
+TIMING_ENV = SLOW_LIBS="$(abspath $(TIMING_SLOW_LIBS))" FAST_LIBS="$(abspath $(TIMING_FAST_LIBS))" \
+  STAGE_THREADS=$(TIMING_THREADS) MODE_SDC=$(abspath constraints/fms_$(call timing_mode,$*).sdc) STAGE_CORNER=$(notdir $*)
+
+$(TIMING_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *pin \(/ {arc = 0; gated = ($$0 ~ /pin \(GCLK\)/)} /^ *timing \(\) \{/ {arc = gated} /^ *internal_power \(\) \{/ {arc = 0} \
+	  arc && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ {count++; next} {print} END {if (!count) exit 1}' $< > $@ \
+	  || { rm -f $@; echo "$@: no condition on a clock gate's arc in $<"; exit 1; }
+
 $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules: $(LAYOUT_BUILD)/rules/mfg_rules.tcl
 	cp $(PLATFORM_DIR)/rcx_patterns.rules $@
 
@@ -175,6 +201,7 @@ $(LAYOUT_BUILD)/cts/fms.odb: $(LAYOUT_BUILD)/cts/inputs.sig
 # global route
 # overflow over the adjusted capacity passes only where the router finds free tracks (GRT-9010)
 grt: $(LAYOUT_BUILD)/grt/fms.odb
+	@$(MAKE) -s --no-print-directory -O -j $(words $(TIMING_RUNS)) $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt)
 
 $(LAYOUT_BUILD)/grt/inputs.sig: $(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl flow/corners.tcl layout-force
 	$(call layout_signature,$(LAYOUT_BUILD)/cts/fms.odb $(LAYOUT_SDC) flow/global_route.tcl $(BACKEND_COMMON),$(ROUTE_SETTINGS))
@@ -183,6 +210,11 @@ $(LAYOUT_BUILD)/grt/fms.odb: $(LAYOUT_BUILD)/grt/inputs.sig
 	$(call layout_run,flow/global_route.tcl,$(@D),$(LAYOUT_BUILD)/cts/fms.odb)
 	@if grep 'GRT-9010' $(@D)/stage.log | tail -n 1 | grep -qv 'all have free tracks'; then \
 	  rm -f $@; echo "$(@D): overflow on edges without free tracks, see $(@D)/congestion.rpt"; exit 1; fi
+
+# the global-route estimate, timed as sign-off times the routed layout
+$(LAYOUT_BUILD)/grt/%/timing.txt: $(LAYOUT_BUILD)/grt/fms.odb $(TIMING_INPUTS)
+	@mkdir -p $(@D)
+	$(call layout_run,flow/mode_timing.tcl,$(@D),$<,$(TIMING_ENV) STAGE_SPEF= STAGE_LABEL="grt $(call timing_mode,$*)")
 
 # detailed route, antennas and fill
 route: $(LAYOUT_BUILD)/route/fms.odb
@@ -193,17 +225,40 @@ $(LAYOUT_BUILD)/route/inputs.sig: $(LAYOUT_BUILD)/grt/fms.odb $(LAYOUT_SDC) flow
 $(LAYOUT_BUILD)/route/fms.odb: $(LAYOUT_BUILD)/route/inputs.sig
 	$(call layout_run,flow/detail_route.tcl,$(@D),$(LAYOUT_BUILD)/grt/fms.odb)
 
-# final views of the routed design: DEF, netlist, extracted timing, GDS and picture
+# final views of the routed design: DEF, netlist, parasitics, GDS and picture, and its timing
 ROUTED_DB ?= $(LAYOUT_BUILD)/route/fms.odb
-final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png
+final: $(LAYOUT_BUILD)/final/fms.gds $(LAYOUT_BUILD)/final/fms.png $(LAYOUT_BUILD)/final/fms.spef
+	@$(MAKE) -s --no-print-directory -O -j $(words $(TIMING_RUNS)) \
+	  $(foreach run,$(TIMING_RUNS),$(LAYOUT_BUILD)/grt/$(run)/timing.txt $(LAYOUT_BUILD)/final/$(run)/timing.txt)
 
-$(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules layout-force
-	$(call layout_signature,$(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl $(BACKEND_COMMON) $(KIT_RCX),$(BACKEND_SETTINGS))
+$(LAYOUT_BUILD)/final/inputs.sig: $(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl flow/corners.tcl layout-force
+	$(call layout_signature,$(ROUTED_DB) $(LAYOUT_SDC) flow/final.tcl $(BACKEND_COMMON),$(BACKEND_SETTINGS))
 
 $(LAYOUT_BUILD)/final/fms.odb: $(LAYOUT_BUILD)/final/inputs.sig
 	$(call layout_run,flow/final.tcl,$(@D),$(ROUTED_DB))
 
 $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.v: $(LAYOUT_BUILD)/final/fms.odb
+
+# The router's own extraction differs from the one that sign-off runs, so the routed DEF is
+# extracted in OpenROAD with the kit's rules and via resistances, as at sign-off.
+$(LAYOUT_BUILD)/final/fms.spef: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb flow/extract.tcl \
+  $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules $(LAYOUT_BUILD)/rules/mfg_rules.tcl
+	@rm -f $@
+	@echo "$(@D): flow/extract.tcl"
+	STAGE_DIR=$(abspath $(@D)) INPUT_DEF=$(abspath $<) $(OPENROAD) -no_splash -threads $(BACKEND_THREADS) -exit flow/extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
+	@grep '^extract:' $(@D)/extract.log
+
+# each mode and corner on the extracted parasitics, in OpenROAD from the DEF
+$(LAYOUT_BUILD)/final/%/timing.txt: $(LAYOUT_BUILD)/final/fms.spef $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb \
+  $(TIMING_INPUTS)
+	@rm -f $@
+	@mkdir -p $(@D)
+	@echo "$(@D): flow/mode_timing.tcl"
+	@$(TIMING_ENV) STAGE_SPEF=$(abspath $<) INPUT_DEF=$(abspath $(LAYOUT_BUILD)/final/fms.def) STAGE_LABEL="final $(call timing_mode,$*)" \
+	  STAGE_DIR=$(abspath $(@D)) $(OPENROAD) -no_splash -exit flow/mode_timing.tcl > $(@D)/stage.log 2>&1 \
+	  || { tail -n 30 $(@D)/stage.log; echo "$(@D): failed, see $(@D)/stage.log"; exit 1; }
+	@grep -E '^(constraints|timing):' $(@D)/stage.log
 
 $(LAYOUT_BUILD)/final/fms.gds: $(LAYOUT_BUILD)/final/fms.def $(LAYOUT_BUILD)/final/fms.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py --def $< --tech $(KLAYOUT_TECH) \
@@ -240,13 +295,15 @@ $(HANDOFF)/sdc/fms_%.sdc: constraints/fms_%.sdc constraints/fms_common.sdc
 	@mkdir -p $(@D)
 	for file in constraints/fms_*.sdc; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
-# timing model and parasitics, one corner a session
-$(HANDOFF)/fms_%.lib $(HANDOFF)/fms_%.spef: $(LAYOUT_BUILD)/final/fms.odb $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl \
-  $(LAYOUT_BUILD)/rules/kit/rcx_patterns.rules
+# timing model, one corner a session, on the final extraction
+# The kit has one set of extraction rules, so every corner's SPEF is the final one.
+$(HANDOFF)/fms_%.lib $(HANDOFF)/fms_%.spef: $(LAYOUT_BUILD)/final/fms.odb $(LAYOUT_BUILD)/final/fms.spef \
+  $(HANDOFF)/sdc/fms_func.sdc flow/handoff.tcl $(PNR_TIMING)
 	@mkdir -p $(HANDOFF)/work
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$(abspath $(HANDOFF)/sdc/fms_func.sdc) \
-	  STAGE_DIR=$(abspath $(HANDOFF)) INPUT_DB=$(abspath $<) $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/$*.log; exit 1; }
+	  HANDOFF_SPEF=$(abspath $(LAYOUT_BUILD)/final/fms.spef) STAGE_DIR=$(abspath $(HANDOFF)) INPUT_DB=$(abspath $<) \
+	  $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -n 20 $(HANDOFF)/$*.log; exit 1; }
+	cp $(LAYOUT_BUILD)/final/fms.spef $(HANDOFF)/fms_$*.spef
 	$(call restamp,$(HANDOFF)/work/fms_$*.lib,$(HANDOFF)/fms_$*.lib,/*, */)
 
 # each mode's constraints as sign-off reads them, set_driving_cell included

@@ -184,6 +184,7 @@ module fms_tb;
     end
     // the retiming flip-flops start unknown, so the resets surely act from the third edge after power-up
     if (reset_here && reset_edges < 3) reset_edges++;
+    if (reset_here) sc.lost_in_flight();
     if (reset_here && reset_edges == 3) checking = 1'b1;
     else if (desc_valid === 1'b1) sc.sent(cycle - 1, desc_key, desc_meta);
     m.clock_edge(cycle, reset_here, desc_valid === 1'b1, desc_key, desc_meta);
@@ -450,7 +451,10 @@ module fms_tb;
     for (int i = 0; i < 8; i++) c[i] = resp(tags[i]);
     if (!st.cleared) check(c[0] == c[1] + c[2] + c[4], "DESCRIPTORS differs from HITS + INSERTS + UNTRACKED");
     check(compared > 0, "no output was compared");
-    $display("STAT test %s: %0d cycles, %0d outputs compared, %0d mirror requests, %0d responses",
+    // every transfer has a fixed output slot, so each request and response leaves exactly LATENCY cycles after it
+    check(sc.mirrors_seen + sc.responses_seen > 0 && sc.latency_min == LATENCY && sc.latency_max == LATENCY,
+          $sformatf("latency %0d to %0d cycles, not %0d", sc.latency_min, sc.latency_max, LATENCY));
+    $display("STAT test %s: %0d cycles, outputs compared in %0d, %0d mirror requests, %0d responses",
              test_name, cycle, compared, sc.mirrors_seen, sc.responses_seen);
     $display("STAT counters: descriptors %0d hits %0d inserts %0d insert_fails %0d untracked %0d mirrors %0d config %0d reclaims %0d",
              c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7]);

@@ -51,6 +51,7 @@ package fms_tb_pkg;
     int latency_max;
     longint sent_cycle[8192];
     longint cfg_cycle[256];
+    longint cfg_in_flight[256][$];
     bit resp_seen[256];
     bit [95:0] resp_data[256];
     int flow_mirrors[int];
@@ -84,13 +85,26 @@ package fms_tb_pkg;
       return $sformatf("response op %h tag %h status %0d data %h", d[7:0], d[15:8], d[17:16], d[95:32]);
     endfunction
 
+    // Fill packets draw their tags from a small set, and a tag can be in flight twice when packets
+    // queued early meet packets made at the port, so each tag keeps its packets in order.
     function void sent(longint c, bit [319:0] key, bit [63:0] meta);
-      if (meta[63]) cfg_cycle[key[15:8]] = c;
-      else sent_cycle[meta[16:4]] = c;
+      if (meta[63]) begin
+        cfg_cycle[key[15:8]] = c;
+        cfg_in_flight[key[15:8]].push_back(c);
+      end else begin
+        sent_cycle[meta[16:4]] = c;
+      end
+    endfunction
+
+    // a core reset drops every transfer in flight
+    function void lost_in_flight();
+      foreach (cfg_in_flight[tag]) cfg_in_flight[tag].delete();
     endfunction
 
     function void observe(bit t, bit [95:0] d);
       int lat;
+      bit timed;
+      timed = 1'b1;
       if (!t) begin
         int flow;
         mirrors_seen++;
@@ -111,12 +125,17 @@ package fms_tb_pkg;
         flow_last[flow] = d;
       end else begin
         responses_seen++;
-        lat = int'(cycle - cfg_cycle[d[15:8]]);
+        if (cfg_in_flight[d[15:8]].size() == 0) begin
+          fail($sformatf("response with tag %0d, which no packet in flight carries", d[15:8]));
+          timed = 1'b0;
+        end else begin
+          lat = int'(cycle - cfg_in_flight[d[15:8]].pop_front());
+        end
         resp_seen[d[15:8]] = 1'b1;
         resp_data[d[15:8]] = d;
       end
-      if (lat < latency_min) latency_min = lat;
-      if (lat > latency_max) latency_max = lat;
+      if (timed && lat < latency_min) latency_min = lat;
+      if (timed && lat > latency_max) latency_max = lat;
     endfunction
 
     function bit [63:0] resp(bit [7:0] tag);

@@ -54,8 +54,6 @@
     $display("FIGURE idle_start_ns %0.1f", mark_ns[MARK_IDLE_START]);
     $display("FIGURE idle_end_ns %0.1f", mark_ns[MARK_IDLE_END]);
     check(rate >= 1.0, "sustained rate below one descriptor per cycle");
-    check(sc.latency_min == LATENCY && sc.latency_max == LATENCY,
-          $sformatf("latency %0d to %0d cycles", sc.latency_min, sc.latency_max));
   endtask
 
   // core reset in mid-traffic

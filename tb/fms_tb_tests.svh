@@ -251,24 +251,48 @@
   // tb_clk starts 1,000 cycles after the core reset ends
 
   task automatic test_reset_interplay();
-    bit [7:0] t;
+    bit [7:0] t[8];
+    bit [319:0] key_f;
+    bit [319:0] key_g;
+    localparam int F = 650;
+    localparam int G = 651;
+    localparam int ROUNDS = 100;
+    localparam int START_ROUND = 53;
+    localparam int ALIGN = 4;
     watchdog_cycles = 8000;
     tb_run = 1'b0;
+    // the first time that reaches the core is 40,000 units, past the widest age limit
+    tb_bin = 48'(40000) << 12;
     start();
+    steer_secret();
     class_write(3, 2, 0, 0);
-    aging_write(1, 12);
-    // with no time base the core time is 0 and nothing ages, even with an age limit of one
-    for (int i = 0; i < 800; i++) desc(flow_key(600 + i % 24), 600 + i % 24, 4'd3);
-    // start() put the release 4 cycles before the first cycle after the reset
-    fill(1004 - 140 - 2 - 800);
-    action(IT_TB_RUN, 1);
-    fill(60);
+    class_write(8, 1, 8);
+    key_f = steer_key(F, 12, 13, 20'h6_5000);
+    key_g = steer_key(G, 12, 13, 20'h6_5001);
+    fill(ALIGN);
 
-    // the first time that reaches the core is 4,660 units past 0, so an entry written before is aged
-    desc(flow_key(600), 600, 4'd3);
-    fill(12);
+    // F (first-8) and G (every packet) in one bucket pair, every 16 cycles from before the time base
+    // starts to well after; neither flow ever pauses, so neither may age
+    for (int k = 0; k < ROUNDS; k++) begin
+      desc(key_f, F, 4'd8);
+      desc(key_g, G, 4'd3);
+      if (k == START_ROUND) action(IT_TB_RUN, 1);
+      fill(14);
+    end
+    for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i), 64'd0, 1'b1);
+    settle(12);
+    check(mirrors_of(F) == 8 && count_of(F) == 8,
+          $sformatf("first-8 flow across the first time: %0d mirrors, last count %0d, not 8 and 8", mirrors_of(F),
+                    count_of(F)));
+    check(mirrors_of(G) > 0 && mirrors_of(G) == count_of(G),
+          $sformatf("flow mirrored on every packet across the first time: %0d mirrors, last count %0d", mirrors_of(G),
+                    count_of(G)));
+    check(resp(t[CNT_INSERTS]) == 2 && resp(t[CNT_RECLAIMS]) == 0,
+          $sformatf("flows that never pause: %0d inserts, %0d reclaims, not 2 and 0", resp(t[CNT_INSERTS]),
+                    resp(t[CNT_RECLAIMS])));
 
-    // entries written with no time are flushed before any descriptor can age them
+    // a new time slice with the table flushed: flows sent every 30 cycles stay live at an age limit of
+    // 20 units, and flows left for 240 cycles are aged
     void'(cfg(OP_FLUSH));
     fill(132);
     aging_write(20, 0);
@@ -279,14 +303,14 @@
       fill(18);
     end
     for (int i = 0; i < 24; i++) desc(flow_key(600 + i), 600 + i, 4'd3);
-    t = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
     settle(12);
     for (int i = 0; i < 12; i++)
       check(count_of(600 + i) == 10, $sformatf("live flow %0d count %0d, not 10", 600 + i, count_of(600 + i)));
     for (int i = 12; i < 24; i++)
       check(count_of(600 + i) == 1, $sformatf("idle flow %0d count %0d, not 1", 600 + i, count_of(600 + i)));
-    check(mirrors_of(600) == 34 + 1 + 10, $sformatf("flow 600 mirrored %0d times, not 45", mirrors_of(600)));
-    check(resp(t) == 24 + 1 + 24 + 12, $sformatf("INSERTS reads %0d, not 61", resp(t)));
+    check(mirrors_of(600) == 10, $sformatf("flow 600 mirrored %0d times, not 10", mirrors_of(600)));
+    check(resp(t[0]) == 24 + 12, $sformatf("INSERTS reads %0d, not 36", resp(t[0])));
   endtask
 
   // configuration operations

@@ -955,6 +955,27 @@
     expect_at(860, 0, 100, 0, 1, "age 101 at shift 5");
     expect_at(861, 0, 101, 0, 1, "age 101 at shift 32");
 
+    // A time_shift write moves the core time for every slot behind it. At shift 12 the time is 2,048
+    // and five flows are 5 packets old at 2,048; shift 11 makes the time 4,096, past the age limit of
+    // 1,000, so the two flows ahead of the write hit and the three in slots 1 to 3 behind it restart.
+    aging_write(1000, 12);
+    time_load(48'h0000_0080_0000);
+    for (int k = 0; k < 5; k++)
+      for (int i = 0; i < 5; i++) desc(steer_key(870 + i, 7'(110 + i), 7'(110 + i), 20'h8_7000 + 20'(i)), 870 + i, 4'd3);
+    fill(4);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(steer_key(871, 111, 111, 20'h8_7001), 871, 4'd3);
+    desc(steer_key(870, 110, 110, 20'h8_7000), 870, 4'd3);
+    aging_write(1000, 11);
+    for (int i = 2; i < 5; i++) desc(steer_key(870 + i, 7'(110 + i), 7'(110 + i), 20'h8_7000 + 20'(i)), 870 + i, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    expect_at(870, 0, 110, 0, 6, "flow directly ahead of a time_shift write");
+    expect_at(871, 0, 111, 0, 6, "flow two slots ahead of a time_shift write");
+    for (int i = 2; i < 5; i++)
+      expect_at(870 + i, 0, 110 + i, 0, 1, $sformatf("flow in slot %0d behind a time_shift write", i - 1));
+    check(resp(t[7]) == 3, $sformatf("%0d inserts behind a time_shift write, not 3", resp(t[7])));
+
     // dead flows reclaimed by the scrubber
     aging_write(100, 0);
     time_load(48'd5000);

@@ -127,6 +127,8 @@ module fms_match import fms_pkg::*; #(
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) scrub_issue |=> !scrub_issue);
+
   always_ff @(posedge gclk_s3) begin
     if (!rst_n) begin
       scrub_row <= '0;

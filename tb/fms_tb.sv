@@ -315,6 +315,12 @@ module fms_tb;
             drive_nop();
             return;
           end
+        // busy until the slot that enters S3 with the scrub interval at arg
+        IT_BUSY_TO_PHASE:
+          if (m.scrub_phase(cycle) != it.arg) begin
+            drive_nop();
+            return;
+          end
         IT_MARK: mark_ns[it.arg] = $realtime;
         default: ;
       endcase

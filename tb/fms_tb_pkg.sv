@@ -15,6 +15,7 @@ package fms_tb_pkg;
   localparam int IT_WAIT_TB_UP = 9;
   localparam int IT_ALIGN_SCRUB = 10;
   localparam int IT_MARK = 11;
+  localparam int IT_BUSY_TO_PHASE = 12;
 
   localparam int MARK_FULL_START = 0;
   localparam int MARK_FULL_END = 1;

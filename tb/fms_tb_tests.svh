@@ -54,6 +54,13 @@
     $display("FIGURE idle_start_ns %0.1f", mark_ns[MARK_IDLE_START]);
     $display("FIGURE idle_end_ns %0.1f", mark_ns[MARK_IDLE_END]);
     check(rate >= 1.0, "sustained rate below one descriptor per cycle");
+
+    // A scrub request left pending by busy slots takes the empty slot at interval 62, and the next
+    // request, made at 63, takes the empty slot right behind it: two row reads in consecutive cycles.
+    fill(70);
+    action(IT_BUSY_TO_PHASE, 62);
+    idle(2);
+    fill(4);
   endtask
 
   // core reset in mid-traffic

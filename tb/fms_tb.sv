@@ -460,11 +460,11 @@ module fms_tb;
     // every transfer has a fixed output slot, so each request and response leaves exactly LATENCY cycles after it
     check(sc.mirrors_seen + sc.responses_seen > 0 && sc.latency_min == LATENCY && sc.latency_max == LATENCY,
           $sformatf("latency %0d to %0d cycles, not %0d", sc.latency_min, sc.latency_max, LATENCY));
-    $display("STAT test %s: %0d cycles, outputs compared in %0d, %0d mirror requests, %0d responses",
+    $display("STAT test %s: %0d cycles, outputs compared in %0d cycles, %0d mirror requests, %0d responses",
              test_name, cycle, compared, sc.mirrors_seen, sc.responses_seen);
     $display("STAT counters: descriptors %0d hits %0d inserts %0d insert_fails %0d untracked %0d mirrors %0d config %0d reclaims %0d",
              c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7]);
-    $display("STAT latency %0d to %0d cycles, %0d scrubs", sc.latency_min, sc.latency_max, m.scrubs_done);
+    $display("STAT latency %0d to %0d cycles, %0d scrubs completed", sc.latency_min, sc.latency_max, m.scrubs_done);
     if (sc.fails == 0) begin
       $display("BENCH PASS");
     end else begin

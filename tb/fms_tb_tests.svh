@@ -263,9 +263,9 @@
     bit [319:0] key_g;
     localparam int F = 650;
     localparam int G = 651;
-    localparam int ROUNDS = 100;
-    localparam int START_ROUND = 53;
-    localparam int ALIGN = 4;
+    localparam int ROUNDS = 80;
+    localparam int START_ROUND = 42;
+    localparam int START_GAP = 13;
     watchdog_cycles = 8000;
     tb_run = 1'b0;
     // the first time that reaches the core is 40,000 units, past the widest age limit
@@ -276,15 +276,21 @@
     class_write(8, 1, 8);
     key_f = steer_key(F, 12, 13, 20'h6_5000);
     key_g = steer_key(G, 12, 13, 20'h6_5001);
-    fill(ALIGN);
+    fill(4);
 
-    // F (first-8) and G (every packet) in one bucket pair, every 16 cycles from before the time base
-    // starts to well after; neither flow ever pauses, so neither may age
+    // F (first-8) and G (every packet) in one bucket pair, every 20 cycles from before the time base
+    // starts to well after, so neither may age. The time base starts between two rounds, so that no
+    // descriptor meets the cycles in which the time may or may not have arrived.
     for (int k = 0; k < ROUNDS; k++) begin
       desc(key_f, F, 4'd8);
       desc(key_g, G, 4'd3);
-      if (k == START_ROUND) action(IT_TB_RUN, 1);
-      fill(14);
+      if (k == START_ROUND) begin
+        fill(START_GAP);
+        action(IT_TB_RUN, 1);
+        fill(18 - START_GAP);
+      end else begin
+        fill(18);
+      end
     end
     for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i), 64'd0, 1'b1);
     settle(12);
@@ -297,6 +303,10 @@
     check(resp(t[CNT_INSERTS]) == 2 && resp(t[CNT_RECLAIMS]) == 0,
           $sformatf("flows that never pause: %0d inserts, %0d reclaims, not 2 and 0", resp(t[CNT_INSERTS]),
                     resp(t[CNT_RECLAIMS])));
+    // the time reaches the core between the rounds after START_ROUND
+    check(resp(t[CNT_UNTRACKED]) == 2 * (START_ROUND + 2),
+          $sformatf("%0d descriptors untracked before the first time, not %0d", resp(t[CNT_UNTRACKED]),
+                    2 * (START_ROUND + 2)));
 
     // a new time slice with the table flushed: flows sent every 30 cycles stay live at an age limit of
     // 20 units, and flows left for 240 cycles are aged
@@ -982,6 +992,21 @@
     for (int i = 2; i < 5; i++)
       expect_at(870 + i, 0, 110 + i, 0, 1, $sformatf("flow in slot %0d behind a time_shift write", i - 1));
     check(resp(t[7]) == 3, $sformatf("%0d inserts behind a time_shift write, not 3", resp(t[7])));
+
+    // The entry written three slots ahead comes from the forwarding register, and a time_shift write
+    // between the two packets ages it: X at shift 11 and time 2,048 (bit 12 clear), then a write of
+    // shift 10 (time 4,096), another flow, and X again, which must restart.
+    time_load(48'h0008_0040_0000);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(steer_key(875, 115, 115, 20'h8_7005), 875, 4'd3);
+    aging_write(1000, 10);
+    desc(steer_key(876, 116, 116, 20'h8_7006), 876, 4'd3);
+    desc(steer_key(875, 115, 115, 20'h8_7005), 875, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(mirrors_of(875) == 2, $sformatf("flow X mirrored %0d times, not 2", mirrors_of(875)));
+    expect_at(875, 0, 115, 0, 1, "flow three slots behind its own packet and behind a time_shift write");
+    check(resp(t[7]) == 3, $sformatf("%0d inserts around a forwarded entry aged by a time_shift write, not 3", resp(t[7])));
 
     // dead flows reclaimed by the scrubber
     aging_write(100, 0);

@@ -178,9 +178,11 @@ package fms_model_pkg;
     bit inexact[int];
     int scrubs_done;
 
-    // core time
+    // core time, and the last core reset edge that found no time (-1 once a time is known)
     time_value_t times[$];
     tv_event_t tv_events[$];
+    longint lost_at;
+    bit lost_doubt;
 
     string errors[$];
 
@@ -191,6 +193,8 @@ package fms_model_pkg;
       scrubs_done = 0;
       for (int i = 0; i < 16; i++) ring_cyc[i] = -1;
       tv_events.push_back('{from: 0, state: TV_UNKNOWN});
+      lost_at = 0;
+      lost_doubt = 1;
       // the time at power-up is not known
       times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1, hold: 0,
                         shift: TIME_SHIFT_RESET, value: 0, elapsed: 0});
@@ -258,8 +262,14 @@ package fms_model_pkg;
         time_shift = TIME_SHIFT_RESET;
         in_reset = 1;
 
-        // the core time is set to 0 while the time-valid flag is low
+        // the core time is set to 0 while the time-valid flag is low, and is not known until the flag rises
         tv = tv_at(p);
+        if (tv == TV_ON) begin
+          lost_at = -1;
+        end else begin
+          lost_at = p;
+          lost_doubt = tv == TV_UNKNOWN;
+        end
         last = times[times.size() - 1];
         if (tv != TV_ON && !(last.kind == TIME_ZERO && last.doubt == (tv != TV_OFF))) begin
           time_value_t z;
@@ -385,6 +395,19 @@ package fms_model_pkg;
     endfunction
 
     // core time
+
+    // 0 the S4 time in cycle c is not known, 1 it is, 2 either
+    function int known_at(longint c);
+      bit unsure;
+      if (lost_at < 0) return 1;
+      unsure = lost_doubt;
+      foreach (tv_events[i])
+        if (tv_events[i].from > lost_at && tv_events[i].from <= c) begin
+          if (tv_events[i].state == TV_ON) return 1;
+          if (tv_events[i].state == TV_UNKNOWN) unsure = 1;
+        end
+      return unsure ? 2 : 0;
+    endfunction
 
     function int tv_at(longint c);
       int st;
@@ -571,6 +594,16 @@ package fms_model_pkg;
         cnt[CNT_UNTRACKED]++;
         return o;
       end
+
+      // a descriptor is not tracked before the core has a time
+      case (known_at(s.slot + 4))
+        0: begin
+          cnt[CNT_UNTRACKED]++;
+          return o;
+        end
+        1: lost_at = -1;
+        default: error($sformatf("slot %0d: whether the core time is known in its S4 cycle is not known", s.slot));
+      endcase
 
       h = toeplitz(s.key, active_secret);
       rows[0] = int'(h[6:0]);

@@ -90,6 +90,7 @@ module fms import fms_pkg::*; #(
 
   // time
   logic [TIME_BITS-1:0]               now;
+  logic                               time_known;
 
   // hash
   logic [ROW_BITS-1:0]                bucket0;
@@ -355,7 +356,8 @@ module fms import fms_pkg::*; #(
     .clk       (clk),
     .rst_n     (core_rst_n),
     .time_shift(time_shift),
-    .now       (now)
+    .now       (now),
+    .time_known(time_known)
   );
 
   // flow tables, one macro per way
@@ -402,6 +404,7 @@ module fms import fms_pkg::*; #(
     .far_clear        (far_clear),
     .far_entry        (far_entry),
     .time_now         (now),
+    .time_known       (time_known),
     .age_limit_next   (age_limit_next),
     .way_match        (way_match),
     .way_live         (way_live),

@@ -32,6 +32,7 @@ module fms_match import fms_pkg::*; #(
   input  logic [1:0][WAYS-1:0]                     far_clear,
   input  flow_t                                    far_entry,
   input  logic [TIME_BITS-1:0]                     time_now,
+  input  logic                                     time_known,
   input  logic [LIMIT_BITS-1:0]                    age_limit_next,
 
   // s4 register
@@ -137,15 +138,15 @@ module fms_match import fms_pkg::*; #(
     end
   end
 
-  // s3: read ports, no reads while a sweep writes
+  // s3: read ports, no reads while a sweep writes or before the time is known
   assign read_row[0] = slot_valid ? bucket0 : scrub_row;
   assign read_row[1] = slot_valid ? bucket1 : scrub_row;
-  assign read_enable = (slot_valid & slot_data & ~sweep_write) | scrub_issue;
+  assign read_enable = (slot_valid & slot_data & time_known & ~sweep_write) | scrub_issue;
 
   always_ff @(posedge gclk_s3) begin
     s3_row <= read_row;
     s3_fingerprint <= fingerprint;
-    s3_untracked <= sweep_write;
+    s3_untracked <= sweep_write | ~time_known;
   end
 
   always_ff @(posedge clk) begin

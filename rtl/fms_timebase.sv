@@ -6,7 +6,8 @@ module fms_timebase import fms_pkg::*; (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [SHIFT_BITS-1:0]   time_shift,
-  output logic [TIME_BITS-1:0]    now
+  output logic [TIME_BITS-1:0]    now,
+  output logic                    time_known
 );
 
   logic [TB_TIME_BITS-1:0] captured;
@@ -64,8 +65,10 @@ module fms_timebase import fms_pkg::*; (
   always_ff @(posedge clk) begin
     if (time_valid) begin
       now <= sliced;
+      time_known <= 1'b1;
     end else if (!rst_n) begin
       now <= '0;
+      time_known <= 1'b0;
     end
   end
 

@@ -92,7 +92,6 @@ package fms_model_pkg;
     bit [47:0] gray;
     bit after_reset;
     bit doubt;
-    bit hold;
     bit [5:0] shift;
     bit [15:0] value;
     longint elapsed;
@@ -196,7 +195,7 @@ package fms_model_pkg;
       lost_at = 0;
       lost_doubt = 1;
       // the time at power-up is not known
-      times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1, hold: 0,
+      times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1,
                         shift: TIME_SHIFT_RESET, value: 0, elapsed: 0});
       time_shift = TIME_SHIFT_RESET;
       reset_state();
@@ -439,16 +438,15 @@ package fms_model_pkg;
           times[i].value = 0;
         end
         default: begin
-          // a new slice of the capture in the core, unless the time is held
+          // a new slice of the capture held in the core, also while the time-valid flag is low
           times[i].value = p.value;
-          if (!times[i].hold)
-            for (int j = i - 1; j >= 0; j--)
-              if (times[j].kind == TIME_CAPTURE) begin
-                times[i].value = time_slice(gray_to_bin(times[j].gray), times[i].shift);
-                break;
-              end else if (times[j].kind == TIME_ZERO) begin
-                break;
-              end
+          for (int j = i - 1; j >= 0; j--)
+            if (times[j].kind == TIME_CAPTURE) begin
+              times[i].value = time_slice(gray_to_bin(times[j].gray), times[i].shift);
+              break;
+            end else if (times[j].kind == TIME_ZERO) begin
+              break;
+            end
         end
       endcase
       times[i].elapsed = p.elapsed + longint'(16'(times[i].value - p.value));
@@ -467,18 +465,29 @@ package fms_model_pkg;
       for (int i = 0; i < keep; i++) void'(times.pop_front());
     endfunction
 
-    // a change of time_shift in cycle x
+    // A change of time_shift, seen by the S4 time from cycle x on. The new slice is exact unless a
+    // capture that may or may not have reached the core by then carries another time.
     function void add_shift(longint x, bit [5:0] shift);
       time_value_t t;
-      int tv;
-      tv = tv_at(x);
+      int first;
+      int last_sure;
       t = '{default: 0};
       t.kind = TIME_SHIFT;
       t.e = x;
-      t.sure = x + 4;
+      t.sure = x;
       t.shift = shift;
-      t.hold = tv == TV_OFF;
-      t.doubt = tv == TV_UNKNOWN;
+      t.doubt = tv_at(x) == TV_UNKNOWN;
+      first = 0;
+      foreach (times[i]) if (times[i].kind == TIME_ZERO && times[i].e <= x) first = i;
+      last_sure = -1;
+      for (int i = first; i < times.size(); i++)
+        if (times[i].kind == TIME_CAPTURE && times[i].e <= x && times[i].sure <= x) last_sure = i;
+      for (int i = first; i < times.size(); i++)
+        if (times[i].kind == TIME_CAPTURE && times[i].e <= x && times[i].sure > x &&
+            (last_sure < 0 || times[i].gray != times[last_sure].gray)) begin
+          t.doubt = 1;
+          if (times[i].sure > t.sure) t.sure = times[i].sure;
+        end
       add_time(t);
     endfunction
 
@@ -746,7 +755,7 @@ package fms_model_pkg;
           bit [5:0] shift;
           age_limit = (wd[14:0] == 0) ? 15'd1 : wd[14:0];
           shift = (wd[21:16] > 32) ? 6'd32 : wd[21:16];
-          if (shift != time_shift) add_shift(s.slot + 4, shift);
+          if (shift != time_shift) add_shift(s.slot + 5, shift);
           time_shift = shift;
         end
         OP_AGING_READ:

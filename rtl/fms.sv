@@ -84,7 +84,7 @@ module fms import fms_pkg::*; #(
   logic [WORD_BITS-1:0]               aging_read_data;
   logic [SECRET_BITS-1:0]             secret_active;
   logic [LIMIT_BITS-1:0]              age_limit_next;
-  logic [SHIFT_BITS-1:0]              time_shift;
+  logic [SHIFT_BITS-1:0]              time_shift_next;
   logic [3:0]                         class_index;
   rule_t                              class_rule;
 
@@ -341,7 +341,7 @@ module fms import fms_pkg::*; #(
     .shift_data      (s3_word[21:16]),
     .aging_read_data (aging_read_data),
     .age_limit_next  (age_limit_next),
-    .time_shift      (time_shift),
+    .time_shift_next (time_shift_next),
     .class_write     (class_write),
     .class_index     (class_index),
     .class_data      ({s5_word[25:24], s5_word[19:16], s5_word[15:0]}),
@@ -349,15 +349,15 @@ module fms import fms_pkg::*; #(
   );
 
   fms_timebase u_timebase (
-    .tb_clk    (tb_clk),
-    .tb_rst_n  (time_rst_n),
-    .tb_clear_n(time_clear_n),
-    .tb_time   (tb_time),
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .time_shift(time_shift),
-    .now       (now),
-    .time_known(time_known)
+    .tb_clk         (tb_clk),
+    .tb_rst_n       (time_rst_n),
+    .tb_clear_n     (time_clear_n),
+    .tb_time        (tb_time),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .time_shift_next(time_shift_next),
+    .now            (now),
+    .time_known     (time_known)
   );
 
   // flow tables, one macro per way

@@ -17,7 +17,7 @@ module fms_config import fms_pkg::*; (
   input  logic [SHIFT_BITS-1:0]      shift_data,
   output logic [WORD_BITS-1:0]       aging_read_data,
   output logic [LIMIT_BITS-1:0]      age_limit_next,
-  output logic [SHIFT_BITS-1:0]      time_shift,
+  output logic [SHIFT_BITS-1:0]      time_shift_next,
 
   // s6: class table
   input  logic                       class_write,
@@ -35,6 +35,7 @@ module fms_config import fms_pkg::*; (
   logic [7:0][WORD_BITS-1:0]                 active_words;
   logic                                      aging_clock;
   logic [LIMIT_BITS-1:0]                     age_limit;
+  logic [SHIFT_BITS-1:0]                     time_shift;
   logic [CLASSES-1:0]                        class_clock;
   rule_t [CLASSES-1:0]                       class_table;
 
@@ -98,18 +99,21 @@ module fms_config import fms_pkg::*; (
       time_shift <= TIME_SHIFT_RESET;
     end else begin
       age_limit <= age_limit_next;
-      time_shift <= (shift_data > TIME_SHIFT_MAX) ? TIME_SHIFT_MAX : shift_data;
+      time_shift <= time_shift_next;
     end
   end
 
-  // value for the next s4 cycle, also read by the age window
+  // values for the next s4 cycle, read by the age window and the time slice
   always_comb begin
     if (!rst_n) begin
       age_limit_next = AGE_LIMIT_RESET;
+      time_shift_next = TIME_SHIFT_RESET;
     end else if (aging_write) begin
       age_limit_next = (limit_data == '0) ? LIMIT_BITS'(1) : limit_data;
+      time_shift_next = (shift_data > TIME_SHIFT_MAX) ? TIME_SHIFT_MAX : shift_data;
     end else begin
       age_limit_next = age_limit;
+      time_shift_next = time_shift;
     end
   end
 

@@ -5,7 +5,7 @@ module fms_timebase import fms_pkg::*; (
   input  logic [TB_TIME_BITS-1:0] tb_time,
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [SHIFT_BITS-1:0]   time_shift,
+  input  logic [SHIFT_BITS-1:0]   time_shift_next,
   output logic [TIME_BITS-1:0]    now,
   output logic                    time_known
 );
@@ -16,7 +16,7 @@ module fms_timebase import fms_pkg::*; (
   logic                    time_valid;
   logic [TB_TIME_BITS-1:0] gray;
   logic [TB_TIME_BITS-1:0] binary;
-  logic [TIME_BITS-1:0]    sliced;
+  logic [TB_TIME_BITS-1:0] held;
 
   // capture, held during time-base reset
   always_ff @(posedge tb_clk) begin
@@ -59,17 +59,19 @@ module fms_timebase import fms_pkg::*; (
     end
   end
 
-  assign sliced = TIME_BITS'(binary >> time_shift);
-
   // held while the flag is low, and 0 after a core reset that found no time
   always_ff @(posedge clk) begin
     if (time_valid) begin
-      now <= sliced;
+      held <= binary;
       time_known <= 1'b1;
     end else if (!rst_n) begin
-      now <= '0;
+      held <= '0;
       time_known <= 1'b0;
     end
   end
+
+  // The slice takes the shift that the next s4 cycle sees, so an aging write moves the time
+  // for the slot directly behind it, as it does the age limit.
+  assign now = TIME_BITS'(held >> time_shift_next);
 
 endmodule

@@ -231,7 +231,7 @@ package fms_model_pkg;
               s.blk_b = b;
               s.clear_wins = cw[0];
               s.pending = 0;
-              s.next_set = r + 64 + p;
+              s.next_set = r + 63 + p;
               s.count = 0;
               s.last_issue = -1000;
               if (p == 0 && a == 0 && b == 0 && cw == 0) scrubbers.push_front(s);

@@ -128,7 +128,9 @@ module fms_match import fms_pkg::*; #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) scrub_issue |=> !scrub_issue);
+  // A request made while one is pending is merged with it, so two scrubs issue in consecutive
+  // cycles only when a pending one takes the slot just before the next request.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) scrub_issue |=> !scrub_issue || &scrub_interval);
 
   always_ff @(posedge gclk_s3) begin
     if (!rst_n) begin

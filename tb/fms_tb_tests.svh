@@ -1008,6 +1008,21 @@
     expect_at(875, 0, 115, 0, 1, "flow three slots behind its own packet and behind a time_shift write");
     check(resp(t[7]) == 3, $sformatf("%0d inserts around a forwarded entry aged by a time_shift write, not 3", resp(t[7])));
 
+    // The same with the age window wrapped through 0: at shift 12 the time is 33,768 (bit 12 clear),
+    // and shift 11 makes it 2,000, a step past the widest age limit, with the window from 34,769 to 2,000.
+    aging_write(32767, 12);
+    time_load(48'h0000_083E_8000);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(steer_key(877, 117, 117, 20'h8_7007), 877, 4'd3);
+    aging_write(32767, 11);
+    desc(steer_key(878, 118, 118, 20'h8_7008), 878, 4'd3);
+    desc(steer_key(877, 117, 117, 20'h8_7007), 877, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(mirrors_of(877) == 2, $sformatf("flow X mirrored %0d times in a wrapped window, not 2", mirrors_of(877)));
+    expect_at(877, 0, 117, 0, 1, "flow three slots behind its own packet, aged in a wrapped window");
+    check(resp(t[7]) == 3, $sformatf("%0d inserts around a forwarded entry aged in a wrapped window, not 3", resp(t[7])));
+
     // dead flows reclaimed by the scrubber
     aging_write(100, 0);
     time_load(48'd5000);

@@ -92,6 +92,7 @@ package fms_model_pkg;
     bit [47:0] gray;
     bit after_reset;
     bit doubt;
+    bit hold;
     bit [5:0] shift;
     bit [15:0] value;
     longint elapsed;
@@ -195,7 +196,7 @@ package fms_model_pkg;
       lost_at = 0;
       lost_doubt = 1;
       // the time at power-up is not known
-      times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1,
+      times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1, hold: 0,
                         shift: TIME_SHIFT_RESET, value: 0, elapsed: 0});
       time_shift = TIME_SHIFT_RESET;
       reset_state();
@@ -257,7 +258,7 @@ package fms_model_pkg;
         time_value_t last;
         pend.delete();
         for (int i = 0; i < 16; i++) if (ring_cyc[i] >= p) ring_cyc[i] = -1;
-        if (!in_reset && time_shift != TIME_SHIFT_RESET) add_shift(p, TIME_SHIFT_RESET);
+        if (!in_reset && time_shift != TIME_SHIFT_RESET) add_shift(p + 1, TIME_SHIFT_RESET);
         time_shift = TIME_SHIFT_RESET;
         in_reset = 1;
 
@@ -438,15 +439,16 @@ package fms_model_pkg;
           times[i].value = 0;
         end
         default: begin
-          // a new slice of the capture held in the core, also while the time-valid flag is low
+          // a new slice of the capture in the core, unless the time is held
           times[i].value = p.value;
-          for (int j = i - 1; j >= 0; j--)
-            if (times[j].kind == TIME_CAPTURE) begin
-              times[i].value = time_slice(gray_to_bin(times[j].gray), times[i].shift);
-              break;
-            end else if (times[j].kind == TIME_ZERO) begin
-              break;
-            end
+          if (!times[i].hold)
+            for (int j = i - 1; j >= 0; j--)
+              if (times[j].kind == TIME_CAPTURE) begin
+                times[i].value = time_slice(gray_to_bin(times[j].gray), times[i].shift);
+                break;
+              end else if (times[j].kind == TIME_ZERO) begin
+                break;
+              end
         end
       endcase
       times[i].elapsed = p.elapsed + longint'(16'(times[i].value - p.value));
@@ -465,18 +467,21 @@ package fms_model_pkg;
       for (int i = 0; i < keep; i++) void'(times.pop_front());
     endfunction
 
-    // A change of time_shift, seen by the S4 time from cycle x on. The new slice is exact unless a
+    // A change of time_shift, seen by the S4 time from cycle x on. The new value is exact unless a
     // capture that may or may not have reached the core by then carries another time.
     function void add_shift(longint x, bit [5:0] shift);
       time_value_t t;
+      int tv;
       int first;
       int last_sure;
+      tv = tv_at(x);
       t = '{default: 0};
       t.kind = TIME_SHIFT;
       t.e = x;
       t.sure = x;
       t.shift = shift;
-      t.doubt = tv_at(x) == TV_UNKNOWN;
+      t.hold = tv == TV_OFF;
+      t.doubt = tv == TV_UNKNOWN;
       first = 0;
       foreach (times[i]) if (times[i].kind == TIME_ZERO && times[i].e <= x) first = i;
       last_sure = -1;

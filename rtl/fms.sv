@@ -90,7 +90,7 @@ module fms import fms_pkg::*; #(
 
   // time
   logic [TIME_BITS-1:0]               now;
-  logic                               time_known;
+  logic                               time_valid;
 
   // hash
   logic [ROW_BITS-1:0]                bucket0;
@@ -354,10 +354,9 @@ module fms import fms_pkg::*; #(
     .tb_clear_n     (time_clear_n),
     .tb_time        (tb_time),
     .clk            (clk),
-    .rst_n          (core_rst_n),
     .time_shift_next(time_shift_next),
     .now            (now),
-    .time_known     (time_known)
+    .time_valid     (time_valid)
   );
 
   // flow tables, one macro per way
@@ -404,7 +403,7 @@ module fms import fms_pkg::*; #(
     .far_clear        (far_clear),
     .far_entry        (far_entry),
     .time_now         (now),
-    .time_known       (time_known),
+    .time_valid       (time_valid),
     .age_limit_next   (age_limit_next),
     .way_match        (way_match),
     .way_live         (way_live),

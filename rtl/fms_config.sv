@@ -107,12 +107,19 @@ module fms_config import fms_pkg::*; (
   always_comb begin
     if (!rst_n) begin
       age_limit_next = AGE_LIMIT_RESET;
-      time_shift_next = TIME_SHIFT_RESET;
     end else if (aging_write) begin
       age_limit_next = (limit_data == '0) ? LIMIT_BITS'(1) : limit_data;
-      time_shift_next = (shift_data > TIME_SHIFT_MAX) ? TIME_SHIFT_MAX : shift_data;
     end else begin
       age_limit_next = age_limit;
+    end
+  end
+
+  // The slice leaves the reset out to keep it off the long paths of the time, so the shift returns
+  // to its reset value one cycle after the register does. Nothing is tracked in that cycle.
+  always_comb begin
+    if (aging_write) begin
+      time_shift_next = (shift_data > TIME_SHIFT_MAX) ? TIME_SHIFT_MAX : shift_data;
+    end else begin
       time_shift_next = time_shift;
     end
   end

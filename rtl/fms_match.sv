@@ -32,7 +32,7 @@ module fms_match import fms_pkg::*; #(
   input  logic [1:0][WAYS-1:0]                     far_clear,
   input  flow_t                                    far_entry,
   input  logic [TIME_BITS-1:0]                     time_now,
-  input  logic                                     time_known,
+  input  logic                                     time_valid,
   input  logic [LIMIT_BITS-1:0]                    age_limit_next,
 
   // s4 register
@@ -61,7 +61,10 @@ module fms_match import fms_pkg::*; #(
   logic [FP_BITS-1:0]        s3_fingerprint;
   logic                      s3_untracked;
 
+  logic [TIME_BITS-1:0]      now_next;
   logic [TIME_BITS-1:0]      now;
+  logic                      known_next;
+  logic                      time_known;
   logic [TIME_BITS-1:0]      window_start;
   logic                      window_wraps;
   logic [TIME_BITS-1:0]      recent_start;
@@ -140,36 +143,43 @@ module fms_match import fms_pkg::*; #(
     end
   end
 
+  // s4 time, held while the time-valid flag is low
+  assign now_next = time_valid ? time_now : now;
+  assign known_next = time_valid | (time_known & rst_n);
+
   // s3: read ports, no reads while a sweep writes or before the time is known
   assign read_row[0] = slot_valid ? bucket0 : scrub_row;
   assign read_row[1] = slot_valid ? bucket1 : scrub_row;
-  assign read_enable = (slot_valid & slot_data & time_known & ~sweep_write) | scrub_issue;
+  assign read_enable = (slot_valid & slot_data & known_next & ~sweep_write) | scrub_issue;
 
   always_ff @(posedge gclk_s3) begin
     s3_row <= read_row;
     s3_fingerprint <= fingerprint;
-    s3_untracked <= sweep_write | ~time_known;
+    s3_untracked <= sweep_write | ~known_next;
   end
 
   always_ff @(posedge clk) begin
     s3_visit <= rst_n & read_enable;
   end
 
-  // s4 time and age window, registered a cycle ahead from the age limit that s4 will see,
-  // so that an aging write still takes effect for the descriptor directly behind it
+  // s4 time and age window, registered a cycle ahead from the age limit and time shift that s4
+  // will see, so that an aging write takes effect for the descriptor directly behind it. A core
+  // reset that finds the flag low sets the time to 0 with no time known. The windows and the step
+  // leave the reset out, to keep it off their long paths, and they matter only after the sweep.
   always_ff @(posedge clk) begin
-    now <= time_now;
-    window_start <= time_now - TIME_BITS'(age_limit_next);
-    window_wraps <= TIME_BITS'(age_limit_next) > time_now;
-    recent_start <= time_now - TIME_BITS'(EPOCH_UNITS - 1);
-    recent_wraps <= TIME_BITS'(EPOCH_UNITS - 1) > time_now;
+    now <= known_next ? now_next : '0;
+    time_known <= known_next;
+    window_start <= now_next - TIME_BITS'(age_limit_next);
+    window_wraps <= TIME_BITS'(age_limit_next) > now_next;
+    recent_start <= now_next - TIME_BITS'(EPOCH_UNITS - 1);
+    recent_wraps <= TIME_BITS'(EPOCH_UNITS - 1) > now_next;
     last_epochs <= step_epochs;
   end
 
   // row ages
   // the step of each edge is the distance from the s4 time to the next one, and it passes
   // at most four multiples of the epoch, which saturate at 3
-  assign step_passed = 3'((17'(now[EPOCH_BITS-1:0]) + 17'(TIME_BITS'(time_now - now))) >> EPOCH_BITS);
+  assign step_passed = 3'((17'(now[EPOCH_BITS-1:0]) + 17'(TIME_BITS'(now_next - now))) >> EPOCH_BITS);
   assign step_epochs = step_passed[2] ? 2'd3 : step_passed[1:0];
 
   fms_clock_gate u_gate_age (

@@ -4,19 +4,16 @@ module fms_timebase import fms_pkg::*; (
   input  logic                    tb_clear_n,
   input  logic [TB_TIME_BITS-1:0] tb_time,
   input  logic                    clk,
-  input  logic                    rst_n,
   input  logic [SHIFT_BITS-1:0]   time_shift_next,
   output logic [TIME_BITS-1:0]    now,
-  output logic                    time_known
+  output logic                    time_valid
 );
 
   logic [TB_TIME_BITS-1:0] captured;
   logic                    capture_seen;
   logic                    captured_valid;
-  logic                    time_valid;
   logic [TB_TIME_BITS-1:0] gray;
   logic [TB_TIME_BITS-1:0] binary;
-  logic [TB_TIME_BITS-1:0] held;
 
   // capture, held during time-base reset
   always_ff @(posedge tb_clk) begin
@@ -59,19 +56,8 @@ module fms_timebase import fms_pkg::*; (
     end
   end
 
-  // held while the flag is low, and 0 after a core reset that found no time
-  always_ff @(posedge clk) begin
-    if (time_valid) begin
-      held <= binary;
-      time_known <= 1'b1;
-    end else if (!rst_n) begin
-      held <= '0;
-      time_known <= 1'b0;
-    end
-  end
-
   // The slice takes the shift that the next s4 cycle sees, so an aging write moves the time
   // for the slot directly behind it, as it does the age limit.
-  assign now = TIME_BITS'(held >> time_shift_next);
+  assign now = TIME_BITS'(binary >> time_shift_next);
 
 endmodule

@@ -102,3 +102,38 @@ A second reading of the plan against the requirements, after the first full pass
      - failed
      - Two retiming flip-flops follow each synchronizer, and every synchronous reset and gate enable takes the second. The test-mode bypass is a kit mux that synthesis keeps. The crossing check now verifies both resets as reset crossings, with only the time-valid flag's asynchronous clear listed with a reason.
      - sign-off crossing check, reset runs with pin edges off the clock edge
+
+Third review
+------------
+
+A reading of the row ages and the retimed resets against the requirements, the specification and the interface gave four more cases. Each was given a directed test, an assertion or a count and run on the design as it then stood (RTL of commit efe3648). All four failed there. Two were fixed in the RTL and two in the specification, which had stated more than the design does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - On the design
+     - Fix
+     - Covered by
+   * - DR-16
+     - The core leaves reset while the time base is still in reset, so its time is 0. A first-8 flow sends a packet every 16 cycles from cycle r + 125 and reaches count 54 with last-seen 0. The time base starts at about r + 1,000 with a time of 40,000 units (``tb_time`` bits 27:12), and the core takes it as one step: every row age becomes at least 2 and every entry is 40,000 units old, past the age limit of 32,767. The flow restarts at count 1 and is mirrored 8 more times, and its live neighbours are reclaimed. The model steps from 0 the same way.
+     - failed (serious)
+     - Fixed. A time-known flip-flop beside the S4 time is cleared by a core reset that finds the time-valid flag low and set by the flag. While it is clear, data descriptors read and visit no row, write nothing and are counted as ``UNTRACKED``, so no entry carries a time that the first real time ages. The model and the interface say so.
+     - ``reset_interplay`` (two flows every 20 cycles in one bucket pair across a first time of 40,000 units)
+   * - DR-17
+     - ``time_shift`` 12, age limit 1,000, core time 2,048, a flow at count 5 last seen at 2,048. An ``AGING_WRITE`` sets ``time_shift`` 11 (core time 4,096), so the flow in the slot behind it is aged and restarts at count 1. The time base registers the slice with the shift of the cycle before and the S4 time follows an edge later, so slots 1 and 2 behind the write still see 2,048 and hit with count 6. The model's tolerance of four cycles around a change of ``time_shift`` hid it.
+     - failed (moderate)
+     - Fixed. The S4 time is registered straight from the slice of the synchronized binary time with the ``time_shift`` that the next S4 cycle sees, as the age window takes the next age limit, and the time base's own time register is gone. The model takes the change at the slot behind the packet, with no tolerance.
+     - ``aging`` (flows in slots 1 to 3 behind a ``time_shift`` write, and a flow three slots behind its own packet across one)
+   * - DR-18
+     - The specification says that the scrubber reads at most one row in 64 cycles. A scrub request left pending by busy slots is issued at interval 62, and the next request, made at interval 63, in the cycle after it.
+     - failed (minor)
+     - Fixed in the specification. The scrubber reads at most one row per request, one row in 64 cycles on average and at most *W*/64 (rounded up) plus one in any *W* cycles. The design was left alone. An assertion in the match stage allows a second scrub in the next cycle only for the request made there.
+     - ``workload`` (a pending request issued at interval 62 and the next at 63), the assertion
+   * - DR-19
+     - The clock-gating section names the valid chain, the scrub interval counter and the synchronizers as the only flip-flops clocked in every cycle. 84 more are on the ungated ``clk``: the time base's core time, the S4 time and age window registers, the scrub pending and visit flags and the 14 write enables.
+     - failed (minor)
+     - Fixed in the specification, which now lists every flip-flop on an ungated clock by group and count, from the synthesized netlist.
+     - count of the flip-flops on the ungated clocks in the synthesized netlist

@@ -146,18 +146,18 @@ Hash secret: 353 bits, written through the shadow register in six 64-bit words (
 
 Counters, 40 bits each, reset to 0, wrapping at 2 to the power 40:
 
-=====  ================  =====================================================================
+=====  ================  ===========================================================================
 Index  Name              Counts
-=====  ================  =====================================================================
+=====  ================  ===========================================================================
 0      ``DESCRIPTORS``   data descriptors accepted
 1      ``HITS``          descriptors that matched a live entry of their flow
 2      ``INSERTS``       entries written for a new flow, including reuse of an aged entry
 3      ``INSERT_FAILS``  descriptors of a new flow with no free way in either bucket
-4      ``UNTRACKED``     descriptors not tracked: insert failures and descriptors during a sweep
+4      ``UNTRACKED``     insert failures, descriptors in a sweep and descriptors before the first time
 5      ``MIRRORS``       mirror requests sent
 6      ``CONFIG``        configuration packets executed, including those with a bad status
 7      ``RECLAIMS``      aged entries invalidated by descriptors and by the scrubber
-=====  ================  =====================================================================
+=====  ================  ===========================================================================
 
 Every data descriptor adds one to exactly one of ``HITS``, ``INSERTS`` and ``UNTRACKED``, so ``DESCRIPTORS`` = ``HITS`` + ``INSERTS`` + ``UNTRACKED`` whenever no operation is in flight.
 
@@ -187,11 +187,13 @@ The core reset ``rst_n`` and the time-base reset ``tb_rst_n`` are independent an
 
 While the core is in reset, transfers on ``desc_valid`` are ignored and ``mir_valid`` is low. A core reset clears every transfer in flight (none of them gives an output), the counters, the class table, the aging register and both secrets to their reset values, and starts a flush sweep. The 125 descriptors presented in the first 125 cycles after the core reset are accepted and counted as ``UNTRACKED``. A configuration packet in those cycles executes normally. The time base is not affected by a core reset.
 
-The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then steps to the new value as described below. While the core is in reset and the time-valid flag, as the core sees it, is low, the core time is set to 0. A time-base reset has no effect on the core otherwise.
+The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then steps to the new value as described below. A time-base reset has no effect on the core otherwise.
+
+If the time-valid flag, as the core sees it, is low at the end of a core reset, the core has no time. Its time is set to 0, and every data descriptor is accepted, counted as ``UNTRACKED`` and never mirrored, until a time reaches the core within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures one. Descriptors from then on are tracked. The sweep of the core reset has cleared the table, so the step from 0 to the first time ages no entry, and a flow that sends across that point is inserted once. If the flag is high at the end of the core reset, the core keeps its time and tracks descriptors from the 126th cycle after the reset, as above.
 
 Time base
 ---------
 
 ``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle. The core's time is bits [time_shift + 15 : time_shift] of its binary value (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles. A test may also load ``tb_time`` with any value, which the core then sees after the same delay.
 
-An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. A change of ``time_shift`` changes the core time at once and counts as such a step. The time must never move backward, because a step back by one unit counts as 65,535 units forward and ages every entry. A load of ``tb_time`` by more than one code step should be made while the time base is in reset: outside a reset the core can see a mix of old and new bits for a cycle, each such value is a step, and entries can age early.
+An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. An ``AGING_WRITE`` that changes ``time_shift`` changes the core time for the descriptor directly behind the packet, and the change counts as such a step. While the time-valid flag is low, the core time holds across such a change, and the new ``time_shift`` takes effect with the first time that reaches the core after it. The time must never move backward, because a step back by one unit counts as 65,535 units forward and ages every entry. A load of ``tb_time`` by more than one code step should be made while the time base is in reset: outside a reset the core can see a mix of old and new bits for a cycle, each such value is a step, and entries can age early.

@@ -132,7 +132,7 @@ Mode            A packet is mirrored when
 
 The count wraps at 16 bits and the wrapped bit is sticky, so a first-N flow is never mirrored again after its count wraps. The every-Nth rule takes N as a power of two, which stays exact across the wrap and costs one gate level in S7. A first-8 flow of 65,545 packets is mirrored 8 times, and an every-64 flow of 65,545 packets 1,024 times.
 
-A descriptor that is not tracked (its insert failed, or it falls in a sweep) is never mirrored and is counted in ``UNTRACKED``.
+A descriptor that is not tracked (its insert failed, it falls in a sweep, or the core has no time yet) is never mirrored and is counted in ``UNTRACKED``.
 
 Aging
 -----
@@ -145,7 +145,9 @@ With ``d`` = (``now`` - ``last_seen``) modulo 2 to the power 16 and ``r`` the ro
 
 Aged entries are cleared in two ways. Each descriptor clears the aged ways of its two buckets with the write ports it leaves idle, and the scrubber clears the aged ways of one row of every macro in a slot that has no operation.
 
-A six-bit interval counter counts every ``clk`` cycle from the end of the core reset. Each time it reaches 63 a scrub becomes pending. A pending scrub is issued into the first slot that enters S3 empty while no sweep is running, and then reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. A full pass over the tables takes at least 8,192 cycles. The scrubber reads at most one row in 64 cycles, which keeps idle power low. Correct ages do not depend on it, because the row ages hold for rows that are never scrubbed.
+A six-bit interval counter counts every ``clk`` cycle from the end of the core reset, and a scrub is requested in every cycle in which it reads 63. The request is issued in that cycle if the slot entering S3 is empty and no sweep is running. Otherwise it stays pending and is issued into the first slot that enters S3 empty while no sweep is running. A request made while one is pending is merged with it. Each scrub reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. Correct ages do not depend on the scrubber, because the row ages hold for rows that are never scrubbed.
+
+The scrubber reads at most one row per request, so it reads one row in 64 cycles on average at most, and exactly one row every 64 cycles in idle, which keeps idle power low. The bound holds only on average. A request left pending by busy slots can be issued at interval 62 and the next request at 63, so two rows can be read in consecutive cycles, and any *W* consecutive cycles hold at most *W*/64 (rounded up) plus one scrubs. A full pass over the tables takes 8,192 cycles on average and at least 8,065 cycles from its first scrub to its last.
 
 Flush sweep
 -----------
@@ -163,7 +165,7 @@ Operation           Stage    Effect
 SECRET_WRITE        S1       shadow word written at the end of the packet's S1 cycle
 SECRET_COMMIT       S1       active secret loaded at the end of the packet's S1 cycle
 SECRET_READ         S1       word read in S1 and carried to the response
-AGING_WRITE, READ   S4       used by the S4 age compare
+AGING_WRITE, READ   S4       used by the S4 age compare and time slice
 FLUSH               S6       sweep starts at the packet's write edge
 CLASS_WRITE, READ   S6       class table read in S6
 COUNTER_READ        S7       counters update in S7
@@ -185,9 +187,11 @@ core       ``clk``     1.000 ns  10.0 ns  everything but the time capture
 time base  ``tb_clk``  3.200 ns  10.0 ns  time capture register and time-valid flag
 =========  ==========  ========  =======  =========================================
 
-The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops and the result is converted from Gray code to binary there, after which the core time is sliced by ``time_shift`` and registered. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
+The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. The core time is the 16-bit slice of that binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
 
-The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the core holds its last time, so every step is zero and no age grows. While the core is in reset and the synchronized flag is low, the core time is set to 0.
+The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the S4 time holds its value, also across a change of ``time_shift``, so every step is zero and no age grows.
+
+While the core is in reset and the synchronized flag is low, the S4 time is set to 0 and a time-known flip-flop beside it is cleared. The flag sets the flip-flop again. While it is clear the core has no time, and every data descriptor is untracked: it reads no row, visits no row, writes nothing and is counted in ``UNTRACKED``. The table holds no entry then, because the core reset swept it, so the step from 0 to the first time that arrives ages nothing. Without the flip-flop, entries written at time 0 would read the distance to the first time as their age (40,000 units for a time base started at time 40,000, past the widest age limit), and a flow that never paused would restart.
 
 Each domain has an active-low reset. Its reset synchronizer has two stages with an asynchronous clear, followed by two retiming flip-flops without one. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset, and every synchronous reset and clock-gate enable is driven by the second retiming flip-flop. Assertion and release therefore both reach the logic at a clock edge with settled data, and no register or gate sees the port's asynchronous edge. The only asynchronous clear outside the synchronizers is that of the time-valid flag, which takes the second cleared stage. A domain enters reset at the third rising edge of its clock after its reset pin falls and leaves it at the fourth rising edge after the pin rises. The time base captures ``tb_time`` up to the second ``tb_clk`` edge after ``tb_rst_n`` falls. ``test_mode`` bypasses the synchronizers and the retiming flip-flops so that the resets are controlled from the port during test.
 
@@ -196,7 +200,23 @@ Clock gating
 
 Clock gates are placed near the clock root. Each stage group has a root-level gate that is enabled only while its stage holds an operation. Configuration registers and counters have gates enabled by their writes. Every gate is also enabled while its domain's retimed reset is asserted, so the synchronous resets act, and the update and write group is enabled while a sweep or a scrub operation runs. The S0 gates take ``desc_valid`` in its own cycle as their enable, so they sit beside the input registers at the west edge, where the trunk reaches them on M6 and M7. Every gate takes ``scan_en`` on its test enable.
 
-The row ages have a gate of their own, enabled by a visit, a step that passes a multiple of 16,384 and a sweep. In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the always-on registers toggle: the valid chain, the scrub interval counter, the time synchronizers and the reset synchronizers.
+The row ages have a gate of their own, enabled by a visit, a step that passes a multiple of 16,384 and a sweep. In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the flip-flops on the ungated clocks toggle. The S4 time and its windows are among them because the row ages must see every step, and the write enables because they must drop in the cycle after a write. There are 184 such flip-flops on ``clk`` and 54 on ``tb_clk``:
+
+==========================================================  ========  ==========
+Group                                                       Clock     Flip-flops
+==========================================================  ========  ==========
+slot valid chain                                            clk       7
+core reset synchronizer and retiming                        clk       4
+time and time-valid synchronizers                           clk       98
+S4 time and time-known flip-flop                            clk       17
+age and recent windows, epochs of the last step             clk       36
+scrub interval counter, scrub pending flag, visit flag      clk       8
+macro write enables                                         clk       14
+time capture register, capture and time-valid flags         tb_clk    50
+time-base reset synchronizer and retiming                   tb_clk    4
+==========================================================  ========  ==========
+
+The count is that of the synthesized netlist.
 
 Modes and test
 --------------
@@ -213,17 +233,17 @@ The design has full scan. Flip-flops are replaced by scan flip-flops after the f
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized at RTL freeze for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed since RTL freeze. The row ages and the retiming flip-flops of the resets, added after it, raised the starting utilization to 48.8% within the same outline, and the flow holds it to at most 50%.
+The outline is a 2:1 rectangle, long side east-west, sized at RTL freeze for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed since RTL freeze. The row ages and the retiming flip-flops of the resets, added after it, raised the starting utilization to 48.8% within the same outline, and the time-known flip-flop and the slice with the next ``time_shift`` of the third design review to 49.0% (RTL of commit 5595e11). The flow holds it to at most 50%.
 
 ===================================  ==================
 Quantity                             Value
 ===================================  ==================
 standard cells at RTL freeze         4,479 um2
-standard cells now (scan sizes)      4,987 um2
+standard cells now (scan sizes)      5,016 um2
 macros (14 x 8.36 x 33.6 um)         3,933 um2
 core (354 rows), 2:1                 191.16 x 95.58 um
 die (one row of margin and more)     195.48 x 97.74 um
-starting utilization                 48.8% (46.0% at RTL freeze)
+starting utilization                 49.0% (46.0% at RTL freeze)
 ===================================  ==================
 
 Data flows from west to east. The descriptor pins are on the west edge, and the hash takes the west 64 um beside them, with the input registers and the S0 clock gates in a strip along the edge. Table 0 is a row of seven macros along the north edge and table 1 a row along the south edge. Each row is 7 x 8.36 + 4 x 10 = 98.5 um long: the macro pins lie on one long edge, so macros stand in mirrored pairs whose pins face a 10 um channel, the pairs stand back to back, and the seventh macro faces a channel of its own. Soft placement blockages near the channel mouths keep logic out of the routing entry to the pins. Match and update sit in the 28 um band between the rows, where the read data of all fourteen macros converges. Decide, configuration and the output registers take the remaining 28 um at the east edge beside the mirror pins. The time capture sits at the north-east corner near the ``tb_time`` pins, and the clock root and the root-level gates sit in a box at the centre of the die.

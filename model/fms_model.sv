@@ -167,8 +167,8 @@ package fms_model_pkg;
     out_t ring[16];
     longint ring_cyc[16];
 
-    // The specification places a scrub only to within a cycle or two, so the scrubber is run as read
-    // here (index 0) and under every nearby reading; a result that depends on the choice is an error.
+    // The scrubber is run as the specification gives it (index 0) and under every reading a cycle or
+    // two off, so that no test rests on the exact scrub slot. A result that depends on the choice is an error.
     scrubber_t scrubbers[$];
     window_t blocked[$];
     longint sched_next;

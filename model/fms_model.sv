@@ -167,8 +167,8 @@ package fms_model_pkg;
     out_t ring[16];
     longint ring_cyc[16];
 
-    // The specification places a scrub only to within a cycle or two, so the scrubber is run as read
-    // here (index 0) and under every nearby reading; a result that depends on the choice is an error.
+    // The scrubber is run as the specification gives it (index 0) and under every reading a cycle or
+    // two off, so that no test rests on the exact scrub slot. A result that depends on the choice is an error.
     scrubber_t scrubbers[$];
     window_t blocked[$];
     longint sched_next;
@@ -178,9 +178,11 @@ package fms_model_pkg;
     bit inexact[int];
     int scrubs_done;
 
-    // core time
+    // core time, and the last core reset edge that found no time (-1 once a time is known)
     time_value_t times[$];
     tv_event_t tv_events[$];
+    longint lost_at;
+    bit lost_doubt;
 
     string errors[$];
 
@@ -191,6 +193,8 @@ package fms_model_pkg;
       scrubs_done = 0;
       for (int i = 0; i < 16; i++) ring_cyc[i] = -1;
       tv_events.push_back('{from: 0, state: TV_UNKNOWN});
+      lost_at = 0;
+      lost_doubt = 1;
       // the time at power-up is not known
       times.push_back('{kind: TIME_ZERO, e: 0, sure: NEVER, gray: 0, after_reset: 0, doubt: 1, hold: 0,
                         shift: TIME_SHIFT_RESET, value: 0, elapsed: 0});
@@ -228,7 +232,7 @@ package fms_model_pkg;
               s.blk_b = b;
               s.clear_wins = cw[0];
               s.pending = 0;
-              s.next_set = r + 64 + p;
+              s.next_set = r + 63 + p;
               s.count = 0;
               s.last_issue = -1000;
               if (p == 0 && a == 0 && b == 0 && cw == 0) scrubbers.push_front(s);
@@ -254,12 +258,18 @@ package fms_model_pkg;
         time_value_t last;
         pend.delete();
         for (int i = 0; i < 16; i++) if (ring_cyc[i] >= p) ring_cyc[i] = -1;
-        if (!in_reset && time_shift != TIME_SHIFT_RESET) add_shift(p, TIME_SHIFT_RESET);
+        if (!in_reset && time_shift != TIME_SHIFT_RESET) add_shift(p + 1, TIME_SHIFT_RESET);
         time_shift = TIME_SHIFT_RESET;
         in_reset = 1;
 
-        // the core time is set to 0 while the time-valid flag is low
+        // the core time is set to 0 while the time-valid flag is low, and is not known until the flag rises
         tv = tv_at(p);
+        if (tv == TV_ON) begin
+          lost_at = -1;
+        end else begin
+          lost_at = p;
+          lost_doubt = tv == TV_UNKNOWN;
+        end
         last = times[times.size() - 1];
         if (tv != TV_ON && !(last.kind == TIME_ZERO && last.doubt == (tv != TV_OFF))) begin
           time_value_t z;
@@ -386,6 +396,19 @@ package fms_model_pkg;
 
     // core time
 
+    // 0 the S4 time in cycle c is not known, 1 it is, 2 either
+    function int known_at(longint c);
+      bit unsure;
+      if (lost_at < 0) return 1;
+      unsure = lost_doubt;
+      foreach (tv_events[i])
+        if (tv_events[i].from > lost_at && tv_events[i].from <= c) begin
+          if (tv_events[i].state == TV_ON) return 1;
+          if (tv_events[i].state == TV_UNKNOWN) unsure = 1;
+        end
+      return unsure ? 2 : 0;
+    endfunction
+
     function int tv_at(longint c);
       int st;
       st = TV_UNKNOWN;
@@ -444,18 +467,32 @@ package fms_model_pkg;
       for (int i = 0; i < keep; i++) void'(times.pop_front());
     endfunction
 
-    // a change of time_shift in cycle x
+    // A change of time_shift, seen by the S4 time from cycle x on. The new value is exact unless a
+    // capture that may or may not have reached the core by then carries another time.
     function void add_shift(longint x, bit [5:0] shift);
       time_value_t t;
       int tv;
+      int first;
+      int last_sure;
       tv = tv_at(x);
       t = '{default: 0};
       t.kind = TIME_SHIFT;
       t.e = x;
-      t.sure = x + 4;
+      t.sure = x;
       t.shift = shift;
       t.hold = tv == TV_OFF;
       t.doubt = tv == TV_UNKNOWN;
+      first = 0;
+      foreach (times[i]) if (times[i].kind == TIME_ZERO && times[i].e <= x) first = i;
+      last_sure = -1;
+      for (int i = first; i < times.size(); i++)
+        if (times[i].kind == TIME_CAPTURE && times[i].e <= x && times[i].sure <= x) last_sure = i;
+      for (int i = first; i < times.size(); i++)
+        if (times[i].kind == TIME_CAPTURE && times[i].e <= x && times[i].sure > x &&
+            (last_sure < 0 || times[i].gray != times[last_sure].gray)) begin
+          t.doubt = 1;
+          if (times[i].sure > t.sure) t.sure = times[i].sure;
+        end
       add_time(t);
     endfunction
 
@@ -571,6 +608,16 @@ package fms_model_pkg;
         cnt[CNT_UNTRACKED]++;
         return o;
       end
+
+      // a descriptor is not tracked before the core has a time
+      case (known_at(s.slot + 4))
+        0: begin
+          cnt[CNT_UNTRACKED]++;
+          return o;
+        end
+        1: lost_at = -1;
+        default: error($sformatf("slot %0d: whether the core time is known in its S4 cycle is not known", s.slot));
+      endcase
 
       h = toeplitz(s.key, active_secret);
       rows[0] = int'(h[6:0]);
@@ -713,7 +760,7 @@ package fms_model_pkg;
           bit [5:0] shift;
           age_limit = (wd[14:0] == 0) ? 15'd1 : wd[14:0];
           shift = (wd[21:16] > 32) ? 6'd32 : wd[21:16];
-          if (shift != time_shift) add_shift(s.slot + 4, shift);
+          if (shift != time_shift) add_shift(s.slot + 5, shift);
           time_shift = shift;
         end
         OP_AGING_READ:

@@ -84,12 +84,13 @@ module fms import fms_pkg::*; #(
   logic [WORD_BITS-1:0]               aging_read_data;
   logic [SECRET_BITS-1:0]             secret_active;
   logic [LIMIT_BITS-1:0]              age_limit_next;
-  logic [SHIFT_BITS-1:0]              time_shift;
+  logic [SHIFT_BITS-1:0]              time_shift_next;
   logic [3:0]                         class_index;
   rule_t                              class_rule;
 
   // time
   logic [TIME_BITS-1:0]               now;
+  logic                               time_valid;
 
   // hash
   logic [ROW_BITS-1:0]                bucket0;
@@ -340,7 +341,7 @@ module fms import fms_pkg::*; #(
     .shift_data      (s3_word[21:16]),
     .aging_read_data (aging_read_data),
     .age_limit_next  (age_limit_next),
-    .time_shift      (time_shift),
+    .time_shift_next (time_shift_next),
     .class_write     (class_write),
     .class_index     (class_index),
     .class_data      ({s5_word[25:24], s5_word[19:16], s5_word[15:0]}),
@@ -348,14 +349,14 @@ module fms import fms_pkg::*; #(
   );
 
   fms_timebase u_timebase (
-    .tb_clk    (tb_clk),
-    .tb_rst_n  (time_rst_n),
-    .tb_clear_n(time_clear_n),
-    .tb_time   (tb_time),
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .time_shift(time_shift),
-    .now       (now)
+    .tb_clk         (tb_clk),
+    .tb_rst_n       (time_rst_n),
+    .tb_clear_n     (time_clear_n),
+    .tb_time        (tb_time),
+    .clk            (clk),
+    .time_shift_next(time_shift_next),
+    .now            (now),
+    .time_valid     (time_valid)
   );
 
   // flow tables, one macro per way
@@ -402,6 +403,7 @@ module fms import fms_pkg::*; #(
     .far_clear        (far_clear),
     .far_entry        (far_entry),
     .time_now         (now),
+    .time_valid       (time_valid),
     .age_limit_next   (age_limit_next),
     .way_match        (way_match),
     .way_live         (way_live),

@@ -184,6 +184,7 @@ module fms_tb;
     end
     // the retiming flip-flops start unknown, so the resets surely act from the third edge after power-up
     if (reset_here && reset_edges < 3) reset_edges++;
+    if (reset_here) sc.lost_in_flight();
     if (reset_here && reset_edges == 3) checking = 1'b1;
     else if (desc_valid === 1'b1) sc.sent(cycle - 1, desc_key, desc_meta);
     m.clock_edge(cycle, reset_here, desc_valid === 1'b1, desc_key, desc_meta);
@@ -311,6 +312,12 @@ module fms_tb;
         // busy until the next empty slot is far from a scrub request, so its scrub slot is exact
         IT_ALIGN_SCRUB:
           if (m.scrub_phase(cycle) < 16 || m.scrub_phase(cycle) > 40) begin
+            drive_nop();
+            return;
+          end
+        // busy until the slot that enters S3 with the scrub interval at arg
+        IT_BUSY_TO_PHASE:
+          if (m.scrub_phase(cycle) != it.arg) begin
             drive_nop();
             return;
           end
@@ -450,11 +457,14 @@ module fms_tb;
     for (int i = 0; i < 8; i++) c[i] = resp(tags[i]);
     if (!st.cleared) check(c[0] == c[1] + c[2] + c[4], "DESCRIPTORS differs from HITS + INSERTS + UNTRACKED");
     check(compared > 0, "no output was compared");
-    $display("STAT test %s: %0d cycles, %0d outputs compared, %0d mirror requests, %0d responses",
+    // every transfer has a fixed output slot, so each request and response leaves exactly LATENCY cycles after it
+    check(sc.mirrors_seen + sc.responses_seen > 0 && sc.latency_min == LATENCY && sc.latency_max == LATENCY,
+          $sformatf("latency %0d to %0d cycles, not %0d", sc.latency_min, sc.latency_max, LATENCY));
+    $display("STAT test %s: %0d cycles, outputs compared in %0d cycles, %0d mirror requests, %0d responses",
              test_name, cycle, compared, sc.mirrors_seen, sc.responses_seen);
     $display("STAT counters: descriptors %0d hits %0d inserts %0d insert_fails %0d untracked %0d mirrors %0d config %0d reclaims %0d",
              c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7]);
-    $display("STAT latency %0d to %0d cycles, %0d scrubs", sc.latency_min, sc.latency_max, m.scrubs_done);
+    $display("STAT latency %0d to %0d cycles, %0d scrubs completed", sc.latency_min, sc.latency_max, m.scrubs_done);
     if (sc.fails == 0) begin
       $display("BENCH PASS");
     end else begin

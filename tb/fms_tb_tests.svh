@@ -54,8 +54,13 @@
     $display("FIGURE idle_start_ns %0.1f", mark_ns[MARK_IDLE_START]);
     $display("FIGURE idle_end_ns %0.1f", mark_ns[MARK_IDLE_END]);
     check(rate >= 1.0, "sustained rate below one descriptor per cycle");
-    check(sc.latency_min == LATENCY && sc.latency_max == LATENCY,
-          $sformatf("latency %0d to %0d cycles", sc.latency_min, sc.latency_max));
+
+    // A scrub request left pending by busy slots takes the empty slot at interval 62, and the next
+    // request, made at 63, takes the empty slot right behind it: two row reads in consecutive cycles.
+    fill(70);
+    action(IT_BUSY_TO_PHASE, 62);
+    idle(2);
+    fill(4);
   endtask
 
   // core reset in mid-traffic
@@ -253,24 +258,58 @@
   // tb_clk starts 1,000 cycles after the core reset ends
 
   task automatic test_reset_interplay();
-    bit [7:0] t;
+    bit [7:0] t[8];
+    bit [319:0] key_f;
+    bit [319:0] key_g;
+    localparam int F = 650;
+    localparam int G = 651;
+    localparam int ROUNDS = 80;
+    localparam int START_ROUND = 42;
+    localparam int START_GAP = 13;
     watchdog_cycles = 8000;
     tb_run = 1'b0;
+    // the first time that reaches the core is 40,000 units, past the widest age limit
+    tb_bin = 48'(40000) << 12;
     start();
+    steer_secret();
     class_write(3, 2, 0, 0);
-    aging_write(1, 12);
-    // with no time base the core time is 0 and nothing ages, even with an age limit of one
-    for (int i = 0; i < 800; i++) desc(flow_key(600 + i % 24), 600 + i % 24, 4'd3);
-    // start() put the release 4 cycles before the first cycle after the reset
-    fill(1004 - 140 - 2 - 800);
-    action(IT_TB_RUN, 1);
-    fill(60);
+    class_write(8, 1, 8);
+    key_f = steer_key(F, 12, 13, 20'h6_5000);
+    key_g = steer_key(G, 12, 13, 20'h6_5001);
+    fill(4);
 
-    // the first time that reaches the core is 4,660 units past 0, so an entry written before is aged
-    desc(flow_key(600), 600, 4'd3);
-    fill(12);
+    // F (first-8) and G (every packet) in one bucket pair, every 20 cycles from before the time base
+    // starts to well after, so neither may age. The time base starts between two rounds, so that no
+    // descriptor meets the cycles in which the time may or may not have arrived.
+    for (int k = 0; k < ROUNDS; k++) begin
+      desc(key_f, F, 4'd8);
+      desc(key_g, G, 4'd3);
+      if (k == START_ROUND) begin
+        fill(START_GAP);
+        action(IT_TB_RUN, 1);
+        fill(18 - START_GAP);
+      end else begin
+        fill(18);
+      end
+    end
+    for (int i = 0; i < 8; i++) t[i] = cfg(OP_COUNTER_READ, 8'(i), 64'd0, 1'b1);
+    settle(12);
+    check(mirrors_of(F) == 8 && count_of(F) == 8,
+          $sformatf("first-8 flow across the first time: %0d mirrors, last count %0d, not 8 and 8", mirrors_of(F),
+                    count_of(F)));
+    check(mirrors_of(G) > 0 && mirrors_of(G) == count_of(G),
+          $sformatf("flow mirrored on every packet across the first time: %0d mirrors, last count %0d", mirrors_of(G),
+                    count_of(G)));
+    check(resp(t[CNT_INSERTS]) == 2 && resp(t[CNT_RECLAIMS]) == 0,
+          $sformatf("flows that never pause: %0d inserts, %0d reclaims, not 2 and 0", resp(t[CNT_INSERTS]),
+                    resp(t[CNT_RECLAIMS])));
+    // the time reaches the core between the rounds after START_ROUND
+    check(resp(t[CNT_UNTRACKED]) == 2 * (START_ROUND + 2),
+          $sformatf("%0d descriptors untracked before the first time, not %0d", resp(t[CNT_UNTRACKED]),
+                    2 * (START_ROUND + 2)));
 
-    // entries written with no time are flushed before any descriptor can age them
+    // a new time slice with the table flushed: flows sent every 30 cycles stay live at an age limit of
+    // 20 units, and flows left for 240 cycles are aged
     void'(cfg(OP_FLUSH));
     fill(132);
     aging_write(20, 0);
@@ -281,14 +320,14 @@
       fill(18);
     end
     for (int i = 0; i < 24; i++) desc(flow_key(600 + i), 600 + i, 4'd3);
-    t = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    t[0] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
     settle(12);
     for (int i = 0; i < 12; i++)
       check(count_of(600 + i) == 10, $sformatf("live flow %0d count %0d, not 10", 600 + i, count_of(600 + i)));
     for (int i = 12; i < 24; i++)
       check(count_of(600 + i) == 1, $sformatf("idle flow %0d count %0d, not 1", 600 + i, count_of(600 + i)));
-    check(mirrors_of(600) == 34 + 1 + 10, $sformatf("flow 600 mirrored %0d times, not 45", mirrors_of(600)));
-    check(resp(t) == 24 + 1 + 24 + 12, $sformatf("INSERTS reads %0d, not 61", resp(t)));
+    check(mirrors_of(600) == 10, $sformatf("flow 600 mirrored %0d times, not 10", mirrors_of(600)));
+    check(resp(t[0]) == 24 + 12, $sformatf("INSERTS reads %0d, not 36", resp(t[0])));
   endtask
 
   // configuration operations
@@ -932,6 +971,57 @@
     settle(12);
     expect_at(860, 0, 100, 0, 1, "age 101 at shift 5");
     expect_at(861, 0, 101, 0, 1, "age 101 at shift 32");
+
+    // A time_shift write moves the core time for every slot behind it. At shift 12 the time is 2,048
+    // and five flows are 5 packets old at 2,048; shift 11 makes the time 4,096, past the age limit of
+    // 1,000, so the two flows ahead of the write hit and the three in slots 1 to 3 behind it restart.
+    aging_write(1000, 12);
+    time_load(48'h0000_0080_0000);
+    for (int k = 0; k < 5; k++)
+      for (int i = 0; i < 5; i++) desc(steer_key(870 + i, 7'(110 + i), 7'(110 + i), 20'h8_7000 + 20'(i)), 870 + i, 4'd3);
+    fill(4);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(steer_key(871, 111, 111, 20'h8_7001), 871, 4'd3);
+    desc(steer_key(870, 110, 110, 20'h8_7000), 870, 4'd3);
+    aging_write(1000, 11);
+    for (int i = 2; i < 5; i++) desc(steer_key(870 + i, 7'(110 + i), 7'(110 + i), 20'h8_7000 + 20'(i)), 870 + i, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    expect_at(870, 0, 110, 0, 6, "flow directly ahead of a time_shift write");
+    expect_at(871, 0, 111, 0, 6, "flow two slots ahead of a time_shift write");
+    for (int i = 2; i < 5; i++)
+      expect_at(870 + i, 0, 110 + i, 0, 1, $sformatf("flow in slot %0d behind a time_shift write", i - 1));
+    check(resp(t[7]) == 3, $sformatf("%0d inserts behind a time_shift write, not 3", resp(t[7])));
+
+    // The entry written three slots ahead comes from the forwarding register, and a time_shift write
+    // between the two packets ages it: X at shift 11 and time 2,048 (bit 12 clear), then a write of
+    // shift 10 (time 4,096), another flow, and X again, which must restart.
+    time_load(48'h0008_0040_0000);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(steer_key(875, 115, 115, 20'h8_7005), 875, 4'd3);
+    aging_write(1000, 10);
+    desc(steer_key(876, 116, 116, 20'h8_7006), 876, 4'd3);
+    desc(steer_key(875, 115, 115, 20'h8_7005), 875, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(mirrors_of(875) == 2, $sformatf("flow X mirrored %0d times, not 2", mirrors_of(875)));
+    expect_at(875, 0, 115, 0, 1, "flow three slots behind its own packet and behind a time_shift write");
+    check(resp(t[7]) == 3, $sformatf("%0d inserts around a forwarded entry aged by a time_shift write, not 3", resp(t[7])));
+
+    // The same with the age window wrapped through 0: at shift 12 the time is 33,768 (bit 12 clear),
+    // and shift 11 makes it 2,000, a step past the widest age limit, with the window from 34,769 to 2,000.
+    aging_write(32767, 12);
+    time_load(48'h0000_083E_8000);
+    t[6] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS), 64'd0, 1'b1);
+    desc(steer_key(877, 117, 117, 20'h8_7007), 877, 4'd3);
+    aging_write(32767, 11);
+    desc(steer_key(878, 118, 118, 20'h8_7008), 878, 4'd3);
+    desc(steer_key(877, 117, 117, 20'h8_7007), 877, 4'd3);
+    t[7] = cfg(OP_COUNTER_READ, 8'(CNT_INSERTS));
+    settle(12);
+    check(mirrors_of(877) == 2, $sformatf("flow X mirrored %0d times in a wrapped window, not 2", mirrors_of(877)));
+    expect_at(877, 0, 117, 0, 1, "flow three slots behind its own packet, aged in a wrapped window");
+    check(resp(t[7]) == 3, $sformatf("%0d inserts around a forwarded entry aged in a wrapped window, not 3", resp(t[7])));
 
     // dead flows reclaimed by the scrubber
     aging_write(100, 0);

@@ -5,16 +5,16 @@ fms,bench_full_start_ns,170
 fms,bench_idle_end_ns,23212
 fms,bench_idle_start_ns,20212
 fms,bench_latency_cycles,9
-fms,cell_area_um2,5322.9
+fms,cell_area_um2,5276.06
 fms,core_area_um2,18271.1
 fms,die_area_um2,19106.2
-fms,excepted_endpoints,4972
+fms,excepted_endpoints,5004
 fms,exceptions,10
-fms,hold_slack_ns,0.014937
+fms,hold_slack_ns,0.012974
 fms,max_delays_ns,31.4
 fms,period_ns,1
-fms,power_mw,119.022
-fms,setup_slack_ns,0.109359
-fms,synth_cells,33387
-fms,timed_endpoints,21857
-fms,wire_length_um,247405
+fms,power_mw,118.124
+fms,setup_slack_ns,0.03293
+fms,synth_cells,33823
+fms,timed_endpoints,21797
+fms,wire_length_um,246006

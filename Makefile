@@ -83,13 +83,13 @@ coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/coverage
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
-signoff: handoff
+signoff: final handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks CHECK_STAGE=$(BUILD)/final CHECK_SPEF=$(BUILD)/handoff/fms_typical.spef
 	$(MAKE) --no-print-directory check-lef
 	$(MAKE) --no-print-directory check-model
 
-record: handoff
+record: final handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full
 
 ci:

@@ -16,8 +16,15 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 3      sign-off    +75.7      0      +4.9      +4.9      23 edges, free  0             4,658
 4      grt         +8.3       0      +47.3     +19.2     31 edges, free  n/a           n/a
 4      sign-off    +109.4     0      +45.3     +14.9     31 edges, free  0             5,323
+5      grt         +19.7      0      +49.0     +16.5     33 edges, free  n/a           n/a
+5      sign-off    +32.9      0      +43.9     +13.0     33 edges, free  0             5,276
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; run 4 gives each corner's figure from the run's report. The records: ``backend_first_route.rst``
 (run 1), ``backend_second_route.rst`` (run 2), ``backend_third_route.rst`` (run 3, the first to pass
-the whole sign-off run) and ``review_fixes.rst`` (run 4, the row ages and retimed resets).
+the whole sign-off run) ``review_fixes.rst`` (run 4, the row ages and retimed resets) and ``review_fixes_2.rst`` with
+``correlation.rst`` (run 5, the time-known flag, the earlier take-up of ``time_shift`` and the
+flow timed as sign-off times it). From run 5 on, the grt row is the global-route estimate timed in
+the sign-off modes, and the flow's routed figures equal the sign-off row. Its worst paths are in
+``worst_paths.rst``, the hand-off views in ``handoff_views.rst`` and the release bars in
+``release_bars.rst``.

@@ -20,11 +20,11 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 5      sign-off    +32.9      0      +43.9     +13.0     33 edges, free  0             5,276
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
-The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; run 4 gives each corner's figure from the run's report. The records: ``backend_first_route.rst``
+The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
 (run 1), ``backend_second_route.rst`` (run 2), ``backend_third_route.rst`` (run 3, the first to pass
-the whole sign-off run) ``review_fixes.rst`` (run 4, the row ages and retimed resets) and ``review_fixes_2.rst`` with
+the whole sign-off run), ``review_fixes.rst`` (run 4, the row ages and retimed resets) and ``review_fixes_2.rst`` with
 ``correlation.rst`` (run 5, the time-known flag, the earlier take-up of ``time_shift`` and the
 flow timed as sign-off times it). From run 5 on, the grt row is the global-route estimate timed in
-the sign-off modes, and the flow's routed figures equal the sign-off row. Its worst paths are in
+the sign-off modes, and the flow's routed figures equal the sign-off row. Run 5's worst paths are in
 ``worst_paths.rst``, the hand-off views in ``handoff_views.rst`` and the release bars in
 ``release_bars.rst``.

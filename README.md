@@ -8,30 +8,35 @@ The picture shows the routed block, 195.48 x 97.74 um: the hash in the west, the
 
 ## Targets
 
-The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run (`make record`, layout of commit b726cbb, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks` on that layout. The record of that run is [runs/review_fixes.rst](runs/review_fixes.rst).
+The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 descriptor per cycle | 1.000 | sign-off, testbench `workload` |
 | Descriptor to mirror decision | at most 10 cycles | 9 | sign-off, testbench `workload` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +109.4 ps (func), +6.67 ns (shift) | sign-off `slack` |
-| Hold at SS and FF | WNS >= 0 | +45.3 ps at SS, +14.9 ps at FF | sign-off `slack` |
-| SLVT share of cells | at most 25% | 7.23% of 39,295 standard cells | `make check-slvt` |
-| Standard-cell idle power against full load | at most 15% | 10.72% (TT, routed parasitics) | `make check-idle-power` |
-| Static IR drop per rail | at most 3% | 2.47% VDD, 2.60% VSS | sign-off `ir` |
-| Clock trunk on M6 and M7 | every trunk net | 39 of 39 nets, lower layers only at pins | `make check-trunk` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +32.9 ps (func), +6.62 ns (shift) | sign-off `slack` |
+| Hold at SS, TT and FF | WNS >= 0 | +43.9 ps at SS, +28.7 ps at TT, +13.0 ps at FF | sign-off `slack` |
+| SLVT share of cells | at most 25% | 2.34% of 39,547 standard cells | `make check-slvt` |
+| Standard-cell idle power against full load | at most 15% | 9.61% (TT, routed parasitics) | `make check-idle-power` |
+| Static IR drop per rail | at most 3% | 2.46% VDD, 2.60% VSS | sign-off `ir` |
+| Clock trunk on M6 and M7 | every trunk net | 21 of 21 nets, lower layers only at pins | `make check-trunk` |
 | Shapes on reserved M6 and M7 tracks | none | none | `make check-tracks` |
+| Reserved tracks free in the abstract | every one | 916 of 916, every pin on its planned edge and layer | `make check-lef` |
+| Timing model against the routed block | within 2 ps | largest 1.2 ps at SS, TT and FF (reset ports listed) | `make check-model` |
 | Scan chains | every chain shifts | 12 of 12 | `make check-scan` |
 | No unknown control output after reset | none | none (four-state run) | `make check-xprop` |
 | DRC, LVS, router markers | none | none | sign-off `drc`, `lvs`, `routing` |
-| Starting utilization | 46% at RTL freeze, at most 50% since | 48.82% in the frozen outline | `make layout-check` |
-| Cells (planned size about 33,500 at seven ways, corrected from 50,000 by trial synthesis) | bound 67,000 | 33,373 | sign-off `size` |
+| Die area | the outline of the RTL freeze, 19,106.0 to 19,106.5 um2 | 19,106.2 um2 | sign-off `goals` |
+| Starting utilization | 46% at RTL freeze, at most 50% since | 48.98% in the frozen outline | `make layout-check` |
+| Cells (planned size about 33,500 at seven ways) | bound 67,000 | 33,823 | sign-off `size` |
+| Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
-Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw. Five draws were clean on the current layout ([runs/drc_windows.rst](runs/drc_windows.rst)), but the draws can overlap, so some windows may never have been checked. The flow's own extraction reads the hold at FF on the macro write-mask pins and scan inputs 27 ps lower than sign-off does.
+Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw, so some windows of the current layout were never checked ([runs/drc_windows.rst](runs/drc_windows.rst) has five clean draws on the run 4 layout). The flow's routed timing is made as sign-off makes it, from the same extraction, and reads the same worst slack at every corner and mode ([runs/correlation.rst](runs/correlation.rst)).
 
 ## RTL freeze
 
-The RTL was frozen at commit 027de18, with the outline (die 195.48 x 97.74 um, core 191.16 x 95.58 um). A second review of the plan then found two faults ([doc/design_review.rst](doc/design_review.rst), DR-13 and DR-15): flows whose buckets no operation reads at line rate were never aged, and the resets reached synchronous resets and clock-gate enables asynchronously. The RTL was changed for both (row ages, retiming flip-flops and a kit mux for the test-mode bypass, last functional change c600c9d, an assertion guard in 7121567). The outline stayed, and the starting utilization rose from 46.04% to 48.82%. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 027de18, with the outline (die 195.48 x 97.74 um, core 191.16 x 95.58 um). A second review of the plan then found two faults ([doc/design_review.rst](doc/design_review.rst), DR-13 and DR-15): flows whose buckets no operation reads at line rate were never aged, and the resets reached synchronous resets and clock-gate enables asynchronously. The RTL was changed for both (row ages, retiming flip-flops and a kit mux for the test-mode bypass, c600c9d, an assertion guard in 7121567). A third review of that change found two more (DR-16 and DR-17): entries stamped with time 0 after a core reset that found no valid time were aged at once by the first real time, and a `time_shift` write reached the core time two slots late. The RTL was changed for both (a time-known flip-flop and the time slice taken with the next `time_shift`, last functional change 5595e11). The outline stayed, and the starting utilization rose from 46.04% to 48.98%. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building
 
@@ -41,7 +46,11 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 |---|---|
 | `bash .ci/run` | the test command: testbench, coverage, mutants, layout through detailed placement, layout check, early sign-off and equivalence (about 11 minutes) |
 | `make signoff` | the routed layout, the hand-off views, the whole sign-off run and the own scripts (about 30 minutes) |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, SDC per mode, scan-inserted netlist and chain list in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, SDC per mode, scan-inserted netlist and chain table in `build/handoff/` |
+| `make views` | the committed text views in `views/` renewed from `build/handoff/` |
+| `make checks`, `make check-lef`, `make check-model` | the project's own sign-off scripts on the routed layout and its views |
+| `make checks-selftest`, `make handoff-cases` | each own check run on a faulty input, which it must reject |
+| `signoff run signoff/fms.toml --release` | the release bars: the whole run with every planted fault (about 40 minutes) |
 | `make synth` | synthesis into `build/synth/fms.v` |
 | `make place` | floorplan, power grid, scan, placement and stitching into `build/place/` |
 | `make help` | every target |
@@ -54,4 +63,5 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 - [doc/interface.rst](doc/interface.rst): ports, packet formats, registers and the outcome wherever requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the runs that cover each fault
 - [doc/integration.rst](doc/integration.rst): views, pins, supply feed points, clocks and constraints for the chip integrator
+- [views/](views/): the abstract, the timing models, the constraints and the chain table handed to the chip, generated by `make handoff`
 - [runs/](runs/): the records of the runs that decided something

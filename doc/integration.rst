@@ -353,13 +353,15 @@ flight are lost without output. The counters, the class table, the aging registe
 return to their reset values, and the flow tables are swept clean after the reset. The descriptors of
 the first 125 cycles after a core reset are accepted and counted as untracked, and configuration
 packets in those cycles execute normally. While the core is in reset and the time-valid flag as the
-core sees it is low, the core time is set to 0.
+core sees it is low, the core time is set to 0 and the core has no time. Until the flag rises and
+reaches the core, every data descriptor is then untracked: it reads and writes no table row, is
+counted in ``UNTRACKED`` and is never mirrored.
 
 The resets may be released in either order. Releasing ``tb_rst_n`` first, with ``tb_clk`` running
-and ``tb_time`` counting, gives the core a valid time before it tracks its first descriptor. Flows
-that the core inserts before its first valid time carry a last-seen time of 0, and the step to the
-first valid time ages them. After a core reset without a running time base, software should
-therefore flush the tables once the time is valid, as the testbench run ``reset_interplay`` does.
+and ``tb_time`` counting, gives the core a valid time before it tracks its first descriptor. After a
+core reset without a running time base, the descriptors stay untracked until the first valid time
+arrives, so no entry is stamped with time 0 and the first time ages nothing (testbench run
+``reset_interplay``).
 
 The time must only move forward. A load of ``tb_time`` by more than one code step must be made while
 the time base is in reset.

@@ -36,3 +36,22 @@ default (whole run)     PASS                   24,975
 
 That is five draws of 40 windows on this layout, with the same caveats: the draws can overlap, and no
 full-die run was made.
+
+Run 5 layout
+------------
+
+The same was done on the layout of run 5 (commit d3d450b), whose recorded whole run made the default
+draw. Every draw was clean.
+
+======================  =====================  ==============================================
+Seed                    Verdict                Markers in rules that stock blocks also break
+======================  =====================  ==============================================
+default (whole run)     PASS                   24,895
+5                       PASS                   26,611
+9                       PASS                   24,437
+11                      PASS                   25,754
+12                      PASS                   26,145
+======================  =====================  ==============================================
+
+That is five draws of 40 windows on this layout, with the same limits as above: the windows may
+overlap, and no full-die run was made.

@@ -32,7 +32,7 @@ The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on 
 | Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
-Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw, so some windows of the current layout were never checked (five draws on the run 5 layout were clean, [runs/drc_windows.rst](runs/drc_windows.rst)). The flow's routed timing is made as sign-off makes it, from the same extraction, and reads the same worst slack at every corner and mode ([runs/correlation.rst](runs/correlation.rst)).
+Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw, and the draws may overlap, so some windows of the current layout may never have been checked (five draws on the run 5 layout were clean, [runs/drc_windows.rst](runs/drc_windows.rst)). The flow's routed timing is made as sign-off makes it, from the same extraction, and reads the same worst slack at every corner and mode ([runs/correlation.rst](runs/correlation.rst)).
 
 ## RTL freeze
 

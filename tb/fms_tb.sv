@@ -465,6 +465,7 @@ module fms_tb;
   endtask
 
   `include "fms_tb_tests.svh"
+  `include "fms_tb_mutants.svh"
 
   initial begin
     m = new();

@@ -1071,6 +1071,7 @@
                                                    resp(t[7]) - resp(t[6])));
     check(mirrors_of(Z) == 4, $sformatf("flow Z mirrored %0d times, not 4", mirrors_of(Z)));
     expect_at(Z, 0, 50, 0, 2, "Z after the time-base reset");
+    test_reset_between_edges();
   endtask
 
   // line rate starves the scrubber while the time runs past a wrap

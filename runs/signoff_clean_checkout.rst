@@ -47,3 +47,8 @@ Sign-off from a clean checkout
    check-trunk        pass     7 s  trunk_layers: PASS 0 of 39 trunk nets without wires, 0 with shapes off M6-M7 outside pin access
    check-tracks       pass    24 s  reserved_tracks: PASS 0 shapes on reserved tracks
    checks: 6 passed, 0 failed
+
+Release 1.0
+-----------
+
+The same was done on a fresh clone of commit 60e6986 (the layout of run 5), in 23 minutes, with SIGNOFF PASS, the record check passing and every own script and both view checks passing. Its lines are in ``release_1_0.rst``.

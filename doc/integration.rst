@@ -268,8 +268,8 @@ Pins               Edge   Layer  Count  Position (um)         Spacing (um)
 
 Each input pin drives one buffer inside the block: the root buffer of its tree on a clock, a hold
 buffer on the descriptor pins and on some scan and time pins, and a ``BUFx4_ASAP7_75t_R`` on the
-others. Each output pin is driven by one buffer. The pin net of ``mir_valid`` also feeds one gate
-inside the block, so the load on that pin also slows an internal path. The constraints assume that
+others. Each output pin is driven by one buffer, and no gate inside the block reads a pin net (all
+110 output nets of the run 5 netlist have one connection besides the pin). The constraints assume that
 each input is driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 5 fF.
 
 Clocks and constraints

@@ -38,6 +38,23 @@ Figures that involve the macros rest on their typical-only Liberty and on 2 mW p
 
 The RTL was frozen at commit 027de18, with the outline (die 195.48 x 97.74 um, core 191.16 x 95.58 um). A second review of the plan then found two faults ([doc/design_review.rst](doc/design_review.rst), DR-13 and DR-15): flows whose buckets no operation reads at line rate were never aged, and the resets reached synchronous resets and clock-gate enables asynchronously. The RTL was changed for both (row ages, retiming flip-flops and a kit mux for the test-mode bypass, c600c9d, an assertion guard in 7121567). A third review of that change found two more (DR-16 and DR-17): entries stamped with time 0 after a core reset that found no valid time were aged at once by the first real time, and a `time_shift` write reached the core time two slots late. The RTL was changed for both (a time-known flip-flop and the time slice taken with the next `time_shift`, last functional change 5595e11). The outline stayed, and the starting utilization rose from 46.04% to 48.98%. A later RTL change needs a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It was judged at commit 60e6986, and the commits after it change only the records and documents. Its figures are those of run 5 in the table above: the layout was built from the RTL of 5595e11 and the flow of the correlation work (commit d3d450b), and the commits up to 60e6986 changed only the testbench and the documents, so the layout is the same. At 60e6986 the release run (`signoff run signoff/fms.toml --release`) gave SIGNOFF PASS with the record check and every planted fault of the own checks, and `make signoff` from a fresh clone with an empty home gave SIGNOFF PASS and passed every own script ([runs/release_1_0.rst](runs/release_1_0.rst)).
+
+Closed in this release: the function of the specification with its three design reviews (DR-1 to DR-19), the block's layout at every sign-off target, the flow's routed timing in agreement with sign-off, and the hand-off views with their checks and the integration notes.
+
+Open, and written down where they are measured:
+
+- Figures that rest on the macros' typical-only Liberty view and on 2 mW per macro are estimates: macro timing at SS and FF, power, IR drop and the timing models' clock-tree range. The IR figure also depends on the bump plan that [doc/integration.rst](doc/integration.rst) assumes, and is static only. Idle power leaves out glitch power.
+- DRC is sampled, 40 of 200 windows per draw, five draws on this layout, with no full-die run.
+- The timing models read the reset ports `rst_n` and `tb_rst_n` looser than the block (up to 251 ps at SS); the chip must hold those pins to the SDC's budget. The models carry no derate on their clock-to-output arcs and cover functional mode only. The abstract obstructs no cut layer.
+- Capture in test mode is not timed, and there are no test patterns. The scan chains are shifted by the own check only.
+- A `tb_time` load of several codes outside a time-base reset can age entries early, and a backward step ages every entry. The interface forbids both, and the RTL does not guard against them. The time-valid flag's asynchronous clear is a crossing listed as "other" and is not verified by the crossing check.
+- Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. Each is read as invisible at the ports, and none has a finished proof ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- The global-route estimate of hold at FF can read up to 12 ps better than the routed layout at single endpoints, so the flow keeps a hold margin of 20 ps.
+- The cell count is 33,823 against the corrected planned size of about 33,500. Nothing was added to reach a size.
+
 ## Building
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the design tools listed with their versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.

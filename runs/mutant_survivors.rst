@@ -1,0 +1,56 @@
+Mutant survivors
+================
+
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 in control logic.
+At the release commit 60e6986 the testbench catches 29 of 30 and 18 of 20, against bars of 26 and 14.
+Of the five survivors of run 4, two are now caught by directed tests and three survive.
+
+=====================================================================  ========  ==========================================
+Mutant (place and change)                                              Run 4     Now
+=====================================================================  ========  ==========================================
+``rtl/fms_match.sv``, bit 12 of the forwarded last-seen time stuck     survived  caught by the ``aging`` run (038916e)
+``rtl/fms_clock_gate.sv:8``, clock of class entry 11's gate inverted   survived  caught by the ``testmode`` run (2adc6c4)
+``rtl/fms_hash.sv:19``, ``u_hash.partial[26]`` inverted                survived  survives, no finished proof
+``rtl/fms_match.sv``, ``sweep_write`` stuck at 0 in the row-age gate   survived  survives, no finished proof
+``rtl/fms.sv``, ``~core_rst_n`` inverted in the S2 gate enable          survived  survives, no finished proof
+=====================================================================  ========  ==========================================
+
+Caught
+------
+
+The forwarded-entry mutant needs a third-ahead entry that is already aged. A ``time_shift`` write from
+12 to 11 at the widest age limit takes the core time from 33,768 to 2,000 in one cycle and wraps the
+age window through 0, so the entry of a flow sent again three slots behind itself is aged only by the
+wrapped window compare. The ``aging`` run now does that and fails with the mutant in.
+
+The class-gate mutant clocks the gate of class entry 11 on the inverted clock. The ``testmode`` run now
+applies a core reset in test mode that spans a falling edge of ``clk`` and no rising edge, and reads
+the class entries, the aging register and both secrets back around it. No register may change, and
+with the mutant in, class entry 11 does.
+
+Survivors
+---------
+
+Each of the three is read as invisible at the ports:
+
+* ``u_hash.partial[26]`` is one parity of the hash's first stage that reaches only a fingerprint bit.
+  Inverting it inverts that bit for every flow alike, which changes no match, no bucket and no output.
+* ``sweep_write`` in the row-age gate enable opens the gate for the sweep after a reset or flush. A
+  sweep writes only rows whose ages are cleared by the reset anyway, and a visit resets the age of a
+  row before it is read, so no sequence was found in which the missing write shows.
+* ``~core_rst_n`` in the S2 gate enable keeps the stage-2 registers clocked during a core reset. The
+  valid chain is cleared by the reset, so the values held in those registers are never used.
+
+Sequential proofs of each mutant against the RTL were tried: a miter of the two copies with every
+output port compared in every cycle, from reset, with the SRAM macros and the hash's first stage as
+inputs shared by both copies. Induction and property-directed reachability on the miter did not finish.
+The runs ended with these lines, and an undecided proof is no proof, so the three stay listed as
+survivors and the design was not changed.
+
+.. code-block:: text
+
+   m7: UNDECIDED in 105 s                  (u_hash.partial[26], six induction steps)
+   m94: UNDECIDED in 192 s                 (sweep_write, six induction steps)
+   m108: TIMEOUT after 2000 s              (~core_rst_n in the S2 gate enable)
+
+The proof harness is not part of the repository, because none of its proofs finished.

@@ -31,15 +31,16 @@ with the mutant in, class entry 11 does.
 Survivors
 ---------
 
-Each of the three is read as invisible at the ports:
+Each of the three is read as invisible at the ports. This is a reading, not a proof:
 
-* ``u_hash.partial[26]`` is one parity of the hash's first stage that reaches only a fingerprint bit.
-  Inverting it inverts that bit for every flow alike, which changes no match, no bucket and no output.
-* ``sweep_write`` in the row-age gate enable opens the gate for the sweep after a reset or flush. A
-  sweep writes only rows whose ages are cleared by the reset anyway, and a visit resets the age of a
-  row before it is read, so no sequence was found in which the missing write shows.
-* ``~core_rst_n`` in the S2 gate enable keeps the stage-2 registers clocked during a core reset. The
-  valid chain is cleared by the reset, so the values held in those registers are never used.
+* ``u_hash.partial[26]`` inverted changes one fingerprint bit for every flow alike, so matches,
+  buckets and outputs are read as unchanged.
+* ``sweep_write`` stuck at 0 takes the sweep's term out of the row-age gate enable. A visit resets a
+  row's age before the row is used, so the ages that the sweep would have written are read as never
+  reaching an output.
+* ``~core_rst_n`` inverted in the S2 gate enable changes when the stage-2 registers load outside the
+  cycles with a valid descriptor. Their values are used only with the valid chain, so the changed
+  loads are read as unused.
 
 Sequential proofs of each mutant against the RTL were tried: a miter of the two copies with every
 output port compared in every cycle, from reset, with the SRAM macros and the hash's first stage as

@@ -30,7 +30,7 @@ The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on 
 | Starting utilization | 46% at RTL freeze, at most 50% since | 48.98% in the frozen outline | `make layout-check` |
 | Cells (planned size about 33,500 at seven ways) | bound 67,000 | 33,823 | sign-off `size` |
 | Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (release run at 60e6986) | sign-off `mutants` |
 
 Figures that involve the macros rest on their typical-only Liberty and on 2 mW per macro, so they are estimates. The DRC deck runs on 40 of the die's 200 windows per draw, and the draws may overlap, so some windows of the current layout may never have been checked (five draws on the run 5 layout were clean, [runs/drc_windows.rst](runs/drc_windows.rst)). The flow's routed timing is made as sign-off makes it, from the same extraction, and reads the same worst slack at every corner and mode ([runs/correlation.rst](runs/correlation.rst)).
 
@@ -40,7 +40,7 @@ The RTL was frozen at commit 027de18, with the outline (die 195.48 x 97.74 um, c
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It was judged at commit 60e6986, and the commits after it change only the records and documents. Its figures are those of run 5 in the table above: the layout was built from the RTL of 5595e11 and the flow of the correlation work (commit d3d450b), and the commits up to 60e6986 changed only the testbench and the documents, so the layout is the same. At 60e6986 the release run (`signoff run signoff/fms.toml --release`) gave SIGNOFF PASS with the record check and every planted fault of the own checks, and `make signoff` from a fresh clone with an empty home gave SIGNOFF PASS and passed every own script ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.0 is tagged `v1.0`. It was judged at commit 60e6986, and the commits after it change only the records and documents. Its figures are those of run 5 in the table above: the layout was built from the RTL of 5595e11 and the flow of the correlation work (commit d3d450b), and the commits up to 60e6986 changed no RTL, constraint or layout script, so the layout is the same. At 60e6986 the release run (`signoff run signoff/fms.toml --release`) gave SIGNOFF PASS with the record check and every planted fault of the own checks, and `make signoff` from a fresh clone with an empty home gave SIGNOFF PASS and passed every own script ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 Closed in this release: the function of the specification with its three design reviews (DR-1 to DR-19), the block's layout at every sign-off target, the flow's routed timing in agreement with sign-off, and the hand-off views with their checks and the integration notes.
 

@@ -44,6 +44,8 @@ help:
 	@echo "make early-synth   early sign-off on the synthesized netlist"
 	@echo "make bench         sign-off's lock, design and testbench checks"
 	@echo "make mutants       sign-off's mutant check of the testbench"
+	@echo "make mutant-proofs the proofs that the mutants the testbench leaves change no port"
+	@echo "make mutant-proofs-selftest  the same proofs on changes that do reach a port, each of which must fail"
 	@echo "make coverage      sign-off's line and branch coverage of the testbench"
 	@echo "make final         every stage through routing, $(BUILD)/final/fms.def, fms.v and fms.gds"
 	@echo "make handoff       hand-off views: Liberty and SPEF per corner, LEF, SDC per mode, GDS, netlist, chains"
@@ -77,6 +79,14 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/coverage
+
+# sequential equivalence of each listed mutant with the RTL, by k-induction
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs:
+	$(PYTHON) tests/mutants/prove.py --build $(BUILD)/mutant_proofs
+
+mutant-proofs-selftest:
+	$(PYTHON) tests/mutants/prove.py --selftest --build $(BUILD)/mutant_proofs/selftest
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
 signoff: handoff

@@ -1,0 +1,45 @@
+// The clock gate stays a cell, and the flow turns every flip-flop behind it into one on clk that is
+// enabled by ENA or SE, as the gate's latch passes them at the rising edge.
+(* blackbox *)
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
+
+// cut out, with outputs that the harness drives
+module fms_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_clear_n,
+  output logic rst_sync_n
+);
+endmodule
+
+module fms_timebase import fms_pkg::*; (
+  input  logic                    tb_clk,
+  input  logic                    tb_rst_n,
+  input  logic                    tb_clear_n,
+  input  logic [TB_TIME_BITS-1:0] tb_time,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [SHIFT_BITS-1:0]   time_shift,
+  output logic [TIME_BITS-1:0]    now
+);
+endmodule
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+endmodule

@@ -1,0 +1,379 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+import tomllib
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+# the reset synchronizers and the time base are cut out, and the macro and kit cells keep their names
+# in the mutant copy
+CUT_MODULES = {"fms_reset_sync", "fms_timebase", "fms_sync"}
+GATE_CELL = "ICGx2_ASAP7_75t_L"
+SHARED_MODULES = {"fakeregfile_128x64", GATE_CELL, "AO22x2_ASAP7_75t_R", "INVx1_ASAP7_75t_R"}
+PACKAGE_FILE = "rtl/fms_pkg.sv"
+
+MODULE_PATTERN = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+ASSERTION_PATTERN = re.compile(r"^\s*assert\s+property\b[^;]*;\s*$", re.MULTILINE)
+
+
+# a time-out ends the tool and every process it started
+def run(command, log, cwd, timeout):
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise
+
+
+def design_files():
+    design = json.loads((ROOT / "design.json").read_text())
+    files = []
+    for name in design["files"]:
+        text = (ROOT / name).read_text()
+        modules = set(MODULE_PATTERN.findall(text))
+        if modules and modules <= CUT_MODULES:
+            continue
+        files.append(name)
+    return files
+
+
+# RTL assertions are left out, as the mutant check reads the RTL without them
+def copy_rtl(files, folder):
+    for name in files:
+        target = folder / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(ASSERTION_PATTERN.sub("", (ROOT / name).read_text()))
+
+
+# The hash's first stage, a parity of key and secret bits per output bit and slice, becomes one free input
+# shared by both copies. The harness holds key and secret equal in both, so the cut loses no behaviour,
+# and the solver need not prove two large parity trees equal.
+HASH_FILE = "rtl/fms_hash.sv"
+HASH_PATTERN = re.compile(r"\^\(\s*key\[slice\s*\*\s*SLICE_BITS\s*\+:\s*SLICE_BITS\]\s*&\s*"
+                          r"secret\[slice\s*\*\s*SLICE_BITS\s*\+\s*bit_index\s*\+:\s*SLICE_BITS\]\s*\)")
+
+
+def cut_hash(folder):
+    path = folder / HASH_FILE
+    text, count = HASH_PATTERN.subn("proof_top.partial_in[slice][bit_index]", path.read_text())
+    if count != 1:
+        sys.exit(f"the hash parity of {HASH_FILE} was found {count} times, not once")
+    path.write_text(text)
+
+
+def apply_patch(patch, folder):
+    result = subprocess.run(["patch", "-p1", "-F0", "-d", str(folder), "-i", str(patch)],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        sys.exit(f"patch {patch.name} does not apply:\n{result.stdout}")
+    for line in result.stdout.splitlines():
+        print(f"  {line}")
+
+
+# the mutant copy gets its own module names, so that both copies stand in one design
+def rename_modules(files, folder):
+    names = set()
+    for name in files:
+        names |= set(MODULE_PATTERN.findall((folder / name).read_text()))
+    names -= SHARED_MODULES | CUT_MODULES
+    pattern = re.compile(r"\b(" + "|".join(sorted(names, key=len, reverse=True)) + r")\b")
+    for name in files:
+        path = folder / name
+        path.write_text(pattern.sub(r"mut_\1", path.read_text()))
+
+
+def register_names(work, gold_files, timeout):
+    script = work / "registers.ys"
+    sources = " ".join(str(work / "gold" / name) for name in gold_files)
+    script.write_text(f"read_slang {sources} {HERE / 'proof_cells.sv'} --top fms\n"
+                      "hierarchy -top fms\nproc\nflatten\n"
+                      f"write_json {work / 'gold.json'}\n")
+    if run(["yosys", "-q", "-s", str(script)], work / "registers.log", work, timeout) != 0:
+        sys.exit(f"register listing failed, see {work / 'registers.log'}")
+    module = json.loads((work / "gold.json").read_text())["modules"]["fms"]
+    state = set()
+    for cell in module["cells"].values():
+        if cell["type"] in ("$dff", "$dffe", "$adff", "$sdff", "$dlatch", "$ff"):
+            state |= set(cell["connections"]["Q"])
+    names = []
+    covered = set()
+    for name, net in module["netnames"].items():
+        if net.get("hide_name") or not net["bits"]:
+            continue
+        if all(bit in state for bit in net["bits"]):
+            names.append(name)
+            covered |= set(net["bits"])
+    if covered != state:
+        sys.exit(f"{len(state - covered)} register bits have no name of their own")
+    return sorted(names)
+
+
+def write_registers(path, names, differ):
+    if differ is None:
+        path.write_text("")
+        return
+    unknown = [pattern for pattern in differ if not any(re.fullmatch(pattern, name) for name in names)]
+    if unknown:
+        sys.exit(f"no register matches {', '.join(unknown)}")
+    lines = ["  // registers that the mutant leaves equal"]
+    for name in names:
+        if not any(re.fullmatch(pattern, name) for pattern in differ):
+            lines.append(f"  always_comb assert (gold.{name} == mutant.{name});")
+    path.write_text("\n".join(lines) + "\n")
+
+
+# Every flip-flop behind a clock gate becomes one on clk with the gate's ENA or SE as its enable. This is
+# what the gate's latch gives at a rising edge when ENA and SE change only at rising edges of clk.
+def ungate_clocks(source, target):
+    design = json.loads(source.read_text())
+    module = design["modules"]["proof_top"]
+    clock = module["ports"]["clk"]["bits"]
+    fresh = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    gates = {}
+    for name, cell in list(module["cells"].items()):
+        if cell["type"] != GATE_CELL:
+            continue
+        pins = cell["connections"]
+        if pins["CLK"] != clock:
+            sys.exit(f"clock gate {name} is not clocked by clk")
+        enable = pins["ENA"][0]
+        if pins["SE"] != ["0"]:
+            enable = fresh
+            fresh += 1
+            module["cells"][f"$proof_enable${len(gates)}"] = {
+                "hide_name": 1, "type": "$or", "attributes": {},
+                "parameters": {"A_SIGNED": "0", "B_SIGNED": "0", "A_WIDTH": "1", "B_WIDTH": "1", "Y_WIDTH": "1"},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": pins["ENA"], "B": pins["SE"], "Y": [enable]}}
+        gates[pins["GCLK"][0]] = enable
+        del module["cells"][name]
+    moved = 0
+    for name, cell in module["cells"].items():
+        if cell["connections"].get("CLK", [None])[0] not in gates:
+            continue
+        if cell["type"] != "$dff" or int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
+            sys.exit(f"{name} ({cell['type']}) behind a clock gate cannot be given an enable")
+        enable = gates[cell["connections"]["CLK"][0]]
+        cell["type"] = "$dffe"
+        cell["parameters"]["EN_POLARITY"] = "1"
+        cell["port_directions"]["EN"] = "input"
+        cell["connections"]["CLK"] = clock
+        cell["connections"]["EN"] = [enable]
+        moved += 1
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input" and set(bits) & set(gates):
+                sys.exit(f"gated clock reaches {name}.{port}, which is not a flip-flop clock")
+    del design["modules"][GATE_CELL]
+    target.write_text(json.dumps(design))
+    return len(gates), moved
+
+
+# Both copies power up in one arbitrary state: in the first step every register pair loads the same free
+# value, and every register of the harness's macro models a free value of its own. The harness asserts the
+# core reset in the step after.
+HARNESS_CONTROL = ("loading", "resetting")
+
+def share_power_up(source, target):
+    design = json.loads(source.read_text())
+    module = design["modules"]["proof_top"]
+    loading = module["netnames"]["loading"]["bits"][0]
+    control = {module["netnames"][name]["bits"][0] for name in HARNESS_CONTROL}
+    names = {}
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            copy = re.match(r"(gold|mutant)[._](.*)", name)
+            if isinstance(bit, int) and copy:
+                names.setdefault(bit, (copy.group(2), index))
+    fresh = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    shared = {}
+    cells = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] not in ("$dff", "$dffe"):
+            continue
+        data = []
+        for index, bit in enumerate(cell["connections"]["Q"]):
+            key = names.get(bit, ("", bit))
+            if bit in control:
+                data.append(cell["connections"]["D"][index])
+                continue
+            if key not in shared:
+                shared[key] = fresh
+                fresh += 1
+            data.append(shared[key])
+        width = len(data)
+        loaded = list(range(fresh, fresh + width))
+        fresh += width
+        cells[f"$power_up${name}"] = {
+            "hide_name": 1, "type": "$mux", "attributes": {}, "parameters": {"WIDTH": format(width, "b")},
+            "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+            "connections": {"A": cell["connections"]["D"], "B": data, "S": [loading], "Y": loaded}}
+        cell["connections"]["D"] = loaded
+        if cell["type"] == "$dffe":
+            enable = fresh
+            fresh += 1
+            cells[f"$power_up_enable${name}"] = {
+                "hide_name": 1, "type": "$or", "attributes": {},
+                "parameters": {"A_SIGNED": "0", "B_SIGNED": "0", "A_WIDTH": "1", "B_WIDTH": "1", "Y_WIDTH": "1"},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": cell["connections"]["EN"], "B": [loading], "Y": [enable]}}
+            cell["connections"]["EN"] = [enable]
+    module["cells"].update(cells)
+    state = list(shared.values())
+    module["ports"]["power_up_state"] = {"direction": "input", "bits": state}
+    module["netnames"]["power_up_state"] = {"hide_name": 0, "bits": state, "attributes": {}}
+    target.write_text(json.dumps(design))
+    return len(state)
+
+
+def build_model(work, proof, gold_files, mutant_files, timeout, ports_only):
+    if (work / "gold" / PACKAGE_FILE).read_text() != (work / "mutant" / PACKAGE_FILE).read_text():
+        sys.exit(f"the patch changes {PACKAGE_FILE}, which both copies share")
+    sources = [f"gold/{name}" for name in gold_files] + \
+              [f"mutant/{name}" for name in mutant_files if name != PACKAGE_FILE]
+    shutil.copy(HERE / proof["harness"], work / "mutant.svh")
+    for helper in proof.get("includes", []):
+        shutil.copy(HERE / helper, work / pathlib.Path(helper).name)
+    (work / "elaborate.ys").write_text(
+        f"read_slang --top proof_top -I {work} {'-D PORTS_ONLY ' if ports_only else ''}{' '.join(sources)} "
+        f"{HERE / 'proof_cells.sv'} {HERE / 'proof_top.sv'}\n"
+        "hierarchy -top proof_top\nproc\nflatten\nopt_clean\nwrite_json elaborated.json\n")
+    if run(["yosys", "-q", "-s", "elaborate.ys"], work / "elaborate.log", work, timeout) != 0:
+        sys.exit(f"elaboration failed, see {work / 'elaborate.log'}")
+    gates, moved = ungate_clocks(work / "elaborated.json", work / "ungated.json")
+    state = share_power_up(work / "ungated.json", work / "model.json")
+    print(f"  {gates} clock gates, {moved} flip-flops given their enables, {state} free bits of power-up state")
+
+
+# Every flip-flop starts at zero, and the harness loads the shared power-up state in the first step. A proof
+# is k-induction to the given depth (base case from power-up, and the inductive step); a bad input is a
+# bounded check, which must find the port that differs.
+def write_sby(work, mode, depth):
+    (work / "proof.sby").write_text(f"""[options]
+mode {mode}
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_json model.json
+hierarchy -top proof_top
+chformal -lower
+prep -top proof_top
+setundef -zero -init
+
+[files]
+{work / 'model.json'}
+""")
+
+
+# The same model as an and-inverter graph for ABC: signal correspondence merges the registers that the
+# copies share, a bounded check from power-up gives the base case, and the inductive step must close
+# within a depth no greater than it.
+def write_aiger(work, timeout):
+    (work / "aiger.ys").write_text(
+        "read_json model.json\nhierarchy -top proof_top\nchformal -lower\nformalff -clk2ff\n"
+        "setundef -undriven -expose\nsetundef -zero -init\nopt -fast\nmiter -assert -flatten proof_top\n"
+        "techmap\nopt -fast\ndffunmap\naigmap\nopt_clean\nwrite_aiger -zinit model.aig\n")
+    if run(["yosys", "-q", "-s", "aiger.ys"], work / "aiger.log", work, timeout) != 0:
+        sys.exit(f"the graph was not written, see {work / 'aiger.log'}")
+
+
+def judge_abc(log):
+    if re.search(r"was asserted in frame", log):
+        return "FAIL"
+    base = re.search(r"No output asserted in (\d+) frames", log)
+    step = re.search(r"Completed (\d+) iterations\.\s*\n\s*Networks are equivalent", log)
+    if base and step and int(base.group(1)) >= int(step.group(1)):
+        return "PASS"
+    return "UNDECIDED"
+
+
+def prove(proof, build, timeout, selftest):
+    work = build / proof["name"]
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    files = design_files()
+    copy_rtl(files, work / "gold")
+    copy_rtl(files, work / "mutant")
+    print(f"{proof['name']}: {proof['change']}")
+    apply_patch(HERE / proof["patch"], work / "mutant")
+    rename_modules(files, work / "mutant")
+    names = register_names(work, files, timeout)
+    cut_hash(work / "gold")
+    cut_hash(work / "mutant")
+    write_registers(work / "registers.svh", names, None if selftest else proof.get("differ"))
+    build_model(work, proof, files, files, timeout, selftest)
+    if "abc" in proof:
+        write_aiger(work, timeout)
+        command = ["yosys-abc", "-c", f"read_aiger model.aig; print_stats; {proof['abc']}"]
+    else:
+        write_sby(work, "bmc" if selftest else "prove", proof["depth"])
+        command = ["sby", "-f", "proof.sby"]
+    (work / "proof.log.cmd").write_text(f"cd {work} && {' '.join(repr(word) for word in command)}\n")
+    start = time.monotonic()
+    try:
+        run(command, work / "proof.log", work, timeout)
+    except subprocess.TimeoutExpired:
+        print(f"{proof['name']}: TIMEOUT after {timeout} s")
+        return "TIMEOUT"
+    seconds = time.monotonic() - start
+    log = (work / "proof.log").read_text()
+    if "abc" in proof:
+        verdict = judge_abc(log)
+    else:
+        verdict = re.search(r"DONE \((\w+), rc=\d+\)", log)
+        verdict = verdict.group(1) if verdict else "ERROR"
+    for line in log.splitlines():
+        if re.search(r"Assert failed|summary: (engine|Elapsed clock)|DONE \(|i/o =|asserted|Completed|Networks are", line):
+            print(f"  {line.strip()}")
+    print(f"{proof['name']}: {verdict} in {seconds:.0f} s")
+    return verdict
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", default=str(HERE / "proofs.toml"))
+    parser.add_argument("--build", default="build/mutant_proofs")
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--selftest", action="store_true", help="run the bad inputs, each of which must fail")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    config = tomllib.loads(pathlib.Path(arguments.config).read_text())
+    proofs = config["selftest" if arguments.selftest else "proof"]
+    if arguments.names:
+        proofs = [proof for proof in proofs if proof["name"] in arguments.names]
+        if not proofs:
+            sys.exit("no proof of that name")
+    build = pathlib.Path(arguments.build).resolve()
+
+    misses = []
+    for proof in proofs:
+        verdict = prove(proof, build, arguments.timeout, arguments.selftest)
+        wanted = "FAIL" if arguments.selftest else "PASS"
+        if verdict != wanted:
+            misses.append(f"{proof['name']} {verdict}, not {wanted}")
+    if misses:
+        print("MUTANT PROOFS FAIL: " + "; ".join(misses))
+        sys.exit(1)
+    print(f"MUTANT PROOFS PASS: {len(proofs)} of {len(proofs)} " +
+          ("bad inputs failed" if arguments.selftest else "proved"))
+
+
+if __name__ == "__main__":
+    main()

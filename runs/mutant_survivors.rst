@@ -42,16 +42,30 @@ Each of the three is read as invisible at the ports. This is a reading, not a pr
   cycles with a valid descriptor. Their values are used only with the valid chain, so the changed
   loads are read as unused.
 
-Sequential proofs of each mutant against the RTL were tried: a miter of the two copies with every
-output port compared in every cycle, from reset, with the SRAM macros and the hash's first stage as
-inputs shared by both copies. Induction and property-directed reachability on the miter did not finish.
-The runs ended with these lines, and an undecided proof is no proof, so the three stay listed as
-survivors and the design was not changed.
+Proofs
+------
+
+``make mutant-proofs`` (``tests/mutants``) builds a miter of the RTL and a copy with the mutant's
+one-line patch, every output port compared in every cycle from a shared power-up state and a core
+reset, with the time base, the reset synchronizers, the hash's parity stage and the macros cut out as
+inputs held equal in both copies, and proves it by k-induction. ``make mutant-proofs-selftest`` runs
+the same harnesses on changes that do reach a port, each of which must fail. On the RTL of commit
+efe3648, before the third review, the three proofs finished and the three bad inputs failed:
 
 .. code-block:: text
 
-   m7: UNDECIDED in 105 s                  (u_hash.partial[26], six induction steps)
-   m94: UNDECIDED in 192 s                 (sweep_write, six induction steps)
-   m108: TIMEOUT after 2000 s              (~core_rst_n in the S2 gate enable)
+   m7: PASS in 572 s
+   m94: PASS in 632 s
+   m108: PASS in 877 s
+   MUTANT PROOFS PASS: 3 of 3 bad inputs failed
 
-The proof harness is not part of the repository, because none of its proofs finished.
+On the release RTL (commit 5595e11 and later) the harness stops before any proof, because the time
+base that it replaces has other ports since the third review:
+
+.. code-block:: text
+
+   register listing failed, see build/mutant_proofs/m108/registers.log
+   ERROR: Design elaboration failed
+
+That is a listed miss. The three mutants therefore stay survivors at the release, with the readings
+above and proofs that hold only for the RTL before the third review. The design was not changed.

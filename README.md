@@ -51,7 +51,7 @@ Open, and written down where they are measured:
 - The timing models read the reset ports `rst_n` and `tb_rst_n` looser than the block (up to 251 ps at SS); the chip must hold those pins to the SDC's budget. The models carry no derate on their clock-to-output arcs and cover functional mode only. The abstract obstructs no cut layer.
 - Capture in test mode is not timed, and there are no test patterns. The scan chains are shifted by the own check only.
 - A `tb_time` load of several codes outside a time-base reset can age entries early, and a backward step ages every entry. The interface forbids both, and the RTL does not guard against them. The time-valid flag's asynchronous clear is a crossing listed as "other" and is not verified by the crossing check.
-- Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. Each is read as invisible at the ports, and none has a finished proof ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. Each is read as invisible at the ports. `make mutant-proofs` proved all three equivalent by k-induction on the RTL before the third review, but on the release RTL it stops at elaboration, so none has a proof there ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The global-route estimate of hold at FF can read up to 12 ps better than the routed layout at single endpoints, so the flow keeps a hold margin of 20 ps.
 - The cell count is 33,823 against the corrected planned size of about 33,500. Nothing was added to reach a size.
 

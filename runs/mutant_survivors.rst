@@ -64,7 +64,7 @@ base that it replaces has other ports since the third review:
 
 .. code-block:: text
 
-   register listing failed, see build/mutant_proofs/m108/registers.log
+   register listing failed, see /var/cache/fms-build/mutant_proofs/m108/registers.log
    ERROR: Design elaboration failed
 
 That is a listed miss. The three mutants therefore stay survivors at the release, with the readings

@@ -187,7 +187,7 @@ core       ``clk``     1.000 ns  10.0 ns  everything but the time capture
 time base  ``tb_clk``  3.200 ns  10.0 ns  time capture register and time-valid flag
 =========  ==========  ========  =======  =========================================
 
-The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. From release 1.1 the core does not read that time directly but a corrected copy of it, which drops the steps back of the time base (see "Steps back of the time base" below). The core time is the 16-bit slice of the corrected binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
+The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. From release 1.1 the capture register holds a corrected time that drops the steps back of the time base (see "Steps back of the time base" below). The core time is the 16-bit slice of that binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
 
 The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the S4 time holds its value, also across a change of ``time_shift``, so every step is zero and no age grows.
 
@@ -198,22 +198,21 @@ Steps back of the time base
 
 A chip's time base steps back when it is corrected against the network's time, and a time-base reset can restart it at a lower value. Release 1.0 counted a step back of one unit as 65,535 units forward, which aged every entry. From release 1.1 a step back counts as no step.
 
-Let ``B`` be the synchronized binary time in a ``clk`` cycle and ``P`` the value of ``B`` in the last cycle before it in which the synchronized time-valid flag was high. The forward distance is ``F`` = (``B`` - ``P``) modulo 2 to the power 48. A cycle with the flag high and the time-known flip-flop set is a step back when ``F`` is 2 to the power 47 or more. Every other cycle with the flag high is a step forward by ``F``, which is zero while the time stands still. The first time after a time-base reset is compared with the time held from before the reset in the same way, so a restart below the held time is a step back.
+The capture register holds a corrected time instead of ``tb_time`` itself. Beside it a 48-bit register ``previous`` holds the binary value of the last ``tb_time`` captured, and the core's time-known flip-flop crosses into ``tb_clk`` through its own two-flop synchronizer (``known_sync``). In each ``tb_clk`` cycle that captures, with ``T`` the binary value of ``tb_time``, ``E`` the binary value that the capture register holds and ``F`` = (``T`` - ``previous``) modulo 2 to the power 48:
 
-Three registers in the ``clk`` domain keep the corrected time. ``previous`` holds ``P``. ``offset`` holds ``D``, the amount that the steps back have taken off the time base. ``corrected`` holds the corrected time ``E`` = (``B`` - ``D``) modulo 2 to the power 48 in Gray code, and the Gray to binary conversion and the slice read it in place of the synchronizer output. In each cycle:
+==========================================================  ============================  ==============
+Capture                                                     Capture register              ``previous``
+==========================================================  ============================  ==============
+first after a time-base reset, synchronized time-known low  Gray code of ``T``            ``T``
+``F`` of 2 to the power 47 or more (step back)              holds                         ``T``
+any other (step forward by ``F``)                           Gray code of ``E`` + ``F``    ``T``
+==========================================================  ============================  ==============
 
-=================================  ===================  ===============  ======================
-Cycle                              ``corrected``        ``offset``       ``previous``
-=================================  ===================  ===============  ======================
-flag low                           holds                holds            holds
-flag high, time not known          Gray of ``B``        0                ``B``
-flag high, step forward            Gray of ``B`` - D    holds            ``B``
-flag high, step back               holds                ``B`` - ``E``    ``B``
-=================================  ===================  ===============  ======================
+While the time base is in reset both registers hold, as the capture register did in release 1.0. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it are counted from the new value of ``tb_time``, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, modulo 2 to the power 48, so the corrected time crosses the 48-bit wrap as ``tb_time`` does. The first time after a time-base reset is compared with the ``previous`` held through the reset, so a time base that restarts below the held time is a step back.
 
-Here ``E`` is the binary value that ``corrected`` holds in that cycle. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it count from the new value of the time base, so aging goes on at once at its normal rate. The corrected time moves by ``F`` on every step forward, exactly as the time base does, across the 48-bit wrap too. Since the slice reads the corrected time, a change of ``time_shift`` in the same slot as a step back still moves the core time as it would with the time standing still. While the core has no time, after a core reset that found the flag low, no step is a step back and ``offset`` is 0, so the first time that arrives is taken as it is. A core reset that finds the flag high keeps ``offset``, and the core keeps its time.
+The first capture after a time-base reset loads ``tb_time`` as it is when the core has no time. This gives the capture register a defined value after power-up, where ``previous`` is unknown. The core takes any first time as it is, so the load changes nothing that the core can see, and the synchronizer's delay of two ``tb_clk`` cycles needs no care. Everything behind the capture register is unchanged from release 1.0, so a captured time still reaches the S4 time within 5 ``clk`` cycles, and the ``time_shift`` take-up, the time-valid flag and the time-known flip-flop act as before. A change of ``time_shift`` in the same slot as a step back moves the core time as it would with the time standing still.
 
-The synchronized flag passes one more flip-flop (``valid_delayed``) before the S4 time, the time-known flip-flop and the read issue use it, so that it stays in step with ``corrected``. A captured time therefore reaches the S4 time one ``clk`` cycle later than in release 1.0.
+Since a step back never changes the capture register, no step back of any size can be seen half changed in the core. A forward load of several codes outside a time-base reset changes several bits of the capture register in one cycle, as in release 1.0.
 
 Each domain has an active-low reset. Its reset synchronizer has two stages with an asynchronous clear, followed by two retiming flip-flops without one. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset, and every synchronous reset and clock-gate enable is driven by the second retiming flip-flop. Assertion and release therefore both reach the logic at a clock edge with settled data, and no register or gate sees the port's asynchronous edge. The only asynchronous clear outside the synchronizers is that of the time-valid flag, which takes the second cleared stage. A domain enters reset at the third rising edge of its clock after its reset pin falls and leaves it at the fourth rising edge after the pin rises. The time base captures ``tb_time`` up to the second ``tb_clk`` edge after ``tb_rst_n`` falls. ``test_mode`` bypasses the synchronizers and the retiming flip-flops so that the resets are controlled from the port during test.
 

@@ -187,17 +187,19 @@ The core reset ``rst_n`` and the time-base reset ``tb_rst_n`` are independent an
 
 While the core is in reset, transfers on ``desc_valid`` are ignored and ``mir_valid`` is low. A core reset clears every transfer in flight (none of them gives an output), the counters, the class table, the aging register and both secrets to their reset values, and starts a flush sweep. The 125 descriptors presented in the first 125 cycles after the core reset are accepted and counted as ``UNTRACKED``. A configuration packet in those cycles executes normally. The time base is not affected by a core reset.
 
-The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then steps to the new value as described below, unless the new time lies below the held one, which is a step back. A time-base reset has no effect on the core otherwise.
+The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then moves by the step from the last ``tb_time`` captured before the reset to the new one, as described below. A new time below that one is a step back and moves nothing. A time-base reset has no effect on the core otherwise.
+
+After power-up both reset pins must be low together, with both clocks running, for at least 10 ns before ``tb_rst_n`` first rises. The core then clears its time-known flip-flop before the time base makes its first capture, which loads ``tb_time`` into a capture register that starts unknown. Without this order the corrected time can stay unknown in a four-state simulation, and in silicon it starts from an arbitrary value, which the core takes as its first time like any other.
 
 If the time-valid flag, as the core sees it, is low at the end of a core reset, the core has no time. Its time is set to 0, and every data descriptor is accepted, counted as ``UNTRACKED`` and never mirrored, until a time reaches the core within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures one. Descriptors from then on are tracked. The sweep of the core reset has cleared the table, so the step from 0 to the first time ages no entry, and a flow that sends across that point is inserted once. If the flag is high at the end of the core reset, the core keeps its time and tracks descriptors from the 126th cycle after the reset, as above.
 
 Time base
 ---------
 
-``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores every step back. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
+``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores every step back. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer. The crossing itself takes up to one ``tb_clk`` period (3.2 ns), which the constraints bound, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
 
-A step of the time base is the change between two values of ``tb_time`` captured in turn, also across a time-base reset. Its forward distance is the new binary value minus the old one, modulo 2 to the power 48. A step whose forward distance is 2 to the power 47 or more is a step back. It counts as no step: the corrected time does not move, no age grows or jumps, and the steps after it are counted from the new value, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, across the 48-bit wrap too. The first time after a time-base reset is a step from the time held through the reset, so a time base that restarts below the held time is a step back. While the core has no time (see Resets), the first time captured after a time-base reset is taken as it is and is no step back.
+A step of the time base is the change between two values of ``tb_time`` captured in turn, also across a time-base reset. Its forward distance is the new binary value minus the old one, modulo 2 to the power 48. A step whose forward distance is 2 to the power 47 or more is a step back, and so is a first value after a time-base reset that lies below the last value captured before the reset (as unsigned 48-bit numbers), whatever the distance. A step back counts as no step: the corrected time does not move, no age grows or jumps, and the steps after it are counted from the new value, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, across the 48-bit wrap too. A restart across the wrap (from 2 to the power 48 minus 2 to 1, say) is below the last value and so a step back. While the core has no time (see Resets), the first time captured after a time-base reset is taken as it is and is no step, provided that the core reset that cleared the time ended its first cycle at least three ``tb_clk`` cycles before that capture. A core reset closer to the capture than that makes it a step from the last value captured, and the core takes the corrected time that results as its first time.
 
 An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a forward jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. An ``AGING_WRITE`` that changes ``time_shift`` changes the core time for the descriptor directly behind the packet, and the change counts as such a step. A step back of the time base in the same slot does not change this, since the corrected time does not move. While the time-valid flag is low, the core time holds across such a change, and the new ``time_shift`` takes effect with the first time that reaches the core after it.
 
-A step back of any size, also outside a time-base reset, leaves the corrected time unchanged, so the core never sees it. A forward load of ``tb_time`` by more than one code step should be made while the time base is in reset. Outside a reset the core can see a mix of old and new bits of the corrected time for a cycle, each such value is a step, and entries can age early. Release 1.0 counted every step back as a forward step of its distance modulo 2 to the power 16, which aged every entry.
+A step back outside a time-base reset, of any number of codes up to 2 to the power 47, leaves the corrected time unchanged, so the core never sees it. A forward load of ``tb_time`` by more than one code step should be made while the time base is in reset. Outside a reset the core can see a mix of old and new bits of the corrected time for a cycle, each such value is a step, and entries can age early. Release 1.0 took the slice of ``tb_time`` itself, so a step back that moved the slice back by one unit counted as 65,535 units forward and aged every entry.

@@ -184,7 +184,7 @@ Clocks, resets and crossings
 Clock      Port        func      shift    Domain
 =========  ==========  ========  =======  =========================================
 core       ``clk``     1.000 ns  10.0 ns  everything but the time capture
-time base  ``tb_clk``  3.200 ns  10.0 ns  time capture register and time-valid flag
+time base  ``tb_clk``  3.200 ns  10.0 ns  time capture, step-back logic, time-valid flag
 =========  ==========  ========  =======  =========================================
 
 The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. From release 1.1 the capture register holds a corrected time that drops the steps back of the time base (see "Steps back of the time base" below). The core time is the 16-bit slice of that binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
@@ -203,16 +203,19 @@ The capture register holds a corrected time instead of ``tb_time`` itself. Besid
 ==========================================================  ============================  ==============
 Capture                                                     Capture register              ``previous``
 ==========================================================  ============================  ==============
-first after a time-base reset, synchronized time-known low  Gray code of ``T``            ``T``
+first after a time-base reset, ``known_sync`` low           Gray code of ``T``            ``T``
+first after a time-base reset, ``T`` below ``previous``     holds                         ``T``
 ``F`` of 2 to the power 47 or more (step back)              holds                         ``T``
 any other (step forward by ``F``)                           Gray code of ``E`` + ``F``    ``T``
 ==========================================================  ============================  ==============
 
-While the time base is in reset both registers hold, as the capture register did in release 1.0. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it are counted from the new value of ``tb_time``, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, modulo 2 to the power 48, so the corrected time crosses the 48-bit wrap as ``tb_time`` does. The first time after a time-base reset is compared with the ``previous`` held through the reset, so a time base that restarts below the held time is a step back.
+The rows are tried in order. While the time base is in reset both registers hold, as the capture register did in release 1.0. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it are counted from the new value of ``tb_time``, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, modulo 2 to the power 48, so the corrected time crosses the 48-bit wrap as ``tb_time`` does. The first time after a time-base reset is a step back when it lies below the ``previous`` held through the reset, whatever the distance, so a time base that restarts at 0 after running past 2 to the power 47 codes (5.2 days) ages nothing. ``T`` below ``previous`` is the borrow of the subtraction that gives ``F``. A restart across the wrap (from 2 to the power 48 minus 2 to 1, say) is then a step back and loses three codes, which ages nothing either.
 
-The first capture after a time-base reset loads ``tb_time`` as it is when the core has no time. This gives the capture register a defined value after power-up, where ``previous`` is unknown. The core takes any first time as it is, so the load changes nothing that the core can see, and the synchronizer's delay of two ``tb_clk`` cycles needs no care. Everything behind the capture register is unchanged from release 1.0, so a captured time still reaches the S4 time within 5 ``clk`` cycles, and the ``time_shift`` take-up, the time-valid flag and the time-known flip-flop act as before. A change of ``time_shift`` in the same slot as a step back moves the core time as it would with the time standing still.
+The first capture after a time-base reset loads ``tb_time`` as it is when the core has no time. This gives the capture register a defined value after power-up, where ``previous`` is unknown, provided that the core reset has cleared the time-known flip-flop and ``known_sync`` has followed before that capture (see the interface's power-up order). A core reset that clears the time-known flip-flop less than three ``tb_clk`` cycles before the first capture can find ``known_sync`` still high, and the capture is then a step from ``previous``. The core takes its first time as it is in either case. The crossing of ``known_sync`` is bounded by a maximum delay of one ``clk`` period, so that a core that has just taken a time is seen at the next restart.
 
-Since a step back never changes the capture register, no step back of any size can be seen half changed in the core. A forward load of several codes outside a time-base reset changes several bits of the capture register in one cycle, as in release 1.0.
+Everything behind the capture register is unchanged from release 1.0, so the latency from a capture to the S4 time, the ``time_shift`` take-up, the time-valid flag and the time-known flip-flop act as before. A change of ``time_shift`` in the same slot as a step back moves the core time as it would with the time standing still.
+
+Since a step back never changes the capture register, no step back can be seen half changed in the core. A forward load of several codes outside a time-base reset changes several bits of the capture register in one cycle, as in release 1.0. The new logic is 50 scan flip-flops on ``tb_clk``, two Gray to binary conversions, a 48-bit subtractor and adder and a binary to Gray conversion, all ahead of the capture register, where ``tb_time`` arrives 1.3 ns into a 3.2 ns period.
 
 Each domain has an active-low reset. Its reset synchronizer has two stages with an asynchronous clear, followed by two retiming flip-flops without one. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset, and every synchronous reset and clock-gate enable is driven by the second retiming flip-flop. Assertion and release therefore both reach the logic at a clock edge with settled data, and no register or gate sees the port's asynchronous edge. The only asynchronous clear outside the synchronizers is that of the time-valid flag, which takes the second cleared stage. A domain enters reset at the third rising edge of its clock after its reset pin falls and leaves it at the fourth rising edge after the pin rises. The time base captures ``tb_time`` up to the second ``tb_clk`` edge after ``tb_rst_n`` falls. ``test_mode`` bypasses the synchronizers and the retiming flip-flops so that the resets are controlled from the port during test.
 

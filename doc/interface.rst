@@ -196,10 +196,19 @@ If the time-valid flag, as the core sees it, is low at the end of a core reset, 
 Time base
 ---------
 
-``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores every step back. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer. The crossing itself takes up to one ``tb_clk`` period (3.2 ns), which the constraints bound, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
+``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores its steps back, as defined below. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer. The crossing itself takes up to one ``tb_clk`` period (3.2 ns), which the constraints bound, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
 
-A step of the time base is the change between two values of ``tb_time`` captured in turn, also across a time-base reset. Its forward distance is the new binary value minus the old one, modulo 2 to the power 48. A step whose forward distance is 2 to the power 47 or more is a step back, and so is a first value after a time-base reset that lies below the last value captured before the reset (as unsigned 48-bit numbers), whatever the distance. A step back counts as no step: the corrected time does not move, no age grows or jumps, and the steps after it are counted from the new value, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, across the 48-bit wrap too. A restart across the wrap (from 2 to the power 48 minus 2 to 1, say) is below the last value and so a step back. While the core has no time (see Resets), the first time captured after a time-base reset is taken as it is and is no step, provided that the core reset that cleared the time ended its first cycle at least three ``tb_clk`` cycles before that capture. A core reset closer to the capture than that makes it a step from the last value captured, and the core takes the corrected time that results as its first time.
+A step of the time base is the change between two values of ``tb_time`` captured in turn, also across a time-base reset. Its forward distance is the new binary value minus the old one, modulo 2 to the power 48. A step back counts as no step: the corrected time does not move, no age grows or jumps, and the steps after it are counted from the new value, so aging goes on at once at its normal rate. Two kinds of step are steps back:
+
+* outside a time-base reset, a step of one code back (a forward distance of 2 to the power 48 minus 1), which changes one bit of ``tb_time`` and can occur at any time;
+* the first value captured after a time-base reset, when it lies below the last value captured before the reset (as unsigned 48-bit numbers), or when its forward distance is 2 to the power 47 or more.
+
+Every other step moves the corrected time by its forward distance, across the 48-bit wrap too, except a step back of several codes outside a time-base reset (a forward distance from 2 to the power 47 to 2 to the power 48 minus 2). That is a load of ``tb_time``, which belongs inside a time-base reset. The corrected time then takes the value of ``tb_time`` itself, and the core counts the change as release 1.0 did, which can age every entry. A restart across the wrap (from 2 to the power 48 minus 2 to 1, say) is below the last value and so a step back.
+
+While the core has no time (see Resets), the first time captured after a time-base reset is taken as it is and is no step, provided that the core reset that cleared the time ended its first cycle at least three ``tb_clk`` cycles before that capture. A core reset closer to the capture than that makes it a step from the last value captured, and the core takes the corrected time that results as its first time.
+
+After a step back the corrected time runs ahead of ``tb_time`` by a fixed offset until a load of several codes outside a reset, or a first time after a reset that the core takes as it is, brings the two together again. Meanwhile the core's units start where the corrected time crosses a multiple of 2 to the power ``time_shift``, and a change of ``time_shift`` moves the core time by the difference of the two slices of the corrected time.
 
 An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a forward jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. An ``AGING_WRITE`` that changes ``time_shift`` changes the core time for the descriptor directly behind the packet, and the change counts as such a step. A step back of the time base in the same slot does not change this, since the corrected time does not move. While the time-valid flag is low, the core time holds across such a change, and the new ``time_shift`` takes effect with the first time that reaches the core after it.
 
-A step back outside a time-base reset, of any number of codes up to 2 to the power 47, leaves the corrected time unchanged, so the core never sees it. A forward load of ``tb_time`` by more than one code step should be made while the time base is in reset. Outside a reset the core can see a mix of old and new bits of the corrected time for a cycle, each such value is a step, and entries can age early. Release 1.0 took the slice of ``tb_time`` itself, so a step back that moved the slice back by one unit counted as 65,535 units forward and aged every entry.
+A step of one code back outside a time-base reset leaves the corrected time unchanged, so the core never sees it. A load of ``tb_time`` by more than one code, forward or back, should be made while the time base is in reset. Outside a reset the core can see a mix of old and new bits of the corrected time for a cycle, each such value is a step, and entries can age early, as in release 1.0. Release 1.0 took the slice of ``tb_time`` itself, so a step back that moved the slice back by one unit counted as 65,535 units forward and aged every entry.

@@ -198,24 +198,30 @@ Steps back of the time base
 
 A chip's time base steps back when it is corrected against the network's time, and a time-base reset can restart it at a lower value. Release 1.0 counted a step back of one unit as 65,535 units forward, which aged every entry. From release 1.1 a step back counts as no step.
 
-The capture register holds a corrected time instead of ``tb_time`` itself. Beside it a 48-bit register ``previous`` holds the binary value of the last ``tb_time`` captured, and the core's time-known flip-flop crosses into ``tb_clk`` through its own two-flop synchronizer (``known_sync``). In each ``tb_clk`` cycle that captures, with ``T`` the binary value of ``tb_time``, ``E`` the binary value that the capture register holds and ``F`` = (``T`` - ``previous``) modulo 2 to the power 48:
+The capture register holds a corrected time instead of ``tb_time`` itself. Beside it two 48-bit registers hold the binary value of the last ``tb_time`` captured (``previous``) and the corrected time minus that value (``offset``), and the core's time-known flip-flop crosses into ``tb_clk`` through its own two-flop synchronizer (``known_sync``). In each ``tb_clk`` cycle that captures, with ``T`` the binary value of ``tb_time``, ``E`` the binary value that the capture register holds and ``F`` = (``T`` - ``previous``) modulo 2 to the power 48:
 
-==========================================================  ============================  ==============
-Capture                                                     Capture register              ``previous``
-==========================================================  ============================  ==============
-first after a time-base reset, ``known_sync`` low           Gray code of ``T``            ``T``
-first after a time-base reset, ``T`` below ``previous``     holds                         ``T``
-``F`` of 2 to the power 47 or more (step back)              holds                         ``T``
-any other (step forward by ``F``)                           Gray code of ``E`` + ``F``    ``T``
-==========================================================  ============================  ==============
+===============================================================  =======================  ==================  ==============
+Capture                                                          Capture register         ``offset``          ``previous``
+===============================================================  =======================  ==================  ==============
+first after a time-base reset, ``known_sync`` low                Gray code of ``T``       0                   ``T``
+first after a time-base reset, ``T`` below ``previous``          holds                    ``E`` - ``T``       ``T``
+first after a time-base reset, ``F`` of 2 to the power 47 or more  holds                  ``E`` - ``T``       ``T``
+later, ``F`` of 2 to the power 48 minus 1 (one code back)        holds                    ``E`` - ``T``       ``T``
+later, any other ``F`` of 2 to the power 47 or more              Gray code of ``T``       0                   ``T``
+any other (step forward by ``F``)                                Gray code of ``T`` + ``offset``  holds    ``T``
+===============================================================  =======================  ==================  ==============
 
-The rows are tried in order. While the time base is in reset both registers hold, as the capture register did in release 1.0. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it are counted from the new value of ``tb_time``, so aging goes on at once at its normal rate. Every other step moves the corrected time by its forward distance, modulo 2 to the power 48, so the corrected time crosses the 48-bit wrap as ``tb_time`` does. The first time after a time-base reset is a step back when it lies below the ``previous`` held through the reset, whatever the distance, so a time base that restarts at 0 after running past 2 to the power 47 codes (5.2 days) ages nothing. ``T`` below ``previous`` is the borrow of the subtraction that gives ``F``. A restart across the wrap (from 2 to the power 48 minus 2 to 1, say) is then a step back and loses three codes, which ages nothing either.
+The rows are tried in order. While the time base is in reset all three registers hold, as the capture register did in release 1.0. The corrected time is ``T`` plus ``offset`` after every capture, so a step forward moves it by ``F``, modulo 2 to the power 48, across the 48-bit wrap as ``tb_time`` does. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it are counted from the new value of ``tb_time``, so aging goes on at once at its normal rate. ``tb_time`` arrives 1.3 ns into a 3.2 ns period, so its path meets one sum of log depth (``T`` + ``offset``), and ``offset`` changes only on a step back, from registers.
 
-The first capture after a time-base reset loads ``tb_time`` as it is when the core has no time. This gives the capture register a defined value after power-up, where ``previous`` is unknown, provided that the core reset has cleared the time-known flip-flop and ``known_sync`` has followed before that capture (see the interface's power-up order). A core reset that clears the time-known flip-flop less than three ``tb_clk`` cycles before the first capture can find ``known_sync`` still high, and the capture is then a step from ``previous``. The core takes its first time as it is in either case. The crossing of ``known_sync`` is bounded by a maximum delay of one ``clk`` period, so that a core that has just taken a time is seen at the next restart.
+A time base steps back in two ways. A correction moves it back by one code, which changes one bit of the Gray code and reaches the core cleanly. A time-base reset can restart it anywhere, and the time-valid flag is low while the new value settles. Both count as no step. The first time after a time-base reset is a step back when it lies below the ``previous`` held through the reset, whatever the distance, so a time base that restarts at 0 after running past 2 to the power 47 codes (5.2 days) ages nothing, and a restart across the wrap (from 2 to the power 48 minus 2 to 1, say) loses three codes, which ages nothing either. ``T`` below ``previous`` is the borrow of the subtraction that gives ``F``.
+
+A step back of several codes outside a time-base reset is a load of ``tb_time``, which the interface places inside a reset because the core can see it half changed. The capture register takes it as it is, with ``offset`` 0, so the core counts it as release 1.0 did. This keeps the core time equal to the slice of ``tb_time`` after such a load, so unit boundaries and the step of a ``time_shift`` change are those of ``tb_time`` itself, as the release 1.0 testbench expects of its own loads. Between one-code steps back and the next such load or reset the corrected time runs ``offset`` ahead of ``tb_time``, and the core's unit boundaries and ``time_shift`` steps are those of the corrected time.
+
+The first capture after a time-base reset loads ``tb_time`` as it is when the core has no time. This gives the capture register a defined value after power-up, where ``previous`` and ``offset`` are unknown, provided that the core reset has cleared the time-known flip-flop and ``known_sync`` has followed before that capture (see the interface's power-up order). A core reset that clears the time-known flip-flop less than three ``tb_clk`` cycles before the first capture can find ``known_sync`` still high, and the capture is then a step from ``previous``. The core takes its first time as it is in either case. The crossing of ``known_sync`` is bounded by a maximum delay of one ``clk`` period, so that a core that has just taken a time is seen at the next restart.
 
 Everything behind the capture register is unchanged from release 1.0, so the latency from a capture to the S4 time, the ``time_shift`` take-up, the time-valid flag and the time-known flip-flop act as before. A change of ``time_shift`` in the same slot as a step back moves the core time as it would with the time standing still.
 
-Since a step back never changes the capture register, no step back can be seen half changed in the core. A forward load of several codes outside a time-base reset changes several bits of the capture register in one cycle, as in release 1.0. The new logic is 50 scan flip-flops on ``tb_clk``, two Gray to binary conversions, a 48-bit subtractor and adder and a binary to Gray conversion, all ahead of the capture register, where ``tb_time`` arrives 1.3 ns into a 3.2 ns period.
+The new logic is 98 scan flip-flops on ``tb_clk`` (``previous``, ``offset``, ``known_sync``), two Gray to binary conversions, three 48-bit sums of log depth and a binary to Gray conversion, all ahead of the capture register. The core, the crossing and every ``clk`` flip-flop are those of release 1.0.
 
 Each domain has an active-low reset. Its reset synchronizer has two stages with an asynchronous clear, followed by two retiming flip-flops without one. ASAP7 scan flip-flops have no asynchronous reset, so every other register takes a synchronous reset, and every synchronous reset and clock-gate enable is driven by the second retiming flip-flop. Assertion and release therefore both reach the logic at a clock edge with settled data, and no register or gate sees the port's asynchronous edge. The only asynchronous clear outside the synchronizers is that of the time-valid flag, which takes the second cleared stage. A domain enters reset at the third rising edge of its clock after its reset pin falls and leaves it at the fourth rising edge after the pin rises. The time base captures ``tb_time`` up to the second ``tb_clk`` edge after ``tb_rst_n`` falls. ``test_mode`` bypasses the synchronizers and the retiming flip-flops so that the resets are controlled from the port during test.
 

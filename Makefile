@@ -56,12 +56,21 @@ help:
 	@echo "make checks        the project's own sign-off scripts on the latest stage"
 	@echo "make signoff       the routed layout, its hand-off views, the whole sign-off run and the own scripts"
 	@echo "make record        the whole sign-off run, with its figures written to runs/signoff.csv"
+	@echo "make eco           release 1.1: the patched copy, its synthesis, the ECO stage on the 1.0 database, final views"
+	@echo "make eco-views     the text views of release 1.1 copied into views/release_1_1"
+	@echo "make eco-bench     sign-off's lock, design and testbench checks of release 1.1"
+	@echo "make eco-mutants   sign-off's mutant check of the release 1.1 testbench"
+	@echo "make eco-bench-1.0 the release 1.1 runs on the release 1.0 RTL, where the new ones must fail"
+	@echo "make eco-checks    the own sign-off scripts on the ECO layout (also eco-check-lef, eco-check-model)"
+	@echo "make signoff-1.0, make signoff-1.1  one release each; make signoff runs both"
+	@echo "make record-1.1    the whole sign-off run of release 1.1, with its figures written to runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
 
 include flow/config.mk
 include tools/flow.mk
 include flow/layout.mk
 include tools/checks.mk
+include flow/eco.mk
 
 .PHONY: synth
 synth: $(BUILD)/synth/fms.v
@@ -92,12 +101,30 @@ mutant-proofs:
 mutant-proofs-selftest:
 	$(PYTHON) tests/mutants/prove.py --selftest --build $(BUILD)/mutant_proofs/selftest
 
+# every release that the README lists, each signed off on its own layout
+.PHONY: signoff-1.0 signoff-1.1 record-1.1
+signoff:
+	$(MAKE) --no-print-directory signoff-1.0
+	$(MAKE) --no-print-directory signoff-1.1
+
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
-signoff: final handoff
+signoff-1.0: final handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks CHECK_STAGE=$(BUILD)/final CHECK_SPEF=$(BUILD)/handoff/fms_typical.spef
 	$(MAKE) --no-print-directory check-lef
 	$(MAKE) --no-print-directory check-model
+
+# release 1.1, the functional ECO on the routed database of release 1.0
+signoff-1.1: final handoff
+	$(MAKE) --no-print-directory eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-check-lef
+	$(MAKE) --no-print-directory eco-check-model
+
+record-1.1: final handoff
+	$(MAKE) --no-print-directory eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/eco
 
 record: final handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full
@@ -106,6 +133,8 @@ ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory layout-check
 	$(MAKE) --no-print-directory early

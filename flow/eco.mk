@@ -1,0 +1,112 @@
+# Release 1.1: a functional ECO on the routed database of release 1.0
+# The released sources stay as they are and rebuild release 1.0. The change is a patch that is
+# applied to a copy of the tree, whose synthesis gives the cones that the ECO stage brings into
+# the routed 1.0 database. The copy's own make then builds the final views of the ECO layout
+# into the ECO folder, with the same rules as for release 1.0.
+ECO_BUILD := $(BUILD)/eco
+ECO_ABS = $(abspath $(ECO_BUILD))
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_TREE := Makefile design.json constraints doc eco flow model rtl scripts signoff sram tb tests tools views
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_ABS) LAYOUT_BUILD=$(ECO_ABS)
+ECO_TIMING = $(foreach run,$(TIMING_RUNS),$(ECO_ABS)/final/$(run)/timing.txt)
+ECO_FINAL = $(ECO_ABS)/final/fms.gds $(ECO_ABS)/final/fms.png $(ECO_ABS)/final/fms.spef
+ECO_SIGNOFF_CONFIG := signoff/fms_eco.toml
+
+.PHONY: eco eco-src eco-synth eco-route eco-final eco-handoff eco-views eco-checks eco-check-lef eco-check-model \
+  eco-bench eco-mutants eco-bench-1.0
+
+# the patched copy, made again whenever a file of the tree or the patch changes
+$(ECO_BUILD)/src.sig: FORCE
+	@mkdir -p $(@D)
+	@find $(ECO_TREE) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO_SRC): inputs changed"; fi
+
+$(ECO_SRC)/.patched: $(ECO_BUILD)/src.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_TREE) | tar -xf - -C $(ECO_SRC)
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s -i $(abspath $(patch)) &&) true
+	touch $@
+
+eco-src: $(ECO_SRC)/.patched
+
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# the cones that the patch changes, cut where the routed netlist already has the function
+$(ECO_BUILD)/cones/changes.json: $(ECO_BUILD)/synth/fms.v $(BUILD)/final/fms.v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/final/fms.v --new $(ECO_BUILD)/synth/fms.v \
+	  $(foreach lib,$(SYNTH_LIBS),--liberty $(lib)) --hold scan_en=0 --skip-port 'scan_out.*' \
+	  --output $@ > $(@D)/cones.log 2>&1 || { tail -n 20 $(@D)/cones.log; exit 1; }
+	@grep '^eco_cones:' $(@D)/cones.log
+
+# the ECO stage on the routed database of release 1.0
+ECO_SETTINGS = $(ROUTE_SETTINGS) SCAN_CHAIN_LIMIT
+
+$(ECO_BUILD)/stage/inputs.sig: $(ECO_BUILD)/cones/changes.json $(BUILD)/final/fms.odb $(BUILD)/stitch/chains.txt \
+  flow/eco.tcl layout-force
+	$(call layout_signature,$(ECO_BUILD)/cones/changes.json $(BUILD)/final/fms.odb $(BUILD)/stitch/chains.txt \
+	  $(ECO_SRC)/constraints/fms_flow.sdc flow/eco.tcl $(BACKEND_COMMON),$(ECO_SETTINGS))
+
+$(ECO_BUILD)/stage/fms.odb: $(ECO_BUILD)/stage/inputs.sig
+	$(call layout_run,flow/eco.tcl,$(@D),$(BUILD)/final/fms.odb,ECO_CHANGES=$(abspath $(ECO_BUILD)/cones/changes.tcl) \
+	  ECO_CHAINS=$(abspath $(BUILD)/stitch/chains.txt) LAYOUT_SDC=$(abspath $(ECO_SRC)/constraints/fms_flow.sdc))
+	@grep -E '^eco:' $(@D)/stage.log | grep -v 'clocked by' || true
+	@mkdir -p $(ECO_BUILD)/stitch
+	cp $(@D)/chains.txt $(ECO_BUILD)/stitch/chains.txt
+
+eco-route: eco-synth
+	$(MAKE) --no-print-directory $(ECO_BUILD)/stage/fms.odb
+
+# final views, timing and hand-off of the ECO layout, by the copy's own rules
+eco-final: eco-route
+	$(ECO_MAKE) ROUTED_DB=$(ECO_ABS)/stage/fms.odb $(ECO_FINAL)
+	@$(ECO_MAKE) -s -O -j $(words $(TIMING_RUNS)) ROUTED_DB=$(ECO_ABS)/stage/fms.odb $(ECO_TIMING)
+
+eco-handoff: eco-final
+	$(ECO_MAKE) ROUTED_DB=$(ECO_ABS)/stage/fms.odb handoff
+
+eco: eco-handoff
+
+# the text views of release 1.1
+eco-views: eco-handoff
+	mkdir -p views/release_1_1
+	$(foreach view,$(COMMITTED_VIEWS),cp $(ECO_BUILD)/handoff/$(view) views/release_1_1/$(view);)
+
+# the project's own sign-off scripts and both view checks on the ECO layout
+eco-checks: eco-handoff
+	$(ECO_MAKE) checks CHECK_STAGE=$(ECO_ABS)/final CHECK_SPEF=$(ECO_ABS)/handoff/fms_typical.spef
+
+eco-check-lef: eco-handoff
+	$(ECO_MAKE) check-lef
+
+eco-check-model: eco-handoff
+	$(ECO_MAKE) check-model
+
+# the ECO's testbench and mutants need only the patched copy
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-bench
+
+eco-mutants: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-mutants
+
+# sign-off reads the copy through a design file whose paths start at the project's root
+$(ECO_SRC)/design.root.json: $(ECO_SRC)/.patched scripts/root_design.py
+	$(PYTHON) scripts/root_design.py --design $(ECO_SRC)/design.json --tree $(ECO_SRC) --output $@
+
+eco-src: $(ECO_SRC)/design.root.json
+
+# the ECO's new runs on the RTL and constraints of release 1.0, where each must fail
+ECO_OLD := $(BUILD)/eco-old-rtl
+eco-bench-1.0: eco-src
+	rm -rf $(ECO_OLD)
+	mkdir -p $(ECO_OLD)
+	tar -cf - -C $(ECO_SRC) . | tar -xf - -C $(ECO_OLD)
+	rm -rf $(ECO_OLD)/rtl $(ECO_OLD)/constraints
+	cp -r rtl constraints $(ECO_OLD)/
+	$(PYTHON) scripts/root_design.py --design $(ECO_OLD)/design.json --tree $(ECO_OLD) --output $(ECO_OLD)/design.root.json
+	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench -D tree=$(ECO_OLD) -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/ci/eco-bench-1.0 > $(BUILD)/ci/eco-bench-1.0.log 2>&1
+	@grep -h "BENCH ERROR" $(BUILD)/ci/eco-bench-1.0/bench/*.log 2>/dev/null | head -n 40 || true

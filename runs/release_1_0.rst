@@ -1,8 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 was judged at commit 60e6986, on the layout of run 5. Two runs were made there side by side on 8 threads each:
-the release run of the sign-off command in the working checkout, and ``make signoff`` on a fresh clone with an empty home folder, which rebuilt synthesis, every layout stage, the hand-off views, the whole sign-off run and the own scripts in 23 minutes. Both gave SIGNOFF PASS with the record check passing, so the clone rebuilt the recorded figures. The lock check finds no locked copy of the limits beside a fresh clone, so it is not applicable there, and it passes in the working checkout.
+Release 1.0 was judged at commit 60e6986, on the layout of run 5, and its records end at commit c7c3eee, which changed no RTL, constraint or layout script. The release run of the sign-off command was made at 60e6986 in the working checkout, and ``make signoff`` on a fresh clone of c7c3eee beside the locked limits. Both gave SIGNOFF PASS with the lock and record checks passing, so the clone rebuilt the recorded figures.
 
 Release run
 -----------
@@ -67,57 +66,59 @@ idle_power_gates_open           idle_power: FAIL idle
 Clean checkout
 --------------
 
-``make signoff`` on a fresh clone of 60e6986. The lines below are the verdicts and the own scripts' summaries from its log.
+``make signoff`` on a fresh clone of c7c3eee, the last commit of the release 1.0 records, placed beside the project's locked limits as a new user has it, with an empty home folder and 8 threads. It rebuilt synthesis, every layout stage, the hand-off views, the whole sign-off run and the own scripts in 18 minutes. The lock check compared both locked files, the record check read the committed figures, and every own script passed. The lines below are the verdicts and the own scripts' summaries from its log.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      7 of 7 items passed, 2 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 52 s
-   PASS  design       14 of 14 items passed, 56 s
-   PASS  structure    6 of 6 items passed, 61 s
-   PASS  placement    4 of 4 items passed, 160 s
-   PASS  parasitics   3 of 3 items passed, 172 s
-   PASS  electrical   13 of 13 items passed, 174 s
-   PASS  slack        48 of 48 items passed, 176 s
-   PASS  corners      11 of 11 items passed, 176 s
-   PASS  equiv        6 of 6 items passed, 182 s
-   PASS  grid         7 of 7 items passed, 198 s
-   PASS  lvs          7 of 7 items passed, 208 s
-   PASS  crossings    7 of 7 items passed, 216 s
-   PASS  macros       7 of 7 items passed, 288 s
-   PASS  routing      6 of 6 items passed, 404 s
-   PASS  bench        16 of 16 items passed, 429 s
-   PASS  rtl          7 of 7 items passed, 478 s
-   PASS  coverage     3 of 3 items passed, 504 s
-   PASS  power        4 of 4 items passed, 558 s
-   PASS  gatesim      24 of 24 items passed, 593 s
-   PASS  exceptions   3 of 3 items passed, 598 s
-   PASS  clocks       16 of 16 items passed, 598 s
-   PASS  constrained  19 of 19 items passed, 598 s
-   PASS  sdc          21 of 21 items passed, 599 s
-   PASS  drc          3 of 3 items passed, 642 s
-   PASS  ir           2 of 2 items passed, 652 s
-   PASS  mutants      2 of 2 items passed, 727 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  equiv        6 of 6 items passed, 87 s
+   PASS  parasitics   3 of 3 items passed, 124 s
+   PASS  crossings    7 of 7 items passed, 124 s
+   PASS  electrical   13 of 13 items passed, 125 s
+   PASS  slack        48 of 48 items passed, 127 s
+   PASS  corners      11 of 11 items passed, 134 s
+   PASS  lvs          7 of 7 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  routing      6 of 6 items passed, 220 s
+   PASS  coverage     3 of 3 items passed, 302 s
+   PASS  macros       7 of 7 items passed, 303 s
+   PASS  bench        16 of 16 items passed, 327 s
+   PASS  exceptions   3 of 3 items passed, 380 s
+   PASS  clocks       16 of 16 items passed, 380 s
+   PASS  constrained  19 of 19 items passed, 380 s
+   PASS  sdc          21 of 21 items passed, 381 s
+   PASS  gatesim      24 of 24 items passed, 437 s
+   PASS  drc          3 of 3 items passed, 452 s
+   PASS  rtl          7 of 7 items passed, 477 s
+   PASS  power        4 of 4 items passed, 519 s
+   PASS  mutants      2 of 2 items passed, 543 s
+   PASS  ir           2 of 2 items passed, 572 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       9 of 9 items passed, 145 s
+   PASS  faults       9 of 9 items passed, 117 s
    PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS fms: 30 passed; not applicable: lock, frozen, antenna, levels
-   checks: netlist build/final/fms.v, DEF build/final/fms.def, commit 60e6986
-   check-scan         pass     6 s  scan_shift: PASS 12 of 12 chains shift their pattern through 461 cycles
+   SIGNOFF PASS fms: 31 passed; not applicable: frozen, antenna, levels
+   checks: netlist build/final/fms.v, DEF build/final/fms.def, commit c7c3eee
+   check-scan         pass     5 s  scan_shift: PASS 12 of 12 chains shift their pattern through 461 cycles
    check-xprop        pass     2 s  xprop: PASS BENCH PASS and no unknown output after reset
    check-slvt         pass     3 s  slvt_share: PASS SLVT 2.34% of 39547 standard cells, limit 25%
-   check-idle-power   pass   166 s  idle_power: PASS idle 9.61% of full load, limit 15%
-   check-trunk        pass     7 s  trunk_layers: PASS 0 of 21 trunk nets without wires, 0 with shapes off M6-M7 outside pin access
-   check-tracks       pass    18 s  reserved_tracks: PASS 0 shapes on reserved tracks
+   check-idle-power   pass   130 s  idle_power: PASS idle 9.61% of full load, limit 15%
+   check-trunk        pass     5 s  trunk_layers: PASS 0 of 21 trunk nets without wires, 0 with shapes off M6-M7 outside pin access
+   check-tracks       pass    15 s  reserved_tracks: PASS 0 shapes on reserved tracks
    checks: 6 passed, 0 failed
-   make --no-print-directory check-lef
    check_lef: PASS no faults
-   make --no-print-directory check-model
+   check_model: LISTED slow rst_n setup slack 688.9 ps flat, 926.9 ps in the model, 238.0 ps apart
+   check_model: LISTED slow tb_rst_n setup slack 3016.5 ps flat, 3099.6 ps in the model, 83.1 ps apart
    check_model: PASS slow, typical, fast, every port slack within 2 ps of the flat run (largest 1.2 ps), but the listed rst_n tb_rst_n
+
+The model check reads ``rst_n`` 238.0 ps looser in the SS model than in the flat block, and ``tb_rst_n`` 83.1 ps, both listed. An earlier fresh clone of 60e6986 gave the same verdicts without a locked copy of the limits beside it, so its lock check was not applicable and it is not quoted here.
 
 Unchecked
 ---------

@@ -40,7 +40,7 @@ The RTL was frozen at commit 027de18, with the outline (die 195.48 x 97.74 um, c
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It was judged at commit 60e6986, and the commits after it change only the records and documents. Its figures are those of run 5 in the table above: the layout was built from the RTL of 5595e11 and the flow of the correlation work (commit d3d450b), and the commits up to 60e6986 changed no RTL, constraint or layout script, so the layout is the same. At 60e6986 the release run (`signoff run signoff/fms.toml --release`) gave SIGNOFF PASS with the record check and every planted fault of the own checks, and `make signoff` from a fresh clone with an empty home gave SIGNOFF PASS and passed every own script ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.0 is commit 60e6986, where it was judged, and the commits after it up to c7c3eee change only records and documents. Its figures are those of run 5 in the table above: the layout was built from the RTL of 5595e11 and the flow of the correlation work (commit d3d450b), and the commits up to c7c3eee changed no RTL, constraint or layout script, so the layout is the same. At 60e6986 the release run (`signoff run signoff/fms.toml --release`) gave SIGNOFF PASS with the record check and every planted fault of the own checks. `make signoff` on a fresh clone of c7c3eee beside the locked limits, with an empty home, gave SIGNOFF PASS with 31 checks passed, the lock compared (2 of 2), the record matched (21 of 21) and 9 of 9 planted faults caught, and passed every own script, in 18 minutes ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 Closed in this release: the function of the specification with its three design reviews (DR-1 to DR-19), the block's layout at every sign-off target, the flow's routed timing in agreement with sign-off, and the hand-off views with their checks and the integration notes.
 
@@ -48,7 +48,7 @@ Open, and written down where they are measured:
 
 - Figures that rest on the macros' typical-only Liberty view and on 2 mW per macro are estimates: macro timing at SS and FF, power, IR drop and the timing models' clock-tree range. The IR figure also depends on the bump plan that [doc/integration.rst](doc/integration.rst) assumes, and is static only. Idle power leaves out glitch power.
 - DRC is sampled, 40 of 200 windows per draw, five draws on this layout, with no full-die run.
-- The timing models read the reset ports `rst_n` and `tb_rst_n` looser than the block (up to 251 ps at SS); the chip must hold those pins to the SDC's budget. The models carry no derate on their clock-to-output arcs and cover functional mode only. The abstract obstructs no cut layer.
+- The timing models read the reset ports `rst_n` and `tb_rst_n` looser than the block (238.0 ps for `rst_n` and 83.1 ps for `tb_rst_n` at SS in the clean-checkout run of c7c3eee); the chip must hold those pins to the SDC's budget. The models carry no derate on their clock-to-output arcs and cover functional mode only. The abstract obstructs no cut layer.
 - Capture in test mode is not timed, and there are no test patterns. The scan chains are shifted by the own check only.
 - A `tb_time` load of several codes outside a time-base reset can age entries early, and a backward step ages every entry. The interface forbids both, and the RTL does not guard against them. The time-valid flag's asynchronous clear is a crossing listed as "other" and is not verified by the crossing check.
 - Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. Each is read as invisible at the ports. `make mutant-proofs` proved all three equivalent by k-induction on the RTL before the third review, but on the release RTL it stops at elaboration, so none has a proof there ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).

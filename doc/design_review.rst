@@ -137,3 +137,53 @@ A reading of the row ages and the retimed resets against the requirements, the s
      - failed (minor)
      - Fixed in the specification, which now lists every flip-flop on an ungated clock by group and count, from the synthesized netlist.
      - count of the flip-flops on the ungated clocks in the synthesized netlist
+
+Review of release 1.1
+---------------------
+
+Release 1.1 makes a step back of the time base count as no step. Before the RTL change was written, the change to the specification and the interface was read against the requirements, with cases worked through it at every ``time_shift``, across the 48-bit wrap, beside ``time_shift`` writes, during and after each reset and in full traffic. The change was read twice. The first reading took a form that kept a corrected copy of the synchronized time in the ``clk`` domain, one cycle later than release 1.0. That form was dropped before its RTL was written, because its 145 new ``clk`` flip-flops do not fit the scan chains of the frozen layout, which have room for 39. The second reading took the final form, which corrects the time in the ``tb_clk`` domain ahead of the capture register. Faults that both readings found are listed once, and the faults that applied only to the first form (a ``time not known`` row that ran one cycle into tracked time, and the sign of its offset) went with it. The last row was found after the reviews, by the release 1.0 ``aging`` run on the first RTL of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The time base runs for six days (0x9356_9074_2000 codes, past 2 to the power 47) and restarts at 0 after a time-base reset. The forward distance from the held time is 2 to the power 47 minus 0x1356_9074_2000, below 2 to the power 47, so the restart counts as a step forward, the core time steps from 1,858 to 0 (63,678 units) and every entry is aged. A restart 2 to the power 47 or more above the held time is a step back by distance and a step forward by value.
+     - serious
+     - Fixed. The first time after a time-base reset is a step back when it lies below the last value captured, as unsigned numbers (the borrow of the subtraction), or when its forward distance is 2 to the power 47 or more. A restart across the wrap then loses a few codes, which ages nothing.
+     - ``step_far`` (restarts 2 to the power 47 below, 2 to the power 47 and 65,536 above, and below across the wrap), ``step_reset`` (two restarts across the wrap)
+   * - DR-21
+     - The capture register and ``previous`` start unknown. If ``tb_rst_n`` rises and the time base captures before a core reset has cleared the time-known flip-flop and its synchronizer has followed, the first capture is a step from an unknown ``previous``, the corrected time stays unknown for good in a four-state simulation, and every age compare is unknown.
+     - moderate
+     - Fixed in the interface: after power-up both reset pins are low together, with both clocks running, for at least 10 ns before ``tb_rst_n`` first rises. The first capture then loads ``tb_time``. In silicon the other order gives an arbitrary but self-consistent first time.
+     - four-state run on the ECO netlist (``make eco-checks``, both resets low together from power-up)
+   * - DR-22
+     - A core reset that clears the time-known flip-flop less than three ``tb_clk`` cycles before the first capture after a time-base reset finds the synchronized flag still high, so the capture is a step from ``previous`` and not a load. The first time then differs from ``tb_time``, and a later ``time_shift`` change steps by the corrected time's slices (an entry aged at 33,016 units where ``tb_time`` gives 4,351).
+     - minor
+     - Fixed in the specification and interface, which state the window of three ``tb_clk`` cycles. No change to the design, because the core takes any first time as it is.
+     - the model marks a capture in that window as uncertain; no run places a core reset there
+   * - DR-23
+     - The interface compared a restart with the time held by the core and said that the core time steps to the new value. After an earlier step back the corrected time differs from ``tb_time``, so a restart 400 codes above the last captured value but below the held core time was read as a step back by the text and moves the time by 400 in the design, and an entry 32,500 units old ages in one reading and not in the other. The interface also said that release 1.0 aged every entry on any step back, which holds only for a step that moves the slice.
+     - minor
+     - Fixed in the interface: a restart is compared with the last value captured before the reset, the corrected time moves by the forward distance, and the release 1.0 sentence names the step of one unit that moves the slice.
+     - ``step_reset`` (a restart 300 codes above the last captured value, which lies below the corrected time)
+   * - DR-24
+     - The table of flip-flops on ungated clocks and the starting utilization still gave the release 1.0 figures, without the new ``tb_clk`` registers, which load at every capture.
+     - minor
+     - Fixed in the specification, with the counts of the ECO's synthesized netlist. The idle-power figure is measured, so it includes them.
+     - count of the synthesized netlist of release 1.1, ``make eco-checks`` (idle power)
+   * - DR-25
+     - The crossing of the time and of the time-valid flag is bounded by one ``tb_clk`` period (3.2 ns), and the S4 time is the third ``clk`` register after it, so a capture can reach the S4 time 6.2 ns after it, against the 5 cycles that the interface gave. This predates release 1.1.
+     - minor
+     - Fixed in the interface, which now counts its figures from the synchronizer's input and says that the crossing, up to one ``tb_clk`` period, comes on top. The constraint was not tightened, because the frozen layout is timed against it.
+     - none (a figure of the document)
+   * - DR-26
+     - The release 1.0 ``aging`` run loads ``tb_time`` by many codes outside a time-base reset, five times with a forward distance of 2 to the power 47 or more. Taking each as a step back left the corrected time ahead of ``tb_time`` by an offset whose low bits move the unit boundaries, and three of the run's checks read an age of 100 where they expect 101 (``BENCH ERROR cycle 2189: age 101 at shift 5``), at shift 5, at shift 32 and in the wrapped age window. A core that kept the offset in units of the slice would keep ``tb_time``'s boundaries, but it needs a subtractor on the S4 time paths, which have 18 to 29 ps of setup slack in the frozen layout.
+     - moderate
+     - Fixed in the specification and interface: outside a time-base reset only a step of one code back counts as no step, and a step back of several codes is a load of ``tb_time``, which the interface places inside a reset and which the corrected time takes as it is, as release 1.0 did. Steps back of many codes are made through a time-base reset.
+     - ``aging`` unchanged, ``step_back`` (a load two codes back outside a reset ages every entry, as in release 1.0), ``step_shift`` (such a load drops the offset of earlier steps of one code back)

@@ -230,7 +230,7 @@ Clock gating
 
 Clock gates are placed near the clock root. Each stage group has a root-level gate that is enabled only while its stage holds an operation. Configuration registers and counters have gates enabled by their writes. Every gate is also enabled while its domain's retimed reset is asserted, so the synchronous resets act, and the update and write group is enabled while a sweep or a scrub operation runs. The S0 gates take ``desc_valid`` in its own cycle as their enable, so they sit beside the input registers at the west edge, where the trunk reaches them on M6 and M7. Every gate takes ``scan_en`` on its test enable.
 
-The row ages have a gate of their own, enabled by a visit, a step that passes a multiple of 16,384 and a sweep. In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the flip-flops on the ungated clocks toggle. The S4 time and its windows are among them because the row ages must see every step, and the write enables because they must drop in the cycle after a write. There are 184 such flip-flops on ``clk`` and 54 on ``tb_clk``:
+The row ages have a gate of their own, enabled by a visit, a step that passes a multiple of 16,384 and a sweep. In idle (no descriptors, time base running) only the clock root, the trunk to the gates and the flip-flops on the ungated clocks toggle. The S4 time and its windows are among them because the row ages must see every step, and the write enables because they must drop in the cycle after a write. There are 184 such flip-flops on ``clk`` and, from release 1.1, 152 on ``tb_clk``:
 
 ==========================================================  ========  ==========
 Group                                                       Clock     Flip-flops
@@ -244,6 +244,7 @@ scrub interval counter, scrub pending flag, visit flag      clk       8
 macro write enables                                         clk       14
 time capture register, capture and time-valid flags         tb_clk    50
 time-base reset synchronizer and retiming                   tb_clk    4
+previous time, offset and time-known synchronizer (1.1)     tb_clk    98
 ==========================================================  ========  ==========
 
 The count is that of the synthesized netlist.
@@ -263,7 +264,7 @@ The design has full scan. Flip-flops are replaced by scan flip-flops after the f
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized at RTL freeze for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed since RTL freeze. The row ages and the retiming flip-flops of the resets, added after it, raised the starting utilization to 48.8% within the same outline, and the time-known flip-flop and the slice with the next ``time_shift`` of the third design review to 49.0% (RTL of commit 5595e11). The flow holds it to at most 50%.
+The outline is a 2:1 rectangle, long side east-west, sized at RTL freeze for 46% starting utilization: cell and macro area over core area, counted on the synthesized netlist with every flip-flop at the size of its scan replacement, before placement. The lower utilization than usual leaves room for the wire-bound hash and for the padding of the manufacturability rules. The outline is fixed since RTL freeze. The row ages and the retiming flip-flops of the resets, added after it, raised the starting utilization to 48.8% within the same outline, and the time-known flip-flop and the slice with the next ``time_shift`` of the third design review to 49.0% (RTL of commit 5595e11). The flow holds it to at most 50%. Release 1.1 is an ECO on the routed layout and is not placed from its netlist, which alone would start at 50.14% (8,752.5 um2 synthesized, 98 more flip-flops at the size of their scan replacement).
 
 ===================================  ==================
 Quantity                             Value

@@ -101,12 +101,21 @@ eco-src: $(ECO_SRC)/design.root.json
 # the ECO's new runs on the RTL and constraints of release 1.0, where each must fail
 ECO_OLD := $(BUILD)/eco-old-rtl
 eco-bench-1.0: eco-src
-	rm -rf $(ECO_OLD)
-	mkdir -p $(ECO_OLD)
+	rm -rf $(ECO_OLD) $(BUILD)/ci/eco-bench-1.0
+	mkdir -p $(ECO_OLD) $(BUILD)/ci
 	tar -cf - -C $(ECO_SRC) . | tar -xf - -C $(ECO_OLD)
 	rm -rf $(ECO_OLD)/rtl $(ECO_OLD)/constraints
 	cp -r rtl constraints $(ECO_OLD)/
-	$(PYTHON) scripts/root_design.py --design $(ECO_OLD)/design.json --tree $(ECO_OLD) --output $(ECO_OLD)/design.root.json
-	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench -D tree=$(ECO_OLD) -j $(SIGNOFF_THREADS) \
-	  --out $(BUILD)/ci/eco-bench-1.0 > $(BUILD)/ci/eco-bench-1.0.log 2>&1
-	@grep -h "BENCH ERROR" $(BUILD)/ci/eco-bench-1.0/bench/*.log 2>/dev/null | head -n 40 || true
+	$(PYTHON) scripts/root_design.py --design $(ECO_OLD)/design.json --tree $(ECO_OLD) \
+	  --extra-runs $(ECO_SIGNOFF_CONFIG) --output $(ECO_OLD)/design.root.json
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench -D tree=$(ECO_OLD) -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/ci/eco-bench-1.0 > $(BUILD)/ci/eco-bench-1.0.log 2>&1 || true
+	@failed=0; passed=0; \
+	for log in $(BUILD)/ci/eco-bench-1.0/bench/run.*.log; do \
+	  test -s "$$log" || continue; \
+	  run=$$(basename $$log .log); \
+	  if grep -q "^BENCH PASS" $$log; then echo "$$run: passes on the release 1.0 RTL"; passed=$$((passed + 1)); \
+	  else echo "$$run: $$(grep -m1 'BENCH ERROR' $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco-bench-1.0: $$failed runs fail on the release 1.0 RTL, $$passed pass"; \
+	test $$failed -gt 0 -a $$passed -eq 0

@@ -18,3 +18,22 @@ fms,setup_slack_ns,0.03293
 fms,synth_cells,33823
 fms,timed_endpoints,21797
 fms,wire_length_um,246006
+fms_eco,bench_descriptors_per_cycle,1
+fms_eco,bench_full_end_ns,20172
+fms_eco,bench_full_start_ns,170
+fms_eco,bench_idle_end_ns,23212
+fms_eco,bench_idle_start_ns,20212
+fms_eco,bench_latency_cycles,9
+fms_eco,cell_area_um2,5503.22
+fms_eco,core_area_um2,18271.1
+fms_eco,die_area_um2,19106.2
+fms_eco,excepted_endpoints,5200
+fms_eco,exceptions,12
+fms_eco,hold_slack_ns,0.014374
+fms_eco,max_delays_ns,32.4
+fms_eco,period_ns,1
+fms_eco,power_mw,118.246
+fms_eco,setup_slack_ns,0.035458
+fms_eco,synth_cells,35702
+fms_eco,timed_endpoints,22189
+fms_eco,wire_length_um,256395

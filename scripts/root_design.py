@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import tomllib
 
 
 def main():
@@ -11,6 +12,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--tree", required=True, help="the copy, relative to the project's root")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--extra-runs", help="a sign-off configuration whose extra bench runs replace the design's runs")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -25,6 +27,12 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench.get(key, [])]
+    if args.extra_runs:
+        with open(args.extra_runs, "rb") as handle:
+            config = tomllib.load(handle)
+        bench["plusargs"] = [run for extra in config.get("extra_bench", []) for run in extra["plusargs"]]
+        if not bench["plusargs"]:
+            raise SystemExit(f"root_design: {args.extra_runs} lists no extra bench run")
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = moved(design[key])

@@ -478,3 +478,26 @@ Some figures rest on models that are not exact, and the chip should carry the ma
 Two properties were not checked at all. The DRC deck ran on a draw of 40 of the die's 200 windows in
 each run, and five draws were clean, but windows that no draw took were never checked. The block's
 shapes were checked for overlap with the wire on each reserved track, but not for spacing to it.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only how the block counts a step back of the time base, and it is an ECO on the
+routed layout of release 1.0. Its views are in ``views/release_1_1``. The abstract is the same file as
+that of release 1.0, so the footprint, pins, supply straps, keep-outs and reserved tracks are those
+above. The timing models carry the new logic ahead of the time capture register, and the chain table
+gives chain 11 (``tb_clk``) 149 flip-flops in place of 51. The figures of this section come from the
+whole sign-off run of the ECO layout and the view checks on it (commit 405bd13 and after).
+
+The chip's time base may step back by one code at any time, which the block drops, and may restart
+lower after ``tb_rst_n``, which the block also drops. A step back of several codes outside a
+time-base reset is a load of ``tb_time`` and is counted as release 1.0 counted it, so a time base that
+jumps back must do it through ``tb_rst_n``. After power-up both reset pins must be low together, with
+both clocks running, for at least 10 ns before ``tb_rst_n`` first rises. The block's first capture of
+``tb_time`` then loads it as it is, and a four-state simulation of the chip sees a known time.
+
+Inside the block the core's time-known flag crosses into ``tb_clk`` through its own synchronizer,
+bounded by a maximum delay of one ``clk`` period in the block's constraints. No port, budget or clock
+of the block changed. With the ``tb_time`` budget of 1.3 ns the new logic has 126 ps of setup slack at
+SS in functional mode (``tb_time[46]`` to ``u_timebase.offset[41]``), and 5.23 ns in shift mode with
+that mode's budget of 3 ns, which makes it the worst path of shift mode.

@@ -61,8 +61,20 @@ eco-route: eco-synth
 	$(MAKE) --no-print-directory $(ECO_BUILD)/stage/fms.odb
 
 # final views, timing and hand-off of the ECO layout, by the copy's own rules
+# the cells that the ECO added, alone beside the macros
+$(ECO_BUILD)/final/fms_added.png: $(ECO_BUILD)/final/fms.def $(BUILD)/final/fms.def scripts/eco_picture.tcl
+	{ sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(BUILD)/final/fms.def | grep -oE '^ +- [^ ]+ ' | sort -u \
+	    > $(ECO_BUILD)/final/start_cells.txt; \
+	  sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $< | grep -oE '^ +- [^ ]+ ' | sort -u \
+	    | comm -13 $(ECO_BUILD)/final/start_cells.txt - \
+	    | sed 's/^ *- //; s/ $$//' | grep -v '^ECO_FILLER_' > $(ECO_BUILD)/final/added_cells.txt; }
+	PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(ECO_BUILD)/final/added_cells.txt) PICTURE_IMAGE=$(abspath $@) \
+	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/eco_picture.tcl \
+	  > $(ECO_BUILD)/final/added_picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/final/added_picture.log; exit 1; }
+
 eco-final: eco-route
 	$(ECO_MAKE) ROUTED_DB=$(ECO_ABS)/stage/fms.odb $(ECO_FINAL)
+	$(MAKE) --no-print-directory $(ECO_BUILD)/final/fms_added.png
 	@$(ECO_MAKE) -s -O -j $(words $(TIMING_RUNS)) ROUTED_DB=$(ECO_ABS)/stage/fms.odb $(ECO_TIMING)
 
 eco-handoff: eco-final

@@ -18,6 +18,8 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 4      sign-off    +109.4     0      +45.3     +14.9     31 edges, free  0             5,323
 5      grt         +19.7      0      +49.0     +16.5     33 edges, free  n/a           n/a
 5      sign-off    +32.9      0      +43.9     +13.0     33 edges, free  0             5,276
+6      eco stage   +12.1      0      +47.8     +20.0     9 edges, free   0             n/a
+6      sign-off    +35.5      0      +43.9     +14.4     9 edges, free   0             5,503
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
@@ -28,3 +30,5 @@ flow timed as sign-off times it). From run 5 on, the grt row is the global-route
 the sign-off modes, and the flow's routed figures equal the sign-off row. Run 5's worst paths are in
 ``worst_paths.rst``, the hand-off views in ``handoff_views.rst`` and the release bars in
 ``release_bars.rst``.
+
+Run 6 is release 1.1, the functional ECO on the routed database of run 5: its stage row is the ECO stage's own estimate after the repair of the new paths, on the global routes of the touched nets, and its overflow is that of the incremental global route. Its record is ``eco_release_1_1.rst``.

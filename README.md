@@ -8,7 +8,7 @@ The picture shows the routed block, 195.48 x 97.74 um: the hash in the west, the
 
 ## Targets
 
-The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
+The table gives release 1.0; release 1.1 and its figures beside these are [below](#release-11). The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,10 +50,51 @@ Open, and written down where they are measured:
 - DRC is sampled, 40 of 200 windows per draw, five draws on this layout, with no full-die run.
 - The timing models read the reset ports `rst_n` and `tb_rst_n` looser than the block (238.0 ps for `rst_n` and 83.1 ps for `tb_rst_n` at SS in the clean-checkout run of c7c3eee); the chip must hold those pins to the SDC's budget. The models carry no derate on their clock-to-output arcs and cover functional mode only. The abstract obstructs no cut layer.
 - Capture in test mode is not timed, and there are no test patterns. The scan chains are shifted by the own check only.
-- A `tb_time` load of several codes outside a time-base reset can age entries early, and a backward step ages every entry. The interface forbids both, and the RTL does not guard against them. The time-valid flag's asynchronous clear is a crossing listed as "other" and is not verified by the crossing check.
+- A `tb_time` load of several codes outside a time-base reset can age entries early, and a backward step ages every entry. The interface forbids both, and the RTL does not guard against them. Release 1.1 drops the steps back that a time base makes (one code back, and a restart below the held time after a time-base reset). The time-valid flag's asynchronous clear is a crossing listed as "other" and is not verified by the crossing check.
 - Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. Each is read as invisible at the ports. `make mutant-proofs` proved all three equivalent by k-induction on the RTL before the third review, but on the release RTL it stops at elaboration, so none has a proof there ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The global-route estimate of hold at FF can read up to 12 ps better than the routed layout at single endpoints, so the flow keeps a hold margin of 20 ps.
 - The cell count is 33,823 against the corrected planned size of about 33,500. Nothing was added to reach a size.
+
+## Release 1.1
+
+Release 1.1 makes a step back of the time base count as no step, so a chip whose time base is corrected against the network's time, or restarts lower after a time-base reset, keeps its flow table. A step of one code back outside a time-base reset, and a first time after a time-base reset that lies below the last one captured or 2 to the power 47 codes or more ahead of it, leave the corrected time where it was, and the steps after them count from the new value. A step back of several codes outside a reset is a load of `tb_time`, which the interface places inside a reset, and is counted as release 1.0 counted it. No port, command, register field or latency changed. The rule is in the specification ("Steps back of the time base") and the interface ("Time base"), and its review is DR-20 to DR-26 of [doc/design_review.rst](doc/design_review.rst).
+
+Release 1.0 was signed off, so release 1.1 is a functional ECO on its routed database. The released RTL, constraints and layout scripts are unchanged and `make` still rebuilds and signs off release 1.0. The RTL and constraint change is [eco/rtl.patch](eco/rtl.patch) and the testbench change [eco/bench.patch](eco/bench.patch), which `make eco` applies to a copy of the tree, synthesizes and brings into the routed 1.0 database with [flow/eco.tcl](flow/eco.tcl): the changed cones (1,899 cells, 98 of them scan flip-flops on `tb_clk`) placed with every start cell locked, clocked from leaf nets of the `tb_clk` tree and stitched into chain 11, the 103 cells of the old capture logic removed, 2,258 touched nets routed again, the new paths repaired, and the fill put back. The 1.0 layout carries no spare cells, so the change could not be metal-only ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst) says what a block of this kind would carry for the next change). Its sign-off configuration is [signoff/fms_eco.toml](signoff/fms_eco.toml), with the same locked limits, a `[frozen]` table on the routed 1.0 DEF (ports, pins, pin order, outline, placement and clock tree, M8 and M9) that lists the removed cells and the added flip-flops, and goals on the frozen figures set from the size of the patch. The views of release 1.1 are in [views/release_1_1](views/release_1_1).
+
+![Cells added by the ECO](runs/fms_eco_added.png)
+
+The picture shows the cells that the ECO added, alone beside the macros: they stand in the north-east corner beside the `tb_time` pins and the capture register.
+
+The figures below come from the whole sign-off run of `signoff/fms_eco.toml` (`make record-1.1`, tree of commit 405bd13, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make eco-checks`, `make eco-check-lef` and `make eco-check-model` on that layout, beside the clean-checkout run of release 1.0 (c7c3eee).
+
+| Figure | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 passed | PASS, 30 passed |
+| Setup func at SS / TT / FF | WNS >= 0 | +32.9 / +271.9 / +358.4 ps | +35.5 / +271.9 / +354.3 ps |
+| Setup shift at SS / TT / FF | WNS >= 0 | +6.62 / +6.72 / +6.77 ns | +5.23 / +5.79 / +6.06 ns |
+| Hold at SS / TT / FF | WNS >= 0 | +43.9 / +28.7 / +13.0 ps | +43.9 / +28.9 / +14.4 ps |
+| Static IR drop VDD / VSS | at most 3% | 2.46% / 2.60% | 2.46% / 2.60% |
+| Standard-cell idle power against full load | at most 15% | 9.61% | 10.32% |
+| SLVT share of cells | at most 25% | 2.34% of 39,547 | 3.09% of 41,445 |
+| Cells of the synthesized netlist | bound 67,000 | 33,823 | 35,702 |
+| Scan chains | every chain shifts, at most 400 | 12 of 12, chain 11: 51 | 12 of 12, chain 11: 149 |
+| Clock trunk, reserved tracks, abstract | no fault | pass | pass, same abstract |
+| Timing model against the block | within 2 ps | 1.2 ps | 1.3 ps |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Cells added / removed / moved / resized | goals from the patch | | 2,001 / 103 / 0 / 0 |
+| Nets rerouted | goal from the patch | | 2,334 |
+
+The shift-mode setup fell by 1.4 ns at SS because the new logic lies on the `tb_time` paths, which shift mode times with a port budget of 3 ns. The worst functional path ends at the same counter bit as in release 1.0. The ECO's synthesized netlist would start a placement at 50.14% of the core, over the flow's ceiling of 50%, but release 1.1 is not placed from it.
+
+Closed in this release: the step-back rule with its review, the reference model and five new testbench runs, each of which fails on the release 1.0 RTL ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst) gives the lines) and passes on release 1.1 with the twelve runs of release 1.0 unchanged, the ECO stage and its sign-off, the own scripts and both view checks on the ECO layout, and the views of release 1.1.
+
+Open, beside what stays open from release 1.0:
+
+- A step back of several codes outside a time-base reset is taken as in release 1.0, and a forward load of several codes outside a reset can still be seen half changed, so loads of `tb_time` belong inside a time-base reset.
+- After a step back the corrected time runs ahead of `tb_time` by an offset until the next load or a first time that the core takes as it is, so its units and the step of a `time_shift` change follow the corrected time.
+- After power-up both resets must be low together before `tb_rst_n` first rises, or a four-state simulation keeps the time unknown (DR-21). A core reset within three `tb_clk` cycles of the first capture after a time-base reset makes that capture a step and not a load (DR-22), and no run places one there.
+- The three mutants that survive are those of release 1.0, and every mutant drawn in the new logic was caught.
 
 ## Building
 
@@ -61,8 +102,14 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, coverage, mutants, layout through detailed placement, layout check, early sign-off and equivalence (about 11 minutes) |
-| `make signoff` | the routed layout, the hand-off views, the whole sign-off run and the own scripts (about 30 minutes) |
+| `bash .ci/run` | the test command: testbench, coverage and mutants of both releases, layout through detailed placement, layout check, early sign-off and equivalence |
+| `make signoff` | both releases: the routed layout, the hand-off views, the whole sign-off run and the own scripts of release 1.0, then the ECO of release 1.1 with its views, sign-off run and own scripts |
+| `make signoff-1.0`, `make signoff-1.1` | one release each |
+| `make eco` | release 1.1: the patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed 1.0 database, final views and hand-off in `build/eco` |
+| `make eco-bench`, `make eco-mutants` | sign-off's testbench and mutant checks of release 1.1 (both in CI) |
+| `make eco-bench-1.0` | the five new runs on the release 1.0 RTL, each of which must fail |
+| `make eco-checks`, `make eco-check-lef`, `make eco-check-model` | the own scripts and view checks on the ECO layout |
+| `make eco-views`, `make record-1.1` | the release 1.1 views copied into `views/release_1_1`, and its whole run with the figures recorded |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, SDC per mode, scan-inserted netlist and chain table in `build/handoff/` |
 | `make views` | the committed text views in `views/` renewed from `build/handoff/` |
 | `make checks`, `make check-lef`, `make check-model` | the project's own sign-off scripts on the routed layout and its views |
@@ -81,4 +128,5 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the runs that cover each fault
 - [doc/integration.rst](doc/integration.rst): views, pins, supply feed points, clocks and constraints for the chip integrator
 - [views/](views/): the abstract, the timing models, the constraints and the chain table handed to the chip, generated by `make handoff`
+- [eco/](eco/): the release 1.1 change, as patches applied to a copy of the tree
 - [runs/](runs/): the records of the runs that decided something

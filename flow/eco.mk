@@ -73,6 +73,7 @@ $(ECO_BUILD)/final/fms_added.png: $(ECO_BUILD)/final/fms.def $(BUILD)/final/fms.
 	  > $(ECO_BUILD)/final/added_picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/final/added_picture.log; exit 1; }
 
 eco-final: eco-route
+	$(ECO_MAKE) $(ECO_ABS)/rules/mfg_rules.tcl
 	$(ECO_MAKE) ROUTED_DB=$(ECO_ABS)/stage/fms.odb $(ECO_FINAL)
 	$(MAKE) --no-print-directory $(ECO_BUILD)/final/fms_added.png
 	@$(ECO_MAKE) -s -O -j $(words $(TIMING_RUNS)) ROUTED_DB=$(ECO_ABS)/stage/fms.odb $(ECO_TIMING)

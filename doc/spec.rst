@@ -200,16 +200,16 @@ A chip's time base steps back when it is corrected against the network's time, a
 
 The capture register holds a corrected time instead of ``tb_time`` itself. Beside it two 48-bit registers hold the binary value of the last ``tb_time`` captured (``previous``) and the corrected time minus that value (``offset``), and the core's time-known flip-flop crosses into ``tb_clk`` through its own two-flop synchronizer (``known_sync``). In each ``tb_clk`` cycle that captures, with ``T`` the binary value of ``tb_time``, ``E`` the binary value that the capture register holds and ``F`` = (``T`` - ``previous``) modulo 2 to the power 48:
 
-===============================================================  =======================  ==================  ==============
-Capture                                                          Capture register         ``offset``          ``previous``
-===============================================================  =======================  ==================  ==============
-first after a time-base reset, ``known_sync`` low                Gray code of ``T``       0                   ``T``
-first after a time-base reset, ``T`` below ``previous``          holds                    ``E`` - ``T``       ``T``
-first after a time-base reset, ``F`` of 2 to the power 47 or more  holds                  ``E`` - ``T``       ``T``
-later, ``F`` of 2 to the power 48 minus 1 (one code back)        holds                    ``E`` - ``T``       ``T``
-later, any other ``F`` of 2 to the power 47 or more              Gray code of ``T``       0                   ``T``
-any other (step forward by ``F``)                                Gray code of ``T`` + ``offset``  holds    ``T``
-===============================================================  =======================  ==================  ==============
+=================================================================  ===============================  =============  ============
+Capture                                                            Capture register                 ``offset``     ``previous``
+=================================================================  ===============================  =============  ============
+first after a time-base reset, ``known_sync`` low                  Gray code of ``T``               0              ``T``
+first after a time-base reset, ``T`` below ``previous``            holds                            ``E`` - ``T``  ``T``
+first after a time-base reset, ``F`` of 2 to the power 47 or more  holds                            ``E`` - ``T``  ``T``
+later, ``F`` of 2 to the power 48 minus 1 (one code back)          holds                            ``E`` - ``T``  ``T``
+later, any other ``F`` of 2 to the power 47 or more                Gray code of ``T``               0              ``T``
+any other (step forward by ``F``)                                  Gray code of ``T`` + ``offset``  holds          ``T``
+=================================================================  ===============================  =============  ============
 
 The rows are tried in order. While the time base is in reset all three registers hold, as the capture register did in release 1.0. The corrected time is ``T`` plus ``offset`` after every capture, so a step forward moves it by ``F``, modulo 2 to the power 48, across the 48-bit wrap as ``tb_time`` does. A step back leaves the corrected time where it was, so no age grows or jumps, and the steps after it are counted from the new value of ``tb_time``, so aging goes on at once at its normal rate. ``tb_time`` arrives 1.3 ns into a 3.2 ns period, so its path meets one sum of log depth (``T`` + ``offset``), and ``offset`` changes only on a step back, from registers.
 

@@ -90,7 +90,7 @@ eco-views: eco-handoff
 
 # the project's own sign-off scripts and both view checks on the ECO layout
 eco-checks: eco-handoff
-	$(ECO_MAKE) checks CHECK_STAGE=$(ECO_ABS)/final CHECK_SPEF=$(ECO_ABS)/handoff/fms_typical.spef
+	GIT_DIR=$(abspath .git) $(ECO_MAKE) checks CHECK_STAGE=$(ECO_ABS)/final CHECK_SPEF=$(ECO_ABS)/handoff/fms_typical.spef
 
 eco-check-lef: eco-handoff
 	$(ECO_MAKE) check-lef

@@ -107,6 +107,119 @@ Sign-off
 
 The frozen check compared the ECO layout with the routed DEF of release 1.0: ports, pins, pin order, outline, placement and the clock tree are unchanged, apart from the 103 removed cells and the 98 added flip-flops that ``[frozen] except`` lists, and M8 and M9 are untouched. The goals, set from the size of the patch before the run, held: 2,001 cells added (at most 2,530), 0 moved, 103 removed (at most 103), 0 resized, 2,334 nets rerouted (at most 2,600). Equivalence was proved against the patched RTL (``rtl``) and its synthesis (``equiv``).
 
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of 0c8741d, placed beside the locked limits with an empty home folder and 8 threads, rebuilt release 1.0 from its sources and signed it off, then built the patched copy, its synthesis, the ECO stage on the rebuilt 1.0 database and the final views of release 1.1, and signed those off, in 36 minutes. Both runs gave SIGNOFF PASS with the lock compared and the record matched, so the fresh build reproduced the recorded figures of both releases, and every own script and both view checks passed on both layouts. The commits after 0c8741d change only documents and the summary line of the own scripts. The verdicts and the own scripts' summaries of its log, release 1.0 first:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  structure    6 of 6 items passed, 48 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 150 s
+   PASS  parasitics   3 of 3 items passed, 154 s
+   PASS  electrical   13 of 13 items passed, 155 s
+   PASS  slack        48 of 48 items passed, 158 s
+   PASS  corners      11 of 11 items passed, 158 s
+   PASS  grid         7 of 7 items passed, 165 s
+   PASS  lvs          7 of 7 items passed, 176 s
+   PASS  bench        16 of 16 items passed, 246 s
+   PASS  crossings    7 of 7 items passed, 278 s
+   PASS  routing      6 of 6 items passed, 329 s
+   PASS  macros       7 of 7 items passed, 333 s
+   PASS  rtl          7 of 7 items passed, 419 s
+   PASS  power        4 of 4 items passed, 466 s
+   PASS  coverage     3 of 3 items passed, 472 s
+   PASS  gatesim      24 of 24 items passed, 513 s
+   PASS  drc          3 of 3 items passed, 538 s
+   PASS  ir           2 of 2 items passed, 554 s
+   PASS  clocks       16 of 16 items passed, 618 s
+   PASS  exceptions   3 of 3 items passed, 618 s
+   PASS  constrained  19 of 19 items passed, 618 s
+   PASS  sdc          21 of 21 items passed, 619 s
+   PASS  mutants      2 of 2 items passed, 634 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 103 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fms: 31 passed; not applicable: frozen, antenna, levels
+   checks: netlist build/final/fms.v, DEF build/final/fms.def, commit 0c8741d
+   check-scan         pass     5 s  scan_shift: PASS 12 of 12 chains shift their pattern through 461 cycles
+   check-xprop        pass     2 s  xprop: PASS BENCH PASS and no unknown output after reset
+   check-slvt         pass     3 s  slvt_share: PASS SLVT 2.34% of 39547 standard cells, limit 25%
+   check-idle-power   pass   141 s  idle_power: PASS idle 9.61% of full load, limit 15%
+   check-trunk        pass     5 s  trunk_layers: PASS 0 of 21 trunk nets without wires, 0 with shapes off M6-M7 outside pin access
+   check-tracks       pass    17 s  reserved_tracks: PASS 0 shapes on reserved tracks
+   checks: 6 passed, 0 failed
+   check_lef: PASS no faults
+   check_model: LISTED slow rst_n setup slack 688.9 ps flat, 926.9 ps in the model, 238.0 ps apart
+   check_model: LISTED slow tb_rst_n setup slack 3016.5 ps flat, 3099.6 ps in the model, 83.1 ps apart
+   check_model: LISTED typical rst_n setup slack 795.3 ps flat, 964.2 ps in the model, 168.9 ps apart
+   check_model: LISTED typical tb_rst_n setup slack 3074.5 ps flat, 3131.2 ps in the model, 56.7 ps apart
+   check_model: LISTED fast rst_n setup slack 828.0 ps flat, 957.9 ps in the model, 129.9 ps apart
+   check_model: LISTED fast tb_rst_n setup slack 3106.3 ps flat, 3148.7 ps in the model, 42.4 ps apart
+   check_model: PASS slow, typical, fast, every port slack within 2 ps of the flat run (largest 1.2 ps), but the listed rst_n tb_rst_n
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  grid         7 of 7 items passed, 75 s
+   PASS  placement    4 of 4 items passed, 111 s
+   PASS  design       14 of 14 items passed, 131 s
+   PASS  macros       7 of 7 items passed, 145 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  crossings    8 of 8 items passed, 156 s
+   PASS  parasitics   3 of 3 items passed, 157 s
+   PASS  electrical   13 of 13 items passed, 158 s
+   PASS  slack        48 of 48 items passed, 161 s
+   PASS  frozen       9 of 9 items passed, 170 s
+   PASS  corners      11 of 11 items passed, 172 s
+   PASS  lvs          7 of 7 items passed, 241 s
+   PASS  routing      6 of 6 items passed, 286 s
+   PASS  bench        16 of 16 items passed, 350 s
+   PASS  coverage     3 of 3 items passed, 414 s
+   PASS  rtl          7 of 7 items passed, 425 s
+   PASS  power        4 of 4 items passed, 495 s
+   PASS  gatesim      24 of 24 items passed, 529 s
+   PASS  drc          3 of 3 items passed, 541 s
+   PASS  ir           2 of 2 items passed, 568 s
+   PASS  constrained  19 of 19 items passed, 622 s
+   PASS  clocks       16 of 16 items passed, 622 s
+   PASS  exceptions   3 of 3 items passed, 622 s
+   PASS  sdc          21 of 21 items passed, 623 s
+   PASS  mutants      2 of 2 items passed, 638 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fms_eco: 31 passed; not applicable: antenna, levels, faults
+   checks: netlist /work/clean12/build/eco/final/fms.v, DEF /work/clean12/build/eco/final/fms.def, commit 
+   check-scan         pass     5 s  scan_shift: PASS 12 of 12 chains shift their pattern through 461 cycles
+   check-xprop        pass     2 s  xprop: PASS BENCH PASS and no unknown output after reset
+   check-slvt         pass     3 s  slvt_share: PASS SLVT 3.09% of 41445 standard cells, limit 25%
+   check-idle-power   pass   119 s  idle_power: PASS idle 10.32% of full load, limit 15%
+   check-trunk        pass     4 s  trunk_layers: PASS 0 of 21 trunk nets without wires, 0 with shapes off M6-M7 outside pin access
+   check-tracks       pass    13 s  reserved_tracks: PASS 0 shapes on reserved tracks
+   checks: 6 passed, 0 failed
+   check_lef: PASS no faults
+   check_model: LISTED slow rst_n setup slack 688.5 ps flat, 926.5 ps in the model, 238.0 ps apart
+   check_model: LISTED slow tb_rst_n setup slack 3003.9 ps flat, 3105.6 ps in the model, 101.6 ps apart
+   check_model: LISTED typical rst_n setup slack 795.3 ps flat, 964.2 ps in the model, 168.9 ps apart
+   check_model: LISTED typical tb_rst_n setup slack 3065.8 ps flat, 3134.2 ps in the model, 68.5 ps apart
+   check_model: LISTED fast rst_n setup slack 827.7 ps flat, 957.7 ps in the model, 129.9 ps apart
+   check_model: LISTED fast tb_rst_n setup slack 3099.8 ps flat, 3151.1 ps in the model, 51.3 ps apart
+   check_model: PASS slow, typical, fast, every port slack within 2 ps of the flat run (largest 1.3 ps), but the listed rst_n tb_rst_n
+   make signoff exit 0 in 36 min
+
+An earlier fresh clone, of 78bd0d1, signed off release 1.0 and then stopped in the final stage of release 1.1: that stage reads the manufacturability rules of the ECO folder, which only the accidental full flow of an early trial had made in the working build. 0c8741d makes them first.
+
 Release 1.0 against release 1.1
 -------------------------------
 

@@ -87,6 +87,8 @@ The figures below come from the whole sign-off run of `signoff/fms_eco.toml` (`m
 
 The shift-mode setup fell by 1.4 ns at SS because the new logic lies on the `tb_time` paths, which shift mode times with a port budget of 3 ns. The worst functional path ends at the same counter bit as in release 1.0. The ECO's synthesized netlist would start a placement at 50.14% of the core, over the flow's ceiling of 50%, but release 1.1 is not placed from it.
 
+`make signoff` on a fresh clone of 0c8741d beside the locked limits, with an empty home, rebuilt and signed off both releases in 36 minutes: SIGNOFF PASS for `fms` (31 passed, lock 2 of 2, record 21 of 21, faults 9 of 9) and for `fms_eco` (31 passed, lock 1 of 1, frozen 9 of 9, goals 8 of 8, record 21 of 21), with the same figures as above and every own script and both view checks passing on both layouts ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)). Release 1.1 is commit 0c8741d; the commits after it change only documents and the summary line of the own scripts.
+
 Closed in this release: the step-back rule with its review, the reference model and five new testbench runs, each of which fails on the release 1.0 RTL ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst) gives the lines) and passes on release 1.1 with the twelve runs of release 1.0 unchanged, the ECO stage and its sign-off, the own scripts and both view checks on the ECO layout, and the views of release 1.1.
 
 Open, beside what stays open from release 1.0:

@@ -46,6 +46,7 @@ help:
 	@echo "make mutants       sign-off's mutant check of the testbench"
 	@echo "make mutant-proofs the proofs that the mutants the testbench leaves change no port"
 	@echo "make mutant-proofs-selftest  the same proofs on changes that do reach a port, each of which must fail"
+	@echo "                   both take MUTANT_RTL=DIR for another tree's rtl folder and MUTANT_BUILD=DIR"
 	@echo "make coverage      sign-off's line and branch coverage of the testbench"
 	@echo "make final         every stage through routing, $(BUILD)/final/fms.def, fms.v and fms.gds"
 	@echo "make handoff       hand-off views: Liberty and SPEF per corner, LEF, SDC per mode, GDS, netlist, chains"
@@ -85,12 +86,17 @@ coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/coverage
 
 # sequential equivalence of each listed mutant with the RTL, by k-induction
+# MUTANT_RTL may name the rtl folder of another tree, MUTANT_PROOFS a subset of the proofs
+MUTANT_RTL := rtl
+MUTANT_PROOFS :=
+MUTANT_BUILD := $(BUILD)/mutant_proofs
+
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs:
-	$(PYTHON) tests/mutants/prove.py --build $(BUILD)/mutant_proofs
+	$(PYTHON) tests/mutants/prove.py --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD) $(MUTANT_PROOFS)
 
 mutant-proofs-selftest:
-	$(PYTHON) tests/mutants/prove.py --selftest --build $(BUILD)/mutant_proofs/selftest
+	$(PYTHON) tests/mutants/prove.py --selftest --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD)/selftest $(MUTANT_PROOFS)
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
 signoff: final handoff

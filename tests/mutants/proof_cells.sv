@@ -9,28 +9,6 @@ module ICGx2_ASAP7_75t_L (
 );
 endmodule
 
-// cut out, with outputs that the harness drives
-module fms_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic rst_clear_n,
-  output logic rst_sync_n
-);
-endmodule
-
-module fms_timebase import fms_pkg::*; (
-  input  logic                    tb_clk,
-  input  logic                    tb_rst_n,
-  input  logic                    tb_clear_n,
-  input  logic [TB_TIME_BITS-1:0] tb_time,
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic [SHIFT_BITS-1:0]   time_shift,
-  output logic [TIME_BITS-1:0]    now
-);
-endmodule
-
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic [6:0]  raddr_in,

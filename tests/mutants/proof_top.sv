@@ -6,9 +6,9 @@ module proof_top import fms_pkg::*; #(
   input  logic [KEY_BITS-1:0]           key_in,
   input  logic [META_BITS-1:0]          meta_in,
   input  logic                          reset_in,
-  input  logic [TIME_BITS-1:0]          time_in,
   input  logic [1:0][WAYS-1:0][WORD_BITS-1:0] read_in,
   input  logic [SLICES-1:0][HASH_BITS-1:0] partial_in
+  `include "cut_ports.svh"
 );
 
   logic                                 loading = 1'b1;
@@ -52,17 +52,19 @@ module proof_top import fms_pkg::*; #(
     .tb_time('0), .scan_en(1'b0), .test_mode(1'b0), .scan_in('0), .scan_out(mutant_scan)
   );
 
-  // cut modules, driven alike in both copies
+  // reset synchronizers, driven alike in both copies
   assign gold.u_core_reset.rst_sync_n = core_reset_n;
   assign gold.u_core_reset.rst_clear_n = core_reset_n;
   assign gold.u_time_reset.rst_sync_n = 1'b1;
   assign gold.u_time_reset.rst_clear_n = 1'b1;
-  assign gold.u_timebase.now = time_in;
   assign mutant.u_core_reset.rst_sync_n = core_reset_n;
   assign mutant.u_core_reset.rst_clear_n = core_reset_n;
   assign mutant.u_time_reset.rst_sync_n = 1'b1;
   assign mutant.u_time_reset.rst_clear_n = 1'b1;
-  assign mutant.u_timebase.now = time_in;
+
+  // The time base's outputs (the sliced time and the time-valid flag) are free inputs shared by both
+  // copies, and its inputs from the core are asserted equal. prove.py writes both from the RTL's header.
+  `include "cuts.svh"
 
   for (genvar table_index = 0; table_index < 2; table_index++) begin : g_table
     for (genvar way = 0; way < WAYS; way++) begin : g_way
@@ -79,9 +81,8 @@ module proof_top import fms_pkg::*; #(
     assert (gold_scan == mutant_scan);
   end
 
-  // the inputs of the cut time base and hash stage
+  // the inputs of the cut hash stage
   always_comb begin
-    assert (gold.time_shift == mutant.time_shift);
     assert (gold.u_hash.key == mutant.u_hash.key);
     assert (gold.u_hash.secret == mutant.u_hash.secret);
   end

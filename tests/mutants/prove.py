@@ -17,12 +17,15 @@ ROOT = HERE.parent.parent
 # the reset synchronizers and the time base are cut out, and the macro and kit cells keep their names
 # in the mutant copy
 CUT_MODULES = {"fms_reset_sync", "fms_timebase", "fms_sync"}
+TOP_FILE = "rtl/fms.sv"
 GATE_CELL = "ICGx2_ASAP7_75t_L"
 SHARED_MODULES = {"fakeregfile_128x64", GATE_CELL, "AO22x2_ASAP7_75t_R", "INVx1_ASAP7_75t_R"}
 PACKAGE_FILE = "rtl/fms_pkg.sv"
 
 MODULE_PATTERN = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 ASSERTION_PATTERN = re.compile(r"^\s*assert\s+property\b[^;]*;\s*$", re.MULTILINE)
+COMMENT_PATTERN = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
+HAND_DRIVEN_PATTERN = re.compile(r"^\s*assign\s+gold\.(\w+)\.(\w+)\s*=", re.MULTILINE)
 
 
 # a time-out ends the tool and every process it started
@@ -37,24 +40,140 @@ def run(command, log, cwd, timeout):
             raise
 
 
-def design_files():
+# design.json names the files, and those under rtl/ are read from the given RTL folder
+def source(name, rtl_dir):
+    parts = pathlib.PurePosixPath(name).parts
+    path = rtl_dir.joinpath(*parts[1:]) if parts[0] == "rtl" else ROOT / name
+    if not path.is_file():
+        sys.exit(f"{path} is missing")
+    return path
+
+
+def design_files(rtl_dir):
     design = json.loads((ROOT / "design.json").read_text())
     files = []
+    cut = []
     for name in design["files"]:
-        text = (ROOT / name).read_text()
+        text = source(name, rtl_dir).read_text()
         modules = set(MODULE_PATTERN.findall(text))
         if modules and modules <= CUT_MODULES:
-            continue
-        files.append(name)
-    return files
+            cut.append(name)
+        else:
+            files.append(name)
+    return files, cut
 
 
 # RTL assertions are left out, as the mutant check reads the RTL without them
-def copy_rtl(files, folder):
+def copy_rtl(files, rtl_dir, folder):
     for name in files:
         target = folder / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        target.write_text(ASSERTION_PATTERN.sub("", (ROOT / name).read_text()))
+        target.write_text(ASSERTION_PATTERN.sub("", source(name, rtl_dir).read_text()))
+
+
+# module header and ports, read from an ANSI header
+def module_header(text, module):
+    text = COMMENT_PATTERN.sub("", text)
+    start = re.search(rf"^\s*module\s+{module}\b", text, re.MULTILINE)
+    if not start:
+        return None
+    depth = 0
+    for index in range(start.end(), len(text)):
+        if text[index] in "([{":
+            depth += 1
+        elif text[index] in ")]}":
+            depth -= 1
+        elif text[index] == ";" and depth == 0 and text[:index].rstrip().endswith(")"):
+            return text[start.start():index + 1].strip()
+    sys.exit(f"the header of {module} has no end")
+
+
+def split_top_level(text):
+    parts = [""]
+    depth = 0
+    for char in text:
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            depth -= 1
+        if char == "," and depth == 0:
+            parts.append("")
+        else:
+            parts[-1] += char
+    return [part.strip() for part in parts if part.strip()]
+
+
+def header_ports(header):
+    end = header.rindex(")")
+    depth = 0
+    for start in range(end, -1, -1):
+        depth += {")": 1, "(": -1}.get(header[start], 0)
+        if depth == 0:
+            break
+    ports = {}
+    direction = kind = None
+    for declaration in split_top_level(header[start + 1:end]):
+        words = re.match(r"(?:(input|output|inout)\b)?\s*(.*?)\s*(\w+)$", declaration, re.DOTALL)
+        if not words:
+            sys.exit(f"port declaration '{declaration}' is not understood")
+        if words.group(1):
+            direction, kind = words.group(1), words.group(2) or "logic"
+        elif words.group(2):
+            kind = words.group(2)
+        ports[words.group(3)] = (direction, kind)
+    return ports
+
+
+# Each cut module becomes a stub with the RTL's own header, so that new ports need no change here. An
+# output that proof_top.sv does not drive by hand becomes a free input of the harness, shared by both
+# copies, and every input of a cut instance that does not come straight from a port of the top is asserted
+# equal in both copies. This also covers an output that follows an input in the same cycle (the time slice
+# follows time_shift_next), because the assertion then fails in the first cycle that the inputs differ.
+def cut_modules(files, cut, rtl_dir, work):
+    stubs = []
+    headers = {}
+    for name in cut:
+        text = source(name, rtl_dir).read_text()
+        for module in sorted(set(MODULE_PATTERN.findall(text))):
+            header = module_header(text, module)
+            stubs.append(header + "\nendmodule\n")
+            headers[module] = header_ports(header)
+    (work / "cuts.sv").write_text("\n".join(stubs))
+
+    top = COMMENT_PATTERN.sub("", source(TOP_FILE, rtl_dir).read_text())
+    top_inputs = {port for port, (direction, _) in header_ports(module_header(top, "fms")).items()
+                  if direction == "input"}
+    hand_driven = set(HAND_DRIVEN_PATTERN.findall((HERE / "proof_top.sv").read_text()))
+
+    modules = "|".join(sorted(CUT_MODULES))
+    instance_pattern = re.compile(rf"\b({modules})\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\((.*?)\);",
+                                  re.DOTALL)
+    for name in files:
+        if name != TOP_FILE and instance_pattern.search(COMMENT_PATTERN.sub("", source(name, rtl_dir).read_text())):
+            sys.exit(f"{name} holds a cut module, and the harness cuts only instances of the top")
+
+    port_lines = []
+    body = ["  // outputs of the cut modules, alike in both copies"]
+    checks = ["  // inputs of the cut modules"]
+    for module, instance, connections in instance_pattern.findall(top):
+        connected = dict(re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", connections.strip(), re.DOTALL))
+        if re.search(r"\.\*", connections) or set(connected) != set(headers[module]):
+            sys.exit(f"{instance} ({module}) must connect every port by name")
+        for port, (direction, kind) in headers[module].items():
+            if direction == "output" and (instance, port) not in hand_driven:
+                free = f"{instance}_{port}"
+                port_lines.append(f"  ,input {kind} {free}")
+                body.append(f"  assign gold.{instance}.{port} = {free};")
+                body.append(f"  assign mutant.{instance}.{port} = {free};")
+            elif direction == "input" and connected[port] not in top_inputs:
+                checks.append(f"  always_comb assert (gold.{instance}.{port} == mutant.{instance}.{port});")
+            elif direction not in ("input", "output"):
+                sys.exit(f"{instance}.{port} is neither input nor output")
+    for instance, port in hand_driven:
+        if not re.search(rf"\b{instance}\s*\(", top):
+            sys.exit(f"proof_top.sv drives {instance}.{port}, and the top has no cut instance {instance}")
+    (work / "cut_ports.svh").write_text("\n".join(port_lines) + "\n")
+    (work / "cuts.svh").write_text("\n".join(body + [""] + checks) + "\n")
 
 
 # The hash's first stage, a parity of key and secret bits per output bit and slice, becomes one free input
@@ -73,13 +192,47 @@ def cut_hash(folder):
     path.write_text(text)
 
 
+# the line of a one-line patch in the RTL tree, for the log
+def patch_line(patch, rtl_dir):
+    text = patch.read_text()
+    target = re.search(r"^\+\+\+ [^/\s]+/(\S+)", text, re.MULTILINE)
+    removed = re.findall(r"^-(?!--)(.*)$", text, re.MULTILINE)
+    if not target or len(removed) != 1:
+        return ""
+    lines = source(target.group(1), rtl_dir).read_text().splitlines()
+    found = [index + 1 for index, line in enumerate(lines) if line.strip() == removed[0].strip()]
+    return f"{target.group(1)}:{','.join(map(str, found))}"
+
+
 def apply_patch(patch, folder):
-    result = subprocess.run(["patch", "-p1", "-F0", "-d", str(folder), "-i", str(patch)],
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    command = ["patch", "-p1", "-F0", "-d", str(folder), "-i", str(patch)]
+    result = subprocess.run(command + ["--dry-run"], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
-        sys.exit(f"patch {patch.name} does not apply:\n{result.stdout}")
+        change_by_content(patch, folder, result.stdout)
+        return
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, check=True)
     for line in result.stdout.splitlines():
         print(f"  {line}")
+
+
+# A one-line change whose context has moved, as in another RTL tree, is placed by the removed line alone,
+# which must then occur exactly once in the file.
+def change_by_content(patch, folder, message):
+    text = patch.read_text()
+    target = re.search(r"^\+\+\+ [^/\s]+/(\S+)", text, re.MULTILINE)
+    removed = re.findall(r"^-(?!--)(.*)$", text, re.MULTILINE)
+    added = re.findall(r"^\+(?!\+\+)(.*)$", text, re.MULTILINE)
+    if not target or len(removed) != 1 or len(added) != 1:
+        sys.exit(f"patch {patch.name} does not apply, and it is no one-line change:\n{message}")
+    path = folder / target.group(1)
+    lines = path.read_text().splitlines(keepends=True)
+    found = [index for index, line in enumerate(lines) if line.strip() == removed[0].strip()]
+    if len(found) != 1:
+        sys.exit(f"patch {patch.name} does not apply, and its line occurs {len(found)} times in {target.group(1)}")
+    line = lines[found[0]]
+    lines[found[0]] = line[:len(line) - len(line.lstrip())] + added[0].strip() + "\n"
+    path.write_text("".join(lines))
+    print(f"  patch {patch.name} does not apply to this tree, its line in {target.group(1)} was found by content")
 
 
 # the mutant copy gets its own module names, so that both copies stand in one design
@@ -97,10 +250,10 @@ def rename_modules(files, folder):
 def register_names(work, gold_files, timeout):
     script = work / "registers.ys"
     sources = " ".join(str(work / "gold" / name) for name in gold_files)
-    script.write_text(f"read_slang {sources} {HERE / 'proof_cells.sv'} --top fms\n"
+    script.write_text(f"read_slang {sources} {HERE / 'proof_cells.sv'} {work / 'cuts.sv'} --top fms\n"
                       "hierarchy -top fms\nproc\nflatten\n"
                       f"write_json {work / 'gold.json'}\n")
-    if run(["yosys", "-q", "-s", str(script)], work / "registers.log", work, timeout) != 0:
+    if run(["yosys", "-Q", "-s", str(script)], work / "registers.log", work, timeout) != 0:
         sys.exit(f"register listing failed, see {work / 'registers.log'}")
     module = json.loads((work / "gold.json").read_text())["modules"]["fms"]
     state = set()
@@ -248,9 +401,9 @@ def build_model(work, proof, gold_files, mutant_files, timeout, ports_only):
         shutil.copy(HERE / helper, work / pathlib.Path(helper).name)
     (work / "elaborate.ys").write_text(
         f"read_slang --top proof_top -I {work} {'-D PORTS_ONLY ' if ports_only else ''}{' '.join(sources)} "
-        f"{HERE / 'proof_cells.sv'} {HERE / 'proof_top.sv'}\n"
+        f"{HERE / 'proof_cells.sv'} {work / 'cuts.sv'} {HERE / 'proof_top.sv'}\n"
         "hierarchy -top proof_top\nproc\nflatten\nopt_clean\nwrite_json elaborated.json\n")
-    if run(["yosys", "-q", "-s", "elaborate.ys"], work / "elaborate.log", work, timeout) != 0:
+    if run(["yosys", "-Q", "-s", "elaborate.ys"], work / "elaborate.log", work, timeout) != 0:
         sys.exit(f"elaboration failed, see {work / 'elaborate.log'}")
     gates, moved = ungate_clocks(work / "elaborated.json", work / "ungated.json")
     state = share_power_up(work / "ungated.json", work / "model.json")
@@ -288,7 +441,7 @@ def write_aiger(work, timeout):
         "read_json model.json\nhierarchy -top proof_top\nchformal -lower\nformalff -clk2ff\n"
         "setundef -undriven -expose\nsetundef -zero -init\nopt -fast\nmiter -assert -flatten proof_top\n"
         "techmap\nopt -fast\ndffunmap\naigmap\nopt_clean\nwrite_aiger -zinit model.aig\n")
-    if run(["yosys", "-q", "-s", "aiger.ys"], work / "aiger.log", work, timeout) != 0:
+    if run(["yosys", "-Q", "-s", "aiger.ys"], work / "aiger.log", work, timeout) != 0:
         sys.exit(f"the graph was not written, see {work / 'aiger.log'}")
 
 
@@ -302,15 +455,16 @@ def judge_abc(log):
     return "UNDECIDED"
 
 
-def prove(proof, build, timeout, selftest):
+def prove(proof, build, rtl_dir, timeout, selftest):
     work = build / proof["name"]
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    files = design_files()
-    copy_rtl(files, work / "gold")
-    copy_rtl(files, work / "mutant")
-    print(f"{proof['name']}: {proof['change']}")
+    files, cut = design_files(rtl_dir)
+    copy_rtl(files, rtl_dir, work / "gold")
+    copy_rtl(files, rtl_dir, work / "mutant")
+    cut_modules(files, cut, rtl_dir, work)
+    print(f"{proof['name']}: {patch_line(HERE / proof['patch'], rtl_dir)}: {proof['change']}")
     apply_patch(HERE / proof["patch"], work / "mutant")
     rename_modules(files, work / "mutant")
     names = register_names(work, files, timeout)
@@ -349,6 +503,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default=str(HERE / "proofs.toml"))
     parser.add_argument("--build", default="build/mutant_proofs")
+    parser.add_argument("--rtl-dir", default=str(ROOT / "rtl"), help="folder that stands for rtl/ of design.json")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--selftest", action="store_true", help="run the bad inputs, each of which must fail")
     parser.add_argument("names", nargs="*")
@@ -361,10 +516,18 @@ def main():
         if not proofs:
             sys.exit("no proof of that name")
     build = pathlib.Path(arguments.build).resolve()
+    rtl_dir = pathlib.Path(arguments.rtl_dir).resolve()
+    print(f"RTL from {rtl_dir}")
 
+    # a harness that cannot be built is a miss, and the other proofs still run
     misses = []
     for proof in proofs:
-        verdict = prove(proof, build, arguments.timeout, arguments.selftest)
+        try:
+            verdict = prove(proof, build, rtl_dir, arguments.timeout, arguments.selftest)
+        except SystemExit as stop:
+            print(f"{proof['name']}: {stop.code}")
+            print(f"{proof['name']}: ERROR")
+            verdict = "ERROR"
         wanted = "FAIL" if arguments.selftest else "PASS"
         if verdict != wanted:
             misses.append(f"{proof['name']} {verdict}, not {wanted}")

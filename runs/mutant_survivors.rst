@@ -3,16 +3,17 @@ Mutant survivors
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 in control logic.
 At the release commit 60e6986 the testbench catches 29 of 30 and 18 of 20, against bars of 26 and 14.
-Of the five survivors of run 4, two are now caught by directed tests and three survive.
+Of the five survivors of run 4, two are now caught by directed tests and three survive. The three are
+proved invisible at the ports on the release RTL.
 
 =====================================================================  ========  ==========================================
 Mutant (place and change)                                              Run 4     Now
 =====================================================================  ========  ==========================================
 ``rtl/fms_match.sv``, bit 12 of the forwarded last-seen time stuck     survived  caught by the ``aging`` run (038916e)
 ``rtl/fms_clock_gate.sv:8``, clock of class entry 11's gate inverted   survived  caught by the ``testmode`` run (2adc6c4)
-``rtl/fms_hash.sv:19``, ``u_hash.partial[26]`` inverted                survived  survives, no finished proof
-``rtl/fms_match.sv``, ``sweep_write`` stuck at 0 in the row-age gate   survived  survives, no finished proof
-``rtl/fms.sv``, ``~core_rst_n`` inverted in the S2 gate enable          survived  survives, no finished proof
+``rtl/fms_hash.sv:19``, ``u_hash.partial[26]`` inverted                survived  survives, proved invisible at the ports
+``rtl/fms_match.sv``, ``sweep_write`` stuck at 0 in the row-age gate   survived  survives, proved invisible at the ports
+``rtl/fms.sv``, ``~core_rst_n`` inverted in the S2 gate enable         survived  survives, proved invisible at the ports
 =====================================================================  ========  ==========================================
 
 Caught
@@ -31,16 +32,16 @@ with the mutant in, class entry 11 does.
 Survivors
 ---------
 
-Each of the three is read as invisible at the ports. This is a reading, not a proof:
+Each of the three is invisible at the ports for the reason below, and the proofs that follow show it
+on the release RTL:
 
 * ``u_hash.partial[26]`` inverted changes one fingerprint bit for every flow alike, so matches,
-  buckets and outputs are read as unchanged.
+  buckets and outputs are unchanged.
 * ``sweep_write`` stuck at 0 takes the sweep's term out of the row-age gate enable. A visit resets a
-  row's age before the row is used, so the ages that the sweep would have written are read as never
-  reaching an output.
+  row's age before the row is used, so the ages that the sweep would have written never reach an output.
 * ``~core_rst_n`` inverted in the S2 gate enable changes when the stage-2 registers load outside the
   cycles with a valid descriptor. Their values are used only with the valid chain, so the changed
-  loads are read as unused.
+  loads are unused.
 
 Proofs
 ------
@@ -59,13 +60,128 @@ efe3648, before the third review, the three proofs finished and the three bad in
    m108: PASS in 877 s
    MUTANT PROOFS PASS: 3 of 3 bad inputs failed
 
-On the release RTL (commit 5595e11 and later) the harness stops before any proof, because the time
-base that it replaces has other ports since the third review:
+Time base cut
+-------------
+
+On the release RTL (commit 5595e11 and later) the harness stopped before any proof:
 
 .. code-block:: text
 
    register listing failed, see /var/cache/fms-build/mutant_proofs/m108/registers.log
    ERROR: Design elaboration failed
 
-That is a listed miss. The three mutants therefore stay survivors at the release, with the readings
-above and proofs that hold only for the RTL before the third review. The design was not changed.
+The stub of ``fms_timebase`` in ``proof_cells.sv`` still had the ports of efe3648, where the time base
+took ``rst_n`` and ``time_shift`` and held the sliced time in a register of its own. Since 5595e11 it
+slices the synchronized time with ``time_shift_next`` in the same cycle and gives the synchronized
+``time_valid`` out, and the S4 time and the time-known flip-flop are registered in ``fms_match``. The
+elaborator therefore stopped at the two new ports. Yosys ran with ``-q``, so the log kept only the last
+line, and the messages were:
+
+.. code-block:: text
+
+   gold/rtl/fms.sv:357:6: error: port 'time_shift_next' does not exist in 'fms_timebase'
+   gold/rtl/fms.sv:359:6: error: port 'time_valid' does not exist in 'fms_timebase'
+
+From commit 4e0ab33 the harness writes the stub of each cut module from the RTL's own header, and the
+Yosys logs keep every message. The cut is the same as before with the new ports:
+
+================================  =============================================================
+Port of ``u_timebase``            In the harness
+================================  =============================================================
+``now``, ``time_valid``           free inputs, the same in both copies
+``time_shift_next``               asserted equal in both copies (was ``time_shift``)
+``time_known`` (release 1.1)      asserted equal in both copies
+``tb_rst_n``, ``tb_clear_n``      asserted equal in both copies, driven by the cut synchronizer
+``clk``, ``tb_clk``, ``tb_time``  ports of the top, the same in both copies
+================================  =============================================================
+
+The sliced time now follows ``time_shift_next`` within the cycle, and the cut still holds for it.
+Until the first cycle in which the copies feed the time base differently, the free time can take the
+value that both would have, and in that cycle the assertion on the input fails in the model too. The
+S4 time and the time-known flip-flop stay in both copies, and the proofs compare them like every other
+register that the mutant leaves alone.
+
+Release RTL
+-----------
+
+Both targets ran at commit 4e0ab33 on the RTL in ``rtl/``, pinned to two cores:
+
+.. code-block:: text
+
+   m108: PASS in 567 s
+   m94: PASS in 559 s
+   m7: PASS in 492 s
+   MUTANT PROOFS PASS: 3 of 3 proved
+
+.. code-block:: text
+
+   m108-bad: FAIL in 15 s
+   m94-bad: FAIL in 26 s
+   m7-bad: FAIL in 27 s
+   MUTANT PROOFS PASS: 3 of 3 bad inputs failed
+
+==============  ====================================================================
+Bad input       First failed assertion
+==============  ====================================================================
+``m108-bad``    ``time_shift_next`` equal at the time base's input (``cuts.svh``)
+``m94-bad``     ``mir_data`` equal (``proof_top.sv:80``)
+``m7-bad``      ``mir_data`` equal (``proof_top.sv:80``)
+==============  ====================================================================
+
+Release 1.1 RTL
+---------------
+
+The release 1.1 RTL is a copy of the project at 4e0ab33 with ``eco/rtl.patch`` of the main tree
+applied by ``patch -p1`` (SHA-256 1194f09f98a9a8e0...). It makes ``time_known`` an output of
+``fms_match`` and an input of the time base, where it is synchronized into ``tb_clk``, and it adds the
+registers that keep the corrected time in the ``tb_clk`` domain inside ``fms_timebase``. The proofs
+read the copy with
+
+.. code-block:: text
+
+   make mutant-proofs MUTANT_RTL=<copy>/rtl MUTANT_BUILD=build/mutant_proofs_1_1
+
+and the same for ``mutant-proofs-selftest``. The stub takes the new port from the header, the harness
+asserts ``time_known`` equal in both copies, and the new registers are cut out with the module. The
+six one-line patches of the harness, m94's too, still apply with their context, so no line had to be
+found by content. Pinned to two cores:
+
+.. code-block:: text
+
+   m108: TIMEOUT after 3600 s
+   m94: PASS in 541 s
+   m7: PASS in 550 s
+   MUTANT PROOFS FAIL: m108 TIMEOUT, not PASS
+
+.. code-block:: text
+
+   m108-bad: FAIL in 14 s
+   m94-bad: FAIL in 25 s
+   m7-bad: FAIL in 25 s
+   MUTANT PROOFS PASS: 3 of 3 bad inputs failed
+
+The bad inputs fail at the same assertions as on the release RTL. An earlier version of the patch
+(SHA-256 4467b4bac63bc2eb...), which differed only inside ``fms_timebase.sv``, gave equal models
+apart from source locations and the same verdicts: m108 TIMEOUT after 3600 s, m94 PASS in 591 s,
+m7 PASS in 519 s, and the three bad inputs failed.
+
+Open
+----
+
+On the release 1.1 RTL the proof of m108 is undecided. Its inductive step had no answer from the
+solver within the harness's limit of 3600 s, where the same proof on the release RTL takes under
+10 minutes, so m108 has no proof there. The model has the same cells as the release RTL's apart
+from the assertion on ``time_known`` at the time base's input, and a few net names. That assertion
+repeats the comparison of ``u_match.time_known`` that the register list already makes. A side run
+without it passed in 1135 s, twice the time on the release RTL, and ABC's ``&scorr`` and ``ind``, as
+used for m7, gave no answer in 3600 s. The solver's time therefore moves a lot with small changes of
+the model. Neither side run is part of the harness, and the design, the mutant and the property were
+left as they are.
+
+The bad input of m108 closes the stage-2 gate, which reaches the aging write and so the time base's
+input before it reaches a port. Its failure therefore does not exercise the port compare of the m108
+harness. The same case failed at ``time_shift`` on efe3648. The other two bad inputs fail at
+``mir_data``.
+
+The proofs take the time base's outputs as free, so they hold for any time that reaches the core and
+say nothing about the time base itself. A mutant inside a cut module is outside their reach.

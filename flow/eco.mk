@@ -14,7 +14,7 @@ ECO_FINAL = $(ECO_ABS)/final/fms.gds $(ECO_ABS)/final/fms.png $(ECO_ABS)/final/f
 ECO_SIGNOFF_CONFIG := signoff/fms_eco.toml
 
 .PHONY: eco eco-src eco-synth eco-route eco-final eco-handoff eco-views eco-checks eco-check-lef eco-check-model \
-  eco-bench eco-mutants eco-bench-1.0
+  eco-bench eco-mutants eco-bench-1.0 eco-mutant-proofs eco-mutant-proofs-selftest
 
 # the patched copy, made again whenever a file of the tree or the patch changes
 $(ECO_BUILD)/src.sig: FORCE
@@ -132,3 +132,10 @@ eco-bench-1.0: eco-src
 	done; \
 	echo "eco-bench-1.0: $$failed runs fail on the release 1.0 RTL, $$passed pass"; \
 	test $$failed -gt 0 -a $$passed -eq 0
+
+# the proofs of the surviving mutants on the release 1.1 RTL
+eco-mutant-proofs: eco-src
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_RTL=$(ECO_SRC)/rtl MUTANT_BUILD=$(BUILD)/mutant_proofs_1_1
+
+eco-mutant-proofs-selftest: eco-src
+	$(MAKE) --no-print-directory mutant-proofs-selftest MUTANT_RTL=$(ECO_SRC)/rtl MUTANT_BUILD=$(BUILD)/mutant_proofs_1_1

@@ -51,7 +51,7 @@ Open, and written down where they are measured:
 - The timing models read the reset ports `rst_n` and `tb_rst_n` looser than the block (238.0 ps for `rst_n` and 83.1 ps for `tb_rst_n` at SS in the clean-checkout run of c7c3eee); the chip must hold those pins to the SDC's budget. The models carry no derate on their clock-to-output arcs and cover functional mode only. The abstract obstructs no cut layer.
 - Capture in test mode is not timed, and there are no test patterns. The scan chains are shifted by the own check only.
 - A `tb_time` load of several codes outside a time-base reset can age entries early, and a backward step ages every entry. The interface forbids both, and the RTL does not guard against them. Release 1.1 drops the steps back that a time base makes (one code back, and a restart below the held time after a time-base reset). The time-valid flag's asynchronous clear is a crossing listed as "other" and is not verified by the crossing check.
-- Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. Each is read as invisible at the ports. `make mutant-proofs` proved all three equivalent by k-induction on the RTL before the third review, but on the release RTL it stops at elaboration, so none has a proof there ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- Three mutants survive the testbench: an inverted bit inside the hash (`u_hash.partial[26]`), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. `make mutant-proofs` proves each invisible at the ports on the release RTL (m108 in 567 s, m94 in 559 s, m7 in 492 s), and `make mutant-proofs-selftest` makes each harness fail on a change that is not ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The global-route estimate of hold at FF can read up to 12 ps better than the routed layout at single endpoints, so the flow keeps a hold margin of 20 ps.
 - The cell count is 33,823 against the corrected planned size of about 33,500. Nothing was added to reach a size.
 
@@ -96,7 +96,7 @@ Open, beside what stays open from release 1.0:
 - A step back of several codes outside a time-base reset is taken as in release 1.0, and a forward load of several codes outside a reset can still be seen half changed, so loads of `tb_time` belong inside a time-base reset.
 - After a step back the corrected time runs ahead of `tb_time` by an offset until the next load or a first time that the core takes as it is, so its units and the step of a `time_shift` change follow the corrected time.
 - After power-up both resets must be low together before `tb_rst_n` first rises, or a four-state simulation keeps the time unknown (DR-21). A core reset within three `tb_clk` cycles of the first capture after a time-base reset makes that capture a step and not a load (DR-22), and no run places one there.
-- The three mutants that survive are those of release 1.0, and every mutant drawn in the new logic was caught.
+- The three mutants that survive are those of release 1.0, and every mutant drawn in the new logic was caught. `make eco-mutant-proofs` proves m7 (550 s) and m94 (541 s) on the release 1.1 RTL, but m108 (the reset term of the S2 gate, in a part of the RTL that the change does not touch) stopped undecided after 3,600 s, so it has no proof on release 1.1. Its proof on the release 1.0 RTL passed.
 
 ## Building
 
@@ -111,6 +111,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make eco-bench`, `make eco-mutants` | sign-off's testbench and mutant checks of release 1.1 (both in CI) |
 | `make eco-bench-1.0` | the five new runs on the release 1.0 RTL, each of which must fail |
 | `make eco-checks`, `make eco-check-lef`, `make eco-check-model` | the own scripts and view checks on the ECO layout |
+| `make eco-mutant-proofs`, `make eco-mutant-proofs-selftest` | the proofs of the surviving mutants on the release 1.1 RTL |
 | `make eco-views`, `make record-1.1` | the release 1.1 views copied into `views/release_1_1`, and its whole run with the figures recorded |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, SDC per mode, scan-inserted netlist and chain table in `build/handoff/` |
 | `make views` | the committed text views in `views/` renewed from `build/handoff/` |

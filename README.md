@@ -96,7 +96,7 @@ Open, beside what stays open from release 1.0:
 - A step back of several codes outside a time-base reset is taken as in release 1.0, and a forward load of several codes outside a reset can still be seen half changed, so loads of `tb_time` belong inside a time-base reset.
 - After a step back the corrected time runs ahead of `tb_time` by an offset until the next load or a first time that the core takes as it is, so its units and the step of a `time_shift` change follow the corrected time.
 - After power-up both resets must be low together before `tb_rst_n` first rises, or a four-state simulation keeps the time unknown (DR-21). A core reset within three `tb_clk` cycles of the first capture after a time-base reset makes that capture a step and not a load (DR-22), and no run places one there.
-- The three mutants that survive are those of release 1.0, and every mutant drawn in the new logic was caught. `make eco-mutant-proofs` proves m7 (550 s) and m94 (541 s) on the release 1.1 RTL, but m108 (the reset term of the S2 gate, in a part of the RTL that the change does not touch) stopped undecided after 3,600 s, so it has no proof on release 1.1. Its proof on the release 1.0 RTL passed.
+- The three mutants that survive are those of release 1.0, and every mutant drawn in the new logic was caught. `make eco-mutant-proofs` proves m7 (550 s) and m94 (541 s) on the release 1.1 RTL, but m108 (the reset term of the S2 gate, on a line that the change does not touch) stopped undecided after 3,600 s, so it has no proof on release 1.1. Its proof on the release 1.0 RTL passed.
 
 ## Building
 

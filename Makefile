@@ -72,6 +72,7 @@ include tools/flow.mk
 include flow/layout.mk
 include tools/checks.mk
 include flow/eco.mk
+include flow/grade.mk
 
 .PHONY: synth
 synth: $(BUILD)/synth/fms.v

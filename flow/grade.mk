@@ -1,0 +1,96 @@
+# Release 2.0: the 1.2 GHz speed grade, a new layout of the release 1.1 function
+# The grade is built in a copy of the tree: the release 1.1 patches are applied first, then the
+# files under fms_1g2/ replace their namesakes. The copy's own make then runs every stage of the
+# layout into the grade's folder, so the scripts of releases 1.0 and 1.1 are never touched.
+GRADE_BUILD := $(BUILD)/1g2
+GRADE_ABS = $(abspath $(GRADE_BUILD))
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_OVERLAY := fms_1g2
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(GRADE_ABS) LAYOUT_BUILD=$(GRADE_ABS)
+GRADE_SIGNOFF_CONFIG := signoff/fms_1g2.toml
+
+.PHONY: grade-src grade-synth grade-place grade-layout-check grade-early grade-early-synth grade-equiv grade-final \
+  grade-handoff grade-views grade-checks grade-check-lef grade-check-model grade-check-pins grade-bench grade-mutants \
+  grade-coverage
+
+$(GRADE_BUILD)/src.sig: FORCE
+	@mkdir -p $(@D)
+	@find $(ECO_TREE) $(GRADE_OVERLAY) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(GRADE_SRC): inputs changed"; fi
+
+$(GRADE_SRC)/.made: $(GRADE_BUILD)/src.sig
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	tar -cf - $(ECO_TREE) | tar -xf - -C $(GRADE_SRC)
+	$(foreach patch,$(ECO_PATCHES),patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --forward -s -i $(abspath $(patch)) &&) true
+	tar -cf - -C $(GRADE_OVERLAY) . | tar -xf - -C $(GRADE_SRC)
+	touch $@
+
+# sign-off reads the copy through a design file whose paths start at the project's root
+$(GRADE_SRC)/design.root.json: $(GRADE_SRC)/.made scripts/root_design.py
+	$(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) --output $@
+
+grade-src: $(GRADE_SRC)/design.root.json
+
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+grade-place: grade-src
+	$(GRADE_MAKE) place
+
+grade-layout-check: grade-src
+	$(GRADE_MAKE) layout-check
+
+grade-equiv: grade-src
+	$(GRADE_MAKE) equiv
+
+grade-final: grade-src
+	$(GRADE_MAKE) final
+
+grade-handoff: grade-final
+	$(GRADE_MAKE) handoff
+
+grade-early: grade-place
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/place/fms.def -j $(SIGNOFF_THREADS) --out $(BUILD)/early/1g2-place
+
+grade-early-synth: grade-synth
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/synth/fms.v -j $(SIGNOFF_THREADS) --out $(BUILD)/early/1g2-synth
+
+# the text views of release 2.0
+grade-views: grade-handoff
+	mkdir -p views/release_2_0
+	$(foreach view,$(COMMITTED_VIEWS),cp $(GRADE_BUILD)/handoff/$(view) views/release_2_0/$(view);)
+
+# the project's own sign-off scripts and the view checks on the grade's layout
+grade-checks: grade-handoff
+	GIT_DIR=$(abspath .git) $(GRADE_MAKE) checks CHECK_STAGE=$(GRADE_ABS)/final CHECK_SPEF=$(GRADE_ABS)/handoff/fms_typical.spef
+
+grade-check-lef: grade-handoff
+	$(GRADE_MAKE) check-lef
+
+grade-check-model: grade-handoff
+	$(GRADE_MAKE) check-model
+
+# testbench, coverage and mutants need only the copy
+grade-bench: grade-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-bench
+
+grade-coverage: grade-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-coverage
+
+grade-mutants: grade-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-mutants
+
+# The routed release 1.1 layout timed with the grade's constraints, in every mode and corner. Its
+# final views are linked into a folder of their own, so the grade's rules time them in place.
+GRADE_START := $(GRADE_BUILD)/start_1_1
+GRADE_START_ABS = $(abspath $(GRADE_START))
+GRADE_START_RUNS = func/slow func/typical func/fast shift/slow shift/typical shift/fast
+
+.PHONY: grade-time-1.1
+grade-time-1.1: grade-src
+	@test -s $(ECO_BUILD)/final/fms.spef || { echo "missing input: $(ECO_BUILD)/final/fms.spef (make eco-final)"; exit 1; }
+	mkdir -p $(GRADE_START)/final
+	$(foreach file,fms.def fms.odb fms.v fms.spef,ln -sfn $(ECO_ABS)/final/$(file) $(GRADE_START)/final/$(file);)
+	$(GRADE_MAKE) LAYOUT_BUILD=$(GRADE_START_ABS) $(foreach file,fms.def fms.odb fms.spef,-o $(GRADE_START_ABS)/final/$(file)) \
+	  -O -j 3 $(foreach run,$(GRADE_START_RUNS),$(GRADE_START_ABS)/final/$(run)/timing.txt)

@@ -303,3 +303,25 @@ A script reads the installed kit at build time and writes three rules that the f
 * Every cell with five or more signal pins (supply pins are not counted) gets one site of placement padding on each side, before every legalization.
 * One track in five of M6 and of M7, evenly spread over the die, carries a routing obstruction, reserved for the chip's own routes over the block. Global routing loses a fifth of the capacity of those layers to match.
 * Clock nets from the root through the last gating level are routed on M6 and M7, apart from pin access.
+
+Release 2.0 at 1.2 GHz
+----------------------
+
+Release 2.0 is the 1.2 GHz speed grade, a new layout of level ``fms_1g2`` in the same outline, with the pins, layers, reserved tracks and manufacturability rules of release 1.0. A 64-byte frame is 84 bytes on the wire, so an 800 Gb/s pipeline carries up to 1.19 G descriptors per second, and a core clock of 833 ps keeps line rate at every frame size. At its ports release 2.0 behaves exactly as release 1.1, cycle for cycle: the same function and commands, the latency of 9 cycles, and the slots of the S4 time, the ``time_shift`` take-up and the sweep start. The port budgets stay those of release 1.0 in absolute time (400 ps in, 500 ps out, 1.3 ns on ``tb_time``), and so do ``tb_clk``, the scan shift clock and the uncertainty.
+
+Every change lies inside its stage and is taken from a timing report of the routed release 1.1 layout at 833 ps. Two of them change the microarchitecture.
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+Each 40-bit counter is held in two parts. The low 8 bits take the increment of the S7 operation as before, and a carry flip-flop takes their carry out. The high 32 bits add the carry flip-flop one cycle later, so the carry chain that S7 must finish is 8 bits long in place of 40. The counter's value is the high part plus the carry flip-flop, above the low part. A counter read in S7 returns that value, so it is exact in every cycle, a read while a carry is pending included. A read with clear loads the low part with the increment of its cycle and clears the high part and the carry flip-flop, whose carry the read has already returned. The counter's clock gate is also enabled while its carry flip-flop is set. A core reset clears all three.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The read clock and the write clock of each macro pass a clock gate of their own in the SRAM wrapper, enabled by that port's read enable and write enable and by ``scan_en``. The macro's Liberty charges 1.345 pJ for each edge of each clock pin whether or not the port is used, so an ungated write clock costs 3.2 mW a macro at 1.2 GHz, and the fourteen cost 45 mW, a third of the block's power, which the supply grid carries. The macro holds its read data while its read enable is low and writes nothing while its write enable is low, so the gates change no result. Like the other gates they sit in the root box at the centre.
+
+S4 time step
+~~~~~~~~~~~~
+
+The number of multiples of 16,384 that a step passes is formed from the top two bits of the held S4 time and of the next one and from one 16-bit compare of the two, in place of a 16-bit subtraction followed by a 17-bit addition. With ``a`` and ``b`` the held and the next time, the count is the difference of their top two bits modulo 4, or 4 when ``b`` lies below ``a`` with equal top bits. This equals the sum of the low 14 bits of ``a`` and the step ``b`` - ``a`` modulo 2 to the power 16, shifted right by 14, for every pair.

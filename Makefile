@@ -63,8 +63,13 @@ help:
 	@echo "make eco-mutants   sign-off's mutant check of the release 1.1 testbench"
 	@echo "make eco-bench-1.0 the release 1.1 runs on the release 1.0 RTL, where the new ones must fail"
 	@echo "make eco-checks    the own sign-off scripts on the ECO layout (also eco-check-lef, eco-check-model)"
-	@echo "make signoff-1.0, make signoff-1.1  one release each; make signoff runs both"
+	@echo "make signoff-1.0, make signoff-1.1, make signoff-2.0  one release each; make signoff runs all three"
 	@echo "make record-1.1    the whole sign-off run of release 1.1, with its figures written to runs/signoff.csv"
+	@echo "make grade-synth, grade-place, grade-final, grade-handoff  release 2.0, the 1.2 GHz grade, in build/1g2"
+	@echo "make grade-bench, grade-mutants, grade-coverage, grade-early, grade-equiv, grade-layout-check  its checks"
+	@echo "make grade-checks, grade-check-lef, grade-check-model, grade-check-pins  own scripts and view checks"
+	@echo "make grade-time-1.1  the routed release 1.1 layout timed with the grade's constraints"
+	@echo "make signoff-2.0, make record-2.0  sign-off of release 2.0, and its run recorded in runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
 
 include flow/config.mk
@@ -109,10 +114,11 @@ mutant-proofs-selftest:
 	$(PYTHON) tests/mutants/prove.py --selftest --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD)/selftest $(MUTANT_PROOFS)
 
 # every release that the README lists, each signed off on its own layout
-.PHONY: signoff-1.0 signoff-1.1 record-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 record-1.1 record-2.0
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-1.1
+	$(MAKE) --no-print-directory signoff-2.0
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
 signoff-1.0: final handoff
@@ -128,6 +134,19 @@ signoff-1.1: final handoff
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-check-lef
 	$(MAKE) --no-print-directory eco-check-model
+
+# release 2.0, the 1.2 GHz speed grade, a layout of its own in the grade's folder
+signoff-2.0:
+	$(MAKE) --no-print-directory grade-handoff
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/1g2
+	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-check-lef
+	$(MAKE) --no-print-directory grade-check-model
+	$(MAKE) --no-print-directory grade-check-pins
+
+record-2.0:
+	$(MAKE) --no-print-directory grade-handoff
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/1g2
 
 record-1.1: final handoff
 	$(MAKE) --no-print-directory eco
@@ -146,3 +165,9 @@ ci:
 	$(MAKE) --no-print-directory layout-check
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory grade-bench
+	$(MAKE) --no-print-directory grade-mutants
+	$(MAKE) --no-print-directory grade-place
+	$(MAKE) --no-print-directory grade-layout-check
+	$(MAKE) --no-print-directory grade-early
+	$(MAKE) --no-print-directory grade-equiv

@@ -94,3 +94,40 @@ grade-time-1.1: grade-src
 	$(foreach file,fms.def fms.odb fms.v fms.spef,ln -sfn $(ECO_ABS)/final/$(file) $(GRADE_START)/final/$(file);)
 	$(GRADE_MAKE) LAYOUT_BUILD=$(GRADE_START_ABS) $(foreach file,fms.def fms.odb fms.spef,-o $(GRADE_START_ABS)/final/$(file)) \
 	  -O -j 3 $(foreach run,$(GRADE_START_RUNS),$(GRADE_START_ABS)/final/$(run)/timing.txt)
+
+# the grade's abstract held to the released abstract of release 1.0, pin for pin, and the same
+# check on an abstract with one pin moved, which must fail
+GRADE_PIN_CASE := tests/cases/pins_moved.sed
+
+.PHONY: grade-check-pins
+grade-check-pins: grade-handoff
+	@test -s $(GRADE_BUILD)/handoff/fms.lef || { echo "missing input: $(GRADE_BUILD)/handoff/fms.lef"; exit 1; }
+	$(PYTHON) scripts/compare_pins.py --reference views/fms.lef --abstract $(GRADE_BUILD)/handoff/fms.lef
+	@mkdir -p $(GRADE_BUILD)/checks/pins
+	sed -f $(GRADE_PIN_CASE) $(GRADE_BUILD)/handoff/fms.lef > $(GRADE_BUILD)/checks/pins/moved.lef
+	@expect=$$(sed -n 's/^# expect: //p' $(GRADE_PIN_CASE)); \
+	if cmp -s $(GRADE_BUILD)/handoff/fms.lef $(GRADE_BUILD)/checks/pins/moved.lef; then \
+	  echo "pins_moved: the edit changed nothing"; exit 1; \
+	elif $(PYTHON) scripts/compare_pins.py --reference views/fms.lef --abstract $(GRADE_BUILD)/checks/pins/moved.lef \
+	  > $(GRADE_BUILD)/checks/pins/moved.log 2>&1; then \
+	  echo "pins_moved: the check passed a moved pin"; exit 1; \
+	elif grep -qF "$$expect" $(GRADE_BUILD)/checks/pins/moved.log; then \
+	  echo "pins_moved: failed as expected, $$(grep -m1 -F "$$expect" $(GRADE_BUILD)/checks/pins/moved.log)"; \
+	else \
+	  echo "pins_moved: failed, but not on '$$expect'"; exit 1; \
+	fi
+
+# The extra benches of the grade, each run as the bench of a design file of its own: the release 1.1
+# runs on steps back of the time base, and the counter reads across the carries of the split counters.
+GRADE_EXTRA_TOPS := fms_tb fms_counter_tb
+
+.PHONY: grade-bench-extra
+grade-bench-extra: grade-src
+	@status=0; \
+	for top in $(GRADE_EXTRA_TOPS); do \
+	  $(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) \
+	    --extra-runs $(GRADE_SIGNOFF_CONFIG) --bench-top $$top --output $(GRADE_SRC)/design.$$top.json || exit 1; \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only bench -D design=design.$$top.json -j $(SIGNOFF_THREADS) \
+	    --out $(BUILD)/ci/1g2-bench-$$top || status=1; \
+	done; \
+	exit $$status

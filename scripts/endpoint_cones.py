@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing paths of a timing summary grouped by start bus and end bus, worst first."""
+"""Paths of a timing summary grouped by start bus and end bus, worst first."""
 
 import argparse
 import re
@@ -20,7 +20,7 @@ def bus(pin_name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", help="report_checks -format summary with -slack_max 0")
+    parser.add_argument("report", help="report_checks -format summary, cut with -slack_max")
     parser.add_argument("--top", type=int, default=40)
     args = parser.parse_args()
 
@@ -43,7 +43,7 @@ def main():
                 entry[1] = min(entry[1], slack)
                 entry[2] += slack
     if not paths:
-        sys.exit(f"endpoint_cones: no failing path in {args.report}")
+        sys.exit(f"endpoint_cones: no path in {args.report}")
 
     print(f"{'end bus':<48} {'ends':>5} {'worst ps':>9} {'total ps':>10}")
     for name, (count, worst, total) in sorted(ends.items(), key=lambda item: item[1][1])[:args.top]:
@@ -52,7 +52,7 @@ def main():
     print(f"{'start bus':<48} {'end bus':<48} {'ends':>5} {'worst ps':>9}")
     for (start, end), (count, worst, total) in sorted(pairs.items(), key=lambda item: item[1][1])[:args.top]:
         print(f"{start:<48} {end:<48} {count:>5} {worst:>9.1f}")
-    print(f"endpoint_cones: {paths} failing endpoints, {len(ends)} end buses, {len(pairs)} start and end pairs")
+    print(f"endpoint_cones: {paths} endpoints, {len(ends)} end buses, {len(pairs)} start and end pairs")
 
 
 if __name__ == "__main__":

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--tree", required=True, help="the copy, relative to the project's root")
     parser.add_argument("--output", required=True)
     parser.add_argument("--extra-runs", help="a sign-off configuration whose extra bench runs replace the design's runs")
+    parser.add_argument("--bench-top", help="take only the extra benches of this top; another top replaces the bench")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -30,7 +31,17 @@ def main():
     if args.extra_runs:
         with open(args.extra_runs, "rb") as handle:
             config = tomllib.load(handle)
-        bench["plusargs"] = [run for extra in config.get("extra_bench", []) for run in extra["plusargs"]]
+        extras = config.get("extra_bench", [])
+        if args.bench_top:
+            extras = [extra for extra in extras if extra["top"] == args.bench_top]
+        if args.bench_top and args.bench_top != bench["top"]:
+            if len(extras) != 1:
+                raise SystemExit(f"root_design: {args.extra_runs} has {len(extras)} extra benches of top {args.bench_top}")
+            bench["top"] = args.bench_top
+            bench["files"] = [path.replace("$tree", tree) for path in extras[0]["files"]]
+            bench["inc"] = [path.replace("$tree", tree) for path in extras[0].get("inc", [])]
+            bench["data"] = []
+        bench["plusargs"] = [run for extra in extras for run in extra["plusargs"]]
         if not bench["plusargs"]:
             raise SystemExit(f"root_design: {args.extra_runs} lists no extra bench run")
     for key in ("spec", "model"):

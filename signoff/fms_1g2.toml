@@ -1,9 +1,10 @@
 include = "signoff/fms_1g2.limits.toml"
-design = "$tree/design.root.json"
+design = "$tree/$design"
 
-# the grade's copy of the tree that make builds; a run on another copy or layout is given with -D
+# the grade's copy of the tree that make builds; a run on another copy, design file or layout is given with -D
 [vars]
 tree = "build/1g2/src"
+design = "design.root.json"
 layout = "build/1g2/final"
 
 [files]
@@ -40,6 +41,10 @@ built = "build/1g2/handoff/fms_*.sdc"
 committed = "views/release_2_0/chains.txt"
 built = "build/1g2/handoff/chains.txt"
 
+[[rebuilt]]
+committed = "views/release_2_0/spares.txt"
+built = "build/1g2/handoff/spares.txt"
+
 # the release 1.1 runs on steps back of the time base, beside the twelve runs of the design file
 [[extra_bench]]
 top = "fms_tb"
@@ -47,6 +52,13 @@ files = ["$tree/model/fms_model.sv", "$tree/tb/fms_tb_pkg.sv", "$tree/tb/fms_tb.
 inc = ["$tree/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=step_back", "+test=step_ages", "+test=step_shift", "+test=step_reset", "+test=step_far"]
+
+# release 2.0: counter reads in every slot across the carries of the split counters
+[[extra_bench]]
+top = "fms_counter_tb"
+files = ["$tree/tb/fms_counter_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counters"]
 
 # scan flip-flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]

@@ -70,6 +70,7 @@ proc report_stage_paths {} {
     report_checks -path_delay max -scenes $first -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $dir/timing_setup.rpt
     report_checks -path_delay max -scenes $first -format end -group_path_count 100 -digits 1 > $dir/timing_endpoints.rpt
     report_checks -path_delay max -scenes $first -group_path_count 100000 -slack_max 0 -digits 1 -format summary > $dir/violators.rpt
+    report_checks -path_delay max -scenes $first -group_path_count 100000 -slack_max 60 -digits 1 -format summary > $dir/near.rpt
     foreach corner $::corners {
         report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $dir/timing_hold_$corner.rpt
     }

@@ -187,3 +187,38 @@ Release 1.1 makes a step back of the time base count as no step. Before the RTL 
      - moderate
      - Fixed in the specification and interface: outside a time-base reset only a step of one code back counts as no step, and a step back of several codes is a load of ``tb_time``, which the interface places inside a reset and which the corrected time takes as it is, as release 1.0 did. Steps back of many codes are made through a time-base reset.
      - ``aging`` unchanged, ``step_back`` (a load two codes back outside a reset ages every entry, as in release 1.0), ``step_shift`` (such a load drops the offset of earlier steps of one code back)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is the 1.2 GHz grade (833 ps) of the release 1.1 function. Before its RTL was written, the release 2.0 section of the specification (split statistics counters, gated macro clocks and the rewritten S4 time step) was read against the requirements, the interface and the release 1.1 RTL, with cases worked through the counters (reads while a carry waits, clears in the cycle of a carry or while one waits, reset, increments of 14, the wrap at 2 to the power 40), the macro ports (sweep, scrub and aged-way clears, scan shift, a read and a write of one row at one edge with the two clocks gated apart) and every pair of S4 times for the step count. The reviewer also timed the routed release 1.1 layout and the trial layout at 833 ps. Cases found to hold: the counter arithmetic in each of those cases, the step count for all 2 to the power 32 pairs, the write gate (its enable is the registered write enable, so sweep, flush and clears are all clocked), the read gate, a read and a write of one row at one edge (the S6 forwarding overwrites the written way, so old or new read data change nothing), the gate enables at 833 ps, and the power and area figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - The specification gave the counter's value as the high part plus the carry, with no width for the sum. With ``DESCRIPTORS`` at 2 to the power 40 minus 1, a descriptor in S7 sets the carry and clears the low bits, and a read in the next slot must return 0. A 33-bit sum returns 2 to the power 40 and sets ``mir_data[72]``. At 1.19 G descriptors per second the wrap comes every 924 s, which no run reaches.
+     - moderate
+     - Fixed in the specification: the value is (high + carry) modulo 2 to the power 32, above the low 8 bits. The counter is a module of its own, proved equal to a 40-bit sum by induction.
+     - ``make grade-counter-proof`` (and its bad input, a read without the waiting carry, which must fail); ``fms_counter_tb``
+   * - DR-28
+     - The specification said that S7 finishes an 8-bit carry in place of 40, but the read path still adds the carry to 32 bits before ``out_data``. A ripple of that length, at about 28 ps a gate as synthesis built the 1.0 counter, takes about 600 ps and misses by about 130 ps.
+     - minor
+     - Fixed in the specification, which names the read path. Synthesis builds the read's increment for the clock; the path had 474 ps of slack in the 1.1 layout.
+     - sign-off slack at SS on ``u_decide.out_data`` from the counter registers
+   * - DR-29
+     - Opening the counter's gate while a carry waits changes nothing at the ports: a read adds the waiting carry, the next increment takes it up, and a clear or reset drops it. A carry leaves the low bits at 13 or less, so no second carry can arise first. A mutant that removes the term would survive every bench.
+     - minor
+     - Fixed: the gate opens only on an increment, a clear or the reset, as in release 1.1, and the counter's value adds the waiting carry.
+     - ``make grade-counter-proof``; the mutant check on the 2.0 RTL
+   * - DR-30
+     - The plan quoted about -140 ps on the S4 time paths. The routed release 1.1 layout at 833 ps reads -118.1 ps on the row ages, -105.4 ps on their gate and -105.1 ps on ``recent_start``, and the release 1.1 RTL synthesized for 833 ps closes at +23.5 ps with the row ages at +28.3 ps and the counters above +38 ps.
+     - minor
+     - Fixed in the specification and the run record, which quote the measured figures and say that the two RTL changes add margin to a build that closes without them. The macro clock gates are the change that the drop limit needs.
+     - run 7 in the run table; ``release_2_0_first_runs.rst``

@@ -309,17 +309,19 @@ Release 2.0 at 1.2 GHz
 
 Release 2.0 is the 1.2 GHz speed grade, a new layout of level ``fms_1g2`` in the same outline, with the pins, layers, reserved tracks and manufacturability rules of release 1.0. A 64-byte frame is 84 bytes on the wire, so an 800 Gb/s pipeline carries up to 1.19 G descriptors per second, and a core clock of 833 ps keeps line rate at every frame size. At its ports release 2.0 behaves exactly as release 1.1, cycle for cycle: the same function and commands, the latency of 9 cycles, and the slots of the S4 time, the ``time_shift`` take-up and the sweep start. The port budgets stay those of release 1.0 in absolute time (400 ps in, 500 ps out, 1.3 ns on ``tb_time``), and so do ``tb_clk``, the scan shift clock and the uncertainty.
 
-Every change lies inside its stage and is taken from a timing report of the routed release 1.1 layout at 833 ps. Two of them change the microarchitecture.
+The routed release 1.1 layout timed at 833 ps misses by 131.5 ps at SS, on the 40-bit counter carry in S7, the S4 time step into the row ages (-118.1 ps) and the S4 compares of the macro read data (-119.7 ps), with smaller misses in the S6 write port and the S1 hash. The release 1.1 RTL synthesized for 833 ps closes at +23.5 ps after routing, with the row ages at +28.3 ps. Release 2.0 changes the two deepest of those cones inside their stages, for margin, and gates the macro clocks, which the drop limit needs. Everything else is left to synthesis for the clock.
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
 
-Each 40-bit counter is held in two parts. The low 8 bits take the increment of the S7 operation as before, and a carry flip-flop takes their carry out. The high 32 bits add the carry flip-flop one cycle later, so the carry chain that S7 must finish is 8 bits long in place of 40. The counter's value is the high part plus the carry flip-flop, above the low part. A counter read in S7 returns that value, so it is exact in every cycle, a read while a carry is pending included. A read with clear loads the low part with the increment of its cycle and clears the high part and the carry flip-flop, whose carry the read has already returned. The counter's clock gate is also enabled while its carry flip-flop is set. A core reset clears all three.
+Each 40-bit counter is held in two parts. The low 8 bits take the increment of the S7 operation as before, and a carry flip-flop takes their carry out. The high 32 bits add the carry flip-flop one cycle later, so the carry that S7 must finish is 8 bits long in place of 40. The counter's value is (high + carry) modulo 2 to the power 32, above the low 8 bits, and a counter read in S7 returns that value, so it is exact in every cycle, a read while a carry waits included. The read path in S7 therefore adds the carry to 32 bits, from registers. A read with clear loads the low part with the increment of its cycle and clears the high part and the carry flip-flop, whose carry the read has already returned. A core reset clears all three.
+
+The counter's gate opens on an increment, a clear or the reset, as in release 1.1. A carry that waits needs no clock, because the value adds it, and the next increment takes it up. An increment is at most 14, so a carry leaves the low bits at 13 or less and no second carry can arise while one waits.
 
 Macro clocks
 ~~~~~~~~~~~~
 
-The read clock and the write clock of each macro pass a clock gate of their own in the SRAM wrapper, enabled by that port's read enable and write enable and by ``scan_en``. The macro's Liberty charges 1.345 pJ for each edge of each clock pin whether or not the port is used, so an ungated write clock costs 3.2 mW a macro at 1.2 GHz, and the fourteen cost 45 mW, a third of the block's power, which the supply grid carries. The macro holds its read data while its read enable is low and writes nothing while its write enable is low, so the gates change no result. Like the other gates they sit in the root box at the centre.
+The read clock and the write clock of each macro pass a clock gate of their own in the SRAM wrapper, enabled by that port's read enable and write enable and by ``scan_en``. The macro's Liberty charges 1.345 pJ for each edge of each clock pin whether or not the port is used, so an ungated write clock costs 3.2 mW a macro at 1.2 GHz, and the fourteen cost 45 mW, a third of the block's power, which the supply grid carries. The macro holds its read data while its read enable is low and writes nothing while its write enable is low, so the gates change no result. The write enable is registered and includes the sweep and every clear, so those writes are clocked. These are the only gates without the reset in their enable, because the macros have no reset. Like the other gates they sit in the root box at the centre.
 
 S4 time step
 ~~~~~~~~~~~~

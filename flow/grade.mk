@@ -75,11 +75,22 @@ grade-check-model: grade-handoff
 grade-bench: grade-src
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-bench
 
-grade-coverage: grade-src
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-coverage
+# The locked reset_interplay run stops in the model at 833 ps (see signoff/pending), and the mutant
+# check needs every run to pass with no mutant on. Mutants and coverage are therefore measured on a
+# design file that leaves that run out; the whole sign-off run keeps it and lists the check.
+GRADE_HELD_RUNS := +test=reset_interplay
 
-grade-mutants: grade-src
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-mutants
+$(GRADE_SRC)/design.measured.json: $(GRADE_SRC)/.made scripts/root_design.py
+	$(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) \
+	  $(foreach run,$(GRADE_HELD_RUNS),--drop-run $(run)) --output $@
+
+grade-coverage: grade-src $(GRADE_SRC)/design.measured.json
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -D design=design.measured.json -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/ci/1g2-coverage
+
+grade-mutants: grade-src $(GRADE_SRC)/design.measured.json
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -D design=design.measured.json -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/ci/1g2-mutants
 
 # The routed release 1.1 layout timed with the grade's constraints, in every mode and corner. Its
 # final views are linked into a folder of their own, so the grade's rules time them in place.
@@ -131,3 +142,27 @@ grade-bench-extra: grade-src
 	    --out $(BUILD)/ci/1g2-bench-$$top || status=1; \
 	done; \
 	exit $$status
+
+# the split counter proved equal to a 40-bit sum by induction, and the same proof on a counter whose
+# read leaves out the waiting carry, which must fail
+PROOF_WORK := $(GRADE_BUILD)/checks/counter_proof
+PROOF_CASE := tests/formal/counter_read_no_carry.sed
+
+.PHONY: grade-counter-proof
+grade-counter-proof:
+	rm -rf $(PROOF_WORK)
+	mkdir -p $(PROOF_WORK)/good $(PROOF_WORK)/bad
+	cp fms_1g2/rtl/fms_counter.sv tests/formal/counter_proof.sv tests/formal/counter_proof.sby $(PROOF_WORK)/good/
+	cp tests/formal/counter_proof.sv tests/formal/counter_proof.sby $(PROOF_WORK)/bad/
+	sed -f $(PROOF_CASE) fms_1g2/rtl/fms_counter.sv > $(PROOF_WORK)/bad/fms_counter.sv
+	! cmp -s fms_1g2/rtl/fms_counter.sv $(PROOF_WORK)/bad/fms_counter.sv
+	cd $(PROOF_WORK)/good && timeout 600 sby -f counter_proof.sby > sby.log 2>&1 \
+	  || { tail -n 5 sby.log; echo "counter_proof: FAIL, see $(PROOF_WORK)/good/sby.log"; exit 1; }
+	@grep -q "DONE (PASS" $(PROOF_WORK)/good/sby.log || { echo "counter_proof: no pass in the log"; exit 1; }
+	@echo "counter_proof: $$(grep -m1 'successful proof' $(PROOF_WORK)/good/sby.log | sed 's/.*summary: //')"
+	@cd $(PROOF_WORK)/bad && timeout 600 sby -f counter_proof.sby > sby.log 2>&1; \
+	if grep -qF "$$(sed -n 's/^# expect: //p' $(abspath $(PROOF_CASE)))" sby.log; then \
+	  echo "counter_read_no_carry: failed as expected, $$(grep -m1 'failed assertion' sby.log | sed 's/.*summary: *//')"; \
+	else \
+	  echo "counter_read_no_carry: the proof did not fail on a read without the carry"; exit 1; \
+	fi

@@ -10,6 +10,7 @@
     "rtl/fms_hash.sv",
     "rtl/fms_match.sv",
     "rtl/fms_update.sv",
+    "rtl/fms_counter.sv",
     "rtl/fms_decide.sv",
     "rtl/fms_config.sv",
     "rtl/fms.sv"

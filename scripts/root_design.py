@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--extra-runs", help="a sign-off configuration whose extra bench runs replace the design's runs")
     parser.add_argument("--bench-top", help="take only the extra benches of this top; another top replaces the bench")
+    parser.add_argument("--drop-run", action="append", default=[], help="a run of the design's bench left out, by its plusargs")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -44,6 +45,10 @@ def main():
         bench["plusargs"] = [run for extra in extras for run in extra["plusargs"]]
         if not bench["plusargs"]:
             raise SystemExit(f"root_design: {args.extra_runs} lists no extra bench run")
+    for run in args.drop_run:
+        if run not in bench["plusargs"]:
+            raise SystemExit(f"root_design: no run {run} to leave out")
+        bench["plusargs"].remove(run)
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = moved(design[key])

@@ -327,3 +327,33 @@ S4 time step
 ~~~~~~~~~~~~
 
 The number of multiples of 16,384 that a step passes is formed from the top two bits of the held S4 time and of the next one and from one 16-bit compare of the two, in place of a 16-bit subtraction followed by a 17-bit addition. With ``a`` and ``b`` the held and the next time, the count is the difference of their top two bits modulo 4, or 4 when ``b`` lies below ``a`` with equal top bits. This equals the sum of the low 14 bits of ``a`` and the step ``b`` - ``a`` modulo 2 to the power 16, shifted right by 14, for every pair.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells, so that the next change to it can be made in metal alone. The change that a block like this one most often needs is the fix of one control signal, which takes up to about eight gates and two flip-flops inside one unit. The spares therefore stand in small groups spread over the standard-cell area rather than in one pool, each group with what such a fix needs:
+
+=========================  ========  =================================================
+Cell                       Count     Use
+=========================  ========  =================================================
+``SDFHx1``                 2         scan flip-flop on the clock of the nearest register
+``NAND2x1``, ``NOR2x1``    2 each    any two-input function with the inverters
+``INVx2``                  2         inversion
+``BUFx2``                  1         a buffer for a longer wire
+``AO21x1``, ``AO22x1``     1 each    an and-or, and a two-input multiplexer with an inverter
+``TIELOx1``                1         ties every input of the group low
+=========================  ========  =================================================
+
+A group is placed at every point of a 20 um grid over the core that is free of the macros (with 2 um of clearance), the placement blockages and the regions of the floorplan, after the first global placement, and the detailed placement legalizes it with the logic. A 20 um grid puts a group within 14 um (half the diagonal) of every standard cell, so a fix finds the cells of one group beside its unit and those of the next groups within about 30 um, a wire of under 20 ps at SS. The layout holds 26 groups, 312 cells with 52 spare flip-flops (50 on ``clk``, 2 on ``tb_clk`` in the time-base corner). Every input is tied low and every output is unloaded. The gates and the tie nets are marked do-not-touch, so repair leaves them alone, and the flip-flops are left free for the clock tree builder, which clocks them from the ungated ``clk`` or ``tb_clk`` tree. The spare flip-flops are stitched into the chains. The hand-off lists every spare by name, cell, clock and position (``views/release_2_0/spares.txt``). The spares count in power, the drop analysis, DRC and LVS, and not in the synthesized cell count.
+
+Scan chains
+~~~~~~~~~~~
+
+Release 2.0 keeps twelve chains, eleven on ``clk`` and one on ``tb_clk``. The ``clk`` chains of release 1.0 had 24 free places at 400, and release 2.0 adds 8 counter carry flip-flops and 50 spare flip-flops on ``clk``, so its chains may hold up to 420 flip-flops. The layout has 401 or 402 on each ``clk`` chain and 151 on ``tb_clk``, and a shift of 402 cycles loads every chain.
+
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the floorplan of regions, the macro rows and the pins are those of release 1.0. The synthesized netlist of release 2.0 starts at 50.95% of the core, over the ceiling of 50% that release 1.0 kept, so release 2.0 holds its starting utilization to at most 52%. The trial layout of the release 1.1 RTL at 50.54% with the spares left 25 gcell edges over capacity after placement, each with free tracks, and routed with no marker.
+
+The grid is that of release 1.0. The macros' clock gates take about 40 mW out of the workload's power, which brings the static drop under the limit with the same straps, so the M9 supply pins and the bump feed points of the integration notes stay as they are.

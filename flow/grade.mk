@@ -27,10 +27,10 @@ $(GRADE_SRC)/.made: $(GRADE_BUILD)/src.sig
 	touch $@
 
 # sign-off reads the copy through a design file whose paths start at the project's root
-$(GRADE_SRC)/design.root.json: $(GRADE_SRC)/.made scripts/root_design.py
+$(GRADE_SRC)/design.full.json: $(GRADE_SRC)/.made scripts/root_design.py
 	$(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) --output $@
 
-grade-src: $(GRADE_SRC)/design.root.json
+grade-src: $(GRADE_SRC)/design.full.json
 
 grade-synth: grade-src
 	$(GRADE_MAKE) synth
@@ -59,7 +59,7 @@ grade-early-synth: grade-synth
 # the text views of release 2.0
 grade-views: grade-handoff
 	mkdir -p views/release_2_0
-	$(foreach view,$(COMMITTED_VIEWS),cp $(GRADE_BUILD)/handoff/$(view) views/release_2_0/$(view);)
+	$(foreach view,$(COMMITTED_VIEWS) spares.txt,cp $(GRADE_BUILD)/handoff/$(view) views/release_2_0/$(view);)
 
 # the project's own sign-off scripts and the view checks on the grade's layout
 grade-checks: grade-handoff
@@ -85,11 +85,11 @@ $(GRADE_SRC)/design.measured.json: $(GRADE_SRC)/.made scripts/root_design.py
 	  $(foreach run,$(GRADE_HELD_RUNS),--drop-run $(run)) --output $@
 
 grade-coverage: grade-src $(GRADE_SRC)/design.measured.json
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -D design=design.measured.json -j $(SIGNOFF_THREADS) \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -D runs=measured -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/1g2-coverage
 
 grade-mutants: grade-src $(GRADE_SRC)/design.measured.json
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -D design=design.measured.json -j $(SIGNOFF_THREADS) \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -D runs=measured -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/1g2-mutants
 
 # The routed release 1.1 layout timed with the grade's constraints, in every mode and corner. Its
@@ -138,7 +138,7 @@ grade-bench-extra: grade-src
 	for top in $(GRADE_EXTRA_TOPS); do \
 	  $(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) \
 	    --extra-runs $(GRADE_SIGNOFF_CONFIG) --bench-top $$top --output $(GRADE_SRC)/design.$$top.json || exit 1; \
-	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only bench -D design=design.$$top.json -j $(SIGNOFF_THREADS) \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only bench -D runs=$$top -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/ci/1g2-bench-$$top || status=1; \
 	done; \
 	exit $$status
@@ -166,3 +166,14 @@ grade-counter-proof:
 	else \
 	  echo "counter_read_no_carry: the proof did not fail on a read without the carry"; exit 1; \
 	fi
+
+# the spare cells alone beside the macros, from the routed DEF
+$(GRADE_BUILD)/final/fms_spares.png: $(GRADE_BUILD)/final/fms.def $(GRADE_BUILD)/spares/spares.txt scripts/eco_picture.tcl
+	grep -v '^#' $(GRADE_BUILD)/spares/spares.txt | cut -d' ' -f1 > $(GRADE_BUILD)/final/spare_cells.txt
+	PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(GRADE_BUILD)/final/spare_cells.txt) PICTURE_IMAGE=$(abspath $@) \
+	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/eco_picture.tcl \
+	  > $(GRADE_BUILD)/final/spares_picture.log 2>&1 || { tail -n 20 $(GRADE_BUILD)/final/spares_picture.log; exit 1; }
+
+.PHONY: grade-pictures
+grade-pictures: grade-final
+	$(MAKE) --no-print-directory $(GRADE_BUILD)/final/fms_spares.png

@@ -161,10 +161,14 @@ def read_report(path):
         groups[name] = [float(value) for value in match.groups()]
     annotated = re.search(r"^saif\s+(\d+)$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
+    unannotated_open = re.search(r"^unannotated_open\s+(\d+)$", text, re.M)
     parasitics = re.search(r"^power: parasitics (.*)$", text, re.M)
-    if not annotated or not unannotated or not parasitics:
+    if not annotated or not unannotated or not unannotated_open or not parasitics:
         fail(f"{path}: the annotation or parasitics lines are missing")
-    return groups, (int(annotated.group(1)), int(unannotated.group(1))), parasitics.group(1)
+    open_pins = int(unannotated_open.group(1))
+    if open_pins > int(unannotated.group(1)):
+        fail(f"{path}: {open_pins} open pins among {unannotated.group(1)} unannotated ones")
+    return groups, (int(annotated.group(1)), int(unannotated.group(1)) - open_pins, open_pins), parasitics.group(1)
 
 
 def split(groups):
@@ -184,12 +188,13 @@ def command_judge(args):
     idle, idle_pins, idle_parasitics = read_report(args.idle)
     if full_parasitics != idle_parasitics:
         fail("the two windows were timed with different parasitics")
-    for (annotated, unannotated), name in ((full_pins, "full-load"), (idle_pins, "idle")):
+    for (annotated, unannotated, open_pins), name in ((full_pins, "full-load"), (idle_pins, "idle")):
         if annotated == 0 or unannotated > MISSING_SHARE * (annotated + unannotated):
-            fail(f"{name} activity reached {annotated} pins and missed {unannotated}")
+            fail(f"{name} activity reached {annotated} pins and missed {unannotated} on nets")
     full_split = split(full)
     idle_split = split(idle)
-    print(f"idle_power: parasitics {full_parasitics}, {full_pins[0]} pins annotated, {full_pins[1]} not")
+    print(f"idle_power: parasitics {full_parasitics}, {full_pins[0]} pins annotated, {full_pins[1]} on nets not, "
+          f"{full_pins[2]} on no net")
     print(f"{'mW':<15}{'full load':>12}{'idle':>12}")
     for name in ("clock", "registers", "combinational", "leakage", "total"):
         print(f"{name:<15}{full_split[name] * 1e3:>12.4f}{idle_split[name] * 1e3:>12.4f}")

@@ -1,10 +1,13 @@
 include = "signoff/fms_1g2.limits.toml"
-design = "$tree/$design"
+name = "fms_1g2-$runs"
+design = "$tree/design.$runs.json"
 
-# the grade's copy of the tree that make builds; a run on another copy, design file or layout is given with -D
+# The grade's copy of the tree that make builds; a run on another copy or layout is given with -D.
+# runs names the design file and its bench: full (the twelve locked runs), measured (without the
+# locked run that stops in the model at 833 ps), fms_tb (the release 1.1 step runs) or fms_counter_tb.
 [vars]
 tree = "build/1g2/src"
-design = "design.root.json"
+runs = "full"
 layout = "build/1g2/final"
 
 [files]

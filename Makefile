@@ -68,6 +68,9 @@ help:
 	@echo "make grade-synth, grade-place, grade-final, grade-handoff  release 2.0, the 1.2 GHz grade, in build/1g2"
 	@echo "make grade-bench, grade-mutants, grade-coverage, grade-early, grade-equiv, grade-layout-check  its checks"
 	@echo "make grade-checks, grade-check-lef, grade-check-model, grade-check-pins  own scripts and view checks"
+	@echo "make grade-bench-extra  the release 1.1 step runs and the counter test, each as a bench of its own"
+	@echo "make grade-counter-proof  the split counter proved equal to a 40-bit sum, and a bad counter that must fail"
+	@echo "make grade-views, grade-pictures  the release 2.0 views copied into views/release_2_0, and the spare picture"
 	@echo "make grade-time-1.1  the routed release 1.1 layout timed with the grade's constraints"
 	@echo "make signoff-2.0, make record-2.0  sign-off of release 2.0, and its run recorded in runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
@@ -166,6 +169,8 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory grade-bench
+	$(MAKE) --no-print-directory grade-bench-extra
+	$(MAKE) --no-print-directory grade-counter-proof
 	$(MAKE) --no-print-directory grade-mutants
 	$(MAKE) --no-print-directory grade-place
 	$(MAKE) --no-print-directory grade-layout-check

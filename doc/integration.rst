@@ -501,3 +501,44 @@ bounded by a maximum delay of one ``clk`` period in the block's constraints. No 
 of the block changed. With the ``tb_time`` budget of 1.3 ns the new logic has 126 ps of setup slack at
 SS in functional mode (``tb_time[46]`` to ``u_timebase.offset[41]``), and 5.23 ns in shift mode with
 that mode's budget of 3 ns, which makes it the worst path of shift mode.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the block, a layout of its own that takes the place of release 1.0
+or 1.1 in the same chip floorplan. Its views are in ``views/release_2_0``. The abstract has the
+outline, the signal pins, the M9 supply straps, the keep-outs and the reserved tracks of release 1.0,
+pin for pin (``make grade-check-pins`` compares the two), so the bump plan, the feed points under
+"Supply" and the chip's routes over the block stay. What changes for the chip is the clock, the
+timing models and the scan chains. The figures of this section come from the whole sign-off run of
+the release 2.0 layout (run 8) and the view checks on it.
+
+The ``clk`` period is 833 ps in functional mode, and every other constraint of the table under "Clocks
+and constraints" stands in absolute time: 400 ps into ``desc_*``, 500 ps out of ``mir_*``, 1.3 ns into
+``tb_time``, 500 ps on ``rst_n``, ``tb_clk`` at 3.2 ns and scan shift at 10 ns. ``rst_n`` is bounded by
+one ``clk`` period plus its input delay (1.333 ns). The mean ``clk`` arrival at the port registers is
+182.5 ps at SS, 135.1 ps at TT and 110.0 ps at FF, and that of ``tb_clk`` 69.6, 50.8 and 40.8 ps.
+
+The chains keep their ports and clocks and hold up to 420 flip-flops:
+
+=======  ========  ======  ==============================
+Chain    Clock     Length  Output against input
+=======  ========  ======  ==============================
+0        clk       401     inverted
+1, 2     clk       402     same
+3        clk       401     inverted
+4 to 6   clk       402     same
+7        clk       401     inverted
+8 to 10  clk       402     same
+11       tb_clk    151     inverted
+=======  ========  ======  ==============================
+
+A shift of 402 cycles loads or unloads every chain, against 398 for releases 1.0 and 1.1. The chains
+include 52 spare flip-flops, whose ``D`` inputs are tied low, so a capture loads 0 into each. The
+spare cells (``views/release_2_0/spares.txt``) are part of the block's netlist and GDS and draw
+power like other cells, and their inputs are tied inside the block.
+
+The block's power on the sign-off workload is 93.4 mW at TT with 2.4 mW a macro, and its static drop
+is 1.78% on ``VDD`` and 1.98% on ``VSS`` with the bump plan above. The macros' read and write clocks
+are gated inside the block, so a macro draws clock power only in the cycles in which it is read or
+written.

@@ -354,6 +354,6 @@ Release 2.0 keeps twelve chains, eleven on ``clk`` and one on ``tb_clk``. The ``
 Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline, the floorplan of regions, the macro rows and the pins are those of release 1.0. The synthesized netlist of release 2.0 starts at 50.95% of the core, over the ceiling of 50% that release 1.0 kept, so release 2.0 holds its starting utilization to at most 52%. The trial layout of the release 1.1 RTL at 50.54% with the spares left 25 gcell edges over capacity after placement, each with free tracks, and routed with no marker.
+The outline, the floorplan of regions, the macro rows, the clock structure and the pins are those of release 1.0. The 833 ps reports gave no reason to move them: in the release 2.0 layout the macro read data reach the S4 way compares with 39.6 ps to spare, the counters in the east have 47.7 ps, and the time base in the north-east reaches the row ages with 38.2 ps, a path whose length lies in the Gray to binary conversion and the step count rather than in the wire. The synthesized netlist of release 2.0 starts at 50.95% of the core, over the ceiling of 50% that release 1.0 kept, so release 2.0 holds its starting utilization to at most 52%. The trial layout of the release 1.1 RTL at 50.54% with the spares left 25 gcell edges over capacity after placement, each with free tracks, and routed with no marker.
 
 The grid is that of release 1.0. The macros' clock gates take about 40 mW out of the workload's power, which brings the static drop under the limit with the same straps, so the M9 supply pins and the bump feed points of the integration notes stay as they are.

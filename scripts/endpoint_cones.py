@@ -38,7 +38,7 @@ def main():
             paths += 1
             start, end, slack = bus(match.group(1)), bus(match.group(2)), float(match.group(3))
             for table, key in ((ends, end), (pairs, (start, end))):
-                entry = table.setdefault(key, [0, 0.0, 0.0])
+                entry = table.setdefault(key, [0, float("inf"), 0.0])
                 entry[0] += 1
                 entry[1] = min(entry[1], slack)
                 entry[2] += slack

@@ -98,6 +98,47 @@ Open, beside what stays open from release 1.0:
 - After power-up both resets must be low together before `tb_rst_n` first rises, or a four-state simulation keeps the time unknown (DR-21). A core reset within three `tb_clk` cycles of the first capture after a time-base reset makes that capture a step and not a load (DR-22), and no run places one there.
 - The three mutants that survive are those of release 1.0, and every mutant drawn in the new logic was caught. `make eco-mutant-proofs` proves m7 (550 s) and m94 (541 s) on the release 1.1 RTL, but m108 (the reset term of the S2 gate, on a line that the change does not touch) stopped undecided after 3,600 s, so it has no proof on release 1.1. Its proof on the release 1.0 RTL passed.
 
+## Release 2.0
+
+Release 2.0 is the 1.2 GHz speed grade (level `fms_1g2`): the release 1.1 function, cycle for cycle at the ports, at a core clock of 833 ps, which keeps an 800 Gb/s pipeline at line rate for frames of 64 bytes and up. It is a new layout in the release 1.0 outline, with the same pins, layers, reserved tracks, supply straps and port budgets, so it drops into the same chip floorplan. The change is described in the specification ("Release 2.0 at 1.2 GHz"), its review is DR-27 to DR-30 of [doc/design_review.rst](doc/design_review.rst), and its limits are [signoff/fms_1g2.limits.toml](signoff/fms_1g2.limits.toml).
+
+The grade is held beside releases 1.0 and 1.1 as the files of [fms_1g2/](fms_1g2) that differ from the release 1.1 tree: `make grade-src` copies the tree, applies the patches of [eco/](eco) and lays `fms_1g2/` over it in `build/1g2/src`, whose own make builds every stage into `build/1g2`. The released scripts and sources stay as they are, so `make signoff` rebuilds and signs off all three releases. The RTL changes are the split statistics counters (8 low bits and a carry flip-flop, so S7 finishes an 8-bit carry), a clock gate on each macro's read and write clock, which takes the workload's power from 141.4 mW (the release 1.1 layout at 833 ps) to 93.4 mW, and the S4 step count from the epoch bits and one compare. The layout carries 312 spare cells in 26 groups (a list by name in [views/release_2_0/spares.txt](views/release_2_0/spares.txt)), and its chains may hold 420 flip-flops. The views are in [views/release_2_0](views/release_2_0).
+
+![Release 2.0, routed](runs/fms_1g2_routed.png)
+
+The picture shows the routed release 2.0 layout, with the floorplan of release 1.0. [runs/fms_1g2_spares.png](runs/fms_1g2_spares.png) shows the spare cells alone beside the macros.
+
+The figures come from the whole sign-off run of `signoff/fms_1g2.toml` on run 8 (RTL of commit 262954b, flow of commit 75c3124, `make record-2.0`, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make grade-checks`, `grade-check-lef`, `grade-check-model` and `grade-check-pins` on that layout; the release 1.1 column is its clean-checkout run at 1.0 ns. The records are [runs/release_2_0_first_runs.rst](runs/release_2_0_first_runs.rst) and [runs/release_2_0.rst](runs/release_2_0.rst).
+
+| Figure | Limit | Release 1.1 (1.0 ns) | Release 2.0 (833 ps) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN: the locked run `reset_interplay` and the checks that need it (below) |
+| Setup func at SS / TT / FF | WNS >= 0 | +35.5 / +271.9 / +354.3 ps | +38.2 / +158.8 / +200.2 ps |
+| Setup shift at SS / TT / FF | WNS >= 0 | +5.23 / +5.79 / +6.06 ns | +5.23 / +5.78 / +6.08 ns |
+| Hold at SS / TT / FF | WNS >= 0 | +43.9 / +28.9 / +14.4 ps | +40.7 / +26.9 / +13.2 ps |
+| Static IR drop VDD / VSS | at most 3% (2.0 and 2.4 mW a macro) | 2.46% / 2.60% | 1.78% / 1.98% |
+| Power on the workload (TT) | none | 118.2 mW | 93.4 mW |
+| Standard-cell idle power against full load | at most 15% | 10.32% | 9.68% |
+| SLVT share of cells | at most 25% | 3.09% of 41,445 | 7.43% of 43,450 |
+| Cells of the synthesized netlist | bound 67,000 / 72,000 | 35,702 | 36,748 |
+| Starting utilization | at most 50% / 52% | (ECO, not placed) | 50.95% |
+| Scan chains | every chain shifts; 400 / 420 | 12 of 12, longest 397 | 12 of 12, longest 402 |
+| Spare cells | | none | 312 in 26 groups, 52 flip-flops |
+| Abstract pins | those of release 1.0 | same file | 563 of 563 equal |
+| Timing model against the block | within 2 ps | 1.3 ps | 1.6 ps |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% (without `reset_interplay`) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 (without `reset_interplay`) |
+
+Worst paths at SS: the synchronized time into the row ages (+38.2 ps, through the Gray to binary conversion and the step count), the macro read data into the S4 way compares (+39.6 ps), the S3 operation into the row-age gate (+41.2 ps) and the class rule into the low counter bits (+47.7 ps). The counters, which missed by 131.5 ps in the release 1.1 layout at 833 ps, are no longer among them.
+
+Closed in this release: the grade's function, with the 16 locked runs that pass at 833 ps, the release 1.1 step runs and a new counter test (`make grade-bench-extra`), the split counter proved by induction (`make grade-counter-proof`), the layout at every timing, drop, power, SLVT, trunk, track, DRC, LVS and routing target, the own scripts and view checks, the pin-for-pin abstract check, and the views.
+
+Open:
+
+- The locked run `reset_interplay` stops in the reference model at 833 ps ("whether the core time is known in its S4 cycle is not known", slot 1044), on the release 1.1 RTL as on release 2.0, because its time base starts in a gap sized for 1.0 ns. It stays in as a listed miss in [signoff/pending](signoff/pending), with its `gatesim` items, and so do the `mutants` and `coverage` checks, which need every run to pass; their figures above are measured without that run. The whole run therefore ends SIGNOFF OPEN, not PASS, and release 2.0 is not signed off.
+- Mutants: the four that survive are the three of release 1.0 (the hash bit `u_hash.partial[26]`, the sweep term of the row-age gate and the reset term of the S2 gate) and the reset term of the S0 key gate, whose registers have no reset. None has a proof on the release 2.0 RTL yet.
+- Figures that rest on the macros' typical-only view and on 2.4 mW a macro are estimates, as in release 1.0, and DRC is sampled (the deck ran on 40 of the die's 200 windows in each run).
+
 ## Building
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the design tools listed with their versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.

@@ -18,6 +18,25 @@ fms,setup_slack_ns,0.03293
 fms,synth_cells,33823
 fms,timed_endpoints,21797
 fms,wire_length_um,246006
+fms_1g2-full,bench_descriptors_per_cycle,1
+fms_1g2-full,bench_full_end_ns,16823.4
+fms_1g2-full,bench_full_start_ns,141.8
+fms_1g2-full,bench_idle_end_ns,19358.8
+fms_1g2-full,bench_idle_start_ns,16856.8
+fms_1g2-full,bench_latency_cycles,9
+fms_1g2-full,cell_area_um2,5707.72
+fms_1g2-full,core_area_um2,18271.1
+fms_1g2-full,die_area_um2,19106.2
+fms_1g2-full,excepted_endpoints,5244
+fms_1g2-full,exceptions,12
+fms_1g2-full,hold_slack_ns,0.013203
+fms_1g2-full,max_delays_ns,32.066
+fms_1g2-full,period_ns,0.833
+fms_1g2-full,power_mw,93.3781
+fms_1g2-full,setup_slack_ns,0.038226
+fms_1g2-full,synth_cells,36748
+fms_1g2-full,timed_endpoints,22381
+fms_1g2-full,wire_length_um,272671
 fms_eco,bench_descriptors_per_cycle,1
 fms_eco,bench_full_end_ns,20172
 fms_eco,bench_full_start_ns,170

@@ -83,3 +83,18 @@ The split counter is proved equal to a 40-bit sum by induction (``make grade-cou
    BENCH ERROR cycle 428: read tag 0 expected 256 at cycle 428, seen 0 tag 0 status 0
 
 It passes on the release 1.1 RTL too, whose counters it reads the same way. The release 1.1 step runs pass on release 2.0 (``make grade-bench-extra``).
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 273a314 beside the locked limits, with an empty home, rebuilt and judged the three releases in 53 minutes, with CI running beside it:
+
+=========  ============================================================================  ======================================
+Release    Whole sign-off run                                                            Own scripts and view checks
+=========  ============================================================================  ======================================
+1.0        SIGNOFF PASS ``fms``, 31 passed (lock 3 of 3, record 21 of 21, faults 9 of 9)  checks 6 of 6, abstract, models (1.2 ps)
+1.1        SIGNOFF PASS ``fms_eco``, 31 passed (frozen 9 of 9, goals 8 of 8, record 21)   checks 6 of 6, abstract, models (1.3 ps)
+2.0        SIGNOFF OPEN ``fms_1g2-full``, 26 passed (rebuilt 8 of 8, record 21 of 21)     checks 6 of 6, abstract, models (1.6 ps), pins 563 of 563
+=========  ============================================================================  ======================================
+
+Release 2.0 is open only on ``bench``, ``coverage``, ``mutants`` and ``gatesim``, each under its pending row for the locked ``reset_interplay`` run, and its figures equal those recorded from run 8. CI (``bash .ci/run`` on a fresh clone of the same commit, empty home) passed in 20 minutes.

@@ -130,7 +130,7 @@ grade-check-pins: grade-handoff
 
 # The extra benches of the grade, each run as the bench of a design file of its own: the release 1.1
 # runs on steps back of the time base, and the counter reads across the carries of the split counters.
-GRADE_EXTRA_TOPS := fms_tb fms_counter_tb
+GRADE_EXTRA_TOPS := fms_tb fms_counter_tb fms_interplay_tb
 
 .PHONY: grade-bench-extra
 grade-bench-extra: grade-src

@@ -84,6 +84,10 @@ The split counter is proved equal to a 40-bit sum by induction (``make grade-cou
 
 It passes on the release 1.1 RTL too, whose counters it reads the same way. The release 1.1 step runs pass on release 2.0 (``make grade-bench-extra``).
 
+``fms_interplay_tb`` runs the case of the locked ``reset_interplay`` run at the grade's clock, without the model: two flows (first-8 and every packet) send a packet every 20 cycles while the time base starts long after the core reset, and the checks hold wherever the first time lands (exactly 8 mirrors of the first flow, counts that never restart, 2 inserts, no reclaim, and the untracked descriptors within the three rounds after the start). It does not replace the locked run, which stays a listed miss. On release 2.0 it passes with 88 descriptors untracked and 36 mirrors of the every-packet flow, and on an RTL that reads and tracks descriptors before the time is known it fails::
+
+   BENCH ERROR cycle 1058: first-8 flow mirrored with count 1 class 8 after count 8
+
 Clean checkout
 --------------
 

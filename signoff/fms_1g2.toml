@@ -63,6 +63,13 @@ files = ["$tree/tb/fms_counter_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=counters"]
 
+# release 2.0: the time base starting long after the core reset, at the grade's clock
+[[extra_bench]]
+top = "fms_interplay_tb"
+files = ["$tree/tb/fms_interplay_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=interplay"]
+
 # scan flip-flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

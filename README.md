@@ -133,7 +133,7 @@ Worst paths at SS: the synchronized time into the row ages (+38.2 ps, through th
 
 `make signoff` on a fresh clone of 273a314 beside the locked limits, with an empty home, rebuilt and judged all three releases in 53 minutes: SIGNOFF PASS for `fms` (31 passed) and `fms_eco` (31 passed) as before, and SIGNOFF OPEN for `fms_1g2-full` (26 passed, record 21 of 21, rebuilt 8 of 8), open only on the checks listed below, with every own script and view check passing on all three layouts ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 2.0 is commit 273a314; the commits after it change only documents, records and the mutant proofs.
 
-Closed in this release: the grade's function, with the 16 locked runs that pass at 833 ps, the release 1.1 step runs and a new counter test (`make grade-bench-extra`), the split counter proved by induction (`make grade-counter-proof`), the layout at every timing, drop, power, SLVT, trunk, track, DRC, LVS and routing target, the own scripts and view checks, the pin-for-pin abstract check, and the views.
+Closed in this release: the grade's function, with the 16 locked runs that pass at 833 ps, the release 1.1 step runs, a new counter test and a new run of the late time-base start at 833 ps (`make grade-bench-extra`), the split counter proved by induction (`make grade-counter-proof`), the layout at every timing, drop, power, SLVT, trunk, track, DRC, LVS and routing target, the own scripts and view checks, the pin-for-pin abstract check, and the views.
 
 Open:
 

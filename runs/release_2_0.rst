@@ -91,7 +91,7 @@ It passes on the release 1.1 RTL too, whose counters it reads the same way. The 
 Clean checkout
 --------------
 
-``make signoff`` on a fresh clone of commit 273a314 beside the locked limits, with an empty home, rebuilt and judged the three releases in 53 minutes, with CI running beside it:
+``make signoff`` on a fresh clone of commit 47fbc77 beside the locked limits, with an empty home, rebuilt and judged the three releases in 56 minutes, with CI and the mutant proofs running beside it (a first clone, of 273a314 before the interplay test was added, gave the same verdicts and figures in 53 minutes):
 
 =========  ============================================================================  ======================================
 Release    Whole sign-off run                                                            Own scripts and view checks

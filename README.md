@@ -131,7 +131,7 @@ The figures come from the whole sign-off run of `signoff/fms_1g2.toml` on run 8 
 
 Worst paths at SS: the synchronized time into the row ages (+38.2 ps, through the Gray to binary conversion and the step count), the macro read data into the S4 way compares (+39.6 ps), the S3 operation into the row-age gate (+41.2 ps) and the class rule into the low counter bits (+47.7 ps). The counters, which missed by 131.5 ps in the release 1.1 layout at 833 ps, are no longer among them.
 
-`make signoff` on a fresh clone of 273a314 beside the locked limits, with an empty home, rebuilt and judged all three releases in 53 minutes: SIGNOFF PASS for `fms` (31 passed) and `fms_eco` (31 passed) as before, and SIGNOFF OPEN for `fms_1g2-full` (26 passed, record 21 of 21, rebuilt 8 of 8), open only on the checks listed below, with every own script and view check passing on all three layouts ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 2.0 is commit 273a314; the commits after it change only documents, records and the mutant proofs.
+`make signoff` on a fresh clone of 47fbc77 beside the locked limits, with an empty home, rebuilt and judged all three releases in 56 minutes: SIGNOFF PASS for `fms` (31 passed) and `fms_eco` (31 passed) as before, and SIGNOFF OPEN for `fms_1g2-full` (26 passed, record 21 of 21, rebuilt 8 of 8), open only on the checks listed below, with every own script and view check passing on all three layouts ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 2.0 is commit 47fbc77; the commits after it change only documents, records and the mutant-proof harness. CI (`bash .ci/run` on a fresh clone of 47fbc77, empty home) passed in 20 minutes.
 
 Closed in this release: the grade's function, with the 16 locked runs that pass at 833 ps, the release 1.1 step runs, a new counter test and a new run of the late time-base start at 833 ps (`make grade-bench-extra`), the split counter proved by induction (`make grade-counter-proof`), the layout at every timing, drop, power, SLVT, trunk, track, DRC, LVS and routing target, the own scripts and view checks, the pin-for-pin abstract check, and the views.
 

@@ -108,13 +108,15 @@ coverage:
 MUTANT_RTL := rtl
 MUTANT_PROOFS :=
 MUTANT_BUILD := $(BUILD)/mutant_proofs
+MUTANT_CONFIG := tests/mutants/proofs.toml
 
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs:
-	$(PYTHON) tests/mutants/prove.py --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD) $(MUTANT_PROOFS)
+	$(PYTHON) tests/mutants/prove.py --config $(MUTANT_CONFIG) --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD) $(MUTANT_PROOFS)
 
 mutant-proofs-selftest:
-	$(PYTHON) tests/mutants/prove.py --selftest --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD)/selftest $(MUTANT_PROOFS)
+	$(PYTHON) tests/mutants/prove.py --config $(MUTANT_CONFIG) --selftest --rtl-dir $(MUTANT_RTL) --build $(MUTANT_BUILD)/selftest \
+	  $(MUTANT_PROOFS)
 
 # every release that the README lists, each signed off on its own layout
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0 record-1.1 record-2.0

@@ -177,3 +177,13 @@ $(GRADE_BUILD)/final/fms_spares.png: $(GRADE_BUILD)/final/fms.def $(GRADE_BUILD)
 .PHONY: grade-pictures
 grade-pictures: grade-final
 	$(MAKE) --no-print-directory $(GRADE_BUILD)/final/fms_spares.png
+
+# the proofs of the mutants that the benches leave on the release 2.0 RTL, and their bad inputs
+.PHONY: grade-mutant-proofs grade-mutant-proofs-selftest
+grade-mutant-proofs: grade-src
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_RTL=$(GRADE_SRC)/rtl MUTANT_BUILD=$(BUILD)/mutant_proofs_2_0 \
+	  MUTANT_CONFIG=tests/mutants/proofs_1g2.toml
+
+grade-mutant-proofs-selftest: grade-src
+	$(MAKE) --no-print-directory mutant-proofs-selftest MUTANT_RTL=$(GRADE_SRC)/rtl MUTANT_BUILD=$(BUILD)/mutant_proofs_2_0 \
+	  MUTANT_CONFIG=tests/mutants/proofs_1g2.toml

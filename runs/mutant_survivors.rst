@@ -185,3 +185,22 @@ harness. The same case failed at ``time_shift`` on efe3648. The other two bad in
 
 The proofs take the time base's outputs as free, so they hold for any time that reaches the core and
 say nothing about the time base itself. A mutant inside a cut module is outside their reach.
+
+Release 2.0
+-----------
+
+On the release 2.0 RTL the mutant check, run without the locked ``reset_interplay`` run (``make grade-mutants``), catches 29 of 30 and 17 of 20. The four survivors are the three above, drawn under other numbers (10: ``u_hash.partial[26]`` inverted, as m7; 92: the sweep term of the row-age gate, as m94; 105: the reset term of the S2 gate, as m108), and a new one, 110: the reset term of the S0 key gate stuck at 0. The key registers have no reset and are read only behind the valid chain, so while the core is in reset the mutant only leaves them holding their old value. No test can see that at the ports, so the survivor is answered by a proof, as the others are.
+
+``tests/mutants/proofs_1g2.toml`` holds the four proofs and four bad inputs for the release 2.0 tree (``make grade-mutant-proofs``, ``make grade-mutant-proofs-selftest``). The m110 harness lets the two copies hold different keys (``keys_apart``): while they differ, the mutant's hash stage takes a free value of its own, and the assertions compare only what a valid slot carries. Its bad input closes the key gate outside the reset too, and fails at ``mir_data``. The harness now reads the file list of the tree's own ``design.json``, since release 2.0 adds ``fms_counter.sv``, tells a repeated patch line apart by its context, and ends a timed-out solver with its whole session.
+
+==========  ==============================  ==============================  ==============================
+Proof       Release 1.0 RTL                 Release 1.1 RTL                 Release 2.0 RTL
+==========  ==============================  ==============================  ==============================
+m7          PASS, 444 s                     PASS, 550 s                     PASS, 625 s
+m94         PASS, 526 s                     PASS, 541 s                     PASS, 849 s
+m108        PASS, 509 s                     TIMEOUT, 3600 s (undecided)     TIMEOUT, 3600 s (undecided)
+m110        (not drawn)                     (not drawn)                     TIMEOUT, 3600 s, twice (undecided)
+bad inputs  3 of 3 fail                     3 of 3 fail                     4 of 4 fail
+==========  ==============================  ==============================  ==============================
+
+The release 1.0 column is the final harness (commit after 4e47af7), run one proof a process. The release 1.1 figures are those of the previous harness. The release 2.0 proofs ran while the machine was loaded with a whole sign-off run and CI. For m110, ABC's ``&scorr`` and ``ind`` (as for m7) gave no answer in 3600 s, PDR none in 45 minutes, and a one-step induction fails, since the invariants need two steps. m108 and m110 therefore have no proof on release 2.0 and stand as survivors.

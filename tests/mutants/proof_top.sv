@@ -8,6 +8,9 @@ module proof_top import fms_pkg::*; #(
   input  logic                          reset_in,
   input  logic [1:0][WAYS-1:0][WORD_BITS-1:0] read_in,
   input  logic [SLICES-1:0][HASH_BITS-1:0] partial_in
+`ifdef KEYS_APART
+  ,input logic [SLICES-1:0][HASH_BITS-1:0] partial_apart
+`endif
   `include "cut_ports.svh"
 );
 
@@ -82,8 +85,14 @@ module proof_top import fms_pkg::*; #(
   end
 
   // the inputs of the cut hash stage
+`ifdef KEYS_APART
+  logic [SLICES-1:0][HASH_BITS-1:0]     mutant_partial;
+  assign mutant_partial = (gold.u_hash.key == mutant.u_hash.key) ? partial_in : partial_apart;
+`endif
   always_comb begin
+`ifndef KEYS_APART
     assert (gold.u_hash.key == mutant.u_hash.key);
+`endif
     assert (gold.u_hash.secret == mutant.u_hash.secret);
   end
 

@@ -28,16 +28,27 @@ COMMENT_PATTERN = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
 HAND_DRIVEN_PATTERN = re.compile(r"^\s*assign\s+gold\.(\w+)\.(\w+)\s*=", re.MULTILINE)
 
 
-# a time-out ends the tool and every process it started
+# A time-out ends the tool and every process it started. sby runs each engine in a process group of its
+# own, so the whole session is ended, as the solver would otherwise run on.
 def run(command, log, cwd, timeout):
     with open(log, "w") as output:
         process = subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
         try:
             return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
+            end_session(process.pid)
             process.wait()
             raise
+
+
+def end_session(session):
+    for stat in pathlib.Path("/proc").glob("[0-9]*/stat"):
+        try:
+            fields = stat.read_text().rsplit(")", 1)[1].split()
+            if int(fields[3]) == session:
+                os.kill(int(stat.parent.name), signal.SIGKILL)
+        except (OSError, IndexError, ValueError):
+            pass
 
 
 # design.json names the files, and those under rtl/ are read from the given RTL folder
@@ -49,8 +60,10 @@ def source(name, rtl_dir):
     return path
 
 
+# a tree that brings its own design.json, as a release copy does, names its own files
 def design_files(rtl_dir):
-    design = json.loads((ROOT / "design.json").read_text())
+    listing = rtl_dir.parent / "design.json"
+    design = json.loads((listing if listing.is_file() else ROOT / "design.json").read_text())
     files = []
     cut = []
     for name in design["files"]:
@@ -178,15 +191,16 @@ def cut_modules(files, cut, rtl_dir, work):
 
 # The hash's first stage, a parity of key and secret bits per output bit and slice, becomes one free input
 # shared by both copies. The harness holds key and secret equal in both, so the cut loses no behaviour,
-# and the solver need not prove two large parity trees equal.
+# and the solver need not prove two large parity trees equal. A proof with keys_apart lets the keys
+# differ, and the mutant then takes a free parity of its own while they do.
 HASH_FILE = "rtl/fms_hash.sv"
 HASH_PATTERN = re.compile(r"\^\(\s*key\[slice\s*\*\s*SLICE_BITS\s*\+:\s*SLICE_BITS\]\s*&\s*"
                           r"secret\[slice\s*\*\s*SLICE_BITS\s*\+\s*bit_index\s*\+:\s*SLICE_BITS\]\s*\)")
 
 
-def cut_hash(folder):
+def cut_hash(folder, parity):
     path = folder / HASH_FILE
-    text, count = HASH_PATTERN.subn("proof_top.partial_in[slice][bit_index]", path.read_text())
+    text, count = HASH_PATTERN.subn(f"proof_top.{parity}[slice][bit_index]", path.read_text())
     if count != 1:
         sys.exit(f"the hash parity of {HASH_FILE} was found {count} times, not once")
     path.write_text(text)
@@ -199,8 +213,15 @@ def patch_line(patch, rtl_dir):
     removed = re.findall(r"^-(?!--)(.*)$", text, re.MULTILINE)
     if not target or len(removed) != 1:
         return ""
-    lines = source(target.group(1), rtl_dir).read_text().splitlines()
-    found = [index + 1 for index, line in enumerate(lines) if line.strip() == removed[0].strip()]
+    lines = [line.strip() for line in source(target.group(1), rtl_dir).read_text().splitlines()]
+    # a line that occurs more than once is told apart by its context
+    hunk = [line for line in text.split("\n@@", 1)[1].splitlines()[1:] if line[:1] in (" ", "-", "")]
+    mark = [line[:1] for line in hunk].index("-")
+    context = [line[1:].strip() for line in hunk]
+    found = [index + mark + 1 for index in range(len(lines) - len(context) + 1)
+             if lines[index:index + len(context)] == context]
+    if not found:
+        found = [index + 1 for index, line in enumerate(lines) if line == removed[0].strip()]
     return f"{target.group(1)}:{','.join(map(str, found))}"
 
 
@@ -399,8 +420,9 @@ def build_model(work, proof, gold_files, mutant_files, timeout, ports_only):
     shutil.copy(HERE / proof["harness"], work / "mutant.svh")
     for helper in proof.get("includes", []):
         shutil.copy(HERE / helper, work / pathlib.Path(helper).name)
+    defines = (["KEYS_APART"] if proof.get("keys_apart") else []) + (["PORTS_ONLY"] if ports_only else [])
     (work / "elaborate.ys").write_text(
-        f"read_slang --top proof_top -I {work} {'-D PORTS_ONLY ' if ports_only else ''}{' '.join(sources)} "
+        f"read_slang --top proof_top -I {work} {''.join(f'-D {name} ' for name in defines)}{' '.join(sources)} "
         f"{HERE / 'proof_cells.sv'} {work / 'cuts.sv'} {HERE / 'proof_top.sv'}\n"
         "hierarchy -top proof_top\nproc\nflatten\nopt_clean\nwrite_json elaborated.json\n")
     if run(["yosys", "-Q", "-s", "elaborate.ys"], work / "elaborate.log", work, timeout) != 0:
@@ -468,8 +490,8 @@ def prove(proof, build, rtl_dir, timeout, selftest):
     apply_patch(HERE / proof["patch"], work / "mutant")
     rename_modules(files, work / "mutant")
     names = register_names(work, files, timeout)
-    cut_hash(work / "gold")
-    cut_hash(work / "mutant")
+    cut_hash(work / "gold", "partial_in")
+    cut_hash(work / "mutant", "mutant_partial" if proof.get("keys_apart") else "partial_in")
     write_registers(work / "registers.svh", names, None if selftest else proof.get("differ"))
     build_model(work, proof, files, files, timeout, selftest)
     if "abc" in proof:

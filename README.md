@@ -138,7 +138,7 @@ Closed in this release: the grade's function, with the 16 locked runs that pass 
 Open:
 
 - The locked run `reset_interplay` stops in the reference model at 833 ps ("whether the core time is known in its S4 cycle is not known", slot 1044), on the release 1.1 RTL as on release 2.0, because its time base starts in a gap sized for 1.0 ns. It stays in as a listed miss in [signoff/pending](signoff/pending), with its `gatesim` items, and so do the `mutants` and `coverage` checks, which need every run to pass; their figures above are measured without that run. The whole run therefore ends SIGNOFF OPEN, not PASS, and release 2.0 is not signed off.
-- Mutants: the four that survive are the three of release 1.0 (the hash bit `u_hash.partial[26]`, the sweep term of the row-age gate and the reset term of the S2 gate) and the reset term of the S0 key gate, whose registers have no reset. None has a proof on the release 2.0 RTL yet.
+- Mutants: the four that survive are the three of release 1.0 (the hash bit `u_hash.partial[26]`, the sweep term of the row-age gate and the reset term of the S2 gate) and the reset term of the S0 key gate, whose registers have no reset. `make grade-mutant-proofs` proves the first two on the release 2.0 RTL (625 s and 849 s); the proofs of the S2 and S0 key gate terms stopped undecided after 3,600 s, so those two have no proof on release 2.0 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Every bad input of the four harnesses fails.
 - Figures that rest on the macros' typical-only view and on 2.4 mW a macro are estimates, as in release 1.0, and DRC is sampled (the deck ran on 40 of the die's 200 windows in each run).
 
 ## Building

@@ -71,6 +71,7 @@ help:
 	@echo "make grade-bench-extra  the release 1.1 step runs and the counter test, each as a bench of its own"
 	@echo "make grade-counter-proof  the split counter proved equal to a 40-bit sum, and a bad counter that must fail"
 	@echo "make grade-views, grade-pictures  the release 2.0 views copied into views/release_2_0, and the spare picture"
+	@echo "make grade-mutant-proofs, grade-mutant-proofs-selftest  the survivor proofs on the release 2.0 RTL, and their bad inputs"
 	@echo "make grade-time-1.1  the routed release 1.1 layout timed with the grade's constraints"
 	@echo "make signoff-2.0, make record-2.0  sign-off of release 2.0, and its run recorded in runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"

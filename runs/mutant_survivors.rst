@@ -203,4 +203,4 @@ m110        (not drawn)                     (not drawn)                     TIME
 bad inputs  3 of 3 fail                     3 of 3 fail                     4 of 4 fail
 ==========  ==============================  ==============================  ==============================
 
-The release 1.0 column is the final harness (commit after 4e47af7), run one proof a process. The release 1.1 figures are those of the previous harness. The release 2.0 proofs ran while the machine was loaded with a whole sign-off run and CI. For m110, ABC's ``&scorr`` and ``ind`` (as for m7) gave no answer in 3600 s, PDR none in 45 minutes, and a one-step induction fails, since the invariants need two steps. m108 and m110 therefore have no proof on release 2.0 and stand as survivors.
+The release 1.0 column is the final harness (commit 52d662c), run one proof a process. The release 1.1 figures are those of the previous harness. The release 2.0 proofs ran while the machine was loaded with a whole sign-off run and CI. For m110, ABC's ``&scorr`` and ``ind`` (as for m7) gave no answer in 3600 s, PDR none in 45 minutes, and a one-step induction fails, since the invariants need two steps. m108 and m110 therefore have no proof on release 2.0 and stand as survivors.

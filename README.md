@@ -154,6 +154,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make grade-bench`, `make grade-bench-extra`, `make grade-counter-proof`, `make grade-mutants`, `make grade-coverage` | release 2.0's testbench, the step runs and the counter test, the counter proof, and mutants and coverage without the locked run that stops at 833 ps |
 | `make grade-checks`, `make grade-check-lef`, `make grade-check-model`, `make grade-check-pins` | the own scripts and view checks on the release 2.0 layout, and its pins against release 1.0's |
 | `make grade-time-1.1` | the routed release 1.1 layout timed with the 833 ps constraints |
+| `make grade-mutant-proofs`, `make grade-mutant-proofs-selftest` | the proofs of the surviving mutants on the release 2.0 RTL, and the bad inputs that each harness must reject |
 | `make eco` | release 1.1: the patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed 1.0 database, final views and hand-off in `build/eco` |
 | `make eco-bench`, `make eco-mutants` | sign-off's testbench and mutant checks of release 1.1 (both in CI) |
 | `make eco-bench-1.0` | the five new runs on the release 1.0 RTL, each of which must fail |

@@ -265,7 +265,13 @@
     localparam int G = 651;
     localparam int ROUNDS = 80;
     localparam int START_ROUND = 42;
-    localparam int START_GAP = 13;
+    localparam int LAST_AHEAD = 21;
+    localparam real TB_PERIOD_NS = 3.2;
+    real tb_cycles;
+    int start_slot;
+    int first_behind;
+    int start_gap;
+    int arrival_gap;
     watchdog_cycles = 8000;
     tb_run = 1'b0;
     // the first time that reaches the core is 40,000 units, past the widest age limit
@@ -278,16 +284,35 @@
     key_g = steer_key(G, 12, 13, 20'h6_5001);
     fill(4);
 
+    // Where the time base starts, in slots from the F descriptor of round START_ROUND. Slot n is driven
+    // at the falling edge n periods on, and the first tb_clk edge comes up to one tb_clk period after it.
+    // The fourth edge ends the time-base reset and may capture, so it must follow the rising edge of the
+    // S4 cycle of the last descriptor ahead (slot LAST_AHEAD, that edge 3.5 periods behind it). The time
+    // has arrived at the seventh rising edge of clk after the seventh tb_clk edge, which must come before
+    // the rising edge of the S4 cycle of the first descriptor behind (2.5 periods ahead of its slot).
+    tb_cycles = TB_PERIOD_NS / period_ns;
+    start_slot = int'($ceil(LAST_AHEAD + 3.5 - 3.0 * tb_cycles));
+    first_behind = int'($floor(start_slot + 2.5 + 7.0 * tb_cycles)) + 1;
+    start_gap = start_slot - 2;
+    arrival_gap = first_behind - LAST_AHEAD - 1;
+    if (arrival_gap < 18) arrival_gap = 18;
+    check(start_gap >= 0 && start_gap <= 18,
+          $sformatf("time-base start %0d slots into the gap of round %0d, outside it", start_gap, START_ROUND));
+    $display("STAT time base started %0d slots into the gap of round %0d, first time in a gap of %0d slots",
+             start_gap, START_ROUND, arrival_gap);
+
     // F (first-8) and G (every packet) in one bucket pair, every 20 cycles from before the time base
-    // starts to well after, so neither may age. The time base starts between two rounds, so that no
-    // descriptor meets the cycles in which the time may or may not have arrived.
+    // starts to well after, so neither may age. The first time reaches the core in the gap behind
+    // round START_ROUND + 1, which is widened where the clock period asks for it.
     for (int k = 0; k < ROUNDS; k++) begin
       desc(key_f, F, 4'd8);
       desc(key_g, G, 4'd3);
       if (k == START_ROUND) begin
-        fill(START_GAP);
+        fill(start_gap);
         action(IT_TB_RUN, 1);
-        fill(18 - START_GAP);
+        fill(18 - start_gap);
+      end else if (k == START_ROUND + 1) begin
+        fill(arrival_gap);
       end else begin
         fill(18);
       end
@@ -303,7 +328,7 @@
     check(resp(t[CNT_INSERTS]) == 2 && resp(t[CNT_RECLAIMS]) == 0,
           $sformatf("flows that never pause: %0d inserts, %0d reclaims, not 2 and 0", resp(t[CNT_INSERTS]),
                     resp(t[CNT_RECLAIMS])));
-    // the time reaches the core between the rounds after START_ROUND
+    // every descriptor up to round START_ROUND + 1 is ahead of the first time
     check(resp(t[CNT_UNTRACKED]) == 2 * (START_ROUND + 2),
           $sformatf("%0d descriptors untracked before the first time, not %0d", resp(t[CNT_UNTRACKED]),
                     2 * (START_ROUND + 2)));

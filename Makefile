@@ -70,6 +70,7 @@ help:
 	@echo "make grade-checks, grade-check-lef, grade-check-model, grade-check-pins  own scripts and view checks"
 	@echo "make grade-bench-extra  the release 1.1 step runs and the counter test, each as a bench of its own"
 	@echo "make grade-counter-proof  the split counter proved equal to a 40-bit sum, and a bad counter that must fail"
+	@echo "make interplay-cases  the reset_interplay run on an RTL that tracks descriptors before the first time, at 1.0 ns and 833 ps"
 	@echo "make grade-views, grade-pictures  the release 2.0 views copied into views/release_2_0, and the spare picture"
 	@echo "make grade-mutant-proofs, grade-mutant-proofs-selftest  the survivor proofs on the release 2.0 RTL, and their bad inputs"
 	@echo "make grade-time-1.1  the routed release 1.1 layout timed with the grade's constraints"
@@ -149,6 +150,7 @@ signoff-2.0:
 	$(MAKE) --no-print-directory grade-check-lef
 	$(MAKE) --no-print-directory grade-check-model
 	$(MAKE) --no-print-directory grade-check-pins
+	$(MAKE) --no-print-directory interplay-cases
 
 record-2.0:
 	$(MAKE) --no-print-directory grade-handoff

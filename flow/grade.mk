@@ -75,22 +75,43 @@ grade-check-model: grade-handoff
 grade-bench: grade-src
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-bench
 
-# The locked reset_interplay run stops in the model at 833 ps (see signoff/pending), and the mutant
-# check needs every run to pass with no mutant on. Mutants and coverage are therefore measured on a
-# design file that leaves that run out; the whole sign-off run keeps it and lists the check.
-GRADE_HELD_RUNS := +test=reset_interplay
+grade-coverage: grade-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-coverage
 
-$(GRADE_SRC)/design.measured.json: $(GRADE_SRC)/.made scripts/root_design.py
-	$(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) \
-	  $(foreach run,$(GRADE_HELD_RUNS),--drop-run $(run)) --output $@
+grade-mutants: grade-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/1g2-mutants
 
-grade-coverage: grade-src $(GRADE_SRC)/design.measured.json
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only coverage -D runs=measured -j $(SIGNOFF_THREADS) \
-	  --out $(BUILD)/ci/1g2-coverage
+# The reset_interplay run on an RTL that reads and tracks descriptors before the first time, in the
+# release 1.1 tree at 1.0 ns and in the grade's at 833 ps. The run must fail in both.
+INTERPLAY_CASE := tests/cases/track_before_time.sed
+INTERPLAY_WORK := $(BUILD)/interplay_cases
+INTERPLAY_RUN := +test=reset_interplay
+INTERPLAY_LOG = $(INTERPLAY_WORK)/$(1)-bench/bench/run.test=reset_interplay.log
 
-grade-mutants: grade-src $(GRADE_SRC)/design.measured.json
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only mutants -D runs=measured -j $(SIGNOFF_THREADS) \
-	  --out $(BUILD)/ci/1g2-mutants
+define interplay_case
+	rm -rf $(INTERPLAY_WORK)/$(1) $(INTERPLAY_WORK)/$(1)-bench
+	mkdir -p $(INTERPLAY_WORK)/$(1)
+	tar -cf - -C $(2) . | tar -xf - -C $(INTERPLAY_WORK)/$(1)
+	sed -f $(INTERPLAY_CASE) $(2)/rtl/fms_match.sv > $(INTERPLAY_WORK)/$(1)/rtl/fms_match.sv
+	! cmp -s $(2)/rtl/fms_match.sv $(INTERPLAY_WORK)/$(1)/rtl/fms_match.sv
+	$(PYTHON) scripts/root_design.py --design $(INTERPLAY_WORK)/$(1)/design.json --tree $(INTERPLAY_WORK)/$(1) \
+	  --keep-run $(INTERPLAY_RUN) --output $(INTERPLAY_WORK)/$(1)/$(4)
+	$(SIGNOFF) run $(3) --only bench -D tree=$(INTERPLAY_WORK)/$(1) -j $(SIGNOFF_THREADS) \
+	  --out $(INTERPLAY_WORK)/$(1)-bench > $(INTERPLAY_WORK)/$(1)-bench.log 2>&1 || true
+	@log='$(call INTERPLAY_LOG,$(1))'; expect=$$(sed -n 's/^# expect: //p' $(INTERPLAY_CASE)); \
+	if ! test -s "$$log"; then echo "track_before_time $(1): no log of the run"; exit 1; \
+	elif grep -q "^BENCH PASS" "$$log"; then echo "track_before_time $(1): the run passed"; exit 1; \
+	elif ! grep -q "^BENCH FAIL" "$$log"; then echo "track_before_time $(1): the run ended without a verdict"; exit 1; \
+	elif grep -qF "$$expect" "$$log"; then \
+	  echo "track_before_time $(1): failed as expected, $$(grep -m1 '^STAT time base' "$$log" | sed 's/^STAT //')"; \
+	  grep -m1 -A2 -F "$$expect" "$$log"; \
+	else echo "track_before_time $(1): failed, but not on '$$expect'"; exit 1; fi
+endef
+
+.PHONY: interplay-cases
+interplay-cases: eco-src grade-src
+	$(call interplay_case,release_1_1,$(ECO_SRC),$(ECO_SIGNOFF_CONFIG),design.root.json)
+	$(call interplay_case,release_2_0,$(GRADE_SRC),$(GRADE_SIGNOFF_CONFIG),design.full.json)
 
 # The routed release 1.1 layout timed with the grade's constraints, in every mode and corner. Its
 # final views are linked into a folder of their own, so the grade's rules time them in place.

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--extra-runs", help="a sign-off configuration whose extra bench runs replace the design's runs")
     parser.add_argument("--bench-top", help="take only the extra benches of this top; another top replaces the bench")
     parser.add_argument("--drop-run", action="append", default=[], help="a run of the design's bench left out, by its plusargs")
+    parser.add_argument("--keep-run", action="append", default=[], help="a run of the design's bench kept alone, by its plusargs")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -49,6 +50,11 @@ def main():
         if run not in bench["plusargs"]:
             raise SystemExit(f"root_design: no run {run} to leave out")
         bench["plusargs"].remove(run)
+    if args.keep_run:
+        missing = [run for run in args.keep_run if run not in bench["plusargs"]]
+        if missing:
+            raise SystemExit(f"root_design: no run {' '.join(missing)} to keep")
+        bench["plusargs"] = [run for run in bench["plusargs"] if run in args.keep_run]
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = moved(design[key])

@@ -3,8 +3,8 @@ name = "fms_1g2-$runs"
 design = "$tree/design.$runs.json"
 
 # The grade's copy of the tree that make builds; a run on another copy or layout is given with -D.
-# runs names the design file and its bench: full (the twelve locked runs), measured (without the
-# locked run that stops in the model at 833 ps), fms_tb (the release 1.1 step runs) or fms_counter_tb.
+# runs names the design file and its bench: full (the twelve runs of the design's bench), fms_tb
+# (the release 1.1 step runs), fms_counter_tb or fms_interplay_tb.
 [vars]
 tree = "build/1g2/src"
 runs = "full"

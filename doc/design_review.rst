@@ -222,3 +222,8 @@ Release 2.0 is the 1.2 GHz grade (833 ps) of the release 1.1 function. Before it
      - minor
      - Fixed in the specification and the run record, which quote the measured figures and say that the two RTL changes add margin to a build that closes without them. The macro clock gates are the change that the drop limit needs.
      - run 7 in the run table; ``release_2_0_first_runs.rst``
+   * - DR-31
+     - The ``reset_interplay`` run starts ``tb_clk`` 13 slots into the 18-slot gap of round 42, a place sized for a 1.0 ns clock. The first time may or may not have reached the core for about three ``tb_clk`` periods plus 6 cycles, in a window that can begin anywhere in one more period. ``tb_clk`` stays at 3.2 ns in the grade, which is 3.84 cycles at 833 ps, so the window grows from 15.6 to 17.5 cycles and its range from 3.2 to 3.8, and in the bench it reaches the S4 cycle of slot 1044, the first descriptor of round 44. The model stops there on every RTL ("slot 1044: whether the core time is known in its S4 cycle is not known"), so the grade's sign-off could not pass.
+     - serious
+     - Fixed in the testbench: the run derives the start and the gap in which the time arrives from ``period_ns``, the ``tb_clk`` period and the synchronizer depth (specification, "First time in the late-start run"). At 1.0 ns that gives the stimulus as it was, 13 slots in and a gap of 18, and at 833 ps a start 11 slots in and a gap of 21, with 88 descriptors untracked at both.
+     - ``reset_interplay`` at 1.0 ns (``fms``, ``fms_eco``) and at 833 ps (``fms_1g2``); ``make interplay-cases`` (the run on an RTL that tracks descriptors before the first time, which must fail at both clocks); ``fms_interplay_tb``

@@ -357,3 +357,28 @@ Floorplan and power grid
 The outline, the floorplan of regions, the macro rows, the clock structure and the pins are those of release 1.0. The 833 ps reports gave no reason to move them: in the release 2.0 layout the macro read data reach the S4 way compares with 39.6 ps to spare, the counters in the east have 47.7 ps, and the time base in the north-east reaches the row ages with 38.2 ps, a path whose length lies in the Gray to binary conversion and the step count rather than in the wire. The synthesized netlist of release 2.0 starts at 50.95% of the core, over the ceiling of 50% that release 1.0 kept, so release 2.0 holds its starting utilization to at most 52%. The trial layout of the release 1.1 RTL at 50.54% with the spares left 25 gcell edges over capacity after placement, each with free tracks, and routed with no marker.
 
 The grid is that of release 1.0. The macros' clock gates take about 40 mW out of the workload's power, which brings the static drop under the limit with the same straps, so the M9 supply pins and the bump feed points of the integration notes stay as they are.
+
+First time in the late-start run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench run ``reset_interplay`` starts ``tb_clk`` long after the core reset, with ``tb_rst_n`` already high, while a first-8 flow and a flow mirrored on every packet send in rounds of 20 slots (two descriptors and 18 empty slots). A descriptor whose S4 cycle falls where the first time may or may not have reached the core has no defined outcome, so the run places the start of ``tb_clk`` and the gap in which the time arrives from the two clock periods. The fourth ``tb_clk`` edge ends the time-base reset and may already capture, and the time has reached the core by the seventh ``clk`` edge after the seventh ``tb_clk`` edge (the flag is set one ``tb_clk`` cycle after the first capture, crosses in up to one ``tb_clk`` period and reaches the S4 time within 6 cycles). The first ``tb_clk`` edge comes up to one ``tb_clk`` period after the start. With ``T`` the ``tb_clk`` period and ``p`` the ``clk`` period, the window therefore lasts about 3T/p + 6 cycles and can begin anywhere in a range of T/p cycles:
+
+=====================================  ============  ============
+Window, in cycles after the start      1.0 ns        833 ps
+=====================================  ============  ============
+``tb_clk`` period (T/p)                3.2           3.84
+opens (fourth ``tb_clk`` edge)         9.6 to 12.8   11.5 to 15.4
+closes                                 25.2 to 29.4  29.0 to 33.9
+=====================================  ============  ============
+
+Slots are counted from the first descriptor of round 42. Slot n is driven at the falling edge n periods on, and the rising edge that starts cycle c lies at c - 0.5 periods. The last descriptor ahead of the window is the second of round 43 (slot 21). The start is the first slot n for which the fourth ``tb_clk`` edge cannot come before the rising edge of that descriptor's S4 cycle, n = ceil(24.5 - 3T/p), and the first descriptor behind the window is at the first slot b whose S4 cycle the latest window has left, b = floor(n + 2.5 + 7T/p) + 1, but no earlier than the next round:
+
+=========================================  ==========  ==========
+Placement                                  1.0 ns      833 ps
+=========================================  ==========  ==========
+start, slots into the gap of round 42      13          11
+gap behind round 43, in slots              18          21
+descriptors untracked (rounds 0 to 43)     88          88
+=========================================  ==========  ==========
+
+At 1.0 ns this is the stimulus of releases 1.0 and 1.1. The bench's ``clk`` runs at 834 ps for a period of 833 ps, because the simulator rounds the half period to the picosecond, and that moves none of these numbers.

@@ -189,7 +189,7 @@ say nothing about the time base itself. A mutant inside a cut module is outside 
 Release 2.0
 -----------
 
-On the release 2.0 RTL the mutant check, run without the locked ``reset_interplay`` run (``make grade-mutants``), catches 29 of 30 and 17 of 20. The four survivors are the three above, drawn under other numbers (10: ``u_hash.partial[26]`` inverted, as m7; 92: the sweep term of the row-age gate, as m94; 105: the reset term of the S2 gate, as m108), and a new one, 110: the reset term of the S0 key gate stuck at 0. The key registers have no reset and are read only behind the valid chain, so while the core is in reset the mutant only leaves them holding their old value. No test can see that at the ports, so the survivor is answered by a proof, as the others are.
+On the release 2.0 RTL the mutant check (``make grade-mutants``) catches 29 of 30 and 17 of 20, over all twelve runs since the correction of ``reset_interplay`` (``release_2_0_signoff.rst``) and without that run before it. The four survivors are the three above, drawn under other numbers (10: ``u_hash.partial[26]`` inverted, as m7; 92: the sweep term of the row-age gate, as m94; 105: the reset term of the S2 gate, as m108), and a new one, 110: the reset term of the S0 key gate stuck at 0. The key registers have no reset and are read only behind the valid chain, so while the core is in reset the mutant only leaves them holding their old value. No test can see that at the ports, so the survivor is answered by a proof, as the others are.
 
 ``tests/mutants/proofs_1g2.toml`` holds the four proofs and four bad inputs for the release 2.0 tree (``make grade-mutant-proofs``, ``make grade-mutant-proofs-selftest``). The m110 harness lets the two copies hold different keys (``keys_apart``): while they differ, the mutant's hash stage takes a free value of its own, and the assertions compare only what a valid slot carries. Its bad input closes the key gate outside the reset too, and fails at ``mir_data``. The harness now reads the file list of the tree's own ``design.json``, since release 2.0 adds ``fms_counter.sv``, tells a repeated patch line apart by its context, and ends a timed-out solver with its whole session.
 

@@ -24,6 +24,7 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 7      final       +23.5      0      +37.9     +16.4     49 edges, free  0             5,605
 8      grt         -5.9       -11    +48.0     +19.3     43 edges, free  n/a           n/a
 8      sign-off    +38.2      0      +40.7     +13.2     43 edges, free  0             5,708
+9      sign-off    +38.2      0      +40.7     +13.2     43 edges, free  0             5,708
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
@@ -38,3 +39,5 @@ the sign-off modes, and the flow's routed figures equal the sign-off row. Run 5'
 Run 6 is release 1.1, the functional ECO on the routed database of run 5: its stage row is the ECO stage's own estimate after the repair of the new paths, on the global routes of the touched nets, and its overflow is that of the incremental global route. Its record is ``eco_release_1_1.rst``.
 
 Runs 7 and 8 are timed at the 833 ps clock of release 2.0. Run 7 is the trial layout of the release 1.1 RTL synthesized for 833 ps with the spare cells, timed by the flow after routing (its "final" row) and not signed off; its record is ``release_2_0_first_runs.rst``, which also holds the routed release 1.1 layout timed at 833 ps. Run 8 is release 2.0, with the split counters, the gated macro clocks and the rewritten S4 step; its record is ``release_2_0.rst``.
+
+Run 9 is the whole sign-off run on the release 2.0 layout of run 8 (the design, constraints and layout scripts of 47fbc77), with the ``reset_interplay`` run placed from the clock periods (DR-31). It is the first whole run of the grade to give SIGNOFF PASS, and its layout figures equal run 8's. Its record is ``release_2_0_signoff.rst``.

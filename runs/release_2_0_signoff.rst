@@ -84,6 +84,28 @@ lines                              100% (493 of 493)            100% (493 of 493
 branches                           100% (124 of 124)            100% (124 of 124)
 =================================  ===========================  ===========================
 
-The survivors are the same four (10, 92, 105 and 110, ``mutant_survivors.rst``). In this run ``reset_interplay`` is the run that catches mutants 1, 27 and 100. Without it the counts were the same, so other runs caught them at 47fbc77. Sign-off notes that the design's own bench alone catches 83.3% of the mutants drawn over all logic (25 of 30), under the bar of 85% that a ``--release`` run applies. The other four are caught by the release 1.1 step runs, which stand beside the locked bench as extra benches. No ``--release`` run was made for release 2.0, so that bar was not judged.
+The survivors are the same four (10, 92, 105 and 110, ``mutant_survivors.rst``). In this run ``reset_interplay`` is the run that catches mutants 1, 27 and 100. Without it the counts were the same, so other runs caught them at 47fbc77. The release run (``signoff run signoff/fms_1g2.toml --release``, on the same layout) counts the design's own bench alone, and fails on that check, with every other check passing and the record matched::
+
+   FAIL  mutants      1 of 2 items passed, 1382 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL fms_1g2-full (not signed off): 29 passed; failed: mutants
+
+The four mutants that only the extra benches catch are in the step-back logic of release 1.1 (the carry chains of ``u_timebase.advanced`` and ``held_offset`` in ``fms_timebase.sv``, three of them, and ``u_timebase.u_known_sync.sync_out`` stuck at 0). They are caught by the release 1.1 step runs, which stand beside the locked bench as extra benches because the design's bench takes at most twelve runs. The locked bench gains no run for them here, so the release bar stays unmet and is listed.
 
 The layout figures are those of run 8: setup +38.2, +158.8 and +200.2 ps at SS, TT and FF, hold +40.7, +26.9 and +13.2 ps, drop 1.78% and 1.98%, 93.4 mW.
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 60b6731 beside the locked limits, with an empty home, rebuilt and judged the three releases in 65 minutes, with CI and the release run above beside it:
+
+=========  =====================================================================  ==========================================================
+Release    Whole sign-off run                                                     Own scripts and view checks
+=========  =====================================================================  ==========================================================
+1.0        SIGNOFF PASS ``fms``, 31 passed (record 21 of 21, faults 9 of 9)        checks 6 of 6, abstract, models (1.2 ps)
+1.1        SIGNOFF PASS ``fms_eco``, 31 passed (frozen 9 of 9, record 21 of 21)    checks 6 of 6, abstract, models (1.3 ps)
+2.0        SIGNOFF PASS ``fms_1g2-full``, 30 passed (record 21 of 21)              checks 6 of 6, abstract, models (1.6 ps), pins 563 of 563, both interplay cases fail
+=========  =====================================================================  ==========================================================
+
+The figures of all three equal their records. CI (``bash .ci/run`` on a fresh clone of 60b6731, empty home) passed in 22 minutes.
+

@@ -100,7 +100,7 @@ Open, beside what stays open from release 1.0:
 
 ## Release 2.0
 
-Release 2.0 is the 1.2 GHz speed grade (level `fms_1g2`): the release 1.1 function, cycle for cycle at the ports, at a core clock of 833 ps, which keeps an 800 Gb/s pipeline at line rate for frames of 64 bytes and up. It is a new layout in the release 1.0 outline, with the same pins, layers, reserved tracks, supply straps and port budgets, so it drops into the same chip floorplan. The change is described in the specification ("Release 2.0 at 1.2 GHz"), its review is DR-27 to DR-30 of [doc/design_review.rst](doc/design_review.rst), and its limits are [signoff/fms_1g2.limits.toml](signoff/fms_1g2.limits.toml).
+Release 2.0 is the 1.2 GHz speed grade (level `fms_1g2`): the release 1.1 function, cycle for cycle at the ports, at a core clock of 833 ps, which keeps an 800 Gb/s pipeline at line rate for frames of 64 bytes and up. It is a new layout in the release 1.0 outline, with the same pins, layers, reserved tracks, supply straps and port budgets, so it drops into the same chip floorplan. The change is described in the specification ("Release 2.0 at 1.2 GHz"), its review is DR-27 to DR-31 of [doc/design_review.rst](doc/design_review.rst), and its limits are [signoff/fms_1g2.limits.toml](signoff/fms_1g2.limits.toml). Release 2.0 is signed off at commit 60b6731.
 
 The grade is held beside releases 1.0 and 1.1 as the files of [fms_1g2/](fms_1g2) that differ from the release 1.1 tree: `make grade-src` copies the tree, applies the patches of [eco/](eco) and lays `fms_1g2/` over it in `build/1g2/src`, whose own make builds every stage into `build/1g2`. The released scripts and sources stay as they are, so `make signoff` rebuilds and signs off all three releases. The RTL changes are the split statistics counters (8 low bits and a carry flip-flop, so S7 finishes an 8-bit carry), a clock gate on each macro's read and write clock, which takes the workload's power from 141.4 mW (the release 1.1 layout at 833 ps) to 93.4 mW, and the S4 step count from the epoch bits and one compare. The layout carries 312 spare cells in 26 groups (a list by name in [views/release_2_0/spares.txt](views/release_2_0/spares.txt)), and its chains may hold 420 flip-flops. The views are in [views/release_2_0](views/release_2_0).
 
@@ -108,11 +108,11 @@ The grade is held beside releases 1.0 and 1.1 as the files of [fms_1g2/](fms_1g2
 
 The picture shows the routed release 2.0 layout, with the floorplan of release 1.0. [runs/fms_1g2_spares.png](runs/fms_1g2_spares.png) shows the spare cells alone beside the macros.
 
-The figures come from the whole sign-off run of `signoff/fms_1g2.toml` on run 8 (RTL of commit 262954b, flow of commit 75c3124, `make record-2.0`, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make grade-checks`, `grade-check-lef`, `grade-check-model` and `grade-check-pins` on that layout; the release 1.1 column is its clean-checkout run at 1.0 ns. The records are [runs/release_2_0_first_runs.rst](runs/release_2_0_first_runs.rst) and [runs/release_2_0.rst](runs/release_2_0.rst).
+The figures come from the whole sign-off run of `signoff/fms_1g2.toml` on the layout of run 8 (RTL of commit 262954b, flow of commit 75c3124), recorded as run 9 with the testbench of commit 60b6731 (`make record-2.0`, figures in [runs/signoff.csv](runs/signoff.csv)), and from `make grade-checks`, `grade-check-lef`, `grade-check-model` and `grade-check-pins` on that layout. The release 1.1 column is its clean-checkout run at 1.0 ns. The records are [runs/release_2_0_first_runs.rst](runs/release_2_0_first_runs.rst), [runs/release_2_0.rst](runs/release_2_0.rst) and [runs/release_2_0_signoff.rst](runs/release_2_0_signoff.rst).
 
 | Figure | Limit | Release 1.1 (1.0 ns) | Release 2.0 (833 ps) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN: the locked run `reset_interplay` and the checks that need it (below) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS, 29 passed (run 9) |
 | Setup func at SS / TT / FF | WNS >= 0 | +35.5 / +271.9 / +354.3 ps | +38.2 / +158.8 / +200.2 ps |
 | Setup shift at SS / TT / FF | WNS >= 0 | +5.23 / +5.79 / +6.06 ns | +5.23 / +5.78 / +6.08 ns |
 | Hold at SS / TT / FF | WNS >= 0 | +43.9 / +28.9 / +14.4 ps | +40.7 / +26.9 / +13.2 ps |
@@ -126,18 +126,20 @@ The figures come from the whole sign-off run of `signoff/fms_1g2.toml` on run 8 
 | Spare cells | | none | 312 in 26 groups, 52 flip-flops |
 | Abstract pins | those of release 1.0 | same file | 563 of 563 equal |
 | Timing model against the block | within 2 ps | 1.3 ps | 1.6 ps |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% (without `reset_interplay`) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 (without `reset_interplay`) |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 |
 
 Worst paths at SS: the synchronized time into the row ages (+38.2 ps, through the Gray to binary conversion and the step count), the macro read data into the S4 way compares (+39.6 ps), the S3 operation into the row-age gate (+41.2 ps) and the class rule into the low counter bits (+47.7 ps). The counters, which missed by 131.5 ps in the release 1.1 layout at 833 ps, are no longer among them.
 
-`make signoff` on a fresh clone of 47fbc77 beside the locked limits, with an empty home, rebuilt and judged all three releases in 56 minutes: SIGNOFF PASS for `fms` (31 passed) and `fms_eco` (31 passed) as before, and SIGNOFF OPEN for `fms_1g2-full` (26 passed, record 21 of 21, rebuilt 8 of 8), open only on the checks listed below, with every own script and view check passing on all three layouts ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 2.0 is commit 47fbc77; the commits after it change only documents, records and the mutant-proof harness. CI (`bash .ci/run` on a fresh clone of 47fbc77, empty home) passed in 20 minutes.
+The locked testbench run `reset_interplay` started the time base in a gap sized for a 1.0 ns clock, and at 833 ps the first time reached the core in the S4 cycle of a descriptor, where the reference model stopped on every RTL (DR-31). The run now places the start and the gap in which the time arrives from the two clock periods, as the specification derives it ("First time in the late-start run"). At 1.0 ns that gives the stimulus of releases 1.0 and 1.1 unchanged, and at 833 ps it starts the time base two slots earlier and widens one gap from 18 slots to 21. The run passes at both clocks, and fails at both on an RTL that tracks descriptors before the first time (`make interplay-cases`). The design, constraints and layout scripts of release 2.0 are those of 47fbc77, and nothing else changed ([runs/release_2_0_signoff.rst](runs/release_2_0_signoff.rst)).
 
-Closed in this release: the grade's function, with the 16 locked runs that pass at 833 ps, the release 1.1 step runs, a new counter test and a new run of the late time-base start at 833 ps (`make grade-bench-extra`), the split counter proved by induction (`make grade-counter-proof`), the layout at every timing, drop, power, SLVT, trunk, track, DRC, LVS and routing target, the own scripts and view checks, the pin-for-pin abstract check, and the views.
+`make signoff` on a fresh clone of 60b6731 beside the locked limits, with an empty home, rebuilt and judged all three releases in 65 minutes, with CI running beside it: SIGNOFF PASS for `fms` (31 passed) and `fms_eco` (31 passed), with their records matched, and SIGNOFF PASS for `fms_1g2-full` (30 passed, record 21 of 21, rebuilt 8 of 8), with the own checks 6 of 6, the abstract and model checks on all three layouts, the pins 563 of 563, and both cases of `make interplay-cases` failing as they must. CI (`bash .ci/run` on a fresh clone of 60b6731, empty home) passed in 22 minutes. The commits after 60b6731 change only documents and records. Release 2.0 was first issued as commit 47fbc77, which ended SIGNOFF OPEN on that run alone.
+
+Closed in this release: the grade's function, with the 12 runs of the testbench and the 5 step runs of release 1.1 passing at 833 ps, a new counter test and a run of the late time-base start checked at the ports (`make grade-bench-extra`), the split counter proved by induction (`make grade-counter-proof`), the layout at every timing, drop, power, SLVT, trunk, track, DRC, LVS and routing target, the own scripts and view checks, the pin-for-pin abstract check, and the views.
 
 Open:
 
-- The locked run `reset_interplay` stops in the reference model at 833 ps ("whether the core time is known in its S4 cycle is not known", slot 1044), on the release 1.1 RTL as on release 2.0, because its time base starts in a gap sized for 1.0 ns. It stays in as a listed miss in [signoff/pending](signoff/pending), with its `gatesim` items, and so do the `mutants` and `coverage` checks, which need every run to pass; their figures above are measured without that run. The whole run therefore ends SIGNOFF OPEN, not PASS, and release 2.0 is not signed off.
+- The release run (`signoff run signoff/fms_1g2.toml --release`) counts mutants by the design's own testbench alone, and fails there: 25 of the 30 mutants drawn over all logic (83.3%, bar 85%), with every other check passing. The other four, in the step-back logic of release 1.1, are caught by the release 1.1 step runs, which stand beside the locked testbench as extra benches because its design file takes at most twelve runs. The whole run that `make signoff` makes counts them and passes.
 - Mutants: the four that survive are the three of release 1.0 (the hash bit `u_hash.partial[26]`, the sweep term of the row-age gate and the reset term of the S2 gate) and the reset term of the S0 key gate, whose registers have no reset. `make grade-mutant-proofs` proves the first two on the release 2.0 RTL (625 s and 849 s); the proofs of the S2 and S0 key gate terms stopped undecided after 3,600 s, so those two have no proof on release 2.0 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Every bad input of the four harnesses fails.
 - Figures that rest on the macros' typical-only view and on 2.4 mW a macro are estimates, as in release 1.0, and DRC is sampled (the deck ran on 40 of the die's 200 windows in each run).
 
@@ -151,8 +153,9 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make signoff` | all three releases: the routed layout, the hand-off views, the whole sign-off run and the own scripts of release 1.0, then the ECO of release 1.1, then the layout of release 2.0, each with its views, sign-off run and own scripts |
 | `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0` | one release each |
 | `make grade-final`, `make grade-handoff` | release 2.0: its copy of the tree in `build/1g2/src`, synthesis at 833 ps, every stage of its layout and its views in `build/1g2` |
-| `make grade-bench`, `make grade-bench-extra`, `make grade-counter-proof`, `make grade-mutants`, `make grade-coverage` | release 2.0's testbench, the step runs and the counter test, the counter proof, and mutants and coverage without the locked run that stops at 833 ps |
+| `make grade-bench`, `make grade-bench-extra`, `make grade-counter-proof`, `make grade-mutants`, `make grade-coverage` | release 2.0's testbench, the step runs and the counter test, the counter proof, and mutants and coverage over all twelve runs |
 | `make grade-checks`, `make grade-check-lef`, `make grade-check-model`, `make grade-check-pins` | the own scripts and view checks on the release 2.0 layout, and its pins against release 1.0's |
+| `make interplay-cases` | `reset_interplay` on an RTL that tracks descriptors before the first time, at 1.0 ns and at 833 ps, where it must fail |
 | `make grade-time-1.1` | the routed release 1.1 layout timed with the 833 ps constraints |
 | `make grade-mutant-proofs`, `make grade-mutant-proofs-selftest` | the proofs of the surviving mutants on the release 2.0 RTL, and the bad inputs that each harness must reject |
 | `make eco` | release 1.1: the patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed 1.0 database, final views and hand-off in `build/eco` |

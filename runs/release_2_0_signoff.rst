@@ -29,19 +29,19 @@ The model is right to stop, because the RTL may track or leave untracked a descr
 Fix
 ---
 
-``test_reset_interplay`` now places the start and the gap behind round 43 from ``period_ns``, the ``tb_clk`` period and the synchronizer depth, by the derivation in the specification ("First time in the late-start run"): the start is the first slot at which the fourth ``tb_clk`` edge cannot precede the S4 cycle of the last descriptor ahead, and the gap is the shortest, but no shorter than a round's 18 slots, after which the latest window has closed. Nothing else in the run changed, and every check keeps its purpose. The run prints the placement:
+``test_reset_interplay`` now places the start and the gap behind round 43 from ``period_ns``, the ``tb_clk`` period and the synchronizer depth, by the derivation in the specification ("First time in the late-start run"): the start is the first slot at which the fourth ``tb_clk`` edge cannot precede the S4 cycle of the last descriptor ahead, and the gap is the shortest, but no shorter than a round's 18 slots, after which the latest window has closed. Nothing else in the run changed, and every check keeps its purpose. The run prints the first two rows of this table:
 
-===================================================  ==========================  ==========================
-Run                                                  1.0 ns (``fms``, ``fms_eco``)  833 ps (``fms_1g2``)
-===================================================  ==========================  ==========================
-start, slots into the gap of round 42                13 (as before)               11
-gap behind round 43                                  18 (as before)               21
-first ``tb_clk`` edge after the start                1.85 ns                      3.07 ns
-window of the first time, S4 cycles                  1031 to 1046                 1033 to 1050
-last descriptor ahead, slot (S4 cycle)               1025 (1029)                  1025 (1029)
-first descriptor behind, slot (S4 cycle)             1044 (1048)                  1047 (1051)
-untracked descriptors                                88                           88
-===================================================  ==========================  ==========================
+==========================================  ==============================  ====================
+Run                                         1.0 ns (``fms``, ``fms_eco``)   833 ps (``fms_1g2``)
+==========================================  ==============================  ====================
+start, slots into the gap of round 42       13 (as before)                  11
+gap behind round 43                         18 (as before)                  21
+first ``tb_clk`` edge after the start       1.85 ns                         3.07 ns
+window of the first time, S4 cycles         1031 to 1046                    1033 to 1050
+last descriptor ahead, slot (S4 cycle)      1025 (1029)                     1025 (1029)
+first descriptor behind, slot (S4 cycle)    1044 (1048)                     1047 (1051)
+untracked descriptors                       88                              88
+==========================================  ==============================  ====================
 
 The edge times and window cycles in this table are worked out from the bench's clock edges, not read from a waveform. At 833 ps the first edge comes almost a whole ``tb_clk`` period after the start, the latest case that the derivation allows for, and the window closes exactly at the S4 cycle of the first descriptor behind, so a gap of 20 slots would not have done. Two side runs at 833 ps with the start moved by hand, not committed, agreed with the derivation. One slot earlier stops the model at the last descriptor ahead (``slot 1025: whether the core time is known in its S4 cycle is not known``). One slot later passes, since the first edge is then the same.
 

@@ -227,3 +227,63 @@ Release 2.0 is the 1.2 GHz grade (833 ps) of the release 1.1 function. Before it
      - serious
      - Fixed in the testbench: the run derives the start and the gap in which the time arrives from ``period_ns``, the ``tb_clk`` period and the synchronizer depth (specification, "First time in the late-start run"). At 1.0 ns that gives the stimulus as it was, 13 slots in and a gap of 18, and at 833 ps a start 11 slots in and a gap of 21, with 88 descriptors untracked at both.
      - ``reset_interplay`` at 1.0 ns (``fms``, ``fms_eco``) and at 833 ps (``fms_1g2``); ``make interplay-cases`` (the run on an RTL that tracks descriptors before the first time, which must fail at both clocks); ``fms_interplay_tb``
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan for release 2.1 (mode 3 as a metal-only ECO on release 2.0, and the release bars of the derived trees) was read against the requirements, the release 2.0 specification, interface, decide RTL, spare list and sign-off configurations, and against the sign-off command's rules on frozen tables, equivalence, extra benches and mutants at a release. No run was made for this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - The interface lists mode 3 as "never mirror", and the ``workload`` run writes class 7 as mode 3 (``limit`` 5, ``shift`` 2) as a class that is not mirrored. A driver that turns a class off by writing mode 3 with ``limit`` and ``shift`` left at 0 mirrors every packet of those flows on 2.1, up to one request a cycle to the replication engine instead of none.
+     - serious
+     - The interface marks mode 0 as the only "never" from release 2.1 on, and the integration notes tell drivers to turn a class off with mode 0 and how the releases are told apart.
+     - the ``mode3`` part of the 2.1 bench, with a class written as mode 3 with ``limit`` 0 and ``shift`` 0, every packet mirrored; the same part fails on the release 2.0 RTL
+   * - DR-33
+     - The plan kept base layers and the clock tree and listed the changed masks afterwards. The clock tree item compares cells, places and sinks, not wires, and without the upper layers in the frozen table a detour that shifts an M6 or M7 trunk segment still passes while the release names only the lower masks.
+     - serious
+     - Every wire and via layer from M6 up is in the frozen table, the changed nets are routed with every other net held, and the changed masks are listed from a layer-by-layer comparison of the 2.0 and 2.1 GDS.
+     - the whole sign-off run of ``fms_1g2_eco`` with that frozen table; ``make metal-masks``
+   * - DR-34
+     - No DEF or GDS is committed, so the ECO's start is whatever make rebuilds. A rebuild that differs from the released 2.0 in one filler or buffer place (a tool version, a thread count) passes ``base_layers`` against itself, and the 2.1 metal would be made for a base that is not the released one.
+     - serious
+     - A committed manifest of the released 2.0 layout (every instance with master, place and orientation, fill included) with its generator. The ECO stage stops on a base that does not match it.
+     - ``make metal-manifest-case`` (the stage on a base with one filler moved, which must stop)
+   * - DR-35
+     - Release 2.0's class rule into the low counter bits has +47.7 ps at SS. One x1 spare gate on the ``mirror`` net with wires to the nearest spare groups costs about that much, and the goals of zero cells added or resized leave no repair. ``mirror`` also feeds the enable of the mirror counter's clock gate near the die centre.
+     - serious
+     - The first attempt adds no level on the late compare paths: the mode decode is rewired so that the first-N and every-Nth terms are enabled by ``mode[0]`` and ``mode[1]``. Every endpoint of the changed nets is timed on the routed ECO at SS, TT and FF. After three well-founded metal-only attempts that miss, an all-layer ECO as in release 1.1.
+     - ``make metal-net-timing``; the sign-off slack of ``fms_1g2_eco`` at every corner
+
+Review of release 2.1
+---------------------
+
+Release 2.1 makes sampling mode 3 mirror a packet that the first-N or the every-Nth rule of its class entry selects, as a metal-only ECO on the routed release 2.0 layout. Before the RTL, the model and the ECO were made, the proposed change was read against the specification, the interface, the release 2.0 RTL, its routed netlist and layout, and the twelve runs, with cases worked through the netlist cones, the rule in all four modes, the wrapped bit, ``limit`` 0 and 65,535, ``shift`` 0 and 15, the counters, class writes with packets in flight and the timing of the changed nets. The mode bits reach the mirror only through the two gates that the ECO rewires. ``_40159_`` takes the inverted wrapped bit on A and drives ``remap5347`` directly, and ``_40122_`` is one of the five inputs of ``_40124_``, so every other input of ``remap5347`` depends on the count, the wrapped bit, ``limit`` and ``shift`` alone. A SAT proof over the 39 inputs of that cone gives the release 2.0 rule for the routed netlist and the release 2.1 rule for the rewired one, with modes 0 to 2 unchanged. Every user of the mirror (``out_valid``, the 96 output bits, the ``MIRRORS`` low bits, carry and gate enable) takes it from ``remap5347``, and the ``CLASS_READ`` bits (``out_data[56]`` and ``[57]``) and the scan connections of the mode flip-flops keep their nets. The class entry is still read in S6 and a ``CLASS_WRITE`` still acts at the end of its own S6 cycle. In the proposal each moved pin lay 54 nm from a pin of its new net on the same cell, and ``_05725_`` gained 0.38 fF on 9.0 fF. The ECO as built differs in how the two pins are tied: ``_05725_`` (``mode[1]``) has wiring on M6, which the frozen table holds, so the pins take a high level from the spare inverter ``spare_02_06_inv0`` in place of the mode nets, which gives the same function and leaves ``_05725_`` untouched. In a timing run of the routed netlist and parasitics at SS with ideal clocks, the mode paths to the ``MIRRORS`` low bits keep 140.6 ps (``rule[21]``) and 185.1 ps (``rule[20]``) of setup, against 76.9 ps on the limit path that sign-off gives 47.7 ps. The released benches stay as they are only while the 2.1 rule stays in the 2.1 tree's own patch, because the model and the twelve runs are shared: with the 2.1 rule in the model, the release 2.0 RTL fails the ``workload`` run at cycle 209, at 833 ps and at 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - The ``workload`` run writes class 7 as mode 3 with limit 5 and shift 2. With the 2.1 model, the release 2.0 RTL fails it at cycle 209, and the bench stops after 50 differing outputs at cycle 407 of 23,434, while the other eleven runs pass. A 2.1 bench therefore fails on the release 2.0 RTL whatever the mode 3 run holds, and the plan puts that run within the twelve. A mode 3 run on the release 2.0 RTL also stops at its first 50 requests, before its cases past 32,768 packets (``shift`` 15) or 65,536 (the wrap) are compared, so a run whose later cases compared nothing would pass the check as well.
+     - minor
+     - The mode 3 cases stay a part of one of the twelve runs, because the release run counts mutants by the design's own runs alone, but the part can also be run alone. The check runs it alone on the release 2.0 RTL and records its first failing line. Each listed part of the rule also gets a faulty 2.1 RTL that the part must fail: mode 3 without the first-N part, without the every-Nth part, with the wrapped bit ignored, and with ``MIRRORS`` adding the two parts.
+     - the mode 3 run on the release 2.0 RTL and on the four faulty RTLs, in a target like ``make interplay-cases``
+   * - DR-37
+     - The ``workload`` run gives 5,600 mirror requests on release 2.1 against 5,156 on release 2.0, because its class 7 now mirrors the first five packets and every fourth packet of each of its flows. The power on the sign-off workload (93.4 mW at TT in the integration notes and the README) and the idle-power ratio are measured on this run, so the release 2.0 figures do not describe release 2.1, although only four nets differ. The same case is what a driver written for release 2.0 that parks a class at mode 3 meets on a 2.1 chip.
+     - minor
+     - Release 2.1 quotes power and idle power measured on the ECO layout with the 2.1 bench, beside the release 2.0 figures. The integration notes give this case to drivers and say that a class is turned off with mode 0, which keeps ``limit`` and ``shift``.
+     - the sign-off run of release 2.1 (power, idle power against full load), recorded apart from run 9

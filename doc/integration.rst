@@ -542,3 +542,21 @@ The block's power on the sign-off workload is 93.4 mW at TT with 2.4 mW a macro,
 is 1.78% on ``VDD`` and 1.98% on ``VSS`` with the bump plan above. The macros' read and write clocks
 are gated inside the block, so a macro draws clock power only in the cycles in which it is read or
 written.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with sampling mode 3 as a combined rule: a packet of a mode 3 class is
+mirrored when the first-N or the every-Nth rule of its class entry selects it. The change was made
+in metal on the release 2.0 layout, so the abstract, the pins, the chains, the constraints and the
+timing models are those of release 2.0, and its views are in ``views/release_2_1``.
+
+A driver written for releases 1.0 to 2.0 may park a class at mode 3 to turn it off. On release 2.1
+such a class is mirrored: with ``limit`` and ``shift`` left at 0 every tracked packet of its flows
+gives a mirror request, up to one a cycle, which the replication engine must then take. Drivers must
+turn a class off with mode 0, which keeps ``limit`` and ``shift`` as written and behaves the same in
+every release. The block has no revision register, and its ports and commands are the same in 2.0
+and 2.1, so the driver tells the releases apart by the chip's own revision code, which the chip
+must assign to the block's release. The sign-off workload writes one class as mode 3 (class 7,
+``limit`` 5, ``shift`` 2), so it gives more mirror requests on release 2.1 than on 2.0, and the
+power figure of release 2.1 is measured on that workload.

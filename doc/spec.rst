@@ -382,3 +382,23 @@ descriptors untracked (rounds 0 to 43)     88          88
 =========================================  ==========  ==========
 
 At 1.0 ns this is the stimulus of releases 1.0 and 1.1. The bench's ``clk`` runs at 834 ps for a period of 833 ps, because the simulator rounds the half period to the picosecond, and that moves none of these numbers.
+
+Release 2.1: sampling mode 3
+----------------------------
+
+Release 2.1 gives sampling mode 3 the rule that flow monitors most often ask for: the first N packets of a flow and then every N-th, so that a new flow is seen at once and a long one keeps being sampled. It is the release 2.0 grade (level ``fms_1g2_eco``, 833 ps) with this one change, made as a metal-only ECO on the routed release 2.0 layout. Releases 1.0, 1.1 and 2.0 keep mode 3 as "never".
+
+==============  ==========================================================================
+Mode            A packet is mirrored when (release 2.1)
+==============  ==========================================================================
+0               never
+1 first-N       the wrapped bit is clear and the count is at most ``limit``
+2 every-Nth     the low ``shift`` bits of the count are zero
+3 combined      the first-N rule or the every-Nth rule of the entry selects it
+==============  ==========================================================================
+
+Both parts of mode 3 read the same ``limit`` and ``shift`` and the entry as written, so one packet gives at most one mirror request and adds one to ``MIRRORS`` however many parts select it. With ``limit`` 0 the first-N part selects no packet and mode 3 is the every-Nth rule. With ``shift`` 0 the every-Nth part selects every packet, so a class written as mode 3 with both fields at their reset value of 0 mirrors every tracked packet. After the count wraps the first-N part selects nothing, and only the every-Nth part applies. An every-16 class of mode 3 with ``limit`` 5 mirrors counts 1 to 5 and every count that is a multiple of 16, so a flow of 100 packets is mirrored 10 times. Untracked descriptors are never mirrored, as in every mode.
+
+``CLASS_READ`` returns mode 3 as written. A ``CLASS_WRITE`` acts at the end of its S6 cycle, as in release 2.0, so a packet whose S6 cycle follows it takes the new mode, and a packet in S7 or later keeps the old one. Modes 0 to 2, every port, command, register field, reset value and the latency of 9 cycles are those of release 2.0.
+
+In the netlist the first-N term and the every-Nth term were each gated by a decode of both mode bits (``mode == 1`` and ``mode == 2``). Release 2.1 gates the first-N term by ``mode[0]`` alone and the every-Nth term by ``mode[1]`` alone. The mode bits come from the S6 rule register, so the compares of the count against ``limit`` and ``shift`` keep their gate levels into the output registers and the counters.

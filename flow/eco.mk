@@ -6,7 +6,7 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_ABS = $(abspath $(ECO_BUILD))
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch) eco/runs.patch
 ECO_TREE := Makefile design.json constraints doc eco flow model rtl scripts signoff sram tb tests tools views
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_ABS) LAYOUT_BUILD=$(ECO_ABS)
 ECO_TIMING = $(foreach run,$(TIMING_RUNS),$(ECO_ABS)/final/$(run)/timing.txt)
@@ -111,8 +111,10 @@ $(ECO_SRC)/design.root.json: $(ECO_SRC)/.patched scripts/root_design.py
 
 eco-src: $(ECO_SRC)/design.root.json
 
-# the ECO's new runs on the RTL and constraints of release 1.0, where each must fail
+# The runs that hold the ECO's step tests, on the RTL and constraints of release 1.0. Each step test
+# must fail, and the release 1.0 test ahead of it in the same run must pass.
 ECO_OLD := $(BUILD)/eco-old-rtl
+ECO_STEP_TESTS := step_back step_ages step_shift step_reset step_far
 eco-bench-1.0: eco-src
 	rm -rf $(ECO_OLD) $(BUILD)/ci/eco-bench-1.0
 	mkdir -p $(ECO_OLD) $(BUILD)/ci
@@ -120,18 +122,31 @@ eco-bench-1.0: eco-src
 	rm -rf $(ECO_OLD)/rtl $(ECO_OLD)/constraints
 	cp -r rtl constraints $(ECO_OLD)/
 	$(PYTHON) scripts/root_design.py --design $(ECO_OLD)/design.json --tree $(ECO_OLD) \
-	  --extra-runs $(ECO_SIGNOFF_CONFIG) --output $(ECO_OLD)/design.root.json
+	  $(foreach test,$(ECO_STEP_TESTS),--keep-test $(test)) --output $(ECO_OLD)/design.root.json
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench -D tree=$(ECO_OLD) -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/eco-bench-1.0 > $(BUILD)/ci/eco-bench-1.0.log 2>&1 || true
-	@failed=0; passed=0; \
-	for log in $(BUILD)/ci/eco-bench-1.0/bench/run.*.log; do \
-	  test -s "$$log" || continue; \
-	  run=$$(basename $$log .log); \
-	  if grep -q "^BENCH PASS" $$log; then echo "$$run: passes on the release 1.0 RTL"; passed=$$((passed + 1)); \
-	  else echo "$$run: $$(grep -m1 'BENCH ERROR' $$log)"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "eco-bench-1.0: $$failed runs fail on the release 1.0 RTL, $$passed pass"; \
-	test $$failed -gt 0 -a $$passed -eq 0
+	@awk -v steps="$(ECO_STEP_TESTS)" ' \
+	  function close_test() { \
+	    if (test == "") return; \
+	    failed = errors == "" || errors > 0; \
+	    if (test in step) { seen[test] = 1; if (failed) caught++; else missed++ } \
+	    else if (failed) broken++; else kept++; \
+	    if (failed) print run ": " test " fails on the release 1.0 RTL, " (first == "" ? "with no error printed" : first); \
+	    else print run ": " test " passes on the release 1.0 RTL"; \
+	    test = "" \
+	  } \
+	  BEGIN { total = split(steps, names, " "); for (i = 1; i <= total; i++) step[names[i]] = 1 } \
+	  FNR == 1 { close_test(); run = FILENAME; sub(/.*\/run\./, "", run); sub(/\.log$$/, "", run) } \
+	  /^STAT part / { close_test(); test = $$3; sub(/,$$/, "", test); errors = ""; first = "" } \
+	  /^BENCH ERROR/ && test != "" && first == "" { first = $$0 } \
+	  test != "" && index($$0, "STAT checks " test ": ") == 1 { errors = $$(NF - 1) } \
+	  END { \
+	    close_test(); \
+	    for (name in step) if (!(name in seen)) { print "eco-bench-1.0: no run holds " name; missed++ } \
+	    printf "eco-bench-1.0: %d of %d step tests fail on the release 1.0 RTL, %d tests ahead of them pass and %d fail\n", \
+	      caught, total, kept, broken; \
+	    exit !(caught == total && missed == 0 && broken == 0) \
+	  }' $(BUILD)/ci/eco-bench-1.0/bench/run.*.log
 
 # the proofs of the surviving mutants on the release 1.1 RTL
 eco-mutant-proofs: eco-src

@@ -149,9 +149,9 @@ grade-check-pins: grade-handoff
 	  echo "pins_moved: failed, but not on '$$expect'"; exit 1; \
 	fi
 
-# The extra benches of the grade, each run as the bench of a design file of its own: the release 1.1
-# runs on steps back of the time base, and the counter reads across the carries of the split counters.
-GRADE_EXTRA_TOPS := fms_tb fms_counter_tb fms_interplay_tb
+# The extra benches of the grade, each run as the bench of a design file of its own: the counter reads
+# across the carries of the split counters, and the time base starting long after the core reset.
+GRADE_EXTRA_TOPS := fms_counter_tb fms_interplay_tb
 
 .PHONY: grade-bench-extra
 grade-bench-extra: grade-src
@@ -159,7 +159,7 @@ grade-bench-extra: grade-src
 	for top in $(GRADE_EXTRA_TOPS); do \
 	  $(PYTHON) scripts/root_design.py --design $(GRADE_SRC)/design.json --tree $(GRADE_SRC) \
 	    --extra-runs $(GRADE_SIGNOFF_CONFIG) --bench-top $$top --output $(GRADE_SRC)/design.$$top.json || exit 1; \
-	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only bench -D runs=$$top -j $(SIGNOFF_THREADS) \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only bench -D tree=$(GRADE_SRC) -D runs=$$top -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/ci/1g2-bench-$$top || status=1; \
 	done; \
 	exit $$status

@@ -29,9 +29,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_time", "+test=reset_interplay",
-                 "+test=config", "+test=flush", "+test=collide", "+test=wrap", "+test=aging", "+test=dr1",
-                 "+test=testmode", "+test=starve"]
+    "plusargs": ["+test=workload", "+test=reset_core,step_reset", "+test=reset_time,step_back", "+test=reset_interplay",
+                 "+test=config,step_shift", "+test=flush", "+test=collide", "+test=wrap", "+test=aging,step_far",
+                 "+test=dr1", "+test=testmode", "+test=starve,step_ages"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fms_model.sv",

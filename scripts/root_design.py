@@ -7,6 +7,11 @@ import os
 import tomllib
 
 
+def run_tests(run):
+    """The tests of a run's +test= list, in order."""
+    return [name for word in run.split() if word.startswith("+test=") for name in word[len("+test="):].split(",")]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
@@ -16,6 +21,8 @@ def main():
     parser.add_argument("--bench-top", help="take only the extra benches of this top; another top replaces the bench")
     parser.add_argument("--drop-run", action="append", default=[], help="a run of the design's bench left out, by its plusargs")
     parser.add_argument("--keep-run", action="append", default=[], help="a run of the design's bench kept alone, by its plusargs")
+    parser.add_argument("--keep-test", action="append", default=[],
+                        help="keep only the runs whose +test= list holds this test")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -55,6 +62,11 @@ def main():
         if missing:
             raise SystemExit(f"root_design: no run {' '.join(missing)} to keep")
         bench["plusargs"] = [run for run in bench["plusargs"] if run in args.keep_run]
+    if args.keep_test:
+        missing = [name for name in args.keep_test if not any(name in run_tests(run) for run in bench["plusargs"])]
+        if missing:
+            raise SystemExit(f"root_design: no run holds the test {' '.join(missing)}")
+        bench["plusargs"] = [run for run in bench["plusargs"] if set(run_tests(run)) & set(args.keep_test)]
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = moved(design[key])

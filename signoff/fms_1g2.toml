@@ -3,8 +3,8 @@ name = "fms_1g2-$runs"
 design = "$tree/design.$runs.json"
 
 # The grade's copy of the tree that make builds; a run on another copy or layout is given with -D.
-# runs names the design file and its bench: full (the twelve runs of the design's bench), fms_tb
-# (the release 1.1 step runs), fms_counter_tb or fms_interplay_tb.
+# runs names the design file and its bench: full (the twelve runs of the design's bench),
+# fms_counter_tb or fms_interplay_tb.
 [vars]
 tree = "build/1g2/src"
 runs = "full"
@@ -47,14 +47,6 @@ built = "build/1g2/handoff/chains.txt"
 [[rebuilt]]
 committed = "views/release_2_0/spares.txt"
 built = "build/1g2/handoff/spares.txt"
-
-# the release 1.1 runs on steps back of the time base, beside the twelve runs of the design file
-[[extra_bench]]
-top = "fms_tb"
-files = ["$tree/model/fms_model.sv", "$tree/tb/fms_tb_pkg.sv", "$tree/tb/fms_tb.sv"]
-inc = ["$tree/tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=step_back", "+test=step_ages", "+test=step_shift", "+test=step_reset", "+test=step_far"]
 
 # release 2.0: counter reads in every slot across the carries of the split counters
 [[extra_bench]]

@@ -40,14 +40,6 @@ built = "build/eco/handoff/fms_*.sdc"
 committed = "views/release_1_1/chains.txt"
 built = "build/eco/handoff/chains.txt"
 
-# the release 1.1 runs on steps back of the time base, beside the twelve runs of the design file
-[[extra_bench]]
-top = "fms_tb"
-files = ["$tree/model/fms_model.sv", "$tree/tb/fms_tb_pkg.sv", "$tree/tb/fms_tb.sv"]
-inc = ["$tree/tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=step_back", "+test=step_ages", "+test=step_shift", "+test=step_reset", "+test=step_far"]
-
 # scan flip-flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -397,7 +397,7 @@ Mode            A packet is mirrored when (release 2.1)
 3 combined      the first-N rule or the every-Nth rule of the entry selects it
 ==============  ==========================================================================
 
-Both parts of mode 3 read the same ``limit`` and ``shift`` and the entry as written, so one packet gives at most one mirror request and adds one to ``MIRRORS`` however many parts select it. With ``limit`` 0 the first-N part selects no packet and mode 3 is the every-Nth rule. With ``shift`` 0 the every-Nth part selects every packet, so a class written as mode 3 with both fields at their reset value of 0 mirrors every tracked packet. After the count wraps the first-N part selects nothing, and only the every-Nth part applies. An every-16 class of mode 3 with ``limit`` 5 mirrors counts 1 to 5 and every count that is a multiple of 16, so a flow of 100 packets is mirrored 10 times. Untracked descriptors are never mirrored, as in every mode.
+Both parts of mode 3 read the same ``limit`` and ``shift`` and the entry as written, so one packet gives at most one mirror request and adds one to ``MIRRORS`` however many parts select it. With ``limit`` 0 the first-N part selects no packet and mode 3 is the every-Nth rule. With ``shift`` 0 the every-Nth part selects every packet, so a class written as mode 3 with both fields at their reset value of 0 mirrors every tracked packet. After the count wraps the first-N part selects nothing, and only the every-Nth part applies. An every-16 class of mode 3 with ``limit`` 5 mirrors counts 1 to 5 and every count that is a multiple of 16, so a flow of 100 packets is mirrored 11 times (counts 1 to 5 and 16, 32, 48, 64, 80 and 96). Untracked descriptors are never mirrored, as in every mode.
 
 ``CLASS_READ`` returns mode 3 as written. A ``CLASS_WRITE`` acts at the end of its S6 cycle, as in release 2.0, so a packet whose S6 cycle follows it takes the new mode, and a packet in S7 or later keeps the old one. Modes 0 to 2, every port, command, register field, reset value and the latency of 9 cycles are those of release 2.0.
 

@@ -7,7 +7,7 @@ TOP := fms
 BUILD := build
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/fms.toml
-SIGNOFF_THREADS := 4
+SIGNOFF_THREADS := 8
 
 # the layout runs in functional mode with scan_en and test_mode left free, so that shift paths get hold repair
 LAYOUT_SDC := constraints/fms_flow.sdc
@@ -61,20 +61,29 @@ help:
 	@echo "make eco-views     the text views of release 1.1 copied into views/release_1_1"
 	@echo "make eco-bench     sign-off's lock, design and testbench checks of release 1.1"
 	@echo "make eco-mutants   sign-off's mutant check of the release 1.1 testbench"
-	@echo "make eco-bench-1.0 the release 1.1 runs on the release 1.0 RTL, where the new ones must fail"
+	@echo "make eco-bench-1.0 the runs that hold the release 1.1 step tests, on the release 1.0 RTL, where each step test must fail"
 	@echo "make eco-checks    the own sign-off scripts on the ECO layout (also eco-check-lef, eco-check-model)"
-	@echo "make signoff-1.0, make signoff-1.1, make signoff-2.0  one release each; make signoff runs all three"
+	@echo "make signoff-1.0, signoff-1.1, signoff-2.0, signoff-2.1  one release each, by its release run; make signoff runs all four"
 	@echo "make record-1.1    the whole sign-off run of release 1.1, with its figures written to runs/signoff.csv"
 	@echo "make grade-synth, grade-place, grade-final, grade-handoff  release 2.0, the 1.2 GHz grade, in build/1g2"
 	@echo "make grade-bench, grade-mutants, grade-coverage, grade-early, grade-equiv, grade-layout-check  its checks"
 	@echo "make grade-checks, grade-check-lef, grade-check-model, grade-check-pins  own scripts and view checks"
-	@echo "make grade-bench-extra  the release 1.1 step runs and the counter test, each as a bench of its own"
+	@echo "make grade-bench-extra  the counter and interplay tests of release 2.0, each as a bench of its own"
 	@echo "make grade-counter-proof  the split counter proved equal to a 40-bit sum, and a bad counter that must fail"
 	@echo "make interplay-cases  the reset_interplay run on an RTL that tracks descriptors before the first time, at 1.0 ns and 833 ps"
 	@echo "make grade-views, grade-pictures  the release 2.0 views copied into views/release_2_0, and the spare picture"
 	@echo "make grade-mutant-proofs, grade-mutant-proofs-selftest  the survivor proofs on the release 2.0 RTL, and their bad inputs"
 	@echo "make grade-time-1.1  the routed release 1.1 layout timed with the grade's constraints"
 	@echo "make signoff-2.0, make record-2.0  sign-off of release 2.0, and its run recorded in runs/signoff.csv"
+	@echo "make metal-src, metal-synth, metal-stage, metal-final, metal-handoff  release 2.1, the metal-only ECO, in build/1g2eco"
+	@echo "make metal-manifest  the manifest of the released 2.0 layout, written again (by hand only)"
+	@echo "make metal-manifest-case  the ECO stage on a 2.0 base with one filler moved, which must stop"
+	@echo "make metal-bench, metal-mutants, metal-coverage  sign-off's testbench checks of release 2.1"
+	@echo "make metal-bench-2.0, mode3-cases  the mode 3 run on the release 2.0 RTL and on faulty 2.1 RTLs, each must fail"
+	@echo "make metal-checks, metal-check-lef, metal-check-model, metal-check-pins  own scripts and view checks"
+	@echo "make metal-net-timing, metal-masks  the changed nets timed at SS, TT and FF, and the masks that changed"
+	@echo "make metal-views, metal-pictures  the release 2.1 views copied into views/release_2_1, and the net picture"
+	@echo "make signoff-2.1, make record-2.1  sign-off of release 2.1, and its run recorded in runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
 
 include flow/config.mk
@@ -83,6 +92,7 @@ include flow/layout.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/metal_eco.mk
 
 .PHONY: synth
 synth: $(BUILD)/synth/fms.v
@@ -121,15 +131,18 @@ mutant-proofs-selftest:
 	  $(MUTANT_PROOFS)
 
 # every release that the README lists, each signed off on its own layout
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 record-1.1 record-2.0
+# Each level is judged by its release run, which is the whole run with the release bars: mutants
+# counted by the design's own runs alone, and no item pending.
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 record-1.1 record-2.0 record-2.1
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-1.1
 	$(MAKE) --no-print-directory signoff-2.0
+	$(MAKE) --no-print-directory signoff-2.1
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
 signoff-1.0: final handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks CHECK_STAGE=$(BUILD)/final CHECK_SPEF=$(BUILD)/handoff/fms_typical.spef
 	$(MAKE) --no-print-directory check-lef
 	$(MAKE) --no-print-directory check-model
@@ -137,20 +150,40 @@ signoff-1.0: final handoff
 # release 1.1, the functional ECO on the routed database of release 1.0
 signoff-1.1: final handoff
 	$(MAKE) --no-print-directory eco
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/eco
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-check-lef
 	$(MAKE) --no-print-directory eco-check-model
+	$(MAKE) --no-print-directory eco-bench-1.0
 
 # release 2.0, the 1.2 GHz speed grade, a layout of its own in the grade's folder
 signoff-2.0:
 	$(MAKE) --no-print-directory grade-handoff
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/1g2
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/1g2
 	$(MAKE) --no-print-directory grade-checks
 	$(MAKE) --no-print-directory grade-check-lef
 	$(MAKE) --no-print-directory grade-check-model
 	$(MAKE) --no-print-directory grade-check-pins
 	$(MAKE) --no-print-directory interplay-cases
+
+# release 2.1, mode 3 as a metal-only ECO on the routed release 2.0 layout
+signoff-2.1:
+	$(MAKE) --no-print-directory metal-synth
+	$(MAKE) --no-print-directory metal-handoff
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/1g2eco
+	$(MAKE) --no-print-directory metal-checks
+	$(MAKE) --no-print-directory metal-check-lef
+	$(MAKE) --no-print-directory metal-check-model
+	$(MAKE) --no-print-directory metal-check-pins
+	$(MAKE) --no-print-directory metal-manifest-case
+	$(MAKE) --no-print-directory metal-masks
+	$(MAKE) --no-print-directory metal-net-timing
+	$(MAKE) --no-print-directory mode3-cases
+
+record-2.1:
+	$(MAKE) --no-print-directory metal-synth
+	$(MAKE) --no-print-directory metal-handoff
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/1g2eco
 
 record-2.0:
 	$(MAKE) --no-print-directory grade-handoff
@@ -181,3 +214,5 @@ ci:
 	$(MAKE) --no-print-directory grade-layout-check
 	$(MAKE) --no-print-directory grade-early
 	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory metal-bench
+	$(MAKE) --no-print-directory metal-mutants

@@ -68,7 +68,7 @@ $(METAL_BUILD)/stage/fms.odb: $(METAL_BUILD)/stage/inputs.sig
 	  || { tail -n 30 $(@D)/stage.log; echo "$(@D): failed, see $(@D)/stage.log"; exit 1; }
 	@grep -E '^eco:' $(@D)/stage.log
 	$(PYTHON) scripts/splice_nets.py --base $(METAL_BASE) --routed $(@D)/routed.def --nets $(@D)/nets.txt \
-	  --output $(@D)/fms.def
+	  --pins-last VDD VSS --output $(@D)/fms.def
 	INPUT_DEF=$(abspath $(@D)/fms.def) STAGE_DIR=$(abspath $(@D)) $(PNR) -exit flow/def_to_db.tcl > $(@D)/db.log 2>&1 \
 	  || { tail -n 30 $(@D)/db.log; exit 1; }
 

@@ -32,11 +32,36 @@ def net_entries(lines, path):
     return start, end, entries
 
 
+def reorder_pins(lines, last, path):
+    if not last:
+        return lines
+    start = next((index for index, line in enumerate(lines) if re.match(r"^PINS \d+ ;", line)), None)
+    end = next((index for index, line in enumerate(lines) if line.startswith("END PINS")), None)
+    if start is None or end is None:
+        raise SystemExit(f"splice: no PINS section in {path}")
+    entries = []
+    for line in lines[start + 1:end]:
+        if re.match(r"^\s*- ", line):
+            entries.append([line.split()[1], []])
+        if not entries:
+            raise SystemExit(f"splice: unread line in the PINS section of {path}: {line.strip()}")
+        entries[-1][1].append(line)
+    names = [name for name, _ in entries]
+    missing = [name for name in last if name not in names]
+    if missing:
+        raise SystemExit(f"splice: {path} has no pin {' '.join(missing)}")
+    kept = [text for name, text in entries if name not in last]
+    moved = [text for pin in last for name, text in entries if name == pin]
+    return lines[:start + 1] + [line for text in kept + moved for line in text] + lines[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="the routed DEF that the ECO starts from")
     parser.add_argument("--routed", required=True, help="the router's DEF with the changed nets")
     parser.add_argument("--nets", required=True, help="lines 'routed NAME' and 'removed NAME'")
+    parser.add_argument("--pins-last", nargs="*", default=[],
+                        help="pins moved to the end of the PINS section, in the order given")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -84,9 +109,13 @@ def main():
         if name in new_wiring:
             spliced.append(new_wiring[name])
 
+    # A database read from a DEF holds its pins in the DEF's order, and the abstract lists them so. The
+    # base DEF writes the supply pins first, while the database that it came from made them last.
+    head = reorder_pins(base[:start], args.pins_last, args.base)
+
     count = len(spliced)
     with open(args.output, "w") as handle:
-        handle.writelines(base[:start])
+        handle.writelines(head)
         handle.write(f"NETS {count} ;\n")
         for text in spliced:
             handle.writelines(text)

@@ -21,6 +21,8 @@ METAL_MANIFEST_CASE := tests/cases/manifest_filler_moved.sed
 
 # nets whose paths the run record compares: the changed nets and the outputs of the two terms
 METAL_TIMING_NETS := net264 net265 mode3_tie_high _05763_ _05726_
+# and the class rule register, whose limit and shift bits start the compare paths into the counters
+METAL_TIMING_FROM := u_decide.rule*
 
 .PHONY: metal-src metal-synth metal-stage metal-final metal-handoff metal-views metal-checks metal-check-lef \
   metal-check-model metal-check-pins metal-bench metal-mutants metal-coverage metal-bench-2.0 metal-net-timing \
@@ -131,9 +133,10 @@ metal-check-pins: metal-handoff
 metal-net-timing: metal-final
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(GRADE_ABS) LAYOUT_BUILD=$(GRADE_ABS) -f Makefile \
 	  -f $(abspath flow/metal_timing.mk) NET_TIMING_SCRIPT=$(abspath flow/net_timing.tcl) \
-	  NET_TIMING_NETS="$(METAL_TIMING_NETS)" NET_TIMING_DIR=$(METAL_ABS)/net_timing/release_2_0 net-timing
+	  NET_TIMING_NETS="$(METAL_TIMING_NETS)" NET_TIMING_FROM="$(METAL_TIMING_FROM)" \
+	  NET_TIMING_DIR=$(METAL_ABS)/net_timing/release_2_0 net-timing
 	$(METAL_MAKE) -f Makefile -f $(abspath flow/metal_timing.mk) NET_TIMING_SCRIPT=$(abspath flow/net_timing.tcl) \
-	  ROUTED_DB=$(METAL_ABS)/stage/fms.odb NET_TIMING_NETS="$(METAL_TIMING_NETS)" \
+	  ROUTED_DB=$(METAL_ABS)/stage/fms.odb NET_TIMING_NETS="$(METAL_TIMING_NETS)" NET_TIMING_FROM="$(METAL_TIMING_FROM)" \
 	  NET_TIMING_DIR=$(METAL_ABS)/net_timing/release_2_1 net-timing
 
 # the masks that the ECO changes, from a layer-by-layer comparison of the 2.0 and 2.1 GDS

@@ -49,3 +49,27 @@ foreach name $::env(TIMING_NETS) {
     }
     puts $line
 }
+
+# worst paths from each named group of registers
+if {[info exists ::env(TIMING_FROM)]} {
+    foreach pattern $::env(TIMING_FROM) {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] == 0} {
+            error "net_timing: no cell matches $pattern"
+        }
+        set line "net_timing: from $pattern $corner"
+        foreach side {max min} {
+            set paths [find_timing_paths -from $cells -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $paths] == 0} {
+                append line " [expr {$side eq "max" ? "setup" : "hold"}] none"
+                continue
+            }
+            set path [lindex $paths 0]
+            set slack [format %.1f [get_property $path slack]]
+            append line " [expr {$side eq "max" ? "setup" : "hold"}] $slack ps at [get_full_name [get_property $path endpoint]]"
+            report_checks -from $cells -path_delay $side -fields {capacitance slew fanout} -digits 1 \
+                > $dir/from_[string map {* all / _} $pattern]_$side.rpt
+        }
+        puts $line
+    }
+}

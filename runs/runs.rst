@@ -25,6 +25,8 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 8      grt         -5.9       -11    +48.0     +19.3     43 edges, free  n/a           n/a
 8      sign-off    +38.2      0      +40.7     +13.2     43 edges, free  0             5,708
 9      sign-off    +38.2      0      +40.7     +13.2     43 edges, free  0             5,708
+10     eco stage   n/a        n/a    n/a       n/a       2 nets, free    0             n/a
+10     sign-off    +38.2      0      +40.7     +13.2     2 nets, free    0             5,708
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
@@ -41,3 +43,5 @@ Run 6 is release 1.1, the functional ECO on the routed database of run 5: its st
 Runs 7 and 8 are timed at the 833 ps clock of release 2.0. Run 7 is the trial layout of the release 1.1 RTL synthesized for 833 ps with the spare cells, timed by the flow after routing (its "final" row) and not signed off; its record is ``release_2_0_first_runs.rst``, which also holds the routed release 1.1 layout timed at 833 ps. Run 8 is release 2.0, with the split counters, the gated macro clocks and the rewritten S4 step; its record is ``release_2_0.rst``.
 
 Run 9 is the whole sign-off run on the release 2.0 layout of run 8 (the design, constraints and layout scripts of 47fbc77), with the ``reset_interplay`` run placed from the clock periods (DR-31). It is the first whole run of the grade to give SIGNOFF PASS, and its layout figures equal run 8's. Its record is ``release_2_0_signoff.rst``.
+
+Run 10 is release 2.1, the metal-only ECO on the routed database of run 8: the stage row is the router's own result on the two changed nets, which it routes with every other net held, so it has no timing of its own. Its record is ``release_2_1.rst``, and the release runs of releases 1.1 and 2.0 after their step tests joined the twelve runs are in ``release_bars_derived.rst``.

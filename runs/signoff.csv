@@ -37,6 +37,25 @@ fms_1g2-full,setup_slack_ns,0.038226
 fms_1g2-full,synth_cells,36748
 fms_1g2-full,timed_endpoints,22381
 fms_1g2-full,wire_length_um,272671
+fms_1g2_eco,bench_descriptors_per_cycle,1
+fms_1g2_eco,bench_full_end_ns,16823.4
+fms_1g2_eco,bench_full_start_ns,141.8
+fms_1g2_eco,bench_idle_end_ns,19358.8
+fms_1g2_eco,bench_idle_start_ns,16856.8
+fms_1g2_eco,bench_latency_cycles,9
+fms_1g2_eco,cell_area_um2,5707.72
+fms_1g2_eco,core_area_um2,18271.1
+fms_1g2_eco,die_area_um2,19106.2
+fms_1g2_eco,excepted_endpoints,5244
+fms_1g2_eco,exceptions,12
+fms_1g2_eco,hold_slack_ns,0.013204
+fms_1g2_eco,max_delays_ns,32.066
+fms_1g2_eco,period_ns,0.833
+fms_1g2_eco,power_mw,93.3941
+fms_1g2_eco,setup_slack_ns,0.038235
+fms_1g2_eco,synth_cells,36275
+fms_1g2_eco,timed_endpoints,22381
+fms_1g2_eco,wire_length_um,272681
 fms_eco,bench_descriptors_per_cycle,1
 fms_eco,bench_full_end_ns,20172
 fms_eco,bench_full_start_ns,170

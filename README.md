@@ -8,7 +8,7 @@ The picture shows the routed block, 195.48 x 97.74 um: the hash in the west, the
 
 ## Targets
 
-The table gives release 1.0; release 1.1 and its figures beside these are [below](#release-11), and release 2.0, the 1.2 GHz grade, is [after it](#release-20). The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
+The table gives release 1.0; release 1.1 and its figures beside these are [below](#release-11), release 2.0, the 1.2 GHz grade, is [after it](#release-20), and release 2.1, which adds sampling mode 3 to the grade in metal, [follows](#release-21). Since the [release bars](#release-runs-of-11-and-20) were closed, `make signoff` judges each release by its release run. The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -139,9 +139,57 @@ Closed in this release: the grade's function, with the 12 runs of the testbench 
 
 Open:
 
-- The release run (`signoff run signoff/fms_1g2.toml --release`) counts mutants by the design's own testbench alone, and fails there: 25 of the 30 mutants drawn over all logic (83.3%, bar 85%), with every other check passing. The other four, in the step-back logic of release 1.1, are caught by the release 1.1 step runs, which stand beside the locked testbench as extra benches because its design file takes at most twelve runs. The whole run that `make signoff` makes counts them and passes.
+- Closed after the release: the release run (`signoff run signoff/fms_1g2.toml --release`) counted mutants by the design's own testbench alone and failed there at 60b6731, with 25 of 30 (83.3%, bar 85%), because the four mutants of the step-back logic were caught only by the step runs, which stood beside the testbench as an extra bench. The step tests now run inside the twelve runs, and the release run passes (see [Release runs of 1.1 and 2.0](#release-runs-of-11-and-20)).
 - Mutants: the four that survive are the three of release 1.0 (the hash bit `u_hash.partial[26]`, the sweep term of the row-age gate and the reset term of the S2 gate) and the reset term of the S0 key gate, whose registers have no reset. `make grade-mutant-proofs` proves the first two on the release 2.0 RTL (625 s and 849 s); the proofs of the S2 and S0 key gate terms stopped undecided after 3,600 s, so those two have no proof on release 2.0 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Every bad input of the four harnesses fails.
 - Figures that rest on the macros' typical-only view and on 2.4 mW a macro are estimates, as in release 1.0, and DRC is sampled (the deck ran on 40 of the die's 200 windows in each run).
+
+## Release runs of 1.1 and 2.0
+
+The release run (`signoff run CONFIG --release`) counts mutants by the runs of the design file alone, which hold at most twelve runs. Releases 1.1 and 2.0 checked the step-back rule of release 1.1 only in five step runs beside the twelve, so their release runs failed on mutants at commit 84bb8cd, each with every other check passing: `fms_eco` 30 passed, 25 of 30 mutants, and `fms_1g2` 29 passed, 25 of 30, against a bar of 85%. [eco/runs.patch](eco/runs.patch), applied after the locked bench patch in both trees, lets one run hold a list of tests, each started from power-up, and puts each step test into the run of like setup: `reset_core,step_reset`, `reset_time,step_back`, `config,step_shift`, `aging,step_far` and `starve,step_ages`. Each test makes the same checks and sees the same stimulus alone and in its run, counted from the runs' own output ([runs/release_bars_derived.rst](runs/release_bars_derived.rst)), and `make eco-bench-1.0` still shows every step test failing on the release 1.0 RTL. The locked files and release 1.0's testbench and release result are unchanged, and so is every RTL, constraint and layout script of releases 1.1 and 2.0.
+
+After the change (commit 14e7655, run on the trees of that commit) the release runs give SIGNOFF PASS: `fms_eco` with 31 passed, mutants 29 of 30 and 18 of 20, coverage 100% and 100%, and `fms_1g2` with 30 passed, mutants 29 of 30 and 17 of 20, coverage 100% and 100%. The twelve runs take 5.0 s of simulation together at 1.0 ns and 5.2 s at 833 ps, against a limit of 40 s.
+
+## Release 2.1
+
+Release 2.1 gives sampling mode 3 the rule that flow monitors most often ask for: a packet of a mode 3 class is mirrored when the first-N or the every-Nth rule of its class entry selects it, once, so a new flow is seen at once and a long one keeps being sampled. It is release 2.0 (level `fms_1g2_eco`, 833 ps, the grade's locked limits) with this one change, which is described in the specification ("Release 2.1: sampling mode 3"), the interface (class entry) and the integration notes. From release 2.1 on, mode 0 is the only mode that never mirrors, and a driver that parks a class at mode 3 sees it mirrored ([doc/integration.rst](doc/integration.rst), "Release 2.1"). Its reviews are DR-32 to DR-37 of [doc/design_review.rst](doc/design_review.rst).
+
+The change is made in metal on the routed release 2.0 layout. [eco/mode3.patch](eco/mode3.patch) on the grade's tree changes the decide unit, the model and the testbench, and its synthesis serves only the equivalence check. The ECO stage ([flow/metal_eco.tcl](flow/metal_eco.tcl), `make metal-stage`) first compares the rebuilt 2.0 DEF with the committed manifest of the released layout ([views/release_2_0/layout_manifest.txt.xz](views/release_2_0/layout_manifest.txt.xz)) and stops on a difference. It then ties B of the first-N AND3 and C of the every-Nth OA211 high from the spare inverter `spare_02_06_inv0`, so each term is enabled by one mode bit and no gate level is added, and routes the changed nets on M2 to M5 with every other net held. No cell is added, removed, moved or resized, three nets change, and the masks M2 to M5 and V1 to V4 change. The views are in [views/release_2_1](views/release_2_1), with the timing models and a spare list that marks the one spare in use; the abstract and the constraints equal those of release 2.0.
+
+![Release 2.1, the changed nets](runs/fms_1g2_eco_nets.png)
+
+The picture shows the window around the changed nets, with the cells in the background and no other signal wire: the buffered `mode[0]` net from the west and the new high net from the spare inverter in the north-east.
+
+The figures come from the whole sign-off run of `signoff/fms_1g2_eco.toml` (`make record-2.1`, run 10, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make metal-checks`, `metal-check-lef`, `metal-check-model`, `metal-check-pins`, `metal-net-timing` and `metal-masks` on that layout ([runs/release_2_1.rst](runs/release_2_1.rst)).
+
+| Figure | Limit | Release 2.0 (run 9) | Release 2.1 (run 10) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS, 30 passed (run 10) |
+| Setup func at SS / TT / FF | WNS >= 0 | +38.2 / +158.8 / +200.2 ps | +38.2 / +159.6 / +200.4 ps |
+| Hold at SS / TT / FF | WNS >= 0 | +40.7 / +26.9 / +13.2 ps | +40.7 / +26.9 / +13.2 ps |
+| Class rule into the low counter bits, setup SS / TT / FF | WNS >= 0 | +47.7 / +282.9 / +396.4 ps | +46.4 / +281.9 / +395.7 ps |
+| Static IR drop VDD / VSS | at most 3% | 1.78% / 1.98% | 1.78% / 1.98% |
+| Power on the workload (TT) | none | 93.4 mW (5,156 mirror requests) | 93.4 mW (5,600 mirror requests) |
+| Standard-cell idle power against full load | at most 15% | 9.68% | 9.67% |
+| SLVT share of cells | at most 25% | 7.43% of 43,450 | 7.43% of 43,450 |
+| Cells added, removed, moved, resized | goal 0 each | | 0, 0, 0, 0 |
+| Nets rerouted | goal at most 3, from the rewire list | | 3 |
+| Frozen: base layers, clock tree, pins, pin order, outline, M6 to Pad | unchanged | | 14 of 14 |
+| Spare cells in use | | none of 312 | 1 of 312 (`spare_02_06_inv0`) |
+| Scan chains | every chain shifts | 12 of 12 | 12 of 12 |
+| Abstract pins | those of release 1.0 | 563 of 563 equal | 563 of 563 equal (the 2.0 file) |
+| Line and branch coverage, design's own runs | 90% | 100%, 100% | 100%, 100% |
+| Mutants caught, design's own runs | 85%, 70% | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+
+The 2.1 testbench holds its mode 3 test in the wrap run: the first-N and every-Nth parts, counts that both select, `limit` 0, `shift` 0 at the reset values, `shift` 15 and a flow past the count wrap, classes rewritten from modes 1 and 2 with packets in flight, and `MIRRORS` against the requests. The test fails on the release 2.0 RTL (`make metal-bench-2.0`, "BENCH ERROR cycle 182: output differs from the model") and on four faulty 2.1 RTLs (`make mode3-cases`). Every endpoint through the changed nets (the mirror output registers, the low bits and carry of `MIRRORS` and the enable of its clock gate) keeps over +100 ps at SS, and the class rule into the counters lost 1.3 ps.
+
+The whole run of `signoff/fms_1g2_eco.toml` gave SIGNOFF PASS with 30 checks passed, equivalence with the resynthesized 2.1 netlist (36,275 cells, 4,592 registers) among them, and `make record-2.1` wrote its 19 figures to [runs/signoff.csv](runs/signoff.csv).
+
+Closed in this release: mode 3 with its reviews and its test, the metal-only ECO from a manifest-checked base with every layer from M6 up held, equivalence with the resynthesized 2.1 netlist, every corner, drop, DRC, LVS and routing target, the own scripts, the view checks and the views of release 2.1.
+
+Open:
+
+- The first attempt was a pin move onto the mode nets themselves, which the review read (DR-36, DR-37). The ECO ties the two pins high from a spare instead, because the `mode[1]` net has wiring on M6; the function is the same and the equivalence check proves the layout, but the tie was not read by a second review.
+- Release 2.1 keeps the open items of release 2.0: the survivors of the mutant check (the same four), the estimates that rest on the macros' typical-only view, and sampled DRC.
 
 ## Building
 
@@ -149,18 +197,25 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, coverage and mutants of releases 1.0 and 1.1, layout through detailed placement, layout check, early sign-off and equivalence of release 1.0, and for release 2.0 its testbench, extra benches, counter proof, mutants, layout through detailed placement, layout check, early sign-off and equivalence |
-| `make signoff` | all three releases: the routed layout, the hand-off views, the whole sign-off run and the own scripts of release 1.0, then the ECO of release 1.1, then the layout of release 2.0, each with its views, sign-off run and own scripts |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0` | one release each |
+| `bash .ci/run` | the test command: testbench, coverage and mutants of releases 1.0 and 1.1, layout through detailed placement, layout check, early sign-off and equivalence of release 1.0, for release 2.0 its testbench, extra benches, counter proof, mutants, layout through detailed placement, layout check, early sign-off and equivalence, and the testbench and mutants of release 2.1 |
+| `make signoff` | all four releases: the routed layout, the hand-off views, the release run and the own scripts of release 1.0, then the ECO of release 1.1, the layout of release 2.0 and the metal-only ECO of release 2.1, each with its views, release run, own scripts and view checks |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0`, `make signoff-2.1` | one release each |
+| `make metal-stage`, `make metal-final`, `make metal-handoff` | release 2.1: its tree in `build/1g2eco/src`, the ECO stage on the routed 2.0 DEF after the manifest check, final views and hand-off in `build/1g2eco` |
+| `make metal-bench`, `make metal-mutants`, `make metal-coverage` | sign-off's testbench, mutant and coverage checks of release 2.1 |
+| `make metal-bench-2.0`, `make mode3-cases` | the run that holds the mode 3 test on the release 2.0 RTL and on four faulty 2.1 RTLs, where the test must fail |
+| `make metal-manifest-case` | the ECO stage on a 2.0 base with one filler moved, where it must stop |
+| `make metal-checks`, `make metal-check-lef`, `make metal-check-model`, `make metal-check-pins` | the own scripts and view checks on the release 2.1 layout |
+| `make metal-net-timing`, `make metal-masks`, `make metal-pictures` | the changed nets timed at SS, TT and FF on both layouts, the masks that differ between the 2.0 and 2.1 GDS, and the picture of the changed nets |
+| `make metal-views`, `make record-2.1` | the release 2.1 views copied into `views/release_2_1`, and its whole run with the figures recorded |
 | `make grade-final`, `make grade-handoff` | release 2.0: its copy of the tree in `build/1g2/src`, synthesis at 833 ps, every stage of its layout and its views in `build/1g2` |
-| `make grade-bench`, `make grade-bench-extra`, `make grade-counter-proof`, `make grade-mutants`, `make grade-coverage` | release 2.0's testbench, the step runs and the counter test, the counter proof, and mutants and coverage over all twelve runs |
+| `make grade-bench`, `make grade-bench-extra`, `make grade-counter-proof`, `make grade-mutants`, `make grade-coverage` | release 2.0's testbench, the counter test and the late-start test, the counter proof, and mutants and coverage |
 | `make grade-checks`, `make grade-check-lef`, `make grade-check-model`, `make grade-check-pins` | the own scripts and view checks on the release 2.0 layout, and its pins against release 1.0's |
 | `make interplay-cases` | `reset_interplay` on an RTL that tracks descriptors before the first time, at 1.0 ns and at 833 ps, where it must fail |
 | `make grade-time-1.1` | the routed release 1.1 layout timed with the 833 ps constraints |
 | `make grade-mutant-proofs`, `make grade-mutant-proofs-selftest` | the proofs of the surviving mutants on the release 2.0 RTL, and the bad inputs that each harness must reject |
 | `make eco` | release 1.1: the patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed 1.0 database, final views and hand-off in `build/eco` |
 | `make eco-bench`, `make eco-mutants` | sign-off's testbench and mutant checks of release 1.1 (both in CI) |
-| `make eco-bench-1.0` | the five new runs on the release 1.0 RTL, each of which must fail |
+| `make eco-bench-1.0` | the five runs that hold a step test, on the release 1.0 RTL, where each step test must fail and the test ahead of it pass |
 | `make eco-checks`, `make eco-check-lef`, `make eco-check-model` | the own scripts and view checks on the ECO layout |
 | `make eco-mutant-proofs`, `make eco-mutant-proofs-selftest` | the proofs of the surviving mutants on the release 1.1 RTL |
 | `make eco-views`, `make record-1.1` | the release 1.1 views copied into `views/release_1_1`, and its whole run with the figures recorded |
@@ -182,6 +237,6 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the runs that cover each fault
 - [doc/integration.rst](doc/integration.rst): views, pins, supply feed points, clocks and constraints for the chip integrator
 - [views/](views/): the abstract, the timing models, the constraints and the chain table handed to the chip, generated by `make handoff`
-- [eco/](eco/): the release 1.1 change, as patches applied to a copy of the tree
+- [eco/](eco/): the release 1.1 change and the runs of the derived trees, as patches applied to a copy of the tree, and the release 2.1 patch and rewire list
 - [fms_1g2/](fms_1g2/): the release 2.0 files that differ from the release 1.1 tree (RTL, constraints, layout settings and the spare-cell stage, the counter test)
 - [runs/](runs/): the records of the runs that decided something

@@ -178,6 +178,7 @@ signoff-2.1:
 	$(MAKE) --no-print-directory metal-manifest-case
 	$(MAKE) --no-print-directory metal-masks
 	$(MAKE) --no-print-directory metal-net-timing
+	$(MAKE) --no-print-directory metal-bench-2.0
 	$(MAKE) --no-print-directory mode3-cases
 
 record-2.1:

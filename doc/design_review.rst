@@ -281,9 +281,9 @@ Release 2.1 makes sampling mode 3 mirror a packet that the first-N or the every-
      - The ``workload`` run writes class 7 as mode 3 with limit 5 and shift 2. With the 2.1 model, the release 2.0 RTL fails it at cycle 209, and the bench stops after 50 differing outputs at cycle 407 of 23,434, while the other eleven runs pass. A 2.1 bench therefore fails on the release 2.0 RTL whatever the mode 3 run holds, and the plan puts that run within the twelve. A mode 3 run on the release 2.0 RTL also stops at its first 50 requests, before its cases past 32,768 packets (``shift`` 15) or 65,536 (the wrap) are compared, so a run whose later cases compared nothing would pass the check as well.
      - minor
      - The mode 3 cases stay a part of one of the twelve runs, because the release run counts mutants by the design's own runs alone, but the part can also be run alone. The check runs it alone on the release 2.0 RTL and records its first failing line. Each listed part of the rule also gets a faulty 2.1 RTL that the part must fail: mode 3 without the first-N part, without the every-Nth part, with the wrapped bit ignored, and with ``MIRRORS`` adding the two parts.
-     - the mode 3 run on the release 2.0 RTL and on the four faulty RTLs, in a target like ``make interplay-cases``
+     - the ``mode3`` test on the release 2.0 RTL (``make metal-bench-2.0``) and on the four faulty RTLs (``make mode3-cases``), each of which fails
    * - DR-37
      - The ``workload`` run gives 5,600 mirror requests on release 2.1 against 5,156 on release 2.0, because its class 7 now mirrors the first five packets and every fourth packet of each of its flows. The power on the sign-off workload (93.4 mW at TT in the integration notes and the README) and the idle-power ratio are measured on this run, so the release 2.0 figures do not describe release 2.1, although only four nets differ. The same case is what a driver written for release 2.0 that parks a class at mode 3 meets on a 2.1 chip.
      - minor
      - Release 2.1 quotes power and idle power measured on the ECO layout with the 2.1 bench, beside the release 2.0 figures. The integration notes give this case to drivers and say that a class is turned off with mode 0, which keeps ``limit`` and ``shift``.
-     - the sign-off run of release 2.1 (power, idle power against full load), recorded apart from run 9
+     - the sign-off run of release 2.1 (run 10: power 93.4 mW on the workload), ``make metal-checks`` (idle power 9.67% of full load); integration notes, "Release 2.1"

@@ -147,7 +147,7 @@ Open:
 
 The release run (`signoff run CONFIG --release`) counts mutants by the runs of the design file alone, which hold at most twelve runs. Releases 1.1 and 2.0 checked the step-back rule of release 1.1 only in five step runs beside the twelve, so their release runs failed on mutants at commit 84bb8cd, each with every other check passing: `fms_eco` 30 passed, 25 of 30 mutants, and `fms_1g2` 29 passed, 25 of 30, against a bar of 85%. [eco/runs.patch](eco/runs.patch), applied after the locked bench patch in both trees, lets one run hold a list of tests, each started from power-up, and puts each step test into the run of like setup: `reset_core,step_reset`, `reset_time,step_back`, `config,step_shift`, `aging,step_far` and `starve,step_ages`. Each test makes the same checks and sees the same stimulus alone and in its run, counted from the runs' own output ([runs/release_bars_derived.rst](runs/release_bars_derived.rst)), and `make eco-bench-1.0` still shows every step test failing on the release 1.0 RTL. The locked files and release 1.0's testbench and release result are unchanged, and so is every RTL, constraint and layout script of releases 1.1 and 2.0.
 
-After the change (commit 14e7655, run on the trees of that commit) the release runs give SIGNOFF PASS: `fms_eco` with 31 passed, mutants 29 of 30 and 18 of 20, coverage 100% and 100%, and `fms_1g2` with 30 passed, mutants 29 of 30 and 17 of 20, coverage 100% and 100%. The twelve runs take 5.0 s of simulation together at 1.0 ns and 5.2 s at 833 ps, against a limit of 40 s.
+After the change (commit 14e7655, run on the trees of that commit) the release runs give SIGNOFF PASS: `fms_eco` with 31 passed, mutants 29 of 30 and 18 of 20, coverage 100% and 100%, and `fms_1g2` with 30 passed, mutants 29 of 30 and 17 of 20, coverage 100% and 100%. The twelve runs take 5.0 s of simulation together at 1.0 ns and 5.2 s at 833 ps, against a limit of 40 s. `make signoff` now judges every release by its release run: on a fresh clone of 444cfd8 beside the locked limits, with an empty home, it gave SIGNOFF PASS at release for `fms` (31 passed, record 21 of 21), `fms_eco` (31 passed) and `fms_1g2-full` (30 passed), each with the same figures as before, every own script and view check passing, `make eco-bench-1.0` 5 of 5 and both interplay cases failing as they must, and then for release 2.1 below, in 96 minutes. Releases 1.1 and 2.0 keep their signed-off commits (0c8741d and 60b6731) for their design; their release runs pass from 444cfd8 on.
 
 ## Release 2.1
 
@@ -182,7 +182,7 @@ The figures come from the whole sign-off run of `signoff/fms_1g2_eco.toml` (`mak
 
 The 2.1 testbench holds its mode 3 test in the wrap run: the first-N and every-Nth parts, counts that both select, `limit` 0, `shift` 0 at the reset values, `shift` 15 and a flow past the count wrap, classes rewritten from modes 1 and 2 with packets in flight, and `MIRRORS` against the requests. The test fails on the release 2.0 RTL (`make metal-bench-2.0`, "BENCH ERROR cycle 182: output differs from the model") and on four faulty 2.1 RTLs (`make mode3-cases`). Every endpoint through the changed nets (the mirror output registers, the low bits and carry of `MIRRORS` and the enable of its clock gate) keeps over +100 ps at SS, and the class rule into the counters lost 1.3 ps.
 
-The whole run of `signoff/fms_1g2_eco.toml` gave SIGNOFF PASS with 30 checks passed, equivalence with the resynthesized 2.1 netlist (36,275 cells, 4,592 registers) among them, and `make record-2.1` wrote its 19 figures to [runs/signoff.csv](runs/signoff.csv).
+The whole run of `signoff/fms_1g2_eco.toml` gave SIGNOFF PASS with 30 checks passed, equivalence with the resynthesized 2.1 netlist (36,275 cells, 4,592 registers) among them, and `make record-2.1` wrote its figures to [runs/signoff.csv](runs/signoff.csv). Release 2.1 is signed off at commit 444cfd8: `make signoff` on a fresh clone of it, with an empty home, gave SIGNOFF PASS for `fms_1g2_eco` at release (31 passed, frozen 14 of 14, record 21 of 21, rebuilt 8 of 8) with the same figures, the own checks 6 of 6, the abstract, model and pin checks (563 of 563), the manifest case stopping, the same eight changed masks and the same net timing, and the four faulty RTLs of `make mode3-cases` failing; `make metal-bench-2.0`, run after it in the same clone, failed the mode 3 test at cycle 182 on the release 2.0 RTL as it must, and `make signoff` runs it from the next commit on. CI (`bash .ci/run` on a fresh clone of 444cfd8, empty home) passed in 20 minutes. The commits after 444cfd8 change only documents, records and that line of the Makefile.
 
 Closed in this release: mode 3 with its reviews and its test, the metal-only ECO from a manifest-checked base with every layer from M6 up held, equivalence with the resynthesized 2.1 netlist, every corner, drop, DRC, LVS and routing target, the own scripts, the view checks and the views of release 2.1.
 

@@ -118,4 +118,6 @@ On the release 2.0 RTL with the 2.0 model, the test's own checks fail as well ("
 
 The release run of ``signoff/fms_1g2_eco.toml`` passed every check before the level had a record (30 passed, failed: record): equivalence with the resynthesized 2.1 netlist (36,275 cells), every corner and mode, IR 1.98%, DRC, LVS, routing, frozen and goals, mutants 29 of 30 and 17 of 20 and coverage 100% and 100% by the design's own runs. ``make record-2.1`` then wrote its figures to ``signoff.csv``. The own scripts on the 2.1 layout pass (scan 12 of 12 chains, four-state run, SLVT 7.43% of 43,450, idle power 9.67% of full load, trunks, reserved tracks), and so do the abstract check, the timing model check and the pin comparison with release 1.0 (563 of 563).
 
+``make signoff`` on a fresh clone of 444cfd8, with an empty home, repeated every figure of this record: the release run of ``fms_1g2_eco`` gave SIGNOFF PASS with 31 passed (record 21 of 21), and the own checks, view checks, manifest case, mask comparison, net timing and the four cases gave the results above. ``make metal-bench-2.0`` in the same clone gave the failing line above.
+
 Not done: the change was reviewed as a pin move onto the mode nets (DR-36, DR-37), and the tie to the spare inverter that replaced it after the review was checked by the equivalence check of the sign-off run and the testbench, not by a second review.

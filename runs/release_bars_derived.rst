@@ -85,6 +85,8 @@ fms_eco     SIGNOFF PASS, 31 passed              29 of 30        18 of 20       
 fms_1g2     SIGNOFF PASS, 30 passed              29 of 30        17 of 20        100%, 100%
 ==========  ==================================  ==============  ==============  ===============
 
+``make signoff`` on a fresh clone of 444cfd8 judges every level by its release run, and gave SIGNOFF PASS for ``fms_eco`` (31 passed) and ``fms_1g2-full`` (30 passed) with the same mutant and coverage figures.
+
 No RTL, constraint or layout script of release 1.1 or 2.0 changed: ``git diff --stat 84bb8cd`` over ``rtl``, ``constraints``, ``fms_1g2/rtl``, ``fms_1g2/constraints``, ``fms_1g2/flow``, ``eco/rtl.patch`` and ``eco/bench.patch`` is empty, and over ``flow/*.tcl`` it lists only the new scripts of release 2.1 (``metal_eco.tcl``, ``def_to_db.tcl``, ``net_timing.tcl``). Not changed either: the release 1.0 testbench, model, design file and sign-off configuration.
 
 Not measured: the step tests no longer start from a random power-up in gate-level simulation and the mutant runs, because as the second test of a run they start after a full reset from the state that the first test left; they had not been in gate-level simulation before.

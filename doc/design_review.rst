@@ -287,3 +287,8 @@ Release 2.1 makes sampling mode 3 mirror a packet that the first-N or the every-
      - minor
      - Release 2.1 quotes power and idle power measured on the ECO layout with the 2.1 bench, beside the release 2.0 figures. The integration notes give this case to drivers and say that a class is turned off with mode 0, which keeps ``limit`` and ``shift``.
      - the sign-off run of release 2.1 (run 10: power 93.4 mW on the workload), ``make metal-checks`` (idle power 9.67% of full load); integration notes, "Release 2.1"
+   * - DR-38
+     - Read after the ECO was built, against the 2.0 and 2.1 netlists: the tie of ``_40159_/B`` and ``_40122_/C`` to ``spare_02_06_inv0`` that replaced the reviewed pin move. The case holds. The inverter's input stays on ``spare_02_06_low``, which the group's TIELOx1 ``spare_02_06_tie`` drives, and that net with its 20 inputs and the group's other eleven cells are the same in both DEFs, so the output is high and the spare list holds. B high leaves the AND3 as the compare and ``mode[0]``, and C high leaves the OA211 as its OR term and ``mode[1]``. In timing the tie cell starts no path, and the constant disables B to Y of ``_40159_``, C to Y of ``_40122_`` and the inverter's arc. The paths of ``net265`` (+183.1 ps at SS on 2.0) and of ``net264`` into ``_40122_`` (its worst, +154.6 ps) go, and the 107 endpoints keep their setup and hold checks through the other pins. The other arcs keep their tables, because those of the AND3 and from A1 and A2 of the OA211 have no condition and every arc from B of the OA211 requires C high, and the SDC names no pin or net of the tie. In scan test, stuck-at-1 on either tied pin or on ``mode3_tie_high`` cannot be detected. Stuck-at-0 on a tied pin equals stuck-at-0 on its gate's output, which a first-N capture in mode 1 or an every-Nth capture in mode 2 detects. The faults of ``rebuffer265``, whose output is now open, become undetectable.
+     - already handled
+     - None. Each undetectable fault holds a pin at the value that it carries, or lies on ``rebuffer265``, which has no function. ``mode[0]`` still reaches the mirror through C of the AND3 and ``mode[1]`` through B of the OA211, so no functional gate loses a detectable fault, and stuck-at-1 on the inverter's input and stuck-at-0 on its output become detectable. The 1.3 ps that the class rule path loses at SS come from the rerouted ``net264`` beside the mirror net, not from the constant (release 2.1 run record, "Timing through the changed nets").
+     - equivalence in the sign-off run of ``fms_1g2_eco`` (run 10); ``make metal-net-timing`` (no path through ``mode3_tie_high``); the ``mode3`` test; the test faults by reading alone, since no test patterns are generated for the block (integration notes, "Scan and test")

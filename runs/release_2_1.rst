@@ -64,7 +64,25 @@ class rule register          setup    +47.7 / +46.4       +282.9 / +281.9     +3
 \                            hold     +287.4 / -          +184.4 / -          +127.3 / -
 ===========================  =======  ==================  ==================  ==================
 
-A dash marks a net that the layout does not have: ``net265`` is removed by the ECO, and the high net is new. Each of the changed nets and term outputs reaches the same 107 endpoints: the mirror output registers (``out_valid`` and the 96 ``out_data`` bits), the low bits and carry of the ``MIRRORS`` counter and the enable of its clock gate ``u_decide.g_counter[5].u_gate.u_icg`` near the die centre (+276.0 ps of setup at SS through the first-N term on 2.1). The worst setup endpoint is ``u_decide.g_counter[5].u_counter.low[7]`` at every corner, and the hold of ``net264`` ends at ``out_data[56]``, the ``CLASS_READ`` bit of ``mode[0]``. The class rule path into the low counter bits, which had +47.7 ps at SS in release 2.0, has +46.4 ps. The 1.3 ps were not traced to a cause; the new high net runs 9.2 um on M3 through the cone, and the side pins of the two gates are now held high. The whole layout's worst slack is that of release 2.0 (run 8):
+A dash marks a net that the layout does not have: ``net265`` is removed by the ECO, and the high net is new. Each of the changed nets and term outputs reaches the same 107 endpoints: the mirror output registers (``out_valid`` and the 96 ``out_data`` bits), the low bits and carry of the ``MIRRORS`` counter and the enable of its clock gate ``u_decide.g_counter[5].u_gate.u_icg`` near the die centre (+276.0 ps of setup at SS through the first-N term on 2.1). The worst setup endpoint is ``u_decide.g_counter[5].u_counter.low[7]`` at every corner, and the hold of ``net264`` ends at ``out_data[56]``, the ``CLASS_READ`` bit of ``mode[0]``. The class rule path into the low counter bits, which had +47.7 ps at SS in release 2.0, has +46.4 ps. The 1.3 ps come from the rerouted ``net264``, which now runs beside the mirror net. In 2.1 ``net264`` reaches ``_40158_`` on M4 at y = 49.788 um from x = 121.07 to 138.36 um, the track next to the M4 segment of ``_05764_`` (``remap5347/Y`` to ``remap8269/B``, y = 49.836 um from x = 134.22 to 138.68 um), and the two nets run side by side for 4.1 um. The 2.1 extraction gives ``_05764_`` 0.435 fF of coupling to ``net264``. Its coupling to ``_06909_`` two tracks down (0.118 fF), which ``net264`` now shields, and 0.099 fF of other coupling and ground capacitance go, and its wire capacitance rises from 0.823 to 1.041 fF. The timing counts coupling as grounded capacitance. The AO22 that drives the mirror net therefore sees 2.03 fF in place of 1.81 fF, and its slower edge also slows the NAND2 after it. The high net plays no part. It has no coupling to ``_05764_``, and the path passes neither ``_40159_`` nor ``_40122_``, whose pins held high change none of its arcs.
+
+``scripts/path_compare.tcl`` times one layout at SS in an OpenROAD session, as ``make metal-net-timing`` does (the kit's SS NLDM libraries with the copies of the sequential libraries in ``build/1g2/rules/kit/timing``, which equal those of ``build/1g2eco``, the tree's ``constraints/fms_func.sdc`` and propagated clocks). It reads the layout's ``final/fms.def`` and ``final/fms.spef`` and reports the worst setup path to ``u_decide.g_counter[5].u_counter.low[7]$_SDFF_PP0_/D`` with both clock paths and the fields ``slew cap input_pins`` at two digits, followed by ``report_net`` of the named nets and the arrival windows of the named pins. It was run once on ``build/1g2`` and once on ``build/1g2eco`` with its inputs in the environment (``STAGE_CORNER=slow``, ``_05764_``, ``net264`` and ``clknet_0_clk`` in ``COMPARE_NETS``, ``rebuffer264/Y`` and ``remap5347/Y`` in ``COMPARE_PINS``). On both layouts the path starts at ``u_decide.rule[0]`` and passes the same cells and pins, with the slacks of the net timing (+47.70 and +46.40 ps). The points that differ, in ps:
+
+=================================================================  =======  =======  ======
+Point                                                              2.0      2.1      Change
+=================================================================  =======  =======  ======
+``remap5347`` A1 to Y (AO22x1, rise), load 1.81 / 2.03 fF          29.72    30.78    +1.06
+wire of ``_05764_`` to ``remap8269/B``                             0.30     0.33     +0.03
+``remap8269`` B to Y (NAND2x1, fall), input slew 25.71 / 27.81 ps  13.57    13.77    +0.20
+launch clock at ``u_decide.rule[0]``                               200.20   200.18   -0.02
+data arrival time                                                  905.08   906.35   +1.27
+data required time                                                 952.78   952.75   -0.03
+slack                                                              47.70    46.40    -1.30
+=================================================================  =======  =======  ======
+
+Every other arc of the path differs by 0.01 ps or less. The clock root net ``clknet_0_clk`` has 0.03 fF less extracted capacitance on 2.1, and both clock edges arrive 0.02 ps earlier, which cancels on this path. The flow does not analyse crosstalk. ``net264`` is launched by ``u_decide.rule[20]`` on the same edge and has settled by 397.7 ps at SS (the latest edge at ``rebuffer264/Y`` on 2.1), against 628.0 ps for the late edge of the mirror net on this path. The differences at TT and FF (1.0 and 0.7 ps) were not traced.
+
+The whole layout's worst slack is that of release 2.0 (run 8):
 
 ====================  ===============================  ===============================
 Figure                Release 2.0 (run 9)              Release 2.1 (run 10)
@@ -120,4 +138,4 @@ The release run of ``signoff/fms_1g2_eco.toml`` passed every check before the le
 
 ``make signoff`` on a fresh clone of 444cfd8, with an empty home, repeated every figure of this record: the release run of ``fms_1g2_eco`` gave SIGNOFF PASS with 31 passed (record 21 of 21), and the own checks, view checks, manifest case, mask comparison, net timing and the four cases gave the results above. ``make metal-bench-2.0`` in the same clone gave the failing line above.
 
-Not done: the change was reviewed as a pin move onto the mode nets (DR-36, DR-37), and the tie to the spare inverter that replaced it after the review was checked by the equivalence check of the sign-off run and the testbench, not by a second review.
+The change was reviewed as a pin move onto the mode nets (DR-36, DR-37). The tie to the spare inverter that replaced it was checked by the equivalence check of the sign-off run and the testbench, and later read in a review of its own (DR-38), which found no fault: the tied pins leave the compare and the mode bits in each gate, the constant starts no path and removes only the arcs of the tied pins, and the faults that become undetectable hold a pin at the value it carries.

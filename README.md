@@ -188,7 +188,7 @@ Closed in this release: mode 3 with its reviews and its test, the metal-only ECO
 
 Open:
 
-- The first attempt was a pin move onto the mode nets themselves, which the review read (DR-36, DR-37). The ECO ties the two pins high from a spare instead, because the `mode[1]` net has wiring on M6; the function is the same and the equivalence check proves the layout, but the tie was not read by a second review.
+- The first attempt was a pin move onto the mode nets themselves, which the review read (DR-36, DR-37). The ECO ties the two pins high from a spare instead, because the `mode[1]` net has wiring on M6; the function is the same and the equivalence check proves the layout. The tie was read afterwards in a review of its own (DR-38), which found no fault.
 - Release 2.1 keeps the open items of release 2.0: the survivors of the mutant check (the same four, whose proofs were not run on the 2.1 RTL), the estimates that rest on the macros' typical-only view, and sampled DRC.
 - The spare list reads a spare gate as in use when its output drives a net. Spare flip-flops drive the scan chains from release 2.0 on, so a later ECO that uses one must mark it another way.
 

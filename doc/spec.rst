@@ -402,3 +402,26 @@ Both parts of mode 3 read the same ``limit`` and ``shift`` and the entry as writ
 ``CLASS_READ`` returns mode 3 as written. A ``CLASS_WRITE`` acts at the end of its S6 cycle, as in release 2.0, so a packet whose S6 cycle follows it takes the new mode, and a packet in S7 or later keeps the old one. Modes 0 to 2, every port, command, register field, reset value and the latency of 9 cycles are those of release 2.0.
 
 In the netlist the first-N term and the every-Nth term were each gated by a decode of both mode bits (``mode == 1`` and ``mode == 2``). Release 2.1 gates the first-N term by ``mode[0]`` alone and the every-Nth term by ``mode[1]`` alone. The mode bits come from the S6 rule register, so the compares of the count against ``limit`` and ``shift`` keep their gate levels into the output registers and the counters.
+
+Release 1.2: power recovery at 1.0 GHz
+--------------------------------------
+
+Release 1.2 is the 1.0 GHz product with its workload power recovered, a new layout of level ``fms_lp`` in the outline of release 1.0, with its pins, port budgets, reserved tracks, rules and bump plan. At its ports it behaves exactly as release 1.1, cycle for cycle, with the stage boundaries and the latency of 9 cycles. The change is in the clocking of three groups of registers and of the macros, where release 1.1 spends clock energy on storage that does not change:
+
+==============================  ==================================================  ========================================
+Group                           Release 1.1                                         Release 1.2
+==============================  ==================================================  ========================================
+macro read and write clocks     every macro clocked on both ports in every cycle    a gate on each port, enabled by its port enable
+row ages                        one gate, opened by every visit                     one gate per eight rows of a table
+write port registers            loaded in every S5 cycle, one data copy             one set per table, loaded only for a write to it
+==============================  ==================================================  ========================================
+
+The macro's Liberty charges 1.345 pJ on every edge of its read and write clocks, whether the port is enabled or not, so the clock energy of fourteen ungated macros is 75 mW at 1.0 GHz. The read gate of each macro opens with ``read_enable`` and the write gate with the registered write enable of that way, as in release 2.0. The macro holds its read data and its words between edges, so the read data that S4 takes and every word are those of release 1.1.
+
+A visit changes the age of one row in each table, and only a time step of a multiple of 16,384, a sweep or the reset changes every row. The 512 row-age flip-flops therefore have 32 gates, one for each group of eight rows of a table. A group's gate opens for a visit to one of its rows, a step, a sweep or the reset, so a visit clocks 32 flip-flops in place of 512. An age that a gate holds is one that the ungated bank would have left as it was.
+
+The write address, data and mask of each table come from registers of that table, loaded only in the cycles whose write enable of that table rises in the next cycle (a write, a clear or a sweep step). The table that is not written keeps its pins still. Its macros read the pins only while their write enable is set, so they see exactly the values of release 1.1. The data register is duplicated for this, one copy for each table.
+
+Each new gate sits with the other root-level gates beside the clock root, takes ``scan_en`` on its test enable, and is enabled during the retimed reset through the sweep that the reset starts. The clock tree balances the macro clock pins behind their gates against the registers that launch into and capture from them. The interface does not change.
+
+The spare cells of release 2.0 are carried, so the chains hold up to 420 flip-flops. The layout has 406 or 407 on each ``clk`` chain and 151 on ``tb_clk``, and a shift of 407 cycles loads every chain. The netlist starts at 50.5% utilization in the release 1.0 outline, and release 1.2 holds its starting utilization to 52%, as release 2.0 does.

@@ -84,6 +84,14 @@ help:
 	@echo "make metal-net-timing, metal-masks  the changed nets timed at SS, TT and FF, and the masks that changed"
 	@echo "make metal-views, metal-pictures  the release 2.1 views copied into views/release_2_1, and the net picture"
 	@echo "make signoff-2.1, make record-2.1  sign-off of release 2.1, and its run recorded in runs/signoff.csv"
+	@echo "make lp-synth, lp-place, lp-final, lp-handoff  release 1.2, the 1.0 GHz product with its power recovered, in build/lp"
+	@echo "make lp-bench, lp-mutants, lp-coverage, lp-early, lp-equiv, lp-layout-check  its checks"
+	@echo "make lp-checks, lp-check-lef, lp-check-model, lp-check-pins  own scripts and view checks"
+	@echo "make lp-gate-proofs, lp-gate-proofs-selftest  the gated design proved equal to release 1.1 at its ports, and gates that close early"
+	@echo "make lp-power      the workload power of a sign-off run by class and by unit (LP_POWER_RUN, LP_POWER_NETLIST)"
+	@echo "make lp-step-cts, lp-step-power  one recovery step (LP_STEP=1 to 5) built through the tree and its power estimated"
+	@echo "make lp-views, lp-pictures  the release 1.2 views copied into views/release_1_2, and the picture of the macro gates"
+	@echo "make signoff-1.2, make record-1.2  sign-off of release 1.2, and its run recorded in runs/signoff.csv"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
 
 include flow/config.mk
@@ -93,6 +101,7 @@ include tools/checks.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/metal_eco.mk
+include flow/lp.mk
 
 .PHONY: synth
 synth: $(BUILD)/synth/fms.v
@@ -133,12 +142,13 @@ mutant-proofs-selftest:
 # every release that the README lists, each signed off on its own layout
 # Each level is judged by its release run, which is the whole run with the release bars: mutants
 # counted by the design's own runs alone, and no item pending.
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 record-1.1 record-2.0 record-2.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-1.2 record-1.1 record-2.0 record-2.1 record-1.2
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-1.1
 	$(MAKE) --no-print-directory signoff-2.0
 	$(MAKE) --no-print-directory signoff-2.1
+	$(MAKE) --no-print-directory signoff-1.2
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
 signoff-1.0: final handoff
@@ -180,6 +190,20 @@ signoff-2.1:
 	$(MAKE) --no-print-directory metal-net-timing
 	$(MAKE) --no-print-directory metal-bench-2.0
 	$(MAKE) --no-print-directory mode3-cases
+
+# release 1.2, the 1.0 GHz product with its power recovered, a layout of its own in build/lp
+signoff-1.2:
+	$(MAKE) --no-print-directory lp-handoff
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/lp
+	$(MAKE) --no-print-directory lp-checks
+	$(MAKE) --no-print-directory lp-check-lef
+	$(MAKE) --no-print-directory lp-check-model
+	$(MAKE) --no-print-directory lp-check-pins
+	$(MAKE) --no-print-directory lp-power
+
+record-1.2:
+	$(MAKE) --no-print-directory lp-handoff
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/lp
 
 record-2.1:
 	$(MAKE) --no-print-directory metal-synth

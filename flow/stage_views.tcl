@@ -1,0 +1,3 @@
+read_db $::env(VIEW_DB)
+write_def fms.def
+write_verilog fms.v

@@ -241,3 +241,9 @@ ci:
 	$(MAKE) --no-print-directory grade-equiv
 	$(MAKE) --no-print-directory metal-bench
 	$(MAKE) --no-print-directory metal-mutants
+	$(MAKE) --no-print-directory lp-bench
+	$(MAKE) --no-print-directory lp-mutants
+	$(MAKE) --no-print-directory lp-place
+	$(MAKE) --no-print-directory lp-layout-check
+	$(MAKE) --no-print-directory lp-early
+	$(MAKE) --no-print-directory lp-equiv

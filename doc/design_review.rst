@@ -292,3 +292,33 @@ Release 2.1 makes sampling mode 3 mirror a packet that the first-N or the every-
      - already handled
      - None. Each undetectable fault holds a pin at the value that it carries, or lies on ``rebuffer265``, which has no function. ``mode[0]`` still reaches the mirror through C of the AND3 and ``mode[1]`` through B of the OA211, so no functional gate loses a detectable fault, and stuck-at-1 on the inverter's input and stuck-at-0 on its output become detectable. The 1.3 ps that the class rule path loses at SS come from the rerouted ``net264`` beside the mirror net, not from the constant (release 2.1 run record, "Timing through the changed nets").
      - equivalence in the sign-off run of ``fms_1g2_eco`` (run 10); ``make metal-net-timing`` (no path through ``mode3_tie_high``); the ``mode3`` test; the test faults by reading alone, since no test patterns are generated for the block (integration notes, "Scan and test")
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (the 1.0 GHz product with its power recovered, level ``fms_lp``) was read against the requirements, the release 1.0 specification and RTL, the release 1.1 patch, the macro clock gates of release 2.0, the release 2.0 run records and the limits of the level. No run was made for this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The first budget of 76 mW rested on the macro gates and on gates that are already open. On the sign-off workload (one descriptor a cycle for 20,000 of about 23,400 cycles) the 77.1 mW of macro power of release 2.0 at 833 ps holds 33.6 mW of flat supply figure and 1.8 mW of leakage, which do not scale with the clock, so gated macros take about 64.5 mW at 1.0 ns and the block about 77.7 mW. The key, stage and counter gates of release 1.0 are open in every loaded cycle, standard-cell leakage is 0.02 mW and the clock network about 2 mW.
+     - serious
+     - The goal is 77.0 mW, and the plan names the savings that act in loaded cycles: the row-age bank gated by row group, the write bus of the table not written held, drive strength where the period leaves slack, and the clock tree. The work starts from a measured breakdown of the routed release 1.1 layout.
+     - the breakdown by class and unit in the run record ahead of the RTL, each step's measured gain, and ``power_mw`` of the whole sign-off run of ``fms_lp`` against its goal
+   * - DR-40
+     - Release 1.0's chains cannot hold the spare flip-flops. Eleven ``clk`` chains of at most 400 hold 4,400 flip-flops and release 1.0 fills 4,376. The spare plan of release 2.0 adds about 50 on ``clk``, so the stitch stops with a chain of 401, as in release 2.0's first layout, and the same netlist starts above the 50% ceiling of release 1.0.
+     - serious
+     - Release 1.2 states its own chain length (at most 420) with the shift length in the chain table, and its own utilization ceiling from a trial placement's overflow.
+     - the scan shift script on the routed layout, the chain table in the views, and ``make lp-layout-check``
+   * - DR-41
+     - A clock-gate check that the gated register keeps the state of the ungated design fails on correct RTL: the S0 key behind its valid gate would load whatever the port holds in an empty slot if it were ungated, so such a check either fails or is weakened until it proves nothing.
+     - moderate
+     - The check shows that a gated register or macro is read only in cycles in which its value equals the ungated design's, or that the ports equal those of the ungated RTL, and it is seen to fail on an RTL whose gate closes one cycle early.
+     - ``make lp-gate-proofs`` and ``make lp-gate-proofs-selftest``

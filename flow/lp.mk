@@ -112,7 +112,7 @@ lp-power:
 	  --report $(LP_POWER_RUN)/report.json --label $(notdir $(LP_POWER_RUN))
 
 # Recovery steps, each measured on its own layout after the clock tree before the next is added:
-# 1 the macro clock gates, 2 the row-age groups, 3 the held write ports, 4 clock gates kept out of
+# 0 the release 1.1 RTL in this flow, 1 the macro clock gates, 2 the row-age groups, 3 the held write ports, 4 clock gates kept out of
 # the DC family, 5 drive strength recovered after the tree (the release). A step's copy is the
 # release's copy with the files of later steps taken back to release 1.1, and step 4 without the
 # recovery of step 5.
@@ -120,6 +120,7 @@ LP_STEP := 1
 LP_STEP_BUILD = $(BUILD)/lp-step$(LP_STEP)
 LP_STEP_ABS = $(abspath $(LP_STEP_BUILD))
 LP_STEP_SRC = $(LP_STEP_BUILD)/src
+LP_STEP_FILES_0 := rtl/fms.sv rtl/fms_sram_2p.sv rtl/fms_match.sv rtl/fms_update.sv flow/cts.tcl flow/global_route.tcl
 LP_STEP_FILES_1 := rtl/fms_match.sv rtl/fms_update.sv flow/cts.tcl flow/global_route.tcl
 LP_STEP_FILES_2 := rtl/fms_update.sv flow/cts.tcl flow/global_route.tcl
 LP_STEP_FILES_3 := flow/cts.tcl flow/global_route.tcl

@@ -59,3 +59,61 @@ No.  Step                                                            Expected ga
 ===  ==============================================================  ==============================================
 
 Step 1 alone leaves about 77.7 mW, so steps 2 to 5 must give up about 1 mW together. The key, stage and counter gates of release 1.0 are already open in every loaded cycle and standard-cell leakage is 0.02 mW at TT, so no step aims at them. Step 4 was first aimed at the tree's buffers. The first layout with steps 1 to 3 showed where its share lies: all 104 clock gates were ICGx8DC, sized up by repair after the tree, whose clock pin is 6.4 fF against 2.35 fF for the gates outside the DC family. They drew 0.46 mW and their clock pins load the trunk in every cycle, so step 4 keeps repair to the gates outside the DC family.
+
+Each step, measured
+-------------------
+
+Each step was built through the clock tree in a copy of its own (``make lp-step-cts LP_STEP=N``), with the files of the later steps taken back, and its power estimated there (``make lp-step-power LP_STEP=N``). The estimate is ``flow/stage_power.tcl`` in OpenROAD at TT with placement parasitics and the workload activity of the netlist after the tree, which the sign-off run's power check simulates before it stops at extraction, because that check needs routed nets. The macros' flat 28.0 mW is added as sign-off adds it. Step 0 is the release 1.1 RTL in this flow with the spare cells, and it reads 119.28 mW against 118.25 mW for the routed release 1.1, so the estimate runs about 1 mW high there and 0.26 mW high on the release (76.93 against 76.67 mW routed).
+
+====  ===================================  ========  ========  ========  ==============  ===========  ============
+Step  Change                               Power     Gain      Expected  Clock network   Setup at SS  Cell area
+====  ===================================  ========  ========  ========  ==============  ===========  ============
+0     release 1.1 RTL in this flow         119.28                        3.41 mW         +17.6 ps     5,531 um2
+1     macro clock gates                    78.20     -41.08    -40.6     2.83 mW         +28.1 ps     5,548 um2
+2     row-age groups                       78.57     +0.37     -0.5      3.55 mW         +7.9 ps      5,639 um2
+3     write ports held per table           77.48     -1.09     -0.3      2.91 mW         +17.5 ps     5,571 um2
+4     clock gates out of the DC family     76.97     -0.51     -0.2      2.41 mW         +14.4 ps     5,523 um2
+5     drive strength after the tree        76.93     -0.04     to -0.3   2.41 mW         +8.7 ps      5,518 um2
+====  ===================================  ========  ========  ========  ==============  ===========  ============
+
+Power and gains are in mW after the clock tree, setup is the flow's estimate at SS after the tree's repair, and the area is that of the movable cells there. Step 1 gives what the breakdown predicts: the macros' clock energy falls from 75.3 to 34.7 mW. Step 2 takes the row ages from 0.58 to 0.11 mW, but the tree builder answered the 32 new gates with 471 leaf buffers in place of 256 and 45 ps more latency, and the clock network rose by 0.72 mW. Step 3 adds two gates and 57 clock sinks, and with it the builder went back to 281 leaf buffers, so its gain holds the part of step 2 that the tree had hidden: the row ages stay at 0.10 mW and the macro inputs fall from 0.62 to 0.36 mW. The two steps together give 1.09 mW against 0.8 mW expected. Step 4 leaves every gate at ICGx3 to ICGx5 and takes 0.5 mW from the clock network. Step 5 gives 0.04 mW, far under its expectation, and the cause was not traced: the power by instance of steps 4 and 5 differs by under 0.01 mW in every unit but the registers and the logic. It costs 5.7 ps of setup after the tree and is kept, because the routed layout closes with +72.1 ps.
+
+Result
+------
+
+The routed release 1.2 layout (run 11) gives 76.67 mW in the whole sign-off run of ``signoff/fms_lp.toml`` (``make record-1.2``), 0.33 mW under the goal:
+
+====================================  ==================  ==================
+Class (mW)                            1.1 at 1.0 ns       1.2 at 1.0 ns
+====================================  ==================  ==================
+``power_mw``                          118.25              76.67
+macro                                 105.20              64.61
+ flat supply (2.0 mW a macro)         28.00               28.00
+ leakage                              1.80                1.80
+ clock energy and pins                75.39               34.81
+clock network                         2.60                2.27
+sequential                            4.35                3.93
+combinational                         6.09                5.86
+internal                              82.54               41.35
+switching                             5.88                5.46
+leakage                               1.83                1.86
+====================================  ==================  ==================
+
+====================  ======  ======  ========
+Unit (mW)             1.1     1.2     Change
+====================  ======  ======  ========
+macros                77.20   36.61   -40.59
+hash                  4.90    4.87    -0.03
+clock network         2.60    2.27    -0.33
+pipeline registers    1.83    1.86    +0.03
+match                 0.95    0.96    +0.01
+update                0.54    0.53    -0.01
+decide                0.40    0.43    +0.03
+macro inputs          0.65    0.38    -0.28
+config                0.32    0.31    -0.01
+time base             0.26    0.25    -0.01
+row ages              0.58    0.11    -0.47
+spare cells           -       0.06    +0.06
+====================  ======  ======  ========
+
+The macros now take 48% of the total, and 28 mW of their 36.6 mW is the flat supply figure, which no change in the block can reduce. The next largest part is the hash, 4.9 mW of switching in its parity trees at full load, which only a different hash could reduce. The standard cells draw 12.0 mW at full load and 1.0 mW in idle (``make lp-checks``: idle 8.44% of full load, limit 15%).

@@ -75,3 +75,22 @@ fms_eco,setup_slack_ns,0.035458
 fms_eco,synth_cells,35702
 fms_eco,timed_endpoints,22189
 fms_eco,wire_length_um,256395
+fms_lp,bench_descriptors_per_cycle,1
+fms_lp,bench_full_end_ns,20172
+fms_lp,bench_full_start_ns,170
+fms_lp,bench_idle_end_ns,23212
+fms_lp,bench_idle_start_ns,20212
+fms_lp,bench_latency_cycles,9
+fms_lp,cell_area_um2,5564.98
+fms_lp,core_area_um2,18271.1
+fms_lp,die_area_um2,19106.2
+fms_lp,excepted_endpoints,5408
+fms_lp,exceptions,12
+fms_lp,hold_slack_ns,0.012528
+fms_lp,max_delays_ns,32.4
+fms_lp,period_ns,1
+fms_lp,power_mw,76.6725
+fms_lp,setup_slack_ns,0.072145
+fms_lp,synth_cells,35917
+fms_lp,timed_endpoints,22643
+fms_lp,wire_length_um,267104

@@ -86,6 +86,7 @@ help:
 	@echo "make signoff-2.1, make record-2.1  sign-off of release 2.1, and its run recorded in runs/signoff.csv"
 	@echo "make lp-synth, lp-place, lp-final, lp-handoff  release 1.2, the 1.0 GHz product with its power recovered, in build/lp"
 	@echo "make lp-bench, lp-mutants, lp-coverage, lp-early, lp-equiv, lp-layout-check  its checks"
+	@echo "make lp-bench-extra, lp-age-case  the row-age group test, and the same test on an RTL with one row compare swapped"
 	@echo "make lp-checks, lp-check-lef, lp-check-model, lp-check-pins  own scripts and view checks"
 	@echo "make lp-gate-proofs, lp-gate-proofs-selftest  the gated design proved equal to release 1.1 at its ports, and gates that close early"
 	@echo "make lp-power      the workload power of a sign-off run by class and by unit (LP_POWER_RUN, LP_POWER_NETLIST)"
@@ -199,6 +200,8 @@ signoff-1.2:
 	$(MAKE) --no-print-directory lp-check-lef
 	$(MAKE) --no-print-directory lp-check-model
 	$(MAKE) --no-print-directory lp-check-pins
+	$(MAKE) --no-print-directory lp-bench-extra
+	$(MAKE) --no-print-directory lp-age-case
 	$(MAKE) --no-print-directory lp-power
 
 record-1.2:
@@ -242,6 +245,7 @@ ci:
 	$(MAKE) --no-print-directory metal-bench
 	$(MAKE) --no-print-directory metal-mutants
 	$(MAKE) --no-print-directory lp-bench
+	$(MAKE) --no-print-directory lp-bench-extra
 	$(MAKE) --no-print-directory lp-mutants
 	$(MAKE) --no-print-directory lp-place
 	$(MAKE) --no-print-directory lp-layout-check

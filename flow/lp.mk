@@ -185,3 +185,45 @@ $(LP_BUILD)/final/fms_gates.png: $(LP_BUILD)/final/fms.def scripts/eco_picture.t
 .PHONY: lp-pictures
 lp-pictures: lp-final
 	$(MAKE) --no-print-directory $(LP_BUILD)/final/fms_gates.png
+
+# The extra bench of the release, run as the bench of a design file of its own: the row ages of every
+# group of eight rows, with each row visited after it has aged and beside rows that have aged.
+LP_EXTRA_TOPS := fms_age_groups_tb
+
+.PHONY: lp-bench-extra
+lp-bench-extra: lp-src
+	@status=0; \
+	for top in $(LP_EXTRA_TOPS); do \
+	  $(PYTHON) scripts/root_design.py --design $(LP_SRC)/design.json --tree $(LP_SRC) \
+	    --extra-runs $(LP_SIGNOFF_CONFIG) --bench-top $$top --output $(LP_SRC)/design.$$top.json || exit 1; \
+	  $(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --only bench -D tree=$(LP_SRC) -D runs=$$top -j $(SIGNOFF_THREADS) \
+	    --out $(BUILD)/ci/lp-bench-$$top || status=1; \
+	done; \
+	exit $$status
+
+# The row-age bench on an RTL whose row 43 of table 1 takes its age from a visit to row 41 and keeps
+# it on a visit to itself. The run must fail on the counts of the flow in row 43.
+LP_AGE_CASE := tests/cases/age_group_row_swapped.sed
+LP_AGE_WORK := $(BUILD)/lp_age_case
+LP_AGE_TOP := fms_age_groups_tb
+LP_AGE_LOG := $(LP_AGE_WORK)/bench/bench/run.test=age_groups.log
+
+.PHONY: lp-age-case
+lp-age-case: lp-src
+	rm -rf $(LP_AGE_WORK)
+	mkdir -p $(LP_AGE_WORK)/src
+	tar -cf - -C $(LP_SRC) . | tar -xf - -C $(LP_AGE_WORK)/src
+	sed -f $(LP_AGE_CASE) $(LP_SRC)/rtl/fms_match.sv > $(LP_AGE_WORK)/src/rtl/fms_match.sv
+	! cmp -s $(LP_SRC)/rtl/fms_match.sv $(LP_AGE_WORK)/src/rtl/fms_match.sv
+	$(PYTHON) scripts/root_design.py --design $(LP_AGE_WORK)/src/design.json --tree $(LP_AGE_WORK)/src \
+	  --extra-runs $(LP_SIGNOFF_CONFIG) --bench-top $(LP_AGE_TOP) --output $(LP_AGE_WORK)/src/design.$(LP_AGE_TOP).json
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --only bench -D tree=$(LP_AGE_WORK)/src -D runs=$(LP_AGE_TOP) -j $(SIGNOFF_THREADS) \
+	  --out $(LP_AGE_WORK)/bench > $(LP_AGE_WORK)/bench.log 2>&1 || true
+	@log='$(LP_AGE_LOG)'; expect=$$(sed -n 's/^# expect: //p' $(LP_AGE_CASE)); \
+	if ! test -s "$$log"; then echo "age_group_row_swapped: no log of the run"; exit 1; \
+	elif grep -q "^BENCH PASS" "$$log"; then echo "age_group_row_swapped: the run passed"; exit 1; \
+	elif ! grep -q "^BENCH FAIL" "$$log"; then echo "age_group_row_swapped: the run ended without a verdict"; exit 1; \
+	elif grep -qF "$$expect" "$$log"; then \
+	  echo "age_group_row_swapped: failed as expected, $$(grep -m1 '^STAT rows' "$$log" | sed 's/^STAT //')"; \
+	  grep -m1 -F "$$expect" "$$log"; \
+	else echo "age_group_row_swapped: failed, but not on '$$expect'"; exit 1; fi

@@ -1,10 +1,13 @@
 include = "signoff/fms_lp.limits.toml"
 name = "fms_lp"
-design = "$tree/design.full.json"
+design = "$tree/design.$runs.json"
 
-# the release's copy of the tree that make builds; a run on another copy or layout is given with -D
+# The release's copy of the tree that make builds; a run on another copy or layout is given with -D.
+# runs names the design file and its bench: full (the twelve runs of the design's bench) or
+# fms_age_groups_tb.
 [vars]
 tree = "build/lp/src"
+runs = "full"
 layout = "build/lp/final"
 
 [files]
@@ -44,6 +47,13 @@ built = "build/lp/handoff/chains.txt"
 [[rebuilt]]
 committed = "views/release_1_2/spares.txt"
 built = "build/lp/handoff/spares.txt"
+
+# release 1.2: the row ages of every group of eight rows, visited beside and on rows that have aged
+[[extra_bench]]
+top = "fms_age_groups_tb"
+files = ["$tree/model/fms_model.sv", "$tree/tb/fms_tb_pkg.sv", "$tree/tb/fms_age_groups_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=age_groups"]
 
 # scan flip-flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]

@@ -103,6 +103,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/metal_eco.mk
 include flow/lp.mk
+include flow/lp_proofs.mk
 
 .PHONY: synth
 synth: $(BUILD)/synth/fms.v
@@ -202,6 +203,8 @@ signoff-1.2:
 	$(MAKE) --no-print-directory lp-check-pins
 	$(MAKE) --no-print-directory lp-bench-extra
 	$(MAKE) --no-print-directory lp-age-case
+	$(MAKE) --no-print-directory lp-gate-proofs
+	$(MAKE) --no-print-directory lp-gate-proofs-selftest
 	$(MAKE) --no-print-directory lp-power
 
 record-1.2:

@@ -360,7 +360,7 @@ def ungate_clocks(source, target):
 # core reset in the step after.
 HARNESS_CONTROL = ("loading", "resetting")
 
-def share_power_up(source, target):
+def share_power_up(source, target, aliases=False):
     design = json.loads(source.read_text())
     module = design["modules"]["proof_top"]
     loading = module["netnames"]["loading"]["bits"][0]
@@ -371,6 +371,8 @@ def share_power_up(source, target):
             copy = re.match(r"(gold|mutant)[._](.*)", name)
             if isinstance(bit, int) and copy:
                 names.setdefault(bit, (copy.group(2), index))
+    if aliases:
+        pair_aliases(module, names)
     fresh = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
     shared = {}
     cells = {}
@@ -412,6 +414,32 @@ def share_power_up(source, target):
     return len(state)
 
 
+# With aliases, a register bit that has several names goes by the name of a register, one that the other
+# copy also has where there is one. A register that one copy keeps under a new name and the old one as a
+# wire then still pairs with the other copy's, and a mutant register that the gold copy has at a fraction
+# of its width, as one kept once per table, takes the gold value in every part.
+def pair_aliases(module, names):
+    state = {bit for cell in module["cells"].values() if cell["type"] in ("$dff", "$dffe")
+             for bit in cell["connections"]["Q"]}
+    registers = {"gold": {}, "mutant": {}}
+    for name, net in module["netnames"].items():
+        copy = re.match(r"(gold|mutant)\.(.*)", name)
+        if copy and net["bits"] and all(bit in state for bit in net["bits"]):
+            for index, bit in enumerate(net["bits"]):
+                registers[copy.group(1)].setdefault(bit, []).append((copy.group(2), index))
+    for bit, found in registers["gold"].items():
+        names[bit] = found[0]
+    gold_keys = {names[bit] for bit in registers["gold"]}
+    widths = {}
+    for name, index in gold_keys:
+        widths[name] = max(widths.get(name, 0), index + 1)
+    for bit, found in registers["mutant"].items():
+        common = [key for key in found if key in gold_keys]
+        narrow = [(name, index % widths[name]) for name, index in found if name in widths]
+        if common or narrow:
+            names[bit] = (common + narrow)[0]
+
+
 def build_model(work, proof, gold_files, mutant_files, timeout, ports_only):
     if (work / "gold" / PACKAGE_FILE).read_text() != (work / "mutant" / PACKAGE_FILE).read_text():
         sys.exit(f"the patch changes {PACKAGE_FILE}, which both copies share")
@@ -428,7 +456,7 @@ def build_model(work, proof, gold_files, mutant_files, timeout, ports_only):
     if run(["yosys", "-Q", "-s", "elaborate.ys"], work / "elaborate.log", work, timeout) != 0:
         sys.exit(f"elaboration failed, see {work / 'elaborate.log'}")
     gates, moved = ungate_clocks(work / "elaborated.json", work / "ungated.json")
-    state = share_power_up(work / "ungated.json", work / "model.json")
+    state = share_power_up(work / "ungated.json", work / "model.json", proof.get("power_up_aliases", False))
     print(f"  {gates} clock gates, {moved} flip-flops given their enables, {state} free bits of power-up state")
 
 

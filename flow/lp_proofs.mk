@@ -1,0 +1,13 @@
+# Release 1.2 held to release 1.1 at its ports: the clock gates of the macros, the row-age groups and
+# the write ports proved to change no output or macro operation, and one bad gate of each kind, closed a
+# cycle early, that the same harness must catch. A time-out or an undecided proof is a failure.
+LP_GATE_BUILD := $(BUILD)/lp_gate_proofs
+LP_GATE_PROVE = $(PYTHON) tests/gates/prove_gates.py --gold-rtl $(ECO_SRC)/rtl --rtl $(LP_SRC)/rtl
+
+.PHONY: lp-gate-proofs lp-gate-proofs-selftest
+
+lp-gate-proofs: lp-src eco-src
+	$(LP_GATE_PROVE) --build $(LP_GATE_BUILD) --timeout 1500
+
+lp-gate-proofs-selftest: lp-src eco-src
+	$(LP_GATE_PROVE) --build $(LP_GATE_BUILD)/selftest --timeout 1200 --jobs 4 --selftest

@@ -560,3 +560,30 @@ and 2.1, so the driver tells the releases apart by the chip's own revision code,
 must assign to the block's release. The sign-off workload writes one class as mode 3 (class 7,
 ``limit`` 5, ``shift`` 2), so it gives more mirror requests on release 2.1 than on 2.0, and the
 power figure of release 2.1 is measured on that workload.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.0 GHz block with its power recovered, a layout of its own that takes the place of
+release 1.0 or 1.1 in the same chip floorplan, with the same function, clock and port budgets as release
+1.1. Its views are in ``views/release_1_2``. The abstract has the outline, the signal pins, the M9
+supply straps, the keep-outs and the reserved tracks of release 1.0, pin for pin (``make lp-check-pins``
+compares the two), so the bump plan, the feed points under "Supply" and the chip's routes over the
+block stay. What changes for the chip is the power, the timing models and the scan chains. The figures
+of this section come from the whole sign-off run of the release 1.2 layout (run 11) and the view checks
+on it.
+
+Every constraint of the table under "Clocks and constraints" stands as in release 1.0. The mean
+``clk`` arrival at the port registers is 190.0 ps at SS, 139.5 ps at TT and 112.3 ps at FF, and that of
+``tb_clk`` 66.6, 48.6 and 39.1 ps.
+
+The chains keep their ports and clocks and hold up to 420 flip-flops: chains 5 and 10 have 407, the
+other ``clk`` chains 406, and chain 11 on ``tb_clk`` 151 (``views/release_1_2/chains.txt``). A shift
+of 407 cycles loads or unloads every chain. The chains include 52 spare flip-flops, whose ``D`` inputs
+are tied low, so a capture loads 0 into each. The spare list (``views/release_1_2/spares.txt``) says
+of every spare whether it is in use; a spare flip-flop that only drives its scan chain is not.
+
+The block's power on the sign-off workload is 76.7 mW at TT with 2.0 mW a macro, against 118.2 mW for
+release 1.1, and its static drop is 1.48% on ``VDD`` and 1.65% on ``VSS`` with the bump plan above. A
+macro draws clock power only in the cycles in which it is read or written, and the row ages and the
+write ports of each table are clocked only when they change.

@@ -117,3 +117,70 @@ spare cells           -       0.06    +0.06
 ====================  ======  ======  ========
 
 The macros now take 48% of the total, and 28 mW of their 36.6 mW is the flat supply figure, which no change in the block can reduce. The next largest part is the hash, 4.9 mW of switching in its parity trees at full load, which only a different hash could reduce. The standard cells draw 12.0 mW at full load and 1.0 mW in idle (``make lp-checks``: idle 8.44% of full load, limit 15%).
+
+Timing, clocks and floorplan
+----------------------------
+
+The whole sign-off run of run 11 closes every mode and corner with OCV and uncertainty. The worst ends in the functional mode:
+
+=======================================================================  ======  ========
+End (start)                                                              Check   Slack
+=======================================================================  ======  ========
+``u_update.g_port[0].u_port_gate.u_icg/ENA`` (``u_update.near_full[9]``)  SS set  +72.1 ps
+``g_table[1].g_way[5]`` ``wmask_in[63]`` (``u_update.port_full[12]``)     SS set  +77.0 ps
+``u_match.way_free[12]`` (``g_table[1].g_way[5]`` ``rdata_out[40]``)      SS set  +86.8 ps
+``u_update.g_port[1].u_port_gate.u_icg/ENA``                              SS set  +99.8 ps
+``u_match.g_age_table[1].g_age_group[15].u_gate_age.u_icg/ENA``           SS set  +115.5 ps
+``g_table[1].g_way[6].u_sram.u_read_gate.u_icg/ENA``                      SS set  +295.2 ps
+``s4_kind[1]`` (``s3_kind[1]``)                                           SS hold +38.7 ps
+``s6_word[45]`` (``s5_word[45]``)                                         FF hold +12.5 ps
+``g_table[1].g_way[6]`` ``wdata_in[55]`` (``u_update.port_data[111]``)    FF hold +17.7 ps
+``u_gate_s0_meta.u_icg/ENA`` (``desc_valid``)                             FF hold +55.2 ps
+``g_table[0].g_way[2].u_sram.u_write_gate.u_icg/ENA``                     FF hold +81.1 ps
+=======================================================================  ======  ========
+
+The gate enables are timed as clock-gating checks of the ICG cells at every corner. The worst end of the layout is the enable of a write-port gate, which takes the S5 write decision of its table and so ends the longest S5 path. Setup at TT and FF is +298.3 and +375.1 ps, and hold at TT +22.8 ps.
+
+The clock tree balances the macro clock pins, which now sit behind their gates, against the registers that launch into the macros and capture their read data. The routed layout's timing in the flow (``make lp-final``, ``final/func/*/macro_clocks.rpt``) compares the late arrival at each macro clock pin with the late arrival at the register that launches the worst path into its read and its write pins, and the early arrival at the pin with that at the register that captures the worst path out of its read data. At SS the pins are within 14.7 ps of those registers (``g_table[0].g_way[2]``, whose read data is captured 14.7 ps after its pin), and within 10.2 ps at FF. The 28 macro gates stand with the other root-level gates in a box of 16 x 8 um at the die centre, which was widened from the 12 x 6 um of releases 1.0 to 2.0 because the first layout could not legalize 102 gates after the tree there (DPL-0036, 254 sites short). The clock nets up to the gates run on M6 and M7 (``make lp-checks``: 28 trunk nets, none off M6 and M7 outside pin access).
+
+.. image:: fms_lp_gates.png
+
+The netlist starts at 50.46% utilization in the release 1.0 outline (35,917 cells, 4,572 registers). The trial placement (the first ``place`` stage) left 76 gcell edges over the adjusted capacity, each with free tracks, and the routed layout has no router marker, so release 1.2 keeps release 2.0's ceiling of 52%. The chains hold 406 or 407 flip-flops on ``clk`` (52 spare flip-flops among them) and 151 on ``tb_clk``, so the chain length is at most 420 and a shift of 407 cycles loads every chain. The chain table is ``views/release_1_2/chains.txt``, and the scan shift script passes 12 of 12 chains.
+
+Checks on the layout
+--------------------
+
+==========================================  ============================================
+Check                                       Result on run 11
+==========================================  ============================================
+whole sign-off run (``make record-1.2``)    SIGNOFF PASS, 29 passed, ``power_mw`` 76.67
+release run (``--release``)                 SIGNOFF PASS, 30 passed
+mutants, design's own runs                  27 of 30, 19 of 20
+coverage                                    100% lines, 100% branches
+static drop                                 1.65%
+SLVT share                                  7.47% of 41,929 cells
+standard-cell idle power                    8.44% of full load
+clock trunk, reserved tracks                pass, pass
+scan shift, four-state run                  12 of 12 chains, no unknown output
+abstract, timing model, pins against 1.0    pass, largest 1.6 ps, 563 of 563 pins
+==========================================  ============================================
+
+Function
+--------
+
+The release 1.2 tree is the release 1.1 tree with ``fms_lp/`` laid over it, and its testbench is that of release 1.1 byte for byte: the locked files and the bench and runs patches. Its design file equals release 1.1's, file list included, because the changed RTL stays in the same files. The twelve runs pass on the RTL, the synthesized netlist and the routed netlist in the sign-off run.
+
+The gates are proved not to change what the block does (``make lp-gate-proofs``, ``tests/gates``). Two copies of the design, the release 1.1 RTL and the release 1.2 RTL, take the same inputs, and each copy's macros are modelled from its own pins and clocks: a port acts at an edge only where that copy's gate is open (always in release 1.1) and its port enable is set. The proof asserts in every cycle the same reads, read rows, writes, write rows, masks and masked data at every macro, equal read data, every register of the two copies equal but the write ports, which must be equal whenever their table is written, and equal outputs. The row ages are thus equal in every row, so a gated group is read only when it holds the ungated value. ABC's PDR proves it in 155 s after register matching (174 s with the model's build). A gate that closes a cycle early fails it, one bad RTL for each kind of gate (``make lp-gate-proofs-selftest``, bounded checks from the end of the reset sweep):
+
+========================  ========================================================  ====================================
+Bad RTL                   Gate enable                                               Failing assertion
+========================  ========================================================  ====================================
+``read_gate_ahead``       macro read gate on ``s1_valid``                           ``macro_reads_equal``, step 130
+``write_gate_ahead``      macro write gate on ``write_next``                        ``macro_writes_equal``, step 129
+``port_gate_ahead``       write-port gate on ``sweep_next | s3_valid``              ``macro_write_words_equal``, step 134
+``age_gate_ahead``        row-age group on ``read_enable`` and ``read_row``         ``macro_writes_equal``, step 136
+========================  ========================================================  ====================================
+
+The proof leaves out what the mutant proofs leave out: the time base and the reset synchronizers are cut, ``scan_en`` and ``test_mode`` are held low, the hash's first parity stage is a free input shared by both copies, only the valid bit of each macro word is stored, a macro edge with its enable low is taken to do nothing, and the clock gate is ideal. The bad RTLs are checked from one state after the sweep.
+
+The whole sign-off run's mutant check left four of the design's own mutants alive: the hash bit ``u_hash.partial[26]`` and the reset term of the S2 gate, as in releases 1.0 to 2.0, the reset term of the gate of table 1's row group 4, and the row compare of table 1's row 43, which a visit to row 41 then matched. The last one changes the block: an aged row next to a visited one looks young again. A test beside the locked bench now catches it (``fms_lp/tb/fms_age_groups_tb.sv``, ``make lp-bench-extra``): each table gets a flow in every row, the time base is stepped so that only the row ages age the flows, and the rows of each group are then visited with each row's neighbour first, so the flow of a row whose age moved to the wrong row counts 1 2 3 in place of 1 1 2. On an RTL with that mutant's compare (``make lp-age-case``) it fails with "table 1 row 43 of group 5: counts 1 2 3 after its row aged, not 1 1 2", and it passes on the release 1.1 RTL. With it the mutant check catches 28 of 30 and 19 of 20; the release run counts the design's own runs alone and stays at 27 of 30.

@@ -27,6 +27,8 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 9      sign-off    +38.2      0      +40.7     +13.2     43 edges, free  0             5,708
 10     eco stage   n/a        n/a    n/a       n/a       2 nets, free    0             n/a
 10     sign-off    +38.2      0      +40.7     +13.2     2 nets, free    0             5,708
+11     grt         +41.8      0      +41.9     +17.1     39 edges, free  n/a           n/a
+11     sign-off    +72.1      0      +38.7     +12.5     39 edges, free  0             5,565
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
@@ -45,3 +47,5 @@ Runs 7 and 8 are timed at the 833 ps clock of release 2.0. Run 7 is the trial la
 Run 9 is the whole sign-off run on the release 2.0 layout of run 8 (the design, constraints and layout scripts of 47fbc77), with the ``reset_interplay`` run placed from the clock periods (DR-31). It is the first whole run of the grade to give SIGNOFF PASS, and its layout figures equal run 8's. Its record is ``release_2_0_signoff.rst``.
 
 Run 10 is release 2.1, the metal-only ECO on the routed database of run 8: the stage row is the router's own result on the two changed nets, which it routes with every other net held, so it has no timing of its own. Its record is ``release_2_1.rst``, and the release runs of releases 1.1 and 2.0 after their step tests joined the twelve runs are in ``release_bars_derived.rst``.
+
+Run 11 is release 1.2, the 1.0 GHz product with its power recovered, a new layout of level ``fms_lp`` in the release 1.0 outline: 76.67 mW on the sign-off workload against 118.25 mW for release 1.1. Its record is ``release_1_2.rst``, with the power of releases 1.1 and 2.0 by class and unit, each recovery step measured after the tree, and the timing of the gate enables and the macro clock pins.

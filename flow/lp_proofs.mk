@@ -11,3 +11,17 @@ lp-gate-proofs: lp-src eco-src
 
 lp-gate-proofs-selftest: lp-src eco-src
 	$(LP_GATE_PROVE) --build $(LP_GATE_BUILD)/selftest --timeout 1200 --jobs 4 --selftest
+
+# The proofs of the mutants that the benches leave on the release 1.2 RTL, and their bad inputs. They
+# read the copy as it stands, so that a proof run never copies the tree again.
+LP_MUTANT_PROOFS = $(MAKE) --no-print-directory $(1) MUTANT_RTL=$(LP_SRC)/rtl MUTANT_BUILD=$(BUILD)/mutant_proofs_1_2 \
+  MUTANT_CONFIG=tests/mutants/proofs_lp.toml
+
+.PHONY: lp-mutant-proofs lp-mutant-proofs-selftest
+lp-mutant-proofs:
+	@test -f $(LP_SRC)/.made || { echo "missing input: $(LP_SRC) (make lp-src)"; exit 1; }
+	$(call LP_MUTANT_PROOFS,mutant-proofs)
+
+lp-mutant-proofs-selftest:
+	@test -f $(LP_SRC)/.made || { echo "missing input: $(LP_SRC) (make lp-src)"; exit 1; }
+	$(call LP_MUTANT_PROOFS,mutant-proofs-selftest)

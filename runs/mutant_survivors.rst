@@ -204,3 +204,33 @@ bad inputs  3 of 3 fail                     3 of 3 fail                     4 of
 ==========  ==============================  ==============================  ==============================
 
 The release 1.0 column is the final harness (commit 52d662c), run one proof a process. The release 1.1 figures are those of the previous harness. The release 2.0 proofs ran while the machine was loaded with a whole sign-off run and CI. For m110, ABC's ``&scorr`` and ``ind`` (as for m7) gave no answer in 3600 s, PDR none in 45 minutes, and a one-step induction fails, since the invariants need two steps. m108 and m110 therefore have no proof on release 2.0 and stand as survivors.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of release 1.1 and splits the row-age bank of ``fms_match`` into 32 groups of eight rows, 16 per table, each clocked by a gate of its own (``g_age_table[t].g_age_group[g].u_gate_age``). The mutant check on the 1.2 RTL leaves one new survivor in these gates: ``~rst_n`` inverted in the enable of table 1, group 4 (``fms_match.sv:200``), so that this gate alone opens on ``rst_n``. Outside the core reset the mutant opens the gate in more cycles, and the group's rows then load ``add_epochs(age, 0)``, which is their own value. In the reset the gate can stay closed and the eight rows keep their ages, but every reset edge sets up a sweep from row 0, whose first edge after the reset clears every row, and no row is read before it.
+
+The proof ``lp1`` (``tests/mutants/proofs_lp.toml``, ``make lp-mutant-proofs`` and ``make lp-mutant-proofs-selftest``) reads the release copy as it stands. Its harness allows the two copies' row ages to differ only in that group, only while the sweep is at row 0 with no visit, and only where the gold copy holds 0. The stage 4 flags that the reset reads from those rows may then differ while stage 4 is empty, and so may the near and far registers of ``fms_update`` and the rule register, which are used only behind a valid slot. A list without the near and far flags does not hold, because in the bounded check ``near_full`` differs after a reset of three cycles. The write ports of a table load only for a sweep or a valid stage 4 slot, so the proof holds them equal in both copies. The bad input of m94 applies to the 1.2 tree with an offset and is the bad input of ``lp1``.
+
+m7, ``u_hash.partial[26]`` inverted, survives on the 1.2 RTL too. Its release 2.0 harness compares the write port's entry (``u_update.port_data``) as one word, as release 2.0 keeps it once for both tables. Release 1.2 keeps one entry per table, so that compare takes in the entry of the table not written, and it is not an invariant of the 1.2 RTL: with it, ABC's ``ind`` ended after 6 iterations with no decision (156 s), and k-induction of depth 2 with the smtbmc engine failed its inductive step at that assertion (134 s). ``m7_lp.svh`` is the release 2.0 harness with the entry compared per table, for the table whose way is written, and its entry in ``proofs_lp.toml`` keeps the engine of release 2.0. ``make lp-mutant-proofs`` and ``make lp-mutant-proofs-selftest`` on the 1.2 copy:
+
+.. code-block:: text
+
+   lp1: PASS in 237 s
+   m7: PASS in 639 s
+   MUTANT PROOFS PASS: 2 of 2 proved
+
+.. code-block:: text
+
+   lp1-bad: FAIL in 19 s
+   m7-bad: FAIL in 25 s
+   MUTANT PROOFS PASS: 2 of 2 bad inputs failed
+
+==========  ==============================  ==============================================
+Proof       Release 1.2 RTL                 Bad input, first failed assertion
+==========  ==============================  ==============================================
+lp1         PASS, 237 s                     ``mir_data`` equal (``proof_top.sv:83``)
+m7          PASS, 639 s                     ``mir_data`` equal (``proof_top.sv:83``)
+==========  ==============================  ==============================================
+
+The bad input of m7 is the secret read with the shadow and active secrets swapped, as in release 2.0. The reset term of the S2 gate (m108), which also survives on release 1.2, was not run there: its proof gave no answer in 3600 s on releases 1.1 and 2.0, and it stands as a survivor. The fourth survivor of the 1.2 check, the row compare of table 1's row 43, changes the block, and the row-age test beside the locked bench catches it (release 1.2 record).

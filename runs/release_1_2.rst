@@ -184,3 +184,8 @@ Bad RTL                   Gate enable                                           
 The proof leaves out what the mutant proofs leave out: the time base and the reset synchronizers are cut, ``scan_en`` and ``test_mode`` are held low, the hash's first parity stage is a free input shared by both copies, only the valid bit of each macro word is stored, a macro edge with its enable low is taken to do nothing, and the clock gate is ideal. The bad RTLs are checked from one state after the sweep.
 
 The whole sign-off run's mutant check left four of the design's own mutants alive: the hash bit ``u_hash.partial[26]`` and the reset term of the S2 gate, as in releases 1.0 to 2.0, the reset term of the gate of table 1's row group 4, and the row compare of table 1's row 43, which a visit to row 41 then matched. The last one changes the block: an aged row next to a visited one looks young again. A test beside the locked bench now catches it (``fms_lp/tb/fms_age_groups_tb.sv``, ``make lp-bench-extra``): each table gets a flow in every row, the time base is stepped so that only the row ages age the flows, and the rows of each group are then visited with each row's neighbour first, so the flow of a row whose age moved to the wrong row counts 1 2 3 in place of 1 1 2. On an RTL with that mutant's compare (``make lp-age-case``) it fails with "table 1 row 43 of group 5: counts 1 2 3 after its row aged, not 1 1 2", and it passes on the release 1.1 RTL. With it the mutant check catches 28 of 30 and 19 of 20; the release run counts the design's own runs alone and stays at 27 of 30.
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of a875883 beside the locked limits, with an empty home, rebuilt and judged all five releases in 127 minutes while CI ran beside it, each by its release run: SIGNOFF PASS for ``fms`` (31 passed), ``fms_eco`` (31), ``fms_1g2-full`` (30), ``fms_1g2_eco`` (31) and ``fms_lp`` (30). On the release 1.2 layout it gave the figures of run 11 (76.67 mW, +72.1 ps at SS, +12.5 ps at FF), the own checks 6 of 6, the abstract, model and pin checks, and the row-age test passing on the RTL and failing on ``make lp-age-case``. The commits up to e612d2b added the gate proofs, the survivor proofs and the shift length of the chain table, and ``make signoff-1.2`` in the same clone at e612d2b gave SIGNOFF PASS at release again with the same figures, the gate proof passing in 183 s and its four bad gates failing on their expected assertions. CI on a fresh clone of e612d2b passed in 30 minutes.

@@ -8,7 +8,7 @@ The picture shows the routed block, 195.48 x 97.74 um: the hash in the west, the
 
 ## Targets
 
-The table gives release 1.0; release 1.1 and its figures beside these are [below](#release-11), release 2.0, the 1.2 GHz grade, is [after it](#release-20), and release 2.1, which adds sampling mode 3 to the grade in metal, [follows](#release-21). Since the [release bars](#release-runs-of-11-and-20) were closed, `make signoff` judges each release by its release run. The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
+The table gives release 1.0; release 1.1 and its figures beside these are [below](#release-11), release 2.0, the 1.2 GHz grade, is [after it](#release-20), release 2.1, which adds sampling mode 3 to the grade in metal, [follows](#release-21), and release 1.2, the 1.0 GHz product with its power recovered, [comes last](#release-12). Since the [release bars](#release-runs-of-11-and-20) were closed, `make signoff` judges each release by its release run. The whole sign-off run on the routed layout gives SIGNOFF PASS, with nothing on the pending list, and the project's own sign-off scripts pass on the same layout. The figures below come from the recorded whole run of run 5 (`make record`, layout of commit d3d450b, figures in [runs/signoff.csv](runs/signoff.csv)) and from `make checks`, `make check-lef` and `make check-model` on that layout. Its records are [runs/review_fixes_2.rst](runs/review_fixes_2.rst), [runs/correlation.rst](runs/correlation.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -192,15 +192,70 @@ Open:
 - Release 2.1 keeps the open items of release 2.0: the survivors of the mutant check (the same four, whose proofs were not run on the 2.1 RTL), the estimates that rest on the macros' typical-only view, and sampled DRC.
 - The spare list reads a spare gate as in use when its output drives a net. Spare flip-flops drive the scan chains from release 2.0 on, so a later ECO that uses one must mark it another way.
 
+## Release 1.2
+
+Release 1.2 is the 1.0 GHz product with its power recovered (level `fms_lp`): the release 1.1 function, cycle for cycle at the ports, in a new layout in the release 1.0 outline, with its pins, port budgets, reserved tracks, rules and bump plan, and a goal of at most 77.0 mW on the sign-off workload at TT, against 118.2 mW for release 1.1. The change is described in the specification ("Release 1.2: power recovery at 1.0 GHz"), the review of its plan is DR-39 to DR-41 of [doc/design_review.rst](doc/design_review.rst), and its limits are [signoff/fms_lp.limits.toml](signoff/fms_lp.limits.toml). The testbench, model and test patches are those of release 1.1, byte for byte, and the design file differs from release 1.1's in nothing.
+
+The release is held as the files of [fms_lp/](fms_lp) that differ from the release 1.1 tree, laid over it after the spare, corner and layout scripts of release 2.0: `make lp-src` builds the copy in `build/lp/src`, whose own make builds every stage into `build/lp`. The RTL gates the read and write clocks of every macro (release 2.0's gates), the row-age bank by groups of eight rows (32 gates in place of one), and the write address, data and mask registers of each table, which now load only for a write to that table. The flow keeps repair off the DC family of clock gates, whose clock pin is 2.7 times as large, and recovers drive strength after the tree. The layout carries the 312 spare cells of release 2.0, and its chains hold up to 420 flip-flops. The views are in [views/release_1_2](views/release_1_2), with a spare list that says of each spare whether it is in use.
+
+![Release 1.2, routed](runs/fms_lp_routed.png)
+
+The picture shows the routed release 1.2 layout. [runs/fms_lp_gates.png](runs/fms_lp_gates.png) shows the macros with their 28 clock gates, which stand with the other root-level gates in the box at the die centre.
+
+The figures come from the whole sign-off run of `signoff/fms_lp.toml` on the layout of run 11 (`make record-1.2`, figures in [runs/signoff.csv](runs/signoff.csv)), its release run, and `make lp-checks`, `lp-check-lef`, `lp-check-model` and `lp-check-pins` on that layout. The record is [runs/release_1_2.rst](runs/release_1_2.rst).
+
+| Figure | Limit | Release 1.1 (run 6) | Release 1.2 (run 11) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS, 29 passed; at release 30 passed |
+| Power on the workload (TT) | at most 77.0 mW | 118.2 mW | 76.7 mW |
+| Macro clock energy, clock network, row ages, macro inputs | none | 75.4, 2.6, 0.58, 0.65 mW | 34.8, 2.3, 0.11, 0.38 mW |
+| Setup func at SS / TT / FF | WNS >= 0 | +35.5 / +271.9 / +354.3 ps | +72.1 / +298.3 / +375.1 ps |
+| Setup shift at SS / TT / FF | WNS >= 0 | +5.23 / +5.79 / +6.06 ns | +5.37 / +5.87 / +6.14 ns |
+| Hold at SS / TT / FF | WNS >= 0 | +43.9 / +28.9 / +14.4 ps | +38.7 / +22.8 / +12.5 ps |
+| Macro clock pins against their registers | balanced | | within 14.7 ps at SS, 10.2 ps at FF |
+| Static IR drop VDD / VSS | at most 3% | 2.46% / 2.60% | 1.48% / 1.65% |
+| Standard-cell idle power against full load | at most 15% | 10.32% | 8.44% |
+| SLVT share of cells | at most 25% | 3.09% of 41,445 | 7.47% of 41,929 |
+| Cells of the synthesized netlist | bound 72,000 | 35,702 | 35,917 |
+| Starting utilization | at most 52% | (ECO, not placed) | 50.46% |
+| Scan chains | every chain shifts; at most 420 | 12 of 12, longest 397 | 12 of 12, longest 407 |
+| Spare cells | | none | 312 in 26 groups, none in use |
+| Abstract pins | those of release 1.0 | same file | 563 of 563 equal |
+| Timing model against the block | within 2 ps | 1.3 ps | 1.6 ps |
+| Line and branch coverage, design's own runs | 90% | 100%, 100% | 100%, 100% |
+| Mutants caught, design's own runs | 85%, 70% | 29 of 30, 18 of 20 | 27 of 30, 19 of 20 |
+
+Each recovery step was built through the clock tree in a copy of its own and its power estimated there before the next was added (`make lp-step-cts`, `make lp-step-power`): the macro gates gave 41.1 mW against 40.6 expected, the row-age groups and the held write ports 1.1 mW together against 0.8 (after the row-age groups alone the tree builder placed 215 more leaf buffers, which it did not place once the write ports were held too), the gates kept out of the DC family 0.5 mW against 0.2, and drive strength recovered after the tree 0.04 mW against up to 0.3.
+
+Release 1.2 is signed off at commit e612d2b. `make signoff` on a fresh clone of a875883 beside the locked limits, with an empty home, gave SIGNOFF PASS at release for `fms` (31 passed), `fms_eco` (31), `fms_1g2-full` (30), `fms_1g2_eco` (31) and `fms_lp` (30), each with its own scripts, view checks and cases as before, and for release 1.2 the own checks 6 of 6, the abstract, model and pin checks (563 of 563), the row-age test passing and failing on its faulty RTL, and 76.67 mW, in 127 minutes beside CI. The commits up to e612d2b add the gate proofs, the survivor proofs and the chain table's shift length; `make signoff-1.2` in the same clone at e612d2b then gave SIGNOFF PASS at release (30 passed) with the same figures, every own script and view check passing again, the gate proof passing (183 s) and its four bad gates failing as expected. CI (`bash .ci/run` on a fresh clone of e612d2b, empty home) passed in 30 minutes. The commits after e612d2b change only documents.
+
+Closed in this release: the power goal with 0.33 mW to spare, the breakdown before and after, every step measured, the function of release 1.1 under its locked testbench, timing at every corner with the gate enables as clock-gating checks, the macro clock pins balanced, every drop, DRC, LVS and routing target, the own scripts, the view checks and the views.
+
+Open:
+
+- The power goal is met with 0.33 mW to spare. Of the 76.7 mW, 28 mW is the flat 2.0 mW a macro that the specification assumes for the supply, and the power figures rest on the macros' typical-only view, so they are estimates, as in every release. The step figures after the tree are estimates of a script of the project's own (placement parasitics, the sign-off run's activity), because sign-off's power check needs a routed layout.
+- Drive strength recovered after the tree gave 0.04 mW against up to 0.3 mW expected, and the cause was not traced.
+- Mutants: four of the design's own mutants survive. `make lp-mutant-proofs` proves that two change no port on the 1.2 RTL: the hash bit `u_hash.partial[26]` (639 s) and the reset term of one row-age group gate (237 s). The reset term of the S2 gate has no proof, as in releases 1.1 and 2.0 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The row-age test beside the locked bench catches the fourth (row 43's compare), but the release run counts the design's own runs alone and stays at 27 of 30.
+- The gate proof cuts the time base and the reset synchronizers, holds scan and test mode low, takes a free parity for the hash's first stage and stores only the valid bit of a macro word; its bad RTLs are checked from one state after the reset sweep. DRC is sampled, as in the other releases.
+
 ## Building
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), the ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the design tools listed with their versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: testbench, coverage and mutants of releases 1.0 and 1.1, layout through detailed placement, layout check, early sign-off and equivalence of release 1.0, for release 2.0 its testbench, extra benches, counter proof, mutants, layout through detailed placement, layout check, early sign-off and equivalence, and the testbench and mutants of release 2.1 |
-| `make signoff` | all four releases: the routed layout, the hand-off views, the release run and the own scripts of release 1.0, then the ECO of release 1.1, the layout of release 2.0 and the metal-only ECO of release 2.1, each with its views, release run, own scripts and view checks |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0`, `make signoff-2.1` | one release each |
+| `bash .ci/run` | the test command: testbench, coverage and mutants of releases 1.0 and 1.1, layout through detailed placement, layout check, early sign-off and equivalence of release 1.0, for release 2.0 its testbench, extra benches, counter proof, mutants, layout through detailed placement, layout check, early sign-off and equivalence, the testbench and mutants of release 2.1, and for release 1.2 its testbench, mutants, layout through detailed placement, layout check, early sign-off and equivalence |
+| `make signoff` | all five releases: the routed layout, the hand-off views, the release run and the own scripts of release 1.0, then the ECO of release 1.1, the layout of release 2.0, the metal-only ECO of release 2.1 and the layout of release 1.2, each with its views, release run, own scripts and view checks |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-1.2` | one release each |
+| `make lp-final`, `make lp-handoff` | release 1.2: its copy of the tree in `build/lp/src`, every stage of its layout and its views in `build/lp` |
+| `make lp-bench`, `make lp-mutants`, `make lp-coverage` | sign-off's testbench, mutant and coverage checks of release 1.2 |
+| `make lp-checks`, `make lp-check-lef`, `make lp-check-model`, `make lp-check-pins` | the own scripts and view checks on the release 1.2 layout, and its pins against release 1.0's |
+| `make lp-bench-extra`, `make lp-age-case` | the row-age group test beside the locked bench, and the same test on an RTL whose row 43 takes its age from a visit to row 41, where it must fail |
+| `make lp-gate-proofs`, `make lp-gate-proofs-selftest` | the release 1.2 RTL proved equal to release 1.1 at its ports and macro operations, and four bad gates closed a cycle early that must fail |
+| `make lp-mutant-proofs`, `make lp-mutant-proofs-selftest` | the proofs of the surviving mutants on the release 1.2 RTL, and their bad inputs |
+| `make lp-power` | the workload power of a sign-off run by class and by unit |
+| `make lp-step-cts LP_STEP=N`, `make lp-step-power LP_STEP=N` | one recovery step (0 to 5) built through the clock tree, and its power estimated there |
+| `make lp-views`, `make lp-pictures`, `make record-1.2` | the release 1.2 views copied into `views/release_1_2`, the picture of the macro gates, and its whole run with the figures recorded |
 | `make metal-stage`, `make metal-final`, `make metal-handoff` | release 2.1: its tree in `build/1g2eco/src`, the ECO stage on the routed 2.0 DEF after the manifest check, final views and hand-off in `build/1g2eco` |
 | `make metal-bench`, `make metal-mutants`, `make metal-coverage` | sign-off's testbench, mutant and coverage checks of release 2.1 |
 | `make metal-bench-2.0`, `make mode3-cases` | the run that holds the mode 3 test on the release 2.0 RTL and on four faulty 2.1 RTLs, where the test must fail |

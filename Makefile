@@ -104,6 +104,7 @@ include flow/grade.mk
 include flow/metal_eco.mk
 include flow/lp.mk
 include flow/lp_proofs.mk
+include flow/lp_eco.mk
 include flow/ci.mk
 
 .PHONY: synth

@@ -145,14 +145,32 @@ mutant-proofs-selftest:
 
 # every release that the README lists, each signed off on its own layout
 # Each level is judged by its release run, which is the whole run with the release bars: mutants
-# counted by the design's own runs alone, and no item pending.
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-1.2 record-1.1 record-2.0 record-2.1 record-1.2
+# counted by the design's own runs alone, and no item pending. The copies of the tree are made first,
+# one after another, because releases read each other's copies. The releases then run in three lanes
+# side by side, each lane in order, and each lane's output is printed when it ends.
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-1.2 signoff-1.3 signoff-1.3-layout signoff-1.3-function \
+  record-1.1 record-2.0 record-2.1 record-1.2 record-1.3 signoff-sources signoff-lane-1 signoff-lane-2 signoff-lane-3
+SIGNOFF_SOURCES := eco-src grade-src metal-src lp-src lpeco-src
+
 signoff:
-	$(MAKE) --no-print-directory signoff-1.0
-	$(MAKE) --no-print-directory signoff-1.1
-	$(MAKE) --no-print-directory signoff-2.0
-	$(MAKE) --no-print-directory signoff-2.1
-	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory signoff-sources
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-lane-1 signoff-lane-2 signoff-lane-3
+
+signoff-sources:
+	$(foreach source,$(SIGNOFF_SOURCES),$(MAKE) --no-print-directory $(source) &&) true
+
+signoff-lane-1:
+	$(MAKE) --no-print-directory -j1 signoff-1.0
+	$(MAKE) --no-print-directory -j1 signoff-1.1
+	$(MAKE) --no-print-directory -j1 signoff-1.3-function
+
+signoff-lane-2:
+	$(MAKE) --no-print-directory -j1 signoff-2.0
+	$(MAKE) --no-print-directory -j1 signoff-2.1
+
+signoff-lane-3:
+	$(MAKE) --no-print-directory -j1 signoff-1.2
+	$(MAKE) --no-print-directory -j1 signoff-1.3-layout
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
 signoff-1.0: final handoff
@@ -208,6 +226,34 @@ signoff-1.2:
 	$(MAKE) --no-print-directory lp-gate-proofs
 	$(MAKE) --no-print-directory lp-gate-proofs-selftest
 	$(MAKE) --no-print-directory lp-power
+
+# release 1.3, mode 3 as a metal-only ECO on the routed release 1.2 layout
+signoff-1.3: signoff-1.3-layout signoff-1.3-function
+
+signoff-1.3-layout:
+	$(MAKE) --no-print-directory lpeco-synth
+	$(MAKE) --no-print-directory lpeco-handoff
+	$(SIGNOFF) run $(LPECO_SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/lpeco
+	$(MAKE) --no-print-directory lpeco-checks
+	$(MAKE) --no-print-directory lpeco-check-lef
+	$(MAKE) --no-print-directory lpeco-check-model
+	$(MAKE) --no-print-directory lpeco-check-pins
+	$(MAKE) --no-print-directory lpeco-base-cases
+	$(MAKE) --no-print-directory lpeco-manifest-after
+	$(MAKE) --no-print-directory lpeco-masks
+	$(MAKE) --no-print-directory lpeco-decode
+	$(MAKE) --no-print-directory lpeco-net-timing
+
+# the tests of release 1.3 that need no layout
+signoff-1.3-function:
+	$(MAKE) --no-print-directory lpeco-bench-extra
+	$(MAKE) --no-print-directory lpeco-bench-1.2
+	$(MAKE) --no-print-directory lpeco-mode3-cases
+
+record-1.3:
+	$(MAKE) --no-print-directory lpeco-synth
+	$(MAKE) --no-print-directory lpeco-handoff
+	$(SIGNOFF) run $(LPECO_SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/lpeco
 
 record-1.2:
 	$(MAKE) --no-print-directory lp-handoff

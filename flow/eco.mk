@@ -19,8 +19,8 @@ ECO_SIGNOFF_CONFIG := signoff/fms_eco.toml
 # the patched copy, made again whenever a file of the tree or the patch changes
 $(ECO_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO_TREE) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO_SRC): inputs changed"; fi
+	@new=$@.$$$$; find $(ECO_TREE) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(ECO_SRC): inputs changed"; fi
 
 $(ECO_SRC)/.patched: $(ECO_BUILD)/src.sig
 	rm -rf $(ECO_SRC)

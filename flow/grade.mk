@@ -15,8 +15,8 @@ GRADE_SIGNOFF_CONFIG := signoff/fms_1g2.toml
 
 $(GRADE_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO_TREE) $(GRADE_OVERLAY) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(GRADE_SRC): inputs changed"; fi
+	@new=$@.$$$$; find $(ECO_TREE) $(GRADE_OVERLAY) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(GRADE_SRC): inputs changed"; fi
 
 $(GRADE_SRC)/.made: $(GRADE_BUILD)/src.sig
 	rm -rf $(GRADE_SRC)

@@ -14,9 +14,9 @@ LP_SIGNOFF_CONFIG := signoff/fms_lp.toml
 
 $(LP_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO_TREE) $(LP_OVERLAY) $(addprefix $(GRADE_OVERLAY)/,$(LP_FROM_GRADE)) -type f | LC_ALL=C sort \
-	  | xargs sha256sum | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LP_SRC): inputs changed"; fi
+	@new=$@.$$$$; find $(ECO_TREE) $(LP_OVERLAY) $(addprefix $(GRADE_OVERLAY)/,$(LP_FROM_GRADE)) -type f | LC_ALL=C sort \
+	  | xargs sha256sum | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(LP_SRC): inputs changed"; fi
 
 $(LP_SRC)/.made: $(LP_BUILD)/src.sig
 	rm -rf $(LP_SRC)

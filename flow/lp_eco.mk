@@ -33,9 +33,9 @@ endef
 
 $(LPECO_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO_TREE) $(LP_OVERLAY) $(addprefix $(GRADE_OVERLAY)/,$(LP_FROM_GRADE)) $(LPECO_PATCHES) -type f | LC_ALL=C sort \
-	  | xargs sha256sum | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LPECO_SRC): inputs changed"; fi
+	@new=$@.$$$$; find $(ECO_TREE) $(LP_OVERLAY) $(addprefix $(GRADE_OVERLAY)/,$(LP_FROM_GRADE)) $(LPECO_PATCHES) -type f | LC_ALL=C sort \
+	  | xargs sha256sum | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(LPECO_SRC): inputs changed"; fi
 
 $(LPECO_SRC)/.made: $(LPECO_BUILD)/src.sig
 	rm -rf $(LPECO_SRC)

@@ -30,8 +30,8 @@ METAL_TIMING_FROM := u_decide.rule*
 
 $(METAL_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO_TREE) $(GRADE_OVERLAY) $(METAL_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(METAL_SRC): inputs changed"; fi
+	@new=$@.$$$$; find $(ECO_TREE) $(GRADE_OVERLAY) $(METAL_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(METAL_SRC): inputs changed"; fi
 
 $(METAL_SRC)/.made: $(METAL_BUILD)/src.sig
 	rm -rf $(METAL_SRC)

@@ -126,10 +126,10 @@ Bits     Name    Meaning
 [15:0]   limit   N of the first-N rule
 [19:16]  shift   the every-Nth rule uses N = 2 to the power shift (N from 1 to 32,768)
 [23:20]  (zero)  zero
-[25:24]  mode    0 never mirror, 1 first-N, 2 every-Nth, 3 never mirror
+[25:24]  mode    0 never mirror, 1 first-N, 2 every-Nth, 3 by release (below)
 =======  ======  =====================================================================
 
-Mode 3 depends on the release. Releases 1.0, 1.1 and 2.0 never mirror a packet of a mode 3 class. Release 2.1 mirrors a packet of a mode 3 class when the first-N rule or the every-Nth rule of the entry selects it, once however many parts select it, so a mode 3 class with ``limit`` and ``shift`` at 0 mirrors every tracked packet. From release 2.1 on, mode 0 is the only mode that never mirrors, and a class is turned off by writing mode 0. ``CLASS_READ`` returns mode 3 as written in every release.
+Mode 3 depends on the release. Releases 1.0, 1.1 and 1.2 of the 1.0 GHz product and release 2.0 of the 1.2 GHz grade never mirror a packet of a mode 3 class. Release 1.3 of the 1.0 GHz product and release 2.1 of the grade mirror a packet of a mode 3 class when the first-N rule or the every-Nth rule of the entry selects it, once however many parts select it, so a mode 3 class with ``limit`` and ``shift`` at 0 mirrors every tracked packet. In those releases mode 0 is the only mode that never mirrors, and a class is turned off by writing mode 0. ``CLASS_READ`` returns mode 3 as written in every release.
 
 ``CLASS_READ`` returns bits [23:20] and [63:26] as zero.
 

@@ -386,7 +386,7 @@ At 1.0 ns this is the stimulus of releases 1.0 and 1.1. The bench's ``clk`` runs
 Release 2.1: sampling mode 3
 ----------------------------
 
-Release 2.1 gives sampling mode 3 the rule that flow monitors most often ask for: the first N packets of a flow and then every N-th, so that a new flow is seen at once and a long one keeps being sampled. It is the release 2.0 grade (level ``fms_1g2_eco``, 833 ps) with this one change, made as a metal-only ECO on the routed release 2.0 layout. Releases 1.0, 1.1 and 2.0 keep mode 3 as "never".
+Release 2.1 gives sampling mode 3 the rule that flow monitors most often ask for: the first N packets of a flow and then every N-th, so that a new flow is seen at once and a long one keeps being sampled. It is the release 2.0 grade (level ``fms_1g2_eco``, 833 ps) with this one change, made as a metal-only ECO on the routed release 2.0 layout. Releases 1.0, 1.1, 1.2 and 2.0 keep mode 3 as "never", and release 1.3 brings the rule of this section to the 1.0 GHz product.
 
 ==============  ==========================================================================
 Mode            A packet is mirrored when (release 2.1)
@@ -425,3 +425,19 @@ The write address, data and mask of each table come from registers of that table
 Each new gate sits with the other root-level gates beside the clock root, takes ``scan_en`` on its test enable, and is enabled during the retimed reset through the sweep that the reset starts. The clock tree balances the macro clock pins behind their gates against the registers that launch into and capture from them. The interface does not change.
 
 The spare cells of release 2.0 are carried, so the chains hold up to 420 flip-flops. The layout has 406 or 407 on each ``clk`` chain and 151 on ``tb_clk``, and a shift of 407 cycles loads every chain. The netlist starts at 50.5% utilization in the release 1.0 outline, and release 1.2 holds its starting utilization to 52%, as release 2.0 does.
+
+Release 1.3: sampling mode 3 at 1.0 GHz
+---------------------------------------
+
+Release 1.3 is the 1.0 GHz product of release 1.2 with the mode 3 rule of release 2.1, so that both products take one meaning of the class field. Its level is ``fms_lp_eco``, and the change is made as a metal-only ECO on the routed release 1.2 layout. The RTL and the test change are the release 2.1 patch, applied unchanged to the release 1.2 tree. The mode table, the rule at ``limit`` 0 and ``shift`` 0 and across the wrap, ``CLASS_READ`` and the timing of ``CLASS_WRITE`` are those of release 2.1. Modes 0 to 2, every port, command, register field, reset value, the latency of 9 cycles and the gating of release 1.2 are unchanged.
+
+======================  =========================  ==========================
+Product                 Mode 3 as "never"          Mode 3 combined
+======================  =========================  ==========================
+1.0 GHz                 releases 1.0, 1.1 and 1.2  release 1.3
+1.2 GHz grade           release 2.0                release 2.1
+======================  =========================  ==========================
+
+In the routed 1.2 netlist the first-N term is an AND5 of the three compare terms, ``~mode[1]`` and ``mode[0]``, and the every-Nth term starts at an AND3 of a count term, ``mode[1]`` and ``~mode[0]``. No multiplexer selects between the two terms. The ECO ties the ``~mode[1]`` pin of the AND5 and the ``~mode[0]`` pin of the AND3 high, from a spare inverter whose input is tied low, so each term is enabled by one mode bit and no gate level is added on the compare paths.
+
+The base of the ECO is held to two records of the released 1.2 layout, the manifest of every instance (master, place and orientation, fill included) and a digest of the merged geometry of each GDS layer. Every cell of release 1.2 keeps its master, place and orientation, and every layer from M6 up is unchanged.

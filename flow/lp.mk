@@ -174,12 +174,17 @@ lp-step-power: $(LP_STEP_RUN)/activity/activity.tcl
 # 14 macros at the 2.0 mW that the specification assumes for each
 LP_MACRO_FLAT_MW := 28.0
 
-# the layout with the macro clock gates marked, from the routed DEF
-$(LP_BUILD)/final/fms_gates.png: $(LP_BUILD)/final/fms.def scripts/eco_picture.tcl
-	grep -o '^ *- g_table[^ ]*u_sram\.u_\(read\|write\)_gate\.u_icg' $< | sed 's/^ *- //' > $(LP_BUILD)/final/gate_cells.txt
-	@test -s $(LP_BUILD)/final/gate_cells.txt || { echo "no macro clock gate in $<"; exit 1; }
-	PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(LP_BUILD)/final/gate_cells.txt) PICTURE_IMAGE=$(abspath $@) \
-	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/eco_picture.tcl \
+# The whole die with the 28 macro clock gates and their gated clocks up to the macro pins, from
+# the routed DEF. The picture script fails unless every gate reaches a macro.
+LP_GATE_COUNT := 28
+LP_GATE_CELLS := $(LP_BUILD)/final/gate_cells.txt
+
+$(LP_BUILD)/final/fms_gates.png: $(LP_BUILD)/final/fms.def scripts/gate_picture.tcl
+	grep -o '^ *- g_table[^ ]*u_sram\.u_\(read\|write\)_gate\.u_icg' $< | sed 's/^ *- //' > $(LP_GATE_CELLS)
+	@count=$$(wc -l < $(LP_GATE_CELLS)); test $$count -eq $(LP_GATE_COUNT) \
+	  || { echo "$$count macro clock gates in $<, not $(LP_GATE_COUNT)"; exit 1; }
+	PICTURE_DEF=$(abspath $<) PICTURE_CELLS=$(abspath $(LP_GATE_CELLS)) PICTURE_IMAGE=$(abspath $@) \
+	  PICTURE_WIDTH=2000 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/gate_picture.tcl \
 	  > $(LP_BUILD)/final/gates_picture.log 2>&1 || { tail -n 20 $(LP_BUILD)/final/gates_picture.log; exit 1; }
 
 .PHONY: lp-pictures

@@ -145,6 +145,8 @@ The clock tree balances the macro clock pins, which now sit behind their gates, 
 
 .. image:: fms_lp_gates.png
 
+The picture shows the whole die of run 11 with the 28 macro gates in red on the edges of the box, and the gated clock of each gate through its tree buffer to the clock pin of its macro, read clocks in cyan and write clocks in yellow (``make build/lp/final/fms_gates.png`` on the routed DEF).
+
 The netlist starts at 50.46% utilization in the release 1.0 outline (35,917 cells, 4,572 registers). The trial placement (the first ``place`` stage) left 76 gcell edges over the adjusted capacity, each with free tracks, and the routed layout has no router marker, so release 1.2 keeps release 2.0's ceiling of 52%. The chains hold 406 or 407 flip-flops on ``clk`` (52 spare flip-flops among them) and 151 on ``tb_clk``, so the chain length is at most 420 and a shift of 407 cycles loads every chain. The chain table is ``views/release_1_2/chains.txt``, and the scan shift script passes 12 of 12 chains.
 
 Checks on the layout

@@ -1,14 +1,15 @@
 # Release 1.3: sampling mode 3 on the 1.0 GHz product, a metal-only ECO on the routed release 1.2 layout
 # The 1.3 tree is the release 1.2 tree with the mode 3 patch of release 2.1. Its synthesis serves only
 # the equivalence check. The ECO stage starts from the routed 1.2 DEF, which must match both the
-# committed manifest and the committed layer digests of the released layout, moves the pins of the
-# rewire list, routes the changed nets below the frozen layers with every other net held, and splices
-# their wiring into the 1.2 DEF. The copy's own make then builds the final views.
+# committed manifest and the committed layer digests of the released layout, takes the pins and vias of
+# the trim list off their nets, moves the pins of the rewire list, routes the changed nets below the
+# frozen layers with every other net held, and splices their wiring into the trimmed 1.2 DEF. The copy's own make then builds the final views.
 LPECO_BUILD := $(BUILD)/lpeco
 LPECO_ABS = $(abspath $(LPECO_BUILD))
 LPECO_SRC := $(LPECO_BUILD)/src
 LPECO_PATCHES := eco/mode3.patch
 LPECO_REWIRE := eco/lp_mode3_rewire.tcl
+LPECO_TRIM := eco/lp_mode3_trim.txt
 LPECO_MANIFEST := views/release_1_2/layout_manifest.txt.xz
 LPECO_DIGEST := views/release_1_2/layer_digest.txt
 LPECO_BASE := $(LP_BUILD)/final/fms.def
@@ -69,22 +70,24 @@ lpeco-base-records:
 	  --source "the routed release 1.2 GDS (make lp-final)"
 
 # the ECO stage
-$(LPECO_BUILD)/stage/inputs.sig: $(LPECO_BASE) $(LPECO_MANIFEST) $(LPECO_DIGEST) $(LPECO_REWIRE) flow/metal_eco.tcl \
-  flow/def_to_db.tcl scripts/layout_manifest.py scripts/gds_digest.py scripts/def_to_gds.py scripts/splice_nets.py layout-force
-	$(call layout_signature,$(LPECO_BASE) $(LPECO_MANIFEST) $(LPECO_DIGEST) $(LPECO_REWIRE) flow/metal_eco.tcl flow/def_to_db.tcl \
-	  scripts/layout_manifest.py scripts/gds_digest.py scripts/def_to_gds.py scripts/splice_nets.py \
+$(LPECO_BUILD)/stage/inputs.sig: $(LPECO_BASE) $(LPECO_MANIFEST) $(LPECO_DIGEST) $(LPECO_REWIRE) $(LPECO_TRIM) flow/metal_eco.tcl \
+  flow/def_to_db.tcl scripts/layout_manifest.py scripts/gds_digest.py scripts/def_to_gds.py scripts/trim_net.py \
+  scripts/splice_nets.py layout-force
+	$(call layout_signature,$(LPECO_BASE) $(LPECO_MANIFEST) $(LPECO_DIGEST) $(LPECO_REWIRE) $(LPECO_TRIM) flow/metal_eco.tcl \
+	  flow/def_to_db.tcl scripts/layout_manifest.py scripts/gds_digest.py scripts/def_to_gds.py scripts/trim_net.py scripts/splice_nets.py \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),LPECO_LAYERS LPECO_THREADS)
 
 $(LPECO_BUILD)/stage/fms.odb: $(LPECO_BUILD)/stage/inputs.sig
-	@rm -f $@ $(@D)/fms.def $(@D)/routed.def $(@D)/base.gds
+	@rm -f $@ $(@D)/fms.def $(@D)/routed.def $(@D)/base.gds $(@D)/trimmed.def
 	$(PYTHON) scripts/layout_manifest.py --def $(LPECO_BASE) --manifest $(LPECO_MANIFEST) | tee $(@D)/manifest.log
 	$(call lpeco_stream,$(LPECO_BASE),$(@D)/base.gds) > $(@D)/base_gds.log 2>&1 || { tail -n 5 $(@D)/base_gds.log; exit 1; }
 	$(PYTHON) scripts/gds_digest.py --gds $(@D)/base.gds --digest $(LPECO_DIGEST) --tech $(KLAYOUT_TECH) | tee $(@D)/digest.log
-	THREADS=$(LPECO_THREADS) ECO_BASE_DEF=$(abspath $(LPECO_BASE)) ECO_REWIRE=$(abspath $(LPECO_REWIRE)) \
+	$(PYTHON) scripts/trim_net.py --def $(LPECO_BASE) --trim $(LPECO_TRIM) --output $(@D)/trimmed.def
+	THREADS=$(LPECO_THREADS) ECO_BASE_DEF=$(abspath $(@D)/trimmed.def) ECO_REWIRE=$(abspath $(LPECO_REWIRE)) \
 	  ECO_LAYERS=$(LPECO_LAYERS) STAGE_DIR=$(abspath $(@D)) $(PNR) -exit flow/metal_eco.tcl > $(@D)/stage.log 2>&1 \
 	  || { tail -n 30 $(@D)/stage.log; echo "$(@D): failed, see $(@D)/stage.log"; exit 1; }
 	@grep -E '^eco:' $(@D)/stage.log
-	$(PYTHON) scripts/splice_nets.py --base $(LPECO_BASE) --routed $(@D)/routed.def --nets $(@D)/nets.txt \
+	$(PYTHON) scripts/splice_nets.py --base $(@D)/trimmed.def --routed $(@D)/routed.def --nets $(@D)/nets.txt \
 	  --pins-last VDD VSS --output $(@D)/fms.def
 	INPUT_DEF=$(abspath $(@D)/fms.def) STAGE_DIR=$(abspath $(@D)) $(PNR) -exit flow/def_to_db.tcl > $(@D)/db.log 2>&1 \
 	  || { tail -n 30 $(@D)/db.log; exit 1; }
@@ -222,8 +225,11 @@ lpeco-mode3-case:
 	$(call lpeco_mode3_run,$(LPECO_CASE_TREE),$(LPECO_CASE_NAME))
 
 # The decode of the mode bits in the routed 1.2 netlist, read by function from the class rule
-# registers, and the rewire of the stage simulated against the 1.3 rule
+# registers, and the rewire of the stage simulated against the 1.3 rule. The gate whose inputs reach
+# the shift field is the every-Nth term, which settles whether a flop's QN carries a mode bit or its
+# inverse.
 LPECO_MODE_REGISTERS := u_decide.rule[20] u_decide.rule[21]
+LPECO_SHIFT_REGISTERS := u_decide\.rule\[1[6-9]\]
 LPECO_TIES = $(shell sed -n 's/^ *{\([^ ]*\) \([A-Z0-9]*\) mode3_tie_high}$$/\1\/\2/p' $(LPECO_REWIRE) | grep -v '^spare_')
 
 .PHONY: lpeco-decode
@@ -231,11 +237,12 @@ lpeco-decode:
 	@test -s $(LP_BUILD)/final/fms.v || { echo "missing input: $(LP_BUILD)/final/fms.v (make lp-final)"; exit 1; }
 	@mkdir -p $(LPECO_BUILD)/decode
 	$(PYTHON) scripts/mode_decode.py --netlist $(LP_BUILD)/final/fms.v $(foreach lib,$(TYPICAL_LIBS),--liberty $(lib)) \
-	  $(foreach register,$(LPECO_MODE_REGISTERS),--register '$(register)') $(foreach tie,$(LPECO_TIES),--tie $(tie)) \
+	  $(foreach register,$(LPECO_MODE_REGISTERS),--register '$(register)') --every-nth-support '$(LPECO_SHIFT_REGISTERS)' \
+	  $(foreach tie,$(LPECO_TIES),--tie $(tie)) \
 	  | tee $(LPECO_BUILD)/decode/decode.txt
 
 # timing through the changed nets at SS, TT and FF, on the 1.2 layout and on the ECO layout
-LPECO_TIMING_NETS := _06422_ _06441_ mode3_tie_high _06442_ _06423_
+LPECO_TIMING_NETS := _00301_ net4544 mode3_tie_high _06442_ _06423_
 LPECO_TIMING_FROM := u_decide.rule*
 LPECO_NET_TIMING = -f Makefile -f $(abspath flow/metal_timing.mk) NET_TIMING_SCRIPT=$(abspath flow/net_timing.tcl) \
   NET_TIMING_NETS="$(LPECO_TIMING_NETS)" NET_TIMING_FROM="$(LPECO_TIMING_FROM)"
@@ -249,7 +256,7 @@ lpeco-net-timing: lpeco-final lpeco-net-timing-1.2
 	$(LPECO_MAKE) $(LPECO_NET_TIMING) ROUTED_DB=$(LPECO_ABS)/stage/fms.odb NET_TIMING_DIR=$(LPECO_ABS)/net_timing/release_1_3 net-timing
 
 # the changed nets with the cells around them
-LPECO_PICTURE_NETS := mode3_tie_high _06422_
+LPECO_PICTURE_NETS := mode3_tie_high _00301_
 $(LPECO_BUILD)/final/fms_nets.png: $(LPECO_BUILD)/final/fms.def scripts/net_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_NETS="$(LPECO_PICTURE_NETS)" PICTURE_MARGIN=2 PICTURE_IMAGE=$(abspath $@) \
 	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/net_picture.tcl \

@@ -4,6 +4,7 @@
 import argparse
 import itertools
 import random
+import re
 import sys
 
 from eco_cones import compile_function, read_liberty
@@ -23,11 +24,54 @@ def mode_literals(netlist, cells, registers):
             net = inst.pins.get(pin)
             if net is None:
                 continue
-            # the scan flops have QN alone, and synthesis feeds them the inverse, so QN carries the value
             inverted = function is not None and function.strip().startswith("!")
             literals[net] = (bit, not inverted)
             frontier.append(net)
     return literals, frontier
+
+
+def mode_rows(inst, cells, literals):
+    """The gate's output for modes 0 to 3: a constant, or f where it follows its other inputs."""
+    cell = cells[inst.master]
+    out_pin, function = next((pin, f) for pin, f in cell["outputs"].items() if f is not None)
+    code = compile_function(function, cell["inputs"])
+    free = [pin for pin in cell["inputs"] if inst.pins.get(pin) not in literals]
+    rows = []
+    for mode in range(4):
+        values = set()
+        for free_values in itertools.product((0, 1), repeat=len(free)):
+            env = dict(zip(free, free_values))
+            for pin in cell["inputs"]:
+                net = inst.pins.get(pin)
+                if net in literals:
+                    bit, positive = literals[net]
+                    level = (mode >> bit) & 1
+                    env[pin] = level if positive else 1 - level
+            values.add(eval(code, {}, env) & 1)
+        rows.append(str(values.pop()) if len(values) == 1 else "f")
+    return rows
+
+
+def fan_in_registers(inst, cells, drivers, literals):
+    """The registers that reach the gate's other inputs through combinational cells."""
+    registers = set()
+    seen = set()
+    stack = [inst.pins.get(pin) for pin in cells[inst.master]["inputs"] if inst.pins.get(pin) not in literals]
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            continue
+        source = driver[0]
+        cell = cells[source.master]
+        if cell["sequential"] is not None:
+            registers.add(source.name.split("$")[0])
+            continue
+        stack.extend(source.pins.get(pin) for pin in cell["inputs"])
+    return registers
 
 
 def main():
@@ -36,6 +80,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--register", action="append", required=True,
                         help="the register of mode bit 0, then of mode bit 1")
+    parser.add_argument("--every-nth-support", required=True, metavar="REGEX",
+                        help="registers of the shift field, which only the every-Nth term reads")
     parser.add_argument("--tie", action="append", default=[], metavar="INSTANCE/PIN",
                         help="a decode pin held high, whose effect on mode 3 is simulated")
     parser.add_argument("--vectors", type=int, default=4096)
@@ -80,6 +126,26 @@ def main():
             elif cell["sequential"] is None:
                 decode.setdefault(inst.name, inst)
 
+    # The flop's QN carries the mode bit or its inverse, as synthesis chose. The gate whose other
+    # inputs reach the shift field is the every-Nth term, which mode 2 selects, and that settles it.
+    rows = {name: mode_rows(decode[name], cells, literals) for name in decode}
+    selecting = {name for name, row in rows.items() if "f" in row and len(set(row)) > 1}
+    every_nth = [name for name in selecting
+                 if any(re.search(args.every_nth_support, register)
+                        for register in fan_in_registers(decode[name], cells, drivers, literals))]
+    if len(selecting) != 2 or len(every_nth) != 1:
+        sys.exit(f"mode_decode: {len(selecting)} selecting gates, {len(every_nth)} of them on the shift field; "
+                 "expected two and one")
+    if rows[every_nth[0]].index("f") == 1:
+        literals = {net: (bit, not positive) for net, (bit, positive) in literals.items()}
+        rows = {name: mode_rows(decode[name], cells, literals) for name in decode}
+        print("polarity: QN of the mode registers carries the inverse of the mode bit")
+    else:
+        print("polarity: QN of the mode registers carries the mode bit")
+    if rows[every_nth[0]].index("f") != 2:
+        sys.exit(f"mode_decode: the every-Nth gate {every_nth[0]} is not selected by mode 2 alone")
+    print(f"every-Nth term: {every_nth[0]}, first-N term: {(selecting - set(every_nth)).pop()}")
+
     for name, net_bits in sorted((n, l) for n, l in literals.items()):
         bit, positive = net_bits
         driver = drivers.get(name)
@@ -87,43 +153,23 @@ def main():
         print(f"literal {name}: {'' if positive else '~'}mode[{bit}] from {source}")
 
     # each decode gate's output for the four modes, with its other inputs left free
-    selecting = set()
     for name in sorted(decode):
         inst = decode[name]
         cell = cells[inst.master]
-        for out_pin, function in cell["outputs"].items():
-            if function is None:
-                continue
-            code = compile_function(function, cell["inputs"])
-            free = [pin for pin in cell["inputs"] if inst.pins.get(pin) not in literals]
-            rows = []
-            for mode in range(4):
-                values = set()
-                for free_values in itertools.product((0, 1), repeat=len(free)):
-                    env = dict(zip(free, free_values))
-                    for pin in cell["inputs"]:
-                        net = inst.pins.get(pin)
-                        if net in literals:
-                            bit, positive = literals[net]
-                            level = (mode >> bit) & 1
-                            env[pin] = level if positive else 1 - level
-                    values.add(eval(code, {}, env) & 1)
-                rows.append(str(values.pop()) if len(values) == 1 else "f")
-            pins = []
-            for pin in cell["inputs"]:
-                net = inst.pins.get(pin)
-                if net in literals:
-                    bit, positive = literals[net]
-                    pins.append(f"{pin}={'' if positive else '~'}mode[{bit}]")
-                else:
-                    driver = drivers.get(net)
-                    pins.append(f"{pin}={net}<-{driver[0].name if driver else '?'}")
-            if "f" in rows and len(set(rows)) > 1:
-                selecting.add(name)
-            out = inst.pins.get(out_pin)
-            users = ", ".join(f"{user.name}/{pin}" for user, pin in loads.get(out, []))
-            print(f"gate {name} {inst.master} {out_pin}={function}: modes 0-3 give {' '.join(rows)} "
-                  f"(f: follows the other inputs); {' '.join(pins)}; {out_pin} net {out} to {users}")
+        out_pin, function = next((pin, f) for pin, f in cell["outputs"].items() if f is not None)
+        pins = []
+        for pin in cell["inputs"]:
+            net = inst.pins.get(pin)
+            if net in literals:
+                bit, positive = literals[net]
+                pins.append(f"{pin}={'' if positive else '~'}mode[{bit}]")
+            else:
+                driver = drivers.get(net)
+                pins.append(f"{pin}={net}<-{driver[0].name if driver else '?'}")
+        out = inst.pins.get(out_pin)
+        users = ", ".join(f"{user.name}/{pin}" for user, pin in loads.get(out, []))
+        print(f"gate {name} {inst.master} {out_pin}={function}: modes 0-3 give {' '.join(rows[name])} "
+              f"(f: follows the other inputs); {' '.join(pins)}; {out_pin} net {out} to {users}")
 
     if args.tie:
         simulate_ties(args, cells, netlist, loads, drivers, literals, decode, selecting)

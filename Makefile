@@ -103,6 +103,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/metal_eco.mk
 include flow/lp.mk
+include flow/lp_step5.mk
 include flow/lp_proofs.mk
 include flow/lp_eco.mk
 include flow/ci.mk

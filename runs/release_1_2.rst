@@ -123,21 +123,21 @@ Timing, clocks and floorplan
 
 The whole sign-off run of run 11 closes every mode and corner with OCV and uncertainty. The worst ends in the functional mode:
 
-=======================================================================  ======  ========
-End (start)                                                              Check   Slack
-=======================================================================  ======  ========
-``u_update.g_port[0].u_port_gate.u_icg/ENA`` (``u_update.near_full[9]``)  SS set  +72.1 ps
-``g_table[1].g_way[5]`` ``wmask_in[63]`` (``u_update.port_full[12]``)     SS set  +77.0 ps
-``u_match.way_free[12]`` (``g_table[1].g_way[5]`` ``rdata_out[40]``)      SS set  +86.8 ps
-``u_update.g_port[1].u_port_gate.u_icg/ENA``                              SS set  +99.8 ps
-``u_match.g_age_table[1].g_age_group[15].u_gate_age.u_icg/ENA``           SS set  +115.5 ps
-``g_table[1].g_way[6].u_sram.u_read_gate.u_icg/ENA``                      SS set  +295.2 ps
-``s4_kind[1]`` (``s3_kind[1]``)                                           SS hold +38.7 ps
-``s6_word[45]`` (``s5_word[45]``)                                         FF hold +12.5 ps
-``g_table[1].g_way[6]`` ``wdata_in[55]`` (``u_update.port_data[111]``)    FF hold +17.7 ps
-``u_gate_s0_meta.u_icg/ENA`` (``desc_valid``)                             FF hold +55.2 ps
-``g_table[0].g_way[2].u_sram.u_write_gate.u_icg/ENA``                     FF hold +81.1 ps
-=======================================================================  ======  ========
+========================================================================  =======  =========
+End (start)                                                               Check    Slack
+========================================================================  =======  =========
+``u_update.g_port[0].u_port_gate.u_icg/ENA`` (``u_update.near_full[9]``)  SS set   +72.1 ps
+``g_table[1].g_way[5]`` ``wmask_in[63]`` (``u_update.port_full[12]``)     SS set   +77.0 ps
+``u_match.way_free[12]`` (``g_table[1].g_way[5]`` ``rdata_out[40]``)      SS set   +86.8 ps
+``u_update.g_port[1].u_port_gate.u_icg/ENA``                              SS set   +99.8 ps
+``u_match.g_age_table[1].g_age_group[15].u_gate_age.u_icg/ENA``           SS set   +115.5 ps
+``g_table[1].g_way[6].u_sram.u_read_gate.u_icg/ENA``                      SS set   +295.2 ps
+``s4_kind[1]`` (``s3_kind[1]``)                                           SS hold  +38.7 ps
+``s6_word[45]`` (``s5_word[45]``)                                         FF hold  +12.5 ps
+``g_table[1].g_way[6]`` ``wdata_in[55]`` (``u_update.port_data[111]``)    FF hold  +17.7 ps
+``u_gate_s0_meta.u_icg/ENA`` (``desc_valid``)                             FF hold  +55.2 ps
+``g_table[0].g_way[2].u_sram.u_write_gate.u_icg/ENA``                     FF hold  +81.1 ps
+========================================================================  =======  =========
 
 The gate enables are timed as clock-gating checks of the ICG cells at every corner. The worst end of the layout is the enable of a write-port gate, which takes the S5 write decision of its table and so ends the longest S5 path. Setup at TT and FF is +298.3 and +375.1 ps, and hold at TT +22.8 ps.
 

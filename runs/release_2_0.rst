@@ -93,12 +93,12 @@ Clean checkout
 
 ``make signoff`` on a fresh clone of commit 47fbc77 beside the locked limits, with an empty home, rebuilt and judged the three releases in 56 minutes, with CI and the mutant proofs running beside it (a first clone, of 273a314 before the interplay test was added, gave the same verdicts and figures in 53 minutes):
 
-=========  ============================================================================  ======================================
-Release    Whole sign-off run                                                            Own scripts and view checks
-=========  ============================================================================  ======================================
-1.0        SIGNOFF PASS ``fms``, 31 passed (lock 3 of 3, record 21 of 21, faults 9 of 9)  checks 6 of 6, abstract, models (1.2 ps)
-1.1        SIGNOFF PASS ``fms_eco``, 31 passed (frozen 9 of 9, goals 8 of 8, record 21)   checks 6 of 6, abstract, models (1.3 ps)
-2.0        SIGNOFF OPEN ``fms_1g2-full``, 26 passed (rebuilt 8 of 8, record 21 of 21)     checks 6 of 6, abstract, models (1.6 ps), pins 563 of 563
-=========  ============================================================================  ======================================
+=======  =============================================================================  =========================================================
+Release  Whole sign-off run                                                             Own scripts and view checks
+=======  =============================================================================  =========================================================
+1.0      SIGNOFF PASS ``fms``, 31 passed (lock 3 of 3, record 21 of 21, faults 9 of 9)  checks 6 of 6, abstract, models (1.2 ps)
+1.1      SIGNOFF PASS ``fms_eco``, 31 passed (frozen 9 of 9, goals 8 of 8, record 21)   checks 6 of 6, abstract, models (1.3 ps)
+2.0      SIGNOFF OPEN ``fms_1g2-full``, 26 passed (rebuilt 8 of 8, record 21 of 21)     checks 6 of 6, abstract, models (1.6 ps), pins 563 of 563
+=======  =============================================================================  =========================================================
 
 Release 2.0 is open only on ``bench``, ``coverage``, ``mutants`` and ``gatesim``, each under its pending row for the locked ``reset_interplay`` run, and its figures equal those recorded from run 8. CI (``bash .ci/run`` on a fresh clone of the same commit, empty home) passed in 20 minutes.

@@ -59,17 +59,17 @@ Full design
 The full design at ``WAYS`` = 7 (RTL of commit 027de18), LVT only, gave these worst arrivals per stage,
 measured from the launching edge. Required times lie at 951 to 963 ps.
 
-======================  ==========================================  ==========  ==========
-Stage                   Worst path                                  Speed       Default
-======================  ==========================================  ==========  ==========
-S0 input                ``desc_valid`` to ``s0_valid``              419 ps      418 ps
-S1 hash                 S0 key or active secret to a partial        496 ps      683 ps
-S4 match                macro data or S4 time to a way flag         594 ps      836 ps
-S5 update               compare ahead to the write port register    568 ps      820 ps
-S7 decide               S6 register to a counter                    556 ps      943 ps
-time base               synchronizer to the core time               579 ps      817 ps
+======================  ==========================================  ============  ==========
+Stage                   Worst path                                  Speed         Default
+======================  ==========================================  ============  ==========
+S0 input                ``desc_valid`` to ``s0_valid``              419 ps        418 ps
+S1 hash                 S0 key or active secret to a partial        496 ps        683 ps
+S4 match                macro data or S4 time to a way flag         594 ps        836 ps
+S5 update               compare ahead to the write port register    568 ps        820 ps
+S7 decide               S6 register to a counter                    556 ps        943 ps
+time base               synchronizer to the core time               579 ps        817 ps
 S8 output               ``mir_valid`` register to its port          slack 403 ps
-======================  ==========================================  ==========  ==========
+======================  ==========================================  ============  ==========
 
 In the speed build every stage leaves more than 360 ps. The default build met the clock by the layout
 estimate with 52 ps to spare; before repair its tightest register path is a 40-bit counter, with
@@ -105,21 +105,21 @@ clear: the four of the reset synchronizers and the time-valid flag.
 Cells per module, from a build that keeps the hierarchy (kept borders add about 1,300 cells to the
 flat count):
 
-==================================  ===========  ===========
-Module                              WAYS = 7     WAYS = 6
-==================================  ===========  ===========
-``fms_hash``                        18,757       18,771
-``fms_match``                       3,492        3,119
-``fms_config``                      2,622        2,619
-``fms_decide``                      2,257        2,199
-``fms`` (S0, slot pipeline)         2,003        2,005
-``fms_update``                      1,310        1,207
-``fms_timebase`` with synchronizers 639          635
-``fms_reset_sync`` (two)            11           11
-``fms_clock_gate`` (42)             42           42
-``fms_sram_2p`` (macros)            14           12
-total                               31,147       30,620
-==================================  ===========  ===========
+====================================  ===========  ===========
+Module                                WAYS = 7     WAYS = 6
+====================================  ===========  ===========
+``fms_hash``                          18,757       18,771
+``fms_match``                         3,492        3,119
+``fms_config``                        2,622        2,619
+``fms_decide``                        2,257        2,199
+``fms`` (S0, slot pipeline)           2,003        2,005
+``fms_update``                        1,310        1,207
+``fms_timebase`` with synchronizers   639          635
+``fms_reset_sync`` (two)              11           11
+``fms_clock_gate`` (42)               42           42
+``fms_sram_2p`` (macros)              14           12
+total                                 31,147       30,620
+====================================  ===========  ===========
 
 Not checked here
 ----------------

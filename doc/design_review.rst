@@ -322,3 +322,28 @@ The plan for release 1.2 (the 1.0 GHz product with its power recovered, level ``
      - moderate
      - The check shows that a gated register or macro is read only in cycles in which its value equals the ungated design's, or that the ports equal those of the ungated RTL, and it is seen to fail on an RTL whose gate closes one cycle early.
      - ``make lp-gate-proofs`` and ``make lp-gate-proofs-selftest``
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3 (mode 3 on the 1.0 GHz product as a metal-only ECO on the routed release 1.2 layout, level ``fms_lp_eco``) was read against the requirements and the plans of releases 2.1 and 1.2. The reading found no fault in the mode 3 rule at ``limit`` 0, at ``shift`` 0 and 15, or across the count wrap, and put the ECO's power at about 6 uW (25 fF at 0.7 V and 1 GHz). No run was made for this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - The base check holds instances, not wires. No routed database or GDS is committed, so the ECO starts from a rebuilt 1.2 layout. A rebuild whose placement, tree and fill match the manifest, but whose router put one signal net on other M6 or M7 tracks, passes the manifest check. The frozen table then holds the rebuilt upper layers, the mask comparison against the rebuild lists lower layers only, and the M6 and M7 of release 1.3 differ from the masks of the released 1.2 without any check showing it.
+     - serious
+     - A digest of each GDS layer of the released 1.2 build (merged geometry, pinned thread count) is committed beside the manifest, each written by a committed generator. The stage streams its base DEF as the flow does and stops on a base that differs from either record, until the cause is found and recorded. The list of changed masks compares the 1.3 GDS with the committed digests.
+     - ``make lpeco-base-cases`` (a filler moved stops at the manifest, an M7 wire moved by one track stops at the digest, and the router runs in neither); the manifest and digest lines of the stage log; ``make lpeco-masks``; release 1.3 run record, "Base checks"
+   * - DR-43
+     - Orientation flips and threshold-voltage swaps escape the goals, and the planned frozen table had lost the base layers and pins. The goals count cells added, removed, moved or resized, and a mirrored cell or a same-footprint swap of flavour made by a repair in a second attempt is neither. The planned table named M6 and up, the clock nets, the tracks and the grid but not the base layers, the pins (on M4 and M5, which the ECO may route on), the pin order or the outline, so sign-off would pass a release with changed base masks.
+     - serious
+     - No step of the ECO sizes, swaps flavour or mirrors a cell, and the stage only moves pins and routes the changed nets. The manifest of the 1.3 layout must equal the 1.2 manifest after the stage. The frozen table holds the base layers, the whole clock tree, the pins, the pin order and the outline as in release 2.1, and every wire and via layer from M6 up.
+     - ``make lpeco-manifest-after``; the frozen and goals checks of the whole run of ``fms_lp_eco`` (run 12); ``make lpeco-check-pins``

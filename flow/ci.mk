@@ -1,14 +1,19 @@
-# the checks that CI runs on every landing, in lanes that run side by side
-# Every variable CI_LANE_NAME is a lane, with the steps of one family of levels in order. A step
-# named X-src is a copy of the tree, which is made before any lane starts.
-CI_LANE_fms := bench coverage mutants place layout-check early equiv \
-  eco-src eco-bench eco-mutants eco-coverage eco-early-synth
-CI_LANE_grade := grade-src grade-bench grade-bench-extra grade-counter-proof grade-mutants grade-coverage grade-place \
-  grade-layout-check grade-early grade-equiv \
-  metal-src metal-bench metal-mutants metal-coverage metal-early-synth
-CI_LANE_lp := lp-src lp-bench lp-bench-extra lp-mutants lp-coverage lp-place lp-layout-check lp-early lp-equiv
-CI_LANE_lpeco := lpeco-src lpeco-bench lpeco-bench-extra lpeco-mutants lpeco-coverage lpeco-early-synth
-CI_LANES = $(sort $(patsubst CI_LANE_%,%,$(filter CI_LANE_%,$(.VARIABLES))))
+# the checks that CI runs on every landing, release by release
+# A step named X-src is a copy of the tree, which is made before any lane starts.
+CI_RELEASE_1.0 := bench coverage mutants place layout-check early equiv
+CI_RELEASE_1.1 := eco-src eco-bench eco-mutants eco-coverage eco-early-synth
+CI_RELEASE_2.0 := grade-src grade-bench grade-bench-extra grade-counter-proof grade-mutants grade-coverage grade-place \
+  grade-layout-check grade-early grade-equiv
+CI_RELEASE_2.1 := metal-src metal-bench metal-mutants metal-coverage metal-early-synth
+CI_RELEASE_1.2 := lp-src lp-bench lp-bench-extra lp-mutants lp-coverage lp-place lp-layout-check lp-early lp-equiv
+CI_RELEASE_1.3 := lpeco-src lpeco-bench lpeco-bench-extra lpeco-mutants lpeco-coverage lpeco-early-synth
+
+# Lanes run side by side, each in order. A release that CI places is paired with one that it does not
+# place, so that the lanes end close together, and every copy is read by one lane alone.
+CI_LANES := 1 2 3
+CI_LANE_1 := $(CI_RELEASE_1.0) $(CI_RELEASE_1.3)
+CI_LANE_2 := $(CI_RELEASE_2.0) $(CI_RELEASE_1.1)
+CI_LANE_3 := $(CI_RELEASE_1.2) $(CI_RELEASE_2.1)
 
 # the sign-off runs of the lanes share the machine's cores, and the layout keeps its own threads
 CI_CORES := 15

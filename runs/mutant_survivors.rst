@@ -234,3 +234,127 @@ m7          PASS, 639 s                     ``mir_data`` equal (``proof_top.sv:8
 ==========  ==============================  ==============================================
 
 The bad input of m7 is the secret read with the shadow and active secrets swapped, as in release 2.0. The reset term of the S2 gate (m108), which also survives on release 1.2, was not run there: its proof gave no answer in 3600 s on releases 1.1 and 2.0, and it stands as a survivor. The fourth survivor of the 1.2 check, the row compare of table 1's row 43, changes the block, and the row-age test beside the locked bench catches it (release 1.2 record).
+
+Release 1.3 RTL
+---------------
+
+The release 1.3 RTL is the release 1.2 tree with ``eco/mode3.patch`` applied, which changes only the
+mirror rule of ``fms_decide``. m108 still survives there, and its line (``fms.sv:185``) takes the
+patch of the harness with an offset of two lines, as does its bad input. The proof read a copy of that
+tree, with the file list of its own ``design.json``.
+
+Why the old harness does not close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The old harness was run on the 1.3 copy at depth 1, so that the solver returns a counterexample to the
+inductive step instead of running on, and so was each change of it after the counterexample. The three
+counterexamples showed three gaps in the assertions:
+
+* The first state of the step was the reset step after power-up, where the harness checks only the
+  registers that it holds equal at all times, and the mutant's ``near_full`` differed there (26 s). In
+  that step both copies still hold the one free power-up value, so the new harness asserts every
+  register pair equal in it.
+* Next, stage 4 held a valid slot behind an empty stage 5, whose ``near_full`` may differ, and that value
+  reached the next stage 5 result through the forwarding flags of stage 4 (``ahead_row``) (54 s). A flag
+  is set only behind a valid slot, which moves to stage 5 at the same edge, so the new harness asserts
+  that ``s4_valid`` with a flag set implies ``s5_valid``.
+* Then the write port compare of ``pipeline_equal.svh`` failed (51 s). It takes in the entries of both
+  tables while one way writes whole, but release 1.2 keeps one entry per table, and a scrub that clears
+  a way loads its table's entry with the scrub's own fingerprint, which the mutant may hold differently.
+  The entry then stays while the other table writes, so the new harness compares each table's entry
+  alone, as ``m7_lp.svh`` does.
+
+With these changes the one-step induction of the two-copy model had no answer in 2400 s. PDR on the
+model of the old harness (ABC ``&scorr`` and ``pdr``) had none in 3000 s. The old harness at depth 2 was
+not run on the 1.3 RTL.
+
+Registers shared by both copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the two-copy model the solver must show, for each of the 425 registers (3453 bits) that the mutant
+leaves equal, that two separate copies of its input logic give one value. ``prove_shared.py`` therefore
+keeps each of these registers once. The gold register is read by both copies, and an assertion requires
+both copies' next values (the D input where the enable is high, and the register itself where it is
+low) to be equal in every cycle. Until the first cycle in which such an assertion fails, every trace of
+this model is a trace of the two-copy model, so a proof of its assertions is a proof of the two-copy
+model. The logic that both copies now read from the same registers merges into one copy:
+
+================================  ======================  ======================
+Model                             Two copies              Registers shared
+================================  ======================  ======================
+Cells after ``prep``              9267                    6584
+Assertions after ``prep``         291                     270
+Latches, and after ``&scorr``     8635, 6844              4856, 4742
+AND nodes, and after ``&scorr``   128,669, 95,088         89,627, 78,711
+================================  ======================  ======================
+
+On the shared model the one-step induction still had no answer in 1200 s, and ABC's ``ind`` at depth 2
+after ``&scorr`` ended undecided after 22 s. Side runs that kept one group of assertions and took the
+others as assumptions, which proves nothing, closed every group within three minutes but the stage 4
+compare of ``way_match``, which had no answer when it was stopped after five minutes.
+
+The conditional assertions (``m108_lp.svh``) are the old ones with the three changes above, and the
+registers that may differ are those of the old list. The proof is ABC's signal correspondence
+(``&scorr``) followed by PDR, which answers from the power-up state itself, so no base case and no
+induction depth are involved. Every lemma is one of the model's assertions and is proved with it, and no
+assumption is added. A time-out or an undecided PDR is a failure.
+
+Verdict
+~~~~~~~
+
+On the 1.3 copy, one process:
+
+.. code-block:: text
+
+   python3 tests/mutants/prove_shared.py --config tests/mutants/proofs_lp_eco.toml --rtl-dir <copy>/rtl \
+     --build <build>/proof --timeout 3000 m108
+
+.. code-block:: text
+
+   3453 register bits of 425 registers shared by both copies
+   Invariant F[8] : 8420 clauses with 0 flops (out of 4742) (cex = 0, ave = 4.81)
+   Verification of invariant with 8420 clauses was successful.  Time =    95.51 sec
+   Property proved.  Time =  1531.14 sec
+   m108: PASS in 1548 s
+   MUTANT PROOFS PASS: 1 of 1 proved
+
+m108 is therefore proved to change no port of the release 1.3 RTL, in 1548 s. PDR found an inductive
+invariant of 8420 clauses at frame 8 and checked it again before the verdict. An earlier run of the
+same commands by hand on the same model gave the same invariant in 1473 s.
+
+The bad input closes the stage 2 gate outside the core reset, as before. Both its runs use the harness
+of m108 with all of its assertions:
+
+.. code-block:: text
+
+   python3 tests/mutants/prove_shared.py --config tests/mutants/proofs_lp_eco.toml --selftest \
+     --rtl-dir <copy>/rtl --build <build>/selftest --timeout 1800
+
+   m108-bad: FAIL in 28 s
+   m108-bad-pdr: FAIL in 153 s
+   MUTANT PROOFS PASS: 2 of 2 bad inputs failed
+
+==================  ===================================================================================
+Bad input           First failed assertion
+==================  ===================================================================================
+``m108-bad``        ``u_hash.fingerprint`` equal while ``s2_valid`` (``m108_lp.svh:56``), in step 5
+``m108-bad-pdr``    the model's one output, in frame 5 (PDR gives no assertion name)
+==================  ===================================================================================
+
+The targets ``make lpeco-m108-proof`` and ``make lpeco-m108-proof-selftest`` run the same commands on
+the release's own copy in ``build/lpeco/src`` and build in ``build/mutant_proofs_1_3``. They were not
+run, because that copy had not been made, and both stop with ``missing input`` without it.
+
+=====================  =============================================  ========================================
+Attempt                Method                                         Result
+=====================  =============================================  ========================================
+Release 1.1 RTL        k-induction at depth 2, two copies             TIMEOUT, 3600 s
+Release 2.0 RTL        k-induction at depth 2, two copies             TIMEOUT, 3600 s
+Release 1.3 RTL        shared registers, ``&scorr`` and PDR           PASS, 1548 s
+=====================  =============================================  ========================================
+
+The bad inputs ran with the files of commit ce8e303 on the copy of the release 1.3 tree, while other
+work loaded the machine. The verdict ran with the same files before one condition of the script changed,
+which picks the engine of a bad input and leaves the proof's path as it was. The side runs above used
+the same model, or that of the old harness, before the commit. The make targets are unchecked until the
+release copy exists.

@@ -94,3 +94,22 @@ fms_lp,setup_slack_ns,0.072145
 fms_lp,synth_cells,35917
 fms_lp,timed_endpoints,22643
 fms_lp,wire_length_um,267104
+fms_lp_eco,bench_descriptors_per_cycle,1
+fms_lp_eco,bench_full_end_ns,20172
+fms_lp_eco,bench_full_start_ns,170
+fms_lp_eco,bench_idle_end_ns,23212
+fms_lp_eco,bench_idle_start_ns,20212
+fms_lp_eco,bench_latency_cycles,9
+fms_lp_eco,cell_area_um2,5564.98
+fms_lp_eco,core_area_um2,18271.1
+fms_lp_eco,die_area_um2,19106.2
+fms_lp_eco,excepted_endpoints,5408
+fms_lp_eco,exceptions,12
+fms_lp_eco,hold_slack_ns,0.012528
+fms_lp_eco,max_delays_ns,32.4
+fms_lp_eco,period_ns,1
+fms_lp_eco,power_mw,76.6867
+fms_lp_eco,setup_slack_ns,0.072145
+fms_lp_eco,synth_cells,36599
+fms_lp_eco,timed_endpoints,22643
+fms_lp_eco,wire_length_um,267112

@@ -106,6 +106,7 @@ include flow/lp.mk
 include flow/lp_step5.mk
 include flow/lp_proofs.mk
 include flow/lp_eco.mk
+include flow/lp_eco_proofs.mk
 include flow/ci.mk
 
 .PHONY: synth
@@ -147,15 +148,17 @@ mutant-proofs-selftest:
 # every release that the README lists, each signed off on its own layout
 # Each level is judged by its release run, which is the whole run with the release bars: mutants
 # counted by the design's own runs alone, and no item pending. The copies of the tree are made first,
-# one after another, because releases read each other's copies. The releases then run in three lanes
-# side by side, each lane in order, and each lane's output is printed when it ends.
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-1.2 signoff-1.3 signoff-1.3-layout signoff-1.3-function \
-  record-1.1 record-2.0 record-2.1 record-1.2 record-1.3 signoff-sources signoff-lane-1 signoff-lane-2 signoff-lane-3
+# one after another, because releases read each other's copies. The releases then run in four lanes
+# side by side, each lane in order, and each lane's output is printed when it ends. The last two
+# lanes start once the release 1.2 layout, which both read, is built.
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-1.2 signoff-1.2-layout signoff-1.2-proofs signoff-1.3 \
+  signoff-1.3-layout signoff-1.3-function record-1.1 record-2.0 record-2.1 record-1.2 record-1.3 signoff-sources \
+  signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4 signoff-lp-layout
 SIGNOFF_SOURCES := eco-src grade-src metal-src lp-src lpeco-src
 
 signoff:
 	$(MAKE) --no-print-directory signoff-sources
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-lane-1 signoff-lane-2 signoff-lane-3
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4
 
 signoff-sources:
 	$(foreach source,$(SIGNOFF_SOURCES),$(MAKE) --no-print-directory $(source) &&) true
@@ -168,9 +171,15 @@ signoff-lane-1:
 signoff-lane-2:
 	$(MAKE) --no-print-directory -j1 signoff-2.0
 	$(MAKE) --no-print-directory -j1 signoff-2.1
+	$(MAKE) --no-print-directory -j1 signoff-1.2-proofs
 
-signoff-lane-3:
-	$(MAKE) --no-print-directory -j1 signoff-1.2
+signoff-lp-layout:
+	$(MAKE) --no-print-directory -j1 lp-handoff
+
+signoff-lane-3: signoff-lp-layout
+	$(MAKE) --no-print-directory -j1 signoff-1.2-layout
+
+signoff-lane-4: signoff-lp-layout
 	$(MAKE) --no-print-directory -j1 signoff-1.3-layout
 
 # the whole run reads the routed layout, and the own scripts take the typical-corner parasitics of the hand-off
@@ -215,18 +224,23 @@ signoff-2.1:
 	$(MAKE) --no-print-directory mode3-cases
 
 # release 1.2, the 1.0 GHz product with its power recovered, a layout of its own in build/lp
-signoff-1.2:
+signoff-1.2: signoff-1.2-layout signoff-1.2-proofs
+
+signoff-1.2-layout:
 	$(MAKE) --no-print-directory lp-handoff
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/lp
 	$(MAKE) --no-print-directory lp-checks
 	$(MAKE) --no-print-directory lp-check-lef
 	$(MAKE) --no-print-directory lp-check-model
 	$(MAKE) --no-print-directory lp-check-pins
+	$(MAKE) --no-print-directory lp-power
+
+# the tests and proofs of release 1.2 that need no layout
+signoff-1.2-proofs:
 	$(MAKE) --no-print-directory lp-bench-extra
 	$(MAKE) --no-print-directory lp-age-case
 	$(MAKE) --no-print-directory lp-gate-proofs
 	$(MAKE) --no-print-directory lp-gate-proofs-selftest
-	$(MAKE) --no-print-directory lp-power
 
 # release 1.3, mode 3 as a metal-only ECO on the routed release 1.2 layout
 signoff-1.3: signoff-1.3-layout signoff-1.3-function

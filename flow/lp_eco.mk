@@ -247,9 +247,18 @@ LPECO_TIMING_FROM := u_decide.rule*
 LPECO_NET_TIMING = -f Makefile -f $(abspath flow/metal_timing.mk) NET_TIMING_SCRIPT=$(abspath flow/net_timing.tcl) \
   NET_TIMING_NETS="$(LPECO_TIMING_NETS)" NET_TIMING_FROM="$(LPECO_TIMING_FROM)"
 
+# The 1.2 layout is read through links of its own, so that the 1.2 copy's make has no rule for them
+# and never checks the 1.2 stages, which another lane of make signoff may be running.
+LPECO_NET_BASE = $(LPECO_ABS)/net_timing/base_1_2
+
 lpeco-net-timing-1.2:
 	@test -f $(LP_SRC)/.made || { echo "missing input: $(LP_SRC) (make lp-src)"; exit 1; }
+	@test -s $(LP_BUILD)/final/fms.spef || { echo "missing input: $(LP_BUILD)/final/fms.spef (make lp-final)"; exit 1; }
+	mkdir -p $(LPECO_NET_BASE)
+	ln -sf $(LP_ABS)/final/fms.def $(LPECO_NET_BASE)/fms.def
+	ln -sf $(LP_ABS)/final/fms.spef $(LPECO_NET_BASE)/fms.spef
 	$(MAKE) --no-print-directory -C $(LP_SRC) BUILD=$(LP_ABS) LAYOUT_BUILD=$(LP_ABS) $(LPECO_NET_TIMING) \
+	  NET_TIMING_DEF=$(LPECO_NET_BASE)/fms.def NET_TIMING_SPEF=$(LPECO_NET_BASE)/fms.spef \
 	  NET_TIMING_DIR=$(LPECO_ABS)/net_timing/release_1_2 net-timing
 
 lpeco-net-timing: lpeco-final lpeco-net-timing-1.2

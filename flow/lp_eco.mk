@@ -265,9 +265,9 @@ lpeco-net-timing: lpeco-final lpeco-net-timing-1.2
 	$(LPECO_MAKE) $(LPECO_NET_TIMING) ROUTED_DB=$(LPECO_ABS)/stage/fms.odb NET_TIMING_DIR=$(LPECO_ABS)/net_timing/release_1_3 net-timing
 
 # the changed nets with the cells around them
-LPECO_PICTURE_NETS := mode3_tie_high _00301_
+LPECO_PICTURE_NETS := mode3_tie_high
 $(LPECO_BUILD)/final/fms_nets.png: $(LPECO_BUILD)/final/fms.def scripts/net_picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_NETS="$(LPECO_PICTURE_NETS)" PICTURE_MARGIN=2 PICTURE_IMAGE=$(abspath $@) \
+	PICTURE_DEF=$(abspath $<) PICTURE_NETS="$(LPECO_PICTURE_NETS)" PICTURE_MARGIN=4 PICTURE_IMAGE=$(abspath $@) \
 	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/net_picture.tcl \
 	  > $(LPECO_BUILD)/final/nets_picture.log 2>&1 || { tail -n 20 $(LPECO_BUILD)/final/nets_picture.log; exit 1; }
 

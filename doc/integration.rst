@@ -587,3 +587,29 @@ The block's power on the sign-off workload is 76.7 mW at TT with 2.0 mW a macro,
 release 1.1, and its static drop is 1.48% on ``VDD`` and 1.65% on ``VSS`` with the bump plan above. A
 macro draws clock power only in the cycles in which it is read or written, and the row ages and the
 write ports of each table are clocked only when they change.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with sampling mode 3 as the combined rule of release 2.1, so that the 1.0
+GHz product and the 1.2 GHz grade take one meaning of the class field. The change was made in metal
+on the release 1.2 layout, so the abstract, the pins, the chains, the constraints and the spare
+positions are those of release 1.2, and its views are in ``views/release_1_3``. The timing models
+differ from release 1.2's in a few table entries by 0.01 ps.
+
+======================  ==============================  ===============================
+Product                 Mode 3 as "never"               Mode 3 as first-N or every-Nth
+======================  ==============================  ===============================
+1.0 GHz                 releases 1.0, 1.1 and 1.2       release 1.3
+1.2 GHz grade           release 2.0                     release 2.1
+======================  ==============================  ===============================
+
+A driver that parks a class at mode 3 to turn it off works on releases 1.0 to 1.2 and 2.0 only. On
+releases 1.3 and 2.1 such a class is mirrored, and with ``limit`` and ``shift`` left at 0 every
+tracked packet of its flows gives a mirror request. Drivers must turn a class off with mode 0 on
+every release, and tell the releases apart by the chip's own revision code, as under "Release 2.1".
+
+The sign-off workload writes class 7 as mode 3 (``limit`` 5, ``shift`` 2), so it gives 5,600 mirror
+requests on release 1.3 against 5,156 on release 1.2. The block's power on that workload is 76.7 mW at
+TT, 0.014 mW more than release 1.2, and its static drop is 1.48% on ``VDD`` and 1.65% on ``VSS``. One spare inverter of the spare list
+is now in use, and ``views/release_1_3/spares.txt`` says what it drives.

@@ -41,3 +41,20 @@ File                  Contents
 ====================  ===================================================================================
 
 The specification ("Release 2.1: sampling mode 3") and the interface (class entry) describe release 2.1.
+
+Release 1.3 change
+==================
+
+Release 1.3 is a metal-only ECO on the routed layout of release 1.2. Its tree is the release 1.2 tree with
+the release 2.1 patch, applied unchanged, and its layout change is a trim list and a list of pin moves:
+
+=========================  ===================================================================================
+File                       Contents
+=========================  ===================================================================================
+``mode3.patch``            the patch of release 2.1, applied to a copy of the release 1.2 tree in ``build/lpeco/src``
+``lp_mode3_trim.txt``      the pin and the via that the ECO stage takes off the ~mode[1] net of the 1.2 layout, whose
+                           other wiring it keeps because the net has a jog on M6
+``lp_mode3_rewire.tcl``    the pins that the ECO stage moves on the routed 1.2 layout, and the net each moves to
+=========================  ===================================================================================
+
+The specification ("Release 1.3: sampling mode 3 at 1.0 GHz") and the interface (class entry) describe release 1.3.

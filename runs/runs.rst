@@ -29,6 +29,8 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 10     sign-off    +38.2      0      +40.7     +13.2     2 nets, free    0             5,708
 11     grt         +41.8      0      +41.9     +17.1     39 edges, free  n/a           n/a
 11     sign-off    +72.1      0      +38.7     +12.5     39 edges, free  0             5,565
+12     eco stage   n/a        n/a    n/a       n/a       1 net, free     0             n/a
+12     sign-off    +72.1      0      +38.4     +12.5     39 edges, free  0             5,565
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
@@ -49,3 +51,5 @@ Run 9 is the whole sign-off run on the release 2.0 layout of run 8 (the design, 
 Run 10 is release 2.1, the metal-only ECO on the routed database of run 8: the stage row is the router's own result on the two changed nets, which it routes with every other net held, so it has no timing of its own. Its record is ``release_2_1.rst``, and the release runs of releases 1.1 and 2.0 after their step tests joined the twelve runs are in ``release_bars_derived.rst``.
 
 Run 11 is release 1.2, the 1.0 GHz product with its power recovered, a new layout of level ``fms_lp`` in the release 1.0 outline: 76.67 mW on the sign-off workload against 118.25 mW for release 1.1. Its record is ``release_1_2.rst``, with the power of releases 1.1 and 2.0 by class and unit, each recovery step measured after the tree, and the timing of the gate enables and the macro clock pins.
+
+Run 12 is release 1.3, the metal-only ECO on the routed database of run 11 that gives the 1.0 GHz product sampling mode 3: the stage row is the router's own result on the one net that it routes, with every other net held, and the sign-off row keeps run 11's overflow, since every other wire is that of run 11. Its record is ``release_1_3.rst``, and the cause of the small gain of run 11's last recovery step is in ``release_1_2_step5.rst``.

@@ -1,62 +1,56 @@
-# the checks that CI runs on every landing, release by release
-# A step named X-src is a copy of the tree, which is made before any lane starts.
-CI_RELEASE_1.0 := bench coverage mutants place layout-check early equiv
-CI_RELEASE_1.1 := eco-src eco-bench eco-mutants eco-coverage eco-early-synth
-CI_RELEASE_2.0 := grade-src grade-bench grade-bench-extra grade-counter-proof grade-mutants grade-coverage grade-place \
-  grade-layout-check grade-early grade-equiv
-CI_RELEASE_2.1 := metal-src metal-bench metal-mutants metal-coverage metal-early-synth
-CI_RELEASE_1.2 := lp-src lp-bench lp-bench-extra lp-mutants lp-coverage lp-place lp-layout-check lp-early lp-equiv
-CI_RELEASE_1.3 := lpeco-src lpeco-bench lpeco-bench-extra lpeco-mutants lpeco-coverage lpeco-early-synth
+# the checks that CI runs on every landing
+# Every step runs as a job of its own, up to CI_JOBS at a time, the longest first. The copies of the
+# tree are made before, so the steps only read them, and the steps of one layout follow each other.
+CI_STEPS := mutants eco-mutants grade-mutants metal-mutants lp-mutants lpeco-mutants \
+  lp-place lp-layout-check lp-early lp-equiv grade-place grade-layout-check grade-early grade-equiv \
+  place layout-check early equiv eco-early-synth metal-early-synth lpeco-early-synth \
+  coverage eco-coverage grade-coverage metal-coverage lp-coverage lpeco-coverage \
+  bench eco-bench grade-bench metal-bench lp-bench lpeco-bench \
+  grade-bench-extra lp-bench-extra lpeco-bench-extra grade-counter-proof
+CI_COPIES := eco-src grade-src metal-src lp-src lpeco-src
+CI_JOBS := 6
+CI_SIGNOFF_THREADS := 3
 
-# Lanes run side by side, each in order. A release that CI places is paired with one that it does not
-# place, so that the lanes end close together, and every copy is read by one lane alone.
-CI_LANES := 1 2 3
-CI_LANE_1 := $(CI_RELEASE_1.0) $(CI_RELEASE_1.3)
-CI_LANE_2 := $(CI_RELEASE_2.0) $(CI_RELEASE_1.1)
-CI_LANE_3 := $(CI_RELEASE_1.2) $(CI_RELEASE_2.1)
+CI_LOGS := $(BUILD)/ci/steps
 
-# the sign-off runs of the lanes share the machine's cores, and the layout keeps its own threads
-CI_CORES := 15
-CI_SIGNOFF_THREADS = $(shell echo $$(( $(CI_CORES) / $(words $(CI_LANES)) )))
-
-CI_LOGS := $(BUILD)/ci/lanes
-CI_COPIES = $(filter %-src,$(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))))
-
-# A copy is made again with rm -rf whenever the hash of the tree changes, so the lanes take every
-# copy as made. A file written into the tree during the run cannot then delete a copy under a lane.
+# A copy is made again with rm -rf whenever the hash of the tree changes, so the steps take every
+# copy as made. A file written into the tree during the run cannot then delete a copy under a step.
 CI_COPY_MARKS = $(wildcard $(BUILD)/*/src/.made $(BUILD)/*/src/.patched)
 
-.PHONY: ci ci-copies ci-lane
+.PHONY: ci ci-copies
 ci: ci-copies
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@declare -A running; \
-	for lane in $(CI_LANES); do \
-	  $(MAKE) --no-print-directory ci-lane CI_LANE=$$lane > $(CI_LOGS)/$$lane.log 2>&1 & running[$$!]=$$lane; \
-	done; \
-	failed=""; \
-	while (( $${#running[@]} )); do \
-	  wait -n -p pid; status=$$?; lane=$${running[$$pid]}; unset "running[$$pid]"; \
-	  cat $(CI_LOGS)/$$lane.log; \
-	  (( status == 0 )) || failed="$$failed $$lane"; \
-	done; \
-	grep -h '^ci: lane ' $(CI_LOGS)/*.log; \
-	for lane in $$failed; do echo "ci: the last lines of lane $$lane"; tail -n 40 $(CI_LOGS)/$$lane.log; done; \
-	test -z "$$failed"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)) || status=1; \
+	echo "ci: $(words $(CI_STEPS)) steps, $$(ls $(CI_LOGS)/*.passed 2>/dev/null | wc -l) passed, in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 ci-copies:
 	$(foreach copy,$(CI_COPIES),$(MAKE) --no-print-directory $(copy) &&) true
 
-ci-lane:
-	@start=$$(date +%s); \
-	for step in $(filter-out %-src,$(CI_LANE_$(CI_LANE))); do \
-	  echo "ci: $(CI_LANE): make $$step"; \
-	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS) $(addprefix -o ,$(CI_COPY_MARKS)) \
-	    || { echo "ci: lane $(CI_LANE) failed at $$step after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	  echo "ci: $(CI_LANE): $$step $$(( $$(date +%s) - begin )) s, load $$(cut -d' ' -f1 /proc/loadavg)"; \
-	done; \
-	echo "ci: lane $(CI_LANE) passed in $$(( $$(date +%s) - start )) s"
+# The step's own make runs alone, so that it builds nothing side by side with another step.
+ci-step-%:
+	@begin=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS) $(addprefix -o ,$(CI_COPY_MARKS)) \
+	    > $(CI_LOGS)/$*.log 2>&1; then \
+	  touch $(CI_LOGS)/$*.passed; \
+	  echo "ci: $* passed in $$(( $$(date +%s) - begin )) s, load $$(cut -d' ' -f1 /proc/loadavg)"; \
+	else \
+	  echo "ci: $* FAILED after $$(( $$(date +%s) - begin )) s, the last lines of $(CI_LOGS)/$*.log:"; \
+	  tail -n 40 $(CI_LOGS)/$*.log; exit 1; \
+	fi
+
+# each layout in order: placement, its check, early sign-off, equivalence
+ci-step-layout-check: ci-step-place
+ci-step-early: ci-step-layout-check
+ci-step-equiv: ci-step-early
+ci-step-grade-layout-check: ci-step-grade-place
+ci-step-grade-early: ci-step-grade-layout-check
+ci-step-grade-equiv: ci-step-grade-early
+ci-step-lp-layout-check: ci-step-lp-place
+ci-step-lp-early: ci-step-lp-layout-check
+ci-step-lp-equiv: ci-step-lp-early
 
 # The ECO levels are never placed, so their early sign-off reads the synthesized netlist, and release
 # 1.1 has its coverage run here beside the other levels'.

@@ -1,9 +1,10 @@
 # the checks that CI runs on every landing
-# Every step runs as a job of its own, up to CI_JOBS at a time, the longest first. The copies of the
-# tree are made before, so the steps only read them, and the steps of one layout follow each other.
-CI_STEPS := mutants eco-mutants grade-mutants metal-mutants lp-mutants lpeco-mutants \
-  lp-place lp-layout-check lp-early lp-equiv grade-place grade-layout-check grade-early grade-equiv \
-  place layout-check early equiv eco-early-synth metal-early-synth lpeco-early-synth \
+# Every step runs as a job of its own, up to CI_JOBS at a time, the longest first. A step of names
+# joined by + runs them in order, as the stages of one layout must. The copies of the tree are made
+# before, so the steps only read them.
+CI_STEPS := lp-place+lp-layout-check+lp-early+lp-equiv grade-place+grade-layout-check+grade-early+grade-equiv \
+  place+layout-check+early+equiv mutants eco-mutants grade-mutants metal-mutants lp-mutants lpeco-mutants \
+  eco-early-synth metal-early-synth lpeco-early-synth \
   coverage eco-coverage grade-coverage metal-coverage lp-coverage lpeco-coverage \
   bench eco-bench grade-bench metal-bench lp-bench lpeco-bench \
   grade-bench-extra lp-bench-extra lpeco-bench-extra grade-counter-proof
@@ -32,34 +33,11 @@ ci-copies:
 # The step's own make runs alone, so that it builds nothing side by side with another step.
 ci-step-%:
 	@begin=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j1 $* SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS) $(addprefix -o ,$(CI_COPY_MARKS)) \
-	    > $(CI_LOGS)/$*.log 2>&1; then \
-	  touch $(CI_LOGS)/$*.passed; \
-	  echo "ci: $* passed in $$(( $$(date +%s) - begin )) s, load $$(cut -d' ' -f1 /proc/loadavg)"; \
-	else \
-	  echo "ci: $* FAILED after $$(( $$(date +%s) - begin )) s, the last lines of $(CI_LOGS)/$*.log:"; \
-	  tail -n 40 $(CI_LOGS)/$*.log; exit 1; \
-	fi
-
-# each layout in order: placement, its check, early sign-off, equivalence
-ci-step-layout-check: ci-step-place
-ci-step-early: ci-step-layout-check
-ci-step-equiv: ci-step-early
-ci-step-grade-layout-check: ci-step-grade-place
-ci-step-grade-early: ci-step-grade-layout-check
-ci-step-grade-equiv: ci-step-grade-early
-ci-step-lp-layout-check: ci-step-lp-place
-ci-step-lp-early: ci-step-lp-layout-check
-ci-step-lp-equiv: ci-step-lp-early
-
-# The ECO levels are never placed, so their early sign-off reads the synthesized netlist, and release
-# 1.1 has its coverage run here beside the other levels'.
-.PHONY: eco-coverage eco-early-synth metal-early-synth
-eco-coverage: eco-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-coverage
-
-eco-early-synth: eco-synth
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_BUILD)/synth/fms.v -j $(SIGNOFF_THREADS) --out $(BUILD)/early/eco-synth
-
-metal-early-synth: metal-synth
-	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --early $(METAL_BUILD)/synth/fms.v -j $(SIGNOFF_THREADS) --out $(BUILD)/early/1g2eco-synth
+	for target in $(subst +, ,$*); do \
+	  $(MAKE) --no-print-directory -j1 $$target SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS) $(addprefix -o ,$(CI_COPY_MARKS)) \
+	    >> $(CI_LOGS)/$*.log 2>&1 || { \
+	    echo "ci: $$target FAILED after $$(( $$(date +%s) - begin )) s, the last lines of $(CI_LOGS)/$*.log:"; \
+	    tail -n 40 $(CI_LOGS)/$*.log; exit 1; }; \
+	  echo "ci: $$target passed at $$(( $$(date +%s) - begin )) s of its step, load $$(cut -d' ' -f1 /proc/loadavg)"; \
+	done; \
+	touch $(CI_LOGS)/$*.passed

@@ -356,5 +356,7 @@ Release 1.3 RTL        shared registers, ``&scorr`` and PDR           PASS, 1548
 The bad inputs ran with the files of commit ce8e303 on the copy of the release 1.3 tree, while other
 work loaded the machine. The verdict ran with the same files before one condition of the script changed,
 which picks the engine of a bad input and leaves the proof's path as it was. The side runs above used
-the same model, or that of the old harness, before the commit. The make targets are unchecked until the
-release copy exists.
+the same model, or that of the old harness, before the commit. ``make lpeco-m108-proof`` on the release
+copy (``build/lpeco/src``), with the committed files, then gave "m108: PASS in 1419 s" (PDR 1403 s),
+and ``make lpeco-m108-proof-selftest`` failed both bad inputs as it must: ``m108-bad`` in 26 s and
+``m108-bad-pdr`` in frame 5 after 142 s.

@@ -41,3 +41,15 @@ ci-step-%:
 	  echo "ci: $$target passed at $$(( $$(date +%s) - begin )) s of its step, load $$(cut -d' ' -f1 /proc/loadavg)"; \
 	done; \
 	touch $(CI_LOGS)/$*.passed
+
+# The ECO levels are never placed, so their early sign-off reads the synthesized netlist, and release
+# 1.1 has its coverage run here beside the other levels'.
+.PHONY: eco-coverage eco-early-synth metal-early-synth
+eco-coverage: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-coverage
+
+eco-early-synth: eco-synth
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_BUILD)/synth/fms.v -j $(SIGNOFF_THREADS) --out $(BUILD)/early/eco-synth
+
+metal-early-synth: metal-synth
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --early $(METAL_BUILD)/synth/fms.v -j $(SIGNOFF_THREADS) --out $(BUILD)/early/1g2eco-synth

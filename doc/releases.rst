@@ -253,9 +253,54 @@ Closed in this release: the power goal with 0.33 mW to spare, the breakdown befo
 Open:
 
 - The power goal is met with 0.33 mW to spare. Of the 76.7 mW, 28 mW is the flat 2.0 mW a macro that the specification assumes for the supply, and the power figures rest on the macros' typical-only view, so they are estimates, as in every release. The step figures after the tree are estimates of a script of the project's own (placement parasitics, the sign-off run's activity), because sign-off's power check needs a routed layout.
-- Drive strength recovered after the tree gave 0.04 mW against up to 0.3 mW expected, and the cause was not traced.
-- Mutants: four of the design's own mutants survive. ``make lp-mutant-proofs`` proves that two change no port on the 1.2 RTL: the hash bit ``u_hash.partial[26]`` (639 s) and the reset term of one row-age group gate (237 s). The reset term of the S2 gate has no proof, as in releases 1.1 and 2.0 (`runs/mutant_survivors.rst <../runs/mutant_survivors.rst>`__). The row-age test beside the locked bench catches the fourth (row 43's compare), but the release run counts the design's own runs alone and stays at 27 of 30.
+- Drive strength recovered after the tree gave 0.04 mW against up to 0.3 mW expected. The cause was traced after the release, from the cells that the step resized (`runs/release_1_2_step5.rst <../runs/release_1_2_step5.rst>`__, ``make lp-step5-resized``): the step reaches only registers and logic with slack above its margin, 3,589 cells that drew 0.69 mW of the 10.0 mW outside the macros and the clock network, and takes about 5% of their power (36.8 uW), for 5.7 ps of setup after the tree. A later layout should leave it out where setup after the tree is tight.
+- Mutants: four of the design's own mutants survive. ``make lp-mutant-proofs`` proves that two change no port on the 1.2 RTL: the hash bit ``u_hash.partial[26]`` (639 s) and the reset term of one row-age group gate (237 s). The reset term of the S2 gate has no proof on the 1.2 RTL, as in releases 1.1 and 2.0, and is proved on the release 1.3 RTL, whose ``fms.sv`` is the same (`runs/mutant_survivors.rst <../runs/mutant_survivors.rst>`__). The row-age test beside the locked bench catches the fourth (row 43's compare), but the release run counts the design's own runs alone and stays at 27 of 30.
 - The gate proof cuts the time base and the reset synchronizers, holds scan and test mode low, takes a free parity for the hash's first stage and stores only the valid bit of a macro word; its bad RTLs are checked from one state after the reset sweep. DRC is sampled, as in the other releases.
+
+Release 1.3
+-----------
+
+Release 1.3 gives the 1.0 GHz product the mode 3 rule of release 2.1, so that both products take one meaning of the class field: a packet of a mode 3 class is mirrored when the first-N or the every-Nth rule of its class entry selects it. It is release 1.2 (level ``fms_lp_eco``, 1.0 ns, the locked limits of release 1.2) with this one change, which is described in the specification ("Release 1.3: sampling mode 3 at 1.0 GHz"), the interface (class entry) and the integration notes ("Release 1.3"). Releases 1.0 to 1.2 and 2.0 read mode 3 as "never", and releases 1.3 and 2.1 take it. The review of its plan is DR-42 and DR-43 of `doc/design_review.rst <design_review.rst>`__.
+
+The change is made in metal on the routed release 1.2 layout. `eco/mode3.patch <../eco/mode3.patch>`__, unchanged from release 2.1, is applied to a copy of the release 1.2 tree, and its synthesis serves only the equivalence check. The ECO stage (``make lpeco-stage``) first holds the rebuilt 1.2 DEF to the committed manifest of the released layout and its streamed GDS to the committed digest of each layer (`views/release_1_2 <../views/release_1_2>`__), and stops on a difference. It then takes one pin and one via off the ~mode[1] net (`eco/lp_mode3_trim.txt <../eco/lp_mode3_trim.txt>`__), whose M6 jog the frozen layers hold, ties B of the first-N AND3 and E of the every-Nth AND5 high from the spare inverter ``spare_02_05_inv0`` (`eco/lp_mode3_rewire.tcl <../eco/lp_mode3_rewire.tcl>`__), so each term is enabled by one mode bit and no gate level is added, and routes the new net on M2 to M5 with every other net held. The decode was found in the routed 1.2 netlist by function (``make lpeco-decode``), which also settles that the QN outputs of the 1.2 mode registers carry the inverse of the mode bits; a first rewire that took them as the bits failed the sign-off run's equivalence and gate-level checks and was replaced. No cell is added, removed, moved or resized, three nets change, the 1.3 layout equals the 1.2 manifest, and the masks M2, V1, V2 and M3 change. The views are in `views/release_1_3 <../views/release_1_3>`__, with a spare list that marks the spare in use; the abstract, the constraints and the chain table equal those of release 1.2.
+
+.. image:: ../runs/fms_lp_eco_nets.png
+   :alt: Release 1.3, the changed net
+
+The picture shows the window around the new net, from the spare group's row down to the two rewired gates.
+
+The figures come from the whole sign-off run of ``signoff/fms_lp_eco.toml`` (``make record-1.3``, run 12, figures in `runs/signoff.csv <../runs/signoff.csv>`__) and from the own scripts, view checks, net timing and mask comparison on that layout (`runs/release_1_3.rst <../runs/release_1_3.rst>`__).
+
+================================================================  ====================================  ================================  ================================
+Figure                                                            Limit                                 Release 1.2 (run 11)              Release 1.3 (run 12)
+================================================================  ====================================  ================================  ================================
+Sign-off verdict                                                  SIGNOFF PASS                          PASS                              PASS, 30 passed
+Setup func at SS / TT / FF                                        WNS >= 0                              +72.1 / +298.3 / +375.1 ps        +72.1 / +298.3 / +375.1 ps
+Hold at SS / TT / FF                                              WNS >= 0                              +38.7 / +22.8 / +12.5 ps          +38.4 / +22.8 / +12.5 ps
+Through the changed nets, setup at SS / TT / FF                   WNS >= 0                              +101.9 / +364.8 / +507.2 ps       +102.0 / +364.8 / +507.2 ps
+Static IR drop VDD / VSS                                          at most 3%                            1.48% / 1.65%                     1.48% / 1.65%
+Power on the workload (TT)                                        at most 77.0 mW                       76.67 mW (5,156 mirror requests)  76.69 mW (5,600 mirror requests)
+Cells added, removed, moved, resized                              goal 0 each                                                             0, 0, 0, 0
+Nets rerouted                                                     goal at most 3, from the rewire list                                    3
+Frozen: base layers, clock tree, pins, pin order, outline, M6 up  unchanged                                                               14 of 14
+Instances against the 1.2 manifest                                all equal                                                               322,308 of 322,308
+Masks changed against the 1.2 digests                             below M6                                                                M2, V1, V2, M3
+Spare cells in use                                                                                      none of 312                       1 of 312 (``spare_02_05_inv0``)
+Line and branch coverage, design's own runs                       90%                                   100%, 100%                        100%, 100%
+Mutants caught, design's own runs                                 85%, 70%                              27 of 30, 19 of 20                27 of 30, 19 of 20
+================================================================  ====================================  ================================  ================================
+
+The 1.3 testbench is release 2.1's at 1.0 ns. Its mode 3 test fails on the release 1.2 RTL (``make lpeco-bench-1.2``, "BENCH ERROR cycle 182: output differs from the model") and on four faulty 1.3 RTLs (``make lpeco-mode3-cases``), and the row-age group test of release 1.2 runs on the 1.3 RTL (``make lpeco-bench-extra``). The hold at SS moves by 0.33 ps because the port budgets' reference register, the one closest to the mean clock arrival, is another register on the 1.3 layout; no path through the changed nets is near it. ``make lpeco-m108-proof`` proves the survivor m108 on the 1.3 RTL for the first time since release 1.0.
+
+The whole run of ``signoff/fms_lp_eco.toml`` gave SIGNOFF PASS with 30 checks passed (``make record-1.3``, run 12), equivalence with the resynthesized 1.3 netlist (36,599 cells) among them. Release 1.3 is signed off at commit a9e3cca: ``make signoff`` on a fresh clone of it beside the locked limits, with an empty home, gave SIGNOFF PASS for ``fms_lp_eco`` at release (31 passed, record included) with the figures of run 12, the own checks 6 of 6 (SLVT 7.47% of 41,929 cells, idle power 8.43% of full load, 28 trunk nets, 12 of 12 chains, no unknown output, no shape on a reserved track), the abstract and model checks (1.6 ps), the pins (563 of 563), both bad bases stopping, the manifest after the stage, the same four changed masks, the decode and its simulation, and the same net timing. The commits after a9e3cca change only CI and documents.
+
+Closed in this release: mode 3 on the 1.0 GHz product with the 2.1 patch unchanged and its test, the base held to a manifest and a layer digest of the released 1.2 build with both bad bases stopping, the metal-only ECO with every cell of release 1.2 in place and every layer from M6 up held, equivalence with the resynthesized 1.3 netlist, every corner, drop, power, DRC, LVS and routing target, the own scripts, the view checks and the views of release 1.3, the proof of m108, the cause of the small gain of release 1.2's last power step, and the picture of the macro gates.
+
+Open:
+
+- Release 1.3 keeps the open items of release 1.2: the estimates that rest on the macros' typical-only view and the flat power a macro, sampled DRC, and the row-age test, which stands beside the locked bench and is not counted at release (27 of 30).
+- The decode's polarity and the rewire's simulation are not proofs. The equivalence check of the sign-off run proves the layout, and the first rewire, which took the polarity of release 2.0, was caught there.
+- The trim keeps the M2 wire of the ~mode[1] net over the pin that it leaves, one track from the new via. The router's, routing, DRC and LVS checks pass on it.
 
 Commands
 --------
@@ -269,11 +314,31 @@ The project needs the installed sign-off command ``signoff``, whose SIGNOFF PASS
    * - Command
      - What it does
    * - ``bash .ci/run``
-     - the test command: testbench, coverage and mutants of releases 1.0 and 1.1, layout through detailed placement, layout check, early sign-off and equivalence of release 1.0, for release 2.0 its testbench, extra benches, counter proof, mutants, layout through detailed placement, layout check, early sign-off and equivalence, the testbench and mutants of release 2.1, and for release 1.2 its testbench, mutants, layout through detailed placement, layout check, early sign-off and equivalence
+     - the test command: for every release its testbench, mutants, coverage and early sign-off, the extra benches of releases 2.0, 1.2 and 1.3 and the counter proof of release 2.0, and for releases 1.0, 2.0 and 1.2 the layout through detailed placement with its layout check and equivalence; the early sign-off of the ECO releases 1.1, 2.1 and 1.3 reads their synthesized netlists
    * - ``make signoff``
-     - all five releases: the routed layout, the hand-off views, the release run and the own scripts of release 1.0, then the ECO of release 1.1, the layout of release 2.0, the metal-only ECO of release 2.1 and the layout of release 1.2, each with its views, release run, own scripts and view checks
-   * - ``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-2.0``, ``make signoff-2.1``, ``make signoff-1.2``
+     - all six releases, each with its layout or ECO stage, views, release run, own scripts, view checks and cases, in four lanes side by side after the copies of the tree are made
+   * - ``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-2.0``, ``make signoff-2.1``, ``make signoff-1.2``, ``make signoff-1.3``
      - one release each
+   * - ``make lpeco-stage``, ``make lpeco-final``, ``make lpeco-handoff``
+     - release 1.3: its tree in ``build/lpeco/src``, the ECO stage on the routed 1.2 DEF after the manifest and digest checks, final views and hand-off in ``build/lpeco``
+   * - ``make lpeco-bench``, ``make lpeco-bench-extra``, ``make lpeco-mutants``, ``make lpeco-coverage``, ``make lpeco-early-synth``
+     - sign-off's testbench, mutant, coverage and early checks of release 1.3, and the row-age group test on its RTL
+   * - ``make lpeco-bench-1.2``, ``make lpeco-mode3-cases``
+     - the run that holds the mode 3 test on the release 1.2 RTL and on four faulty 1.3 RTLs, where the test must fail
+   * - ``make lpeco-base-cases``, ``make lpeco-base-records``
+     - the ECO stage on a 1.2 base with one filler moved and on one with one wire moved, where it must stop; the manifest and layer digests of the released 1.2 layout, written again by hand only
+   * - ``make lpeco-decode``, ``make lpeco-net-timing``
+     - the mode decode of the routed 1.2 netlist found by function with the rewire simulated, and the changed nets timed at SS, TT and FF on both layouts
+   * - ``make lpeco-checks``, ``make lpeco-check-lef``, ``make lpeco-check-model``, ``make lpeco-check-pins``
+     - the own scripts and view checks on the release 1.3 layout
+   * - ``make lpeco-manifest-after``, ``make lpeco-masks``, ``make lpeco-pictures``
+     - the 1.3 layout against the 1.2 manifest, the masks that differ from the 1.2 digests, and the picture of the changed net
+   * - ``make lpeco-m108-proof``, ``make lpeco-m108-proof-selftest``
+     - the S2 gate survivor proved on the release 1.3 RTL with the registers that it leaves equal shared by both copies, and its bad inputs
+   * - ``make lpeco-views``, ``make record-1.3``
+     - the release 1.3 views copied into ``views/release_1_3``, and its whole run with the figures recorded
+   * - ``make lp-step5-resized``
+     - the cells that the power recovery after the tree resized in release 1.2, with their power
    * - ``make lp-final``, ``make lp-handoff``
      - release 1.2: its copy of the tree in ``build/lp/src``, every stage of its layout and its views in ``build/lp``
    * - ``make lp-bench``, ``make lp-mutants``, ``make lp-coverage``

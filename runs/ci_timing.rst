@@ -101,3 +101,37 @@ Open
 ----
 
 Neither lane run came near 20 minutes, and the wall time on an idle machine was not measured, because no idle window came up during the work. Under the load above, the lanes without the added coverage runs, early runs and release 1.3 would still have taken about 1900 s in run B2. The added checks are kept because the requirements ask for coverage and early sign-off on every level.
+
+Pool of steps
+-------------
+
+The lane runs left cores idle: the layout steps of a lane run one thread most of the time, and the load stayed under 15 on the 15 cores in the quiet parts of the runs. ``make ci`` now runs its steps as a pool, six at a time with three sign-off threads each, the longest first. The placement, layout check, early sign-off and equivalence of one layout form one step (names joined by ``+``), so they keep their order and start at once. A first version left them as separate steps, and make started a layout's next stage only when a slot came free behind the later steps, so the three layouts ended last. A later version had also lost the targets of the ECO levels' early and coverage runs, and stopped at ``eco-early-synth`` with no rule; that run is not counted.
+
+===  =======  ===========================================  ======  =========================================================
+Run  Commit   Plan                                         Wall    Load during the run
+===  =======  ===========================================  ======  =========================================================
+C1   7c81978  pool of 37 steps, the layouts' stages apart  2612 s  24 to 42 (``make signoff`` of all six releases beside it)
+C2   6c3e28b  pool of 28 steps, each layout one step       1252 s  9 to 19 (the last lane of ``make signoff`` beside it)
+===  =======  ===========================================  ======  =========================================================
+
+Run C2 passed every step in 1241 s after the copies, and the whole ``bash .ci/run`` took 1252 s (20.9 minutes) on a fresh clone with an empty home. Its longest steps, in seconds:
+
+=================================================================  =============
+Step                                                               C2
+=================================================================  =============
+``grade-place+grade-layout-check+grade-early+grade-equiv``         682
+``lp-place+lp-layout-check+lp-early+lp-equiv``                     661
+``place+layout-check+early+equiv``                                 628
+``grade-mutants``                                                  533
+``eco-mutants``                                                    486
+``lpeco-mutants``                                                  478
+``lp-mutants``                                                     474
+``metal-mutants``                                                  460
+``mutants``                                                        415
+``lpeco-early-synth``, ``metal-early-synth``, ``eco-early-synth``  244, 239, 230
+coverage, six levels                                               94 to 164
+bench, six levels                                                  92 to 115
+extra benches and the counter proof                                5 to 121
+=================================================================  =============
+
+The early sign-off of each placed layout takes about half of its step (the last ``early`` stage, 330 s and more at this load), so the three layout steps bound the run. A run on an idle machine was not made.

@@ -181,4 +181,34 @@ wrapped bit ignored in mode 3           BENCH ERROR cycle 66488: output differs 
 ``MIRRORS`` counting both parts         BENCH ERROR cycle 881: output differs from the model
 ======================================  =====================================================
 
-``make record-1.3`` gave SIGNOFF PASS for ``fms_lp_eco`` with 30 checks passed: equivalence with the resynthesized 1.3 netlist (36,599 cells), the RTL check, gate-level runs, every corner and mode, power, IR, DRC, LVS, routing, the rebuilt views, frozen 14 of 14, and goals 10 of 10 (cells added, removed, moved and resized 0, nets rerouted 3 against a goal of 3). Its release run, before the record row existed, passed every check but the record (30 passed), with mutants 27 of 30 and 19 of 20 and coverage 100% of lines and branches by the design's own runs. The survivors are those of release 1.2: the reset term of a row-age group gate, the hash bit ``u_hash.partial[26]``, the row 43 compare, which the row-age test catches, and the reset term of the S2 gate (m108). ``make lpeco-m108-proof`` proves m108 on the 1.3 RTL with the registers that it leaves equal shared by both copies, in 1548 s, and its bad input fails (``runs/mutant_survivors.rst``, "Release 1.3 RTL"). It is the first proof of m108 since release 1.0; the harness of releases 1.1 and 2.0 had stopped undecided.
+``make record-1.3`` gave SIGNOFF PASS for ``fms_lp_eco`` with 30 checks passed: equivalence with the resynthesized 1.3 netlist (36,599 cells), the RTL check, gate-level runs, every corner and mode, power, IR, DRC, LVS, routing, the rebuilt views, frozen 14 of 14, and goals 10 of 10 (cells added, removed, moved and resized 0, nets rerouted 3 against a goal of 3). Its release run, before the record row existed, passed every check but the record (30 passed), with mutants 27 of 30 and 19 of 20 and coverage 100% of lines and branches by the design's own runs. The survivors are those of release 1.2: the reset term of a row-age group gate, the hash bit ``u_hash.partial[26]``, the row 43 compare, which the row-age test catches, and the reset term of the S2 gate (m108). ``make lpeco-m108-proof`` proves m108 on the 1.3 RTL with the registers that it leaves equal shared by both copies, in 1419 s (1548 s in the first run of the script), and its bad inputs fail (``runs/mutant_survivors.rst``, "Release 1.3 RTL"). It is the first proof of m108 since release 1.0; the harness of releases 1.1 and 2.0 had stopped undecided.
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of a9e3cca beside the locked limits, with an empty home, rebuilt every release in its four lanes. Release 1.3 gave SIGNOFF PASS at release (``signoff run signoff/fms_lp_eco.toml --release``, 31 passed, record included) with the figures of run 12, on a 1.2 base that matched the manifest and the layer digests again:
+
+::
+
+   SIGNOFF PASS fms_lp_eco: 31 passed; not applicable: antenna, levels, faults
+   checks: 6 passed, 0 failed
+   check_model: PASS slow, typical, fast, every port slack within 2 ps of the flat run (largest 1.6 ps), but the listed rst_n tb_rst_n
+   compare_pins: 563 pins compared (2 supply), 0 faults
+   lp_base_filler_moved: the stage stopped at 'manifest: MISMATCH', as it must
+   lp_base_wire_moved: the stage stopped at 'digest: MISMATCH', as it must
+   manifest: 322308 instances match views/release_1_2/layout_manifest.txt.xz
+   changed masks: M2, V1, V2, M3
+   simulation: PASS, modes 0 to 2 unchanged and mode 3 the union of modes 1 and 2 at every end
+   lpeco-bench-1.2: 1 of 1 tests fail as they must, 1 others pass and 0 fail
+
+The own checks on the 1.3 layout give SLVT 7.47% of 41,929 cells, idle power 8.43% of full load, 28 trunk nets on M6 and M7, 12 of 12 chains and no unknown output after reset. The row-age test passed on the 1.3 RTL (``make lpeco-bench-extra``), the four faulty RTLs failed the mode 3 test at the cycles above, and the net timing repeated the table above.
+
+Not checked or open
+-------------------
+
+- The power and drop figures rest on the macros' typical-only view and on the flat 2.0 mW a macro, so they are estimates, and DRC is sampled on 40 of the die's 200 windows per run, as in release 1.2.
+- The row-age test stands beside the locked bench, so the release run counts 27 of 30 without it, as in release 1.2.
+- The polarity of the mode registers is settled by which term reads the shift field, and the simulation of the rewire samples 4,096 random vectors. Neither is a proof; the equivalence check of the sign-off run proves the layout against the resynthesized 1.3 netlist, and the gate-level runs of the bench pass.
+- The trim keeps the M2 wire of ``_00301_`` over ``_41175_/B``, one track from the new via to the pin. The router's check, sign-off's routing, DRC and LVS checks pass on it, with DRC sampled as above.
+- The timing models of release 1.3 differ from those of release 1.2 in a few table entries by 0.01 ps, which ``make lpeco-check-model`` holds to the routed block. Their cause was not traced.
+- One metal-only attempt met timing after the first rewire was replaced for its function, so the all-layer fallback was not needed.

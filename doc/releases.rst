@@ -292,7 +292,7 @@ Mutants caught, design's own runs                                 85%, 70%      
 
 The 1.3 testbench is release 2.1's at 1.0 ns. Its mode 3 test fails on the release 1.2 RTL (``make lpeco-bench-1.2``, "BENCH ERROR cycle 182: output differs from the model") and on four faulty 1.3 RTLs (``make lpeco-mode3-cases``), and the row-age group test of release 1.2 runs on the 1.3 RTL (``make lpeco-bench-extra``). The hold at SS moves by 0.33 ps because the port budgets' reference register, the one closest to the mean clock arrival, is another register on the 1.3 layout; no path through the changed nets is near it. ``make lpeco-m108-proof`` proves the survivor m108 on the 1.3 RTL for the first time since release 1.0.
 
-The whole run of ``signoff/fms_lp_eco.toml`` gave SIGNOFF PASS with 30 checks passed (``make record-1.3``, run 12), equivalence with the resynthesized 1.3 netlist (36,599 cells) among them. Release 1.3 is signed off at commit a9e3cca: ``make signoff`` on a fresh clone of it beside the locked limits, with an empty home, gave SIGNOFF PASS for ``fms_lp_eco`` at release (31 passed, record included) with the figures of run 12, the own checks 6 of 6 (SLVT 7.47% of 41,929 cells, idle power 8.43% of full load, 28 trunk nets, 12 of 12 chains, no unknown output, no shape on a reserved track), the abstract and model checks (1.6 ps), the pins (563 of 563), both bad bases stopping, the manifest after the stage, the same four changed masks, the decode and its simulation, and the same net timing. The commits after a9e3cca change only CI and documents.
+The whole run of ``signoff/fms_lp_eco.toml`` gave SIGNOFF PASS with 30 checks passed (``make record-1.3``, run 12), equivalence with the resynthesized 1.3 netlist (36,599 cells) among them. Release 1.3 is signed off at commit a9e3cca: ``make signoff`` on a fresh clone of it beside the locked limits, with an empty home, gave SIGNOFF PASS for ``fms_lp_eco`` at release (31 passed, record included) with the figures of run 12, the own checks 6 of 6 (SLVT 7.47% of 41,929 cells, idle power 8.43% of full load, 28 trunk nets, 12 of 12 chains, no unknown output, no shape on a reserved track), the abstract and model checks (1.6 ps), the pins (563 of 563), both bad bases stopping, the manifest after the stage, the same four changed masks, the decode and its simulation, and the same net timing. The same run gave SIGNOFF PASS at release for the five other releases with their own scripts, view checks and cases, the 1.2 gate proof (392 s) and its four bad gates among them, and ended with exit code 0 after 174 minutes, with two CI runs beside it. The commits after a9e3cca change only CI and documents.
 
 Closed in this release: mode 3 on the 1.0 GHz product with the 2.1 patch unchanged and its test, the base held to a manifest and a layer digest of the released 1.2 build with both bad bases stopping, the metal-only ECO with every cell of release 1.2 in place and every layer from M6 up held, equivalence with the resynthesized 1.3 netlist, every corner, drop, power, DRC, LVS and routing target, the own scripts, the view checks and the views of release 1.3, the proof of m108, the cause of the small gain of release 1.2's last power step, and the picture of the macro gates.
 

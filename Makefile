@@ -83,6 +83,7 @@ help:
 	@echo "make metal-bench-2.0, mode3-cases  the mode 3 run on the release 2.0 RTL and on faulty 2.1 RTLs, each must fail"
 	@echo "make metal-checks, metal-check-lef, metal-check-model, metal-check-pins  own scripts and view checks"
 	@echo "make metal-net-timing, metal-masks  the changed nets timed at SS, TT and FF, and the masks that changed"
+	@echo "make metal-crossing, metal-crossing-case  the time crossing at SS, TT and FF against both bounds, and a slowed flag that must fail"
 	@echo "make metal-views, metal-pictures  the release 2.1 views copied into views/release_2_1, and the net picture"
 	@echo "make signoff-2.1, make record-2.1  sign-off of release 2.1, and its run recorded in runs/signoff.csv"
 	@echo "make lp-synth, lp-place, lp-final, lp-handoff  release 1.2, the 1.0 GHz product with its power recovered, in build/lp"
@@ -104,6 +105,8 @@ help:
 	@echo "make lpeco-checks, lpeco-check-lef, lpeco-check-model, lpeco-check-pins  own scripts and view checks"
 	@echo "make lpeco-manifest-after, lpeco-masks  the 1.3 layout against the 1.2 manifest, and the masks that differ from the 1.2 digests"
 	@echo "make lpeco-net-timing, lpeco-pictures  the changed nets timed at SS, TT and FF on both layouts, and their picture"
+	@echo "make lpeco-crossing, lpeco-crossing-case  the time crossing at SS, TT and FF against both bounds, and a slowed flag that must fail"
+	@echo "make crossing-table  the table of the routed crossing of releases 1.3 and 2.1 in runs/"
 	@echo "make lpeco-m108-proof, lpeco-m108-proof-selftest  the stage 2 gate survivor proved on the 1.3 RTL, and its bad inputs"
 	@echo "make lpeco-views, make signoff-1.3, make record-1.3  the 1.3 views, its sign-off, and its run recorded"
 	@echo "make ci            everything that CI runs, in order, stopping at the first failure"
@@ -233,6 +236,8 @@ signoff-2.1:
 	$(MAKE) --no-print-directory metal-manifest-case
 	$(MAKE) --no-print-directory metal-masks
 	$(MAKE) --no-print-directory metal-net-timing
+	$(MAKE) --no-print-directory metal-crossing
+	$(MAKE) --no-print-directory metal-crossing-case
 	$(MAKE) --no-print-directory metal-bench-2.0
 	$(MAKE) --no-print-directory mode3-cases
 
@@ -271,6 +276,8 @@ signoff-1.3-layout:
 	$(MAKE) --no-print-directory lpeco-masks
 	$(MAKE) --no-print-directory lpeco-decode
 	$(MAKE) --no-print-directory lpeco-net-timing
+	$(MAKE) --no-print-directory lpeco-crossing
+	$(MAKE) --no-print-directory lpeco-crossing-case
 
 # the tests of release 1.3 that need no layout
 signoff-1.3-function:

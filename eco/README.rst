@@ -30,7 +30,9 @@ Release 2.1 change
 ==================
 
 Release 2.1 is a metal-only ECO on the routed layout of release 2.0. Its tree is the grade's tree with
-one more patch, and its layout change is a list of pin moves:
+two more patches, and its layout change is a list of pin moves. The bound on the time crossing is a
+patch of these copies alone, because the constraints are inputs of the synthesis of releases 1.2 and
+2.0, whose layouts a tighter bound would change:
 
 ====================  ===================================================================================
 File                  Contents
@@ -38,6 +40,8 @@ File                  Contents
 ``mode3.patch``       sampling mode 3 as first-N or every-Nth in the decide unit (``rtl/fms_decide.sv``) and the
                       reference model, the mode 3 test (``tb/fms_tb_mode3.svh``) and its place in the wrap run
 ``mode3_rewire.tcl``  the pins that the ECO stage moves on the routed 2.0 layout, and the net each moves to
+``crossing.patch``    the bound of one ``clk`` period on the time crossing (``constraints/fms_common.sdc``),
+                      applied to the copies of releases 2.1 and 1.3 only
 ====================  ===================================================================================
 
 The specification ("Release 2.1: sampling mode 3") and the interface (class entry) describe release 2.1.
@@ -46,7 +50,7 @@ Release 1.3 change
 ==================
 
 Release 1.3 is a metal-only ECO on the routed layout of release 1.2. Its tree is the release 1.2 tree with
-the release 2.1 patch, applied unchanged, and its layout change is a trim list and a list of pin moves:
+the two patches of release 2.1, applied unchanged, and its layout change is a trim list and a list of pin moves:
 
 =========================  ===================================================================================
 File                       Contents
@@ -55,6 +59,7 @@ File                       Contents
 ``lp_mode3_trim.txt``      the pin and the via that the ECO stage takes off the ~mode[1] net of the 1.2 layout, whose
                            other wiring it keeps because the net has a jog on M6
 ``lp_mode3_rewire.tcl``    the pins that the ECO stage moves on the routed 1.2 layout, and the net each moves to
+``crossing.patch``         the bound of one ``clk`` period on the time crossing, as in release 2.1
 =========================  ===================================================================================
 
 The specification ("Release 1.3: sampling mode 3 at 1.0 GHz") and the interface (class entry) describe release 1.3.

@@ -7,7 +7,7 @@
 LPECO_BUILD := $(BUILD)/lpeco
 LPECO_ABS = $(abspath $(LPECO_BUILD))
 LPECO_SRC := $(LPECO_BUILD)/src
-LPECO_PATCHES := eco/mode3.patch
+LPECO_PATCHES := eco/mode3.patch eco/crossing.patch
 LPECO_REWIRE := eco/lp_mode3_rewire.tcl
 LPECO_TRIM := eco/lp_mode3_trim.txt
 LPECO_MANIFEST := views/release_1_2/layout_manifest.txt.xz
@@ -30,7 +30,7 @@ endef
 .PHONY: lpeco-src lpeco-synth lpeco-stage lpeco-final lpeco-handoff lpeco-views lpeco-checks lpeco-check-lef \
   lpeco-check-model lpeco-check-pins lpeco-bench lpeco-bench-extra lpeco-mutants lpeco-coverage lpeco-early-synth \
   lpeco-base-records lpeco-base-cases lpeco-manifest-after lpeco-masks lpeco-net-timing lpeco-pictures \
-  lpeco-bench-1.2 lpeco-mode3-cases lpeco-mode3-case lpeco-net-timing-1.2
+  lpeco-bench-1.2 lpeco-mode3-cases lpeco-mode3-case lpeco-net-timing-1.2 lpeco-crossing lpeco-crossing-case
 
 $(LPECO_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
@@ -263,6 +263,18 @@ lpeco-net-timing-1.2:
 
 lpeco-net-timing: lpeco-final lpeco-net-timing-1.2
 	$(LPECO_MAKE) $(LPECO_NET_TIMING) ROUTED_DB=$(LPECO_ABS)/stage/fms.odb NET_TIMING_DIR=$(LPECO_ABS)/net_timing/release_1_3 net-timing
+
+# The time crossing on the ECO layout at SS, TT and FF, against the 1.3 tree's bound of one clk period
+# and against the released bound of one tb_clk period. The case sets the wire into the time-valid
+# flag's first stage to 1.5 ns, which the released bound passes and the tree's bound must fail.
+LPECO_CROSSING = $(LPECO_MAKE) -f Makefile -f $(abspath flow/crossing_timing.mk) CROSSING_SCRIPT=$(abspath flow/crossing_timing.tcl)
+
+lpeco-crossing: lpeco-final
+	$(LPECO_CROSSING) CROSSING_DIR=$(LPECO_ABS)/crossing/clk_bound crossing-timing
+	$(LPECO_CROSSING) CROSSING_DIR=$(LPECO_ABS)/crossing/tb_clk_bound CROSSING_BOUND_CLOCK=tb_clk crossing-timing
+
+lpeco-crossing-case: lpeco-final
+	$(call crossing_case,$(LPECO_CROSSING),$(LPECO_ABS)/crossing)
 
 # the changed nets with the cells around them
 LPECO_PICTURE_NETS := mode3_tie_high

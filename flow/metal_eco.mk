@@ -7,7 +7,7 @@
 METAL_BUILD := $(BUILD)/1g2eco
 METAL_ABS = $(abspath $(METAL_BUILD))
 METAL_SRC := $(METAL_BUILD)/src
-METAL_PATCHES := eco/mode3.patch
+METAL_PATCHES := eco/mode3.patch eco/crossing.patch
 METAL_REWIRE := eco/mode3_rewire.tcl
 METAL_MANIFEST := views/release_2_0/layout_manifest.txt.xz
 METAL_BASE := $(GRADE_BUILD)/final/fms.def
@@ -26,7 +26,8 @@ METAL_TIMING_FROM := u_decide.rule*
 
 .PHONY: metal-src metal-synth metal-stage metal-final metal-handoff metal-views metal-checks metal-check-lef \
   metal-check-model metal-check-pins metal-bench metal-mutants metal-coverage metal-bench-2.0 metal-net-timing \
-  metal-manifest metal-manifest-case metal-masks metal-pictures mode3-cases metal-mode3-case
+  metal-manifest metal-manifest-case metal-masks metal-pictures mode3-cases metal-mode3-case metal-crossing \
+  metal-crossing-case crossing-table
 
 $(METAL_BUILD)/src.sig: FORCE
 	@mkdir -p $(@D)
@@ -128,6 +129,35 @@ metal-check-model: metal-handoff
 metal-check-pins: metal-handoff
 	@test -s $(METAL_BUILD)/handoff/fms.lef || { echo "missing input: $(METAL_BUILD)/handoff/fms.lef"; exit 1; }
 	$(PYTHON) scripts/compare_pins.py --reference views/fms.lef --abstract $(METAL_BUILD)/handoff/fms.lef
+
+# The time crossing on the ECO layout at SS, TT and FF, against the 2.1 tree's bound of one clk period
+# and against the released bound of one tb_clk period, and the case that the tree's bound must fail.
+METAL_CROSSING = $(METAL_MAKE) -f Makefile -f $(abspath flow/crossing_timing.mk) CROSSING_SCRIPT=$(abspath flow/crossing_timing.tcl)
+
+metal-crossing: metal-final
+	$(METAL_CROSSING) CROSSING_DIR=$(METAL_ABS)/crossing/clk_bound crossing-timing
+	$(METAL_CROSSING) CROSSING_DIR=$(METAL_ABS)/crossing/tb_clk_bound CROSSING_BOUND_CLOCK=tb_clk crossing-timing
+
+metal-crossing-case: metal-final
+	$(call crossing_case,$(METAL_CROSSING),$(METAL_ABS)/crossing)
+
+# the routed crossing of releases 1.3 and 2.1, as a table for the run records, from the reports of
+# make lpeco-crossing and make metal-crossing
+crossing-table:
+	$(PYTHON) scripts/crossing_table.py --layout 1.3 $(LPECO_BUILD)/crossing/clk_bound $(LPECO_BUILD)/crossing/tb_clk_bound \
+	  --layout 2.1 $(METAL_BUILD)/crossing/clk_bound $(METAL_BUILD)/crossing/tb_clk_bound --output runs/time_crossing_arrivals.rst
+
+# The wire into the time-valid flag's first stage set to 1.5 ns. The released bound must pass it and
+# the tree's bound of one clk period must fail it.
+CROSSING_CASE := u_timebase.u_valid_sync.stage1* 1500
+define crossing_case
+	$(1) CROSSING_DIR=$(2)/case_tb_clk CROSSING_BOUND_CLOCK=tb_clk CROSSING_WIRE_DELAY="$(CROSSING_CASE)" $(2)/case_tb_clk/func/slow/crossing.log
+	@rm -rf $(2)/case_clk
+	@$(1) CROSSING_DIR=$(2)/case_clk CROSSING_WIRE_DELAY="$(CROSSING_CASE)" $(2)/case_clk/func/slow/crossing.log; \
+	  if grep -q ', 1 over the bound$$' $(2)/case_clk/func/slow/stage.log; then \
+	    echo "crossing case: the bound of one clk period fails the slowed flag, as it must"; \
+	  else echo "crossing case: the bound of one clk period did not fail the slowed flag"; exit 1; fi
+endef
 
 # timing through the changed nets at SS, TT and FF, on the 2.0 layout and on the ECO layout
 metal-net-timing: metal-final

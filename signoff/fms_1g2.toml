@@ -98,7 +98,7 @@ sources.VSS = [["M9", 13.68, 42.87], ["M9", 13.68, 48.87], ["M9", 13.68, 54.87],
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_timebase.captured"]
-reason = "Gray-coded time, each bit through its own two-flop synchronizer; set_max_delay of one tb_clk period bounds the skew between bits"
+reason = "Gray-coded time, each bit through its own two-flop synchronizer. The bound of one tb_clk period keeps the bits of a one-code step within one code of each other. It does not keep the time-valid flag apart from the first capture after a time-base reset, which changes several bits one tb_clk period after the flag falls and before it rises; releases 1.3 and 2.1 bound the crossing by one clk period"
 
 [[crossing]]
 scheme = "synchroniser"

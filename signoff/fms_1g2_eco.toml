@@ -95,12 +95,12 @@ sources.VSS = [["M9", 13.68, 42.87], ["M9", 13.68, 48.87], ["M9", 13.68, 54.87],
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_timebase.captured"]
-reason = "Gray-coded time, each bit through its own two-flop synchronizer; set_max_delay of one tb_clk period bounds the skew between bits"
+reason = "Gray-coded time, each bit through its own two-flop synchronizer. Every bit and the time-valid flag are bounded by one clk period, because the first capture after a time-base reset changes several bits one tb_clk period after the flag falls and before it rises, and the flag must never be seen with a half-changed time"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_timebase.captured_valid"]
-reason = "time-valid flag, through its own two-flop synchronizer into clk"
+reason = "time-valid flag, through its own two-flop synchronizer into clk, bounded with the time bits by one clk period"
 
 # resets
 [[crossing]]

@@ -1135,7 +1135,7 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin
 set_output_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_update.near_full[10]$_SDFF_PP0_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {tb_clk}]\
-    -to [get_clocks {clk}] 3200.0000
+    -to [get_clocks {clk}] 1000.0000
 set_max_delay -ignore_clock_latency\
     -from [get_cells {u_match.time_known$_DFF_P_}]\
     -to [get_clocks {tb_clk}] 1000.0000

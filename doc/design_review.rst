@@ -180,7 +180,7 @@ Release 1.1 makes a step back of the time base count as no step. Before the RTL 
    * - DR-25
      - The crossing of the time and of the time-valid flag is bounded by one ``tb_clk`` period (3.2 ns), and the S4 time is the third ``clk`` register after it, so a capture can reach the S4 time 6.2 ns after it, against the 5 cycles that the interface gave. This predates release 1.1.
      - minor
-     - Fixed in the interface, which now counts its figures from the synchronizer's input and says that the crossing, up to one ``tb_clk`` period, comes on top. The constraint was not tightened, because the frozen layout is timed against it.
+     - Fixed in the interface, which now counts its figures from the synchronizer's input and says that the crossing, up to one ``tb_clk`` period, comes on top. Releases 1.0 to 2.0 keep that bound, because their constraints are inputs of their synthesis and layout. Releases 1.3 and 2.1 bound the crossing by one ``clk`` period, which also keeps the time-valid flag apart from the first capture after a time-base reset.
      - none (a figure of the document)
    * - DR-26
      - The release 1.0 ``aging`` run loads ``tb_time`` by many codes outside a time-base reset, five times with a forward distance of 2 to the power 47 or more. Taking each as a step back left the corrected time ahead of ``tb_time`` by an offset whose low bits move the unit boundaries, and three of the run's checks read an age of 100 where they expect 101 (``BENCH ERROR cycle 2189: age 101 at shift 5``), at shift 5, at shift 32 and in the wrapped age window. A core that kept the offset in units of the slice would keep ``tb_time``'s boundaries, but it needs a subtractor on the S4 time paths, which have 18 to 29 ps of setup slack in the frozen layout.

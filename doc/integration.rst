@@ -317,9 +317,15 @@ every port, scan shift                   at most 3,000 ps after its clock
 hold on every port                       measured from a delay of 0
 =======================================  ============================================================
 
-Three exceptions apply in functional mode. The time crosses from ``tb_clk`` into ``clk`` one Gray-coded bit at a time through two-flop synchronizers, so every
-``tb_clk`` to ``clk`` path is bounded by ``set_max_delay`` of one ``tb_clk`` period (3.2 ns, clock
-latency ignored) and has no hold check. ``rst_n`` reaches only the clears of its synchronizer in
+Three exceptions apply in functional mode. The time crosses from ``tb_clk`` into ``clk`` one
+Gray-coded bit at a time, and the time-valid flag beside it, each through a two-flop synchronizer, so
+these paths have no hold check. Releases 1.3 and 2.1 bound every ``tb_clk`` to ``clk`` path by
+``set_max_delay`` of one ``clk`` period (1.0 ns, and 833 ps in release 2.1, clock latency ignored).
+The first capture after a time-base reset changes several bits at once, one ``tb_clk`` period after
+the flag falls and before it rises, and the bound keeps every bit of that capture at least 2.2 ns
+(2.37 ns in release 2.1) apart from the flag at the synchronizers, which covers the skew and jitter
+of both clocks. Releases 1.0 to 2.0 bound these paths by one ``tb_clk`` period (3.2 ns), which does
+not keep the flag apart from that capture. ``rst_n`` reaches only the clears of its synchronizer in
 functional mode, so it is bounded by ``set_max_delay`` of one ``clk`` period plus its 500 ps input
 delay (1.5 ns) and has no hold check. ``tb_rst_n`` is bounded the same way against ``tb_clk``
 (3.7 ns). ``scan_en`` and ``test_mode`` are held at 0 by case analysis in functional mode and at 1
@@ -548,8 +554,9 @@ Release 2.1
 
 Release 2.1 is release 2.0 with sampling mode 3 as a combined rule: a packet of a mode 3 class is
 mirrored when the first-N or the every-Nth rule of its class entry selects it. The change was made
-in metal on the release 2.0 layout, so the abstract, the pins, the chains, the constraints and the
-timing models are those of release 2.0, and its views are in ``views/release_2_1``.
+in metal on the release 2.0 layout, so the abstract, the pins, the chains and the timing models are
+those of release 2.0, and its views are in ``views/release_2_1``. Its constraints are those of
+release 2.0 but for the bound on the time crossing, one ``clk`` period (see "Clocks and constraints").
 
 A driver written for releases 1.0 to 2.0 may park a class at mode 3 to turn it off. On release 2.1
 such a class is mirrored: with ``limit`` and ``shift`` left at 0 every tracked packet of its flows
@@ -593,8 +600,9 @@ Release 1.3
 
 Release 1.3 is release 1.2 with sampling mode 3 as the combined rule of release 2.1, so that the 1.0
 GHz product and the 1.2 GHz grade take one meaning of the class field. The change was made in metal
-on the release 1.2 layout, so the abstract, the pins, the chains, the constraints and the spare
-positions are those of release 1.2, and its views are in ``views/release_1_3``. The timing models
+on the release 1.2 layout, so the abstract, the pins, the chains and the spare positions are those
+of release 1.2, and its views are in ``views/release_1_3``. Its constraints are those of release 1.2
+but for the bound on the time crossing, one ``clk`` period (see "Clocks and constraints"). The timing models
 differ from release 1.2's in a few table entries by 0.01 ps.
 
 ======================  ==============================  ===============================

@@ -198,7 +198,7 @@ If the time-valid flag, as the core sees it, is low at the end of a core reset, 
 Time base
 ---------
 
-``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores its steps back, as defined below. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer. The crossing itself takes up to one ``tb_clk`` period (3.2 ns), which the constraints bound, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
+``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores its steps back, as defined below. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer. The crossing itself takes up to one ``clk`` period in releases 1.3 and 2.1 and up to one ``tb_clk`` period (3.2 ns) in releases 1.0 to 2.0, as the constraints bound it, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
 
 A step of the time base is the change between two values of ``tb_time`` captured in turn, also across a time-base reset. Its forward distance is the new binary value minus the old one, modulo 2 to the power 48. A step back counts as no step: the corrected time does not move, no age grows or jumps, and the steps after it are counted from the new value, so aging goes on at once at its normal rate. Two kinds of step are steps back:
 

@@ -187,9 +187,11 @@ core       ``clk``     1.000 ns  10.0 ns  everything but the time capture
 time base  ``tb_clk``  3.200 ns  10.0 ns  time capture, step-back logic, time-valid flag
 =========  ==========  ========  =======  =========================================
 
-The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. From release 1.1 the capture register holds a corrected time that drops the steps back of the time base (see "Steps back of the time base" below). The core time is the 16-bit slice of that binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit. Because each bit crosses alone, the crossing is bounded by a maximum delay of one ``tb_clk`` period, so that no bit lags its neighbours by a whole code step.
+The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. From release 1.1 the capture register holds a corrected time that drops the steps back of the time base (see "Steps back of the time base" below). The core time is the 16-bit slice of that binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit.
 
 The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the S4 time holds its value, also across a change of ``time_shift``, so every step is zero and no age grows.
+
+Each time bit and the flag cross alone. Outside a time-base reset the capture steps by at most one code, so at most one bit changes. The first capture after a time-base reset can change many bits at once, and the flag rises one ``tb_clk`` period after it and, after a short pulse, also falls one period before it. Releases 1.3 and 2.1 therefore bound every path of the crossing by a maximum delay of one ``clk`` period, with clock latency ignored. Every bit of that capture then settles at its first synchronizer stage at least 2.2 ns (2.37 ns at 833 ps) apart from a change of the flag, which covers the setup and hold window of the first stage and the skew and jitter of both clocks, so the synchronized flag is never high while the synchronized time shows part of that capture. Releases 1.0 to 2.0 bound the crossing by one ``tb_clk`` period, which keeps the bits of a one-code step together but leaves the flag and that capture only a clock-to-output delay apart.
 
 While the core is in reset and the synchronized flag is low, the S4 time is set to 0 and a time-known flip-flop beside it is cleared. The flag sets the flip-flop again. While it is clear the core has no time, and every data descriptor is untracked: it reads no row, visits no row, writes nothing and is counted in ``UNTRACKED``. The table holds no entry then, because the core reset swept it, so the step from 0 to the first time that arrives ages nothing. Without the flip-flop, entries written at time 0 would read the distance to the first time as their age (40,000 units for a time base started at time 40,000, past the widest age limit), and a flow that never paused would restart.
 
@@ -361,7 +363,7 @@ The grid is that of release 1.0. The macros' clock gates take about 40 mW out of
 First time in the late-start run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench run ``reset_interplay`` starts ``tb_clk`` long after the core reset, with ``tb_rst_n`` already high, while a first-8 flow and a flow mirrored on every packet send in rounds of 20 slots (two descriptors and 18 empty slots). A descriptor whose S4 cycle falls where the first time may or may not have reached the core has no defined outcome, so the run places the start of ``tb_clk`` and the gap in which the time arrives from the two clock periods. The fourth ``tb_clk`` edge ends the time-base reset and may already capture, and the time has reached the core by the seventh ``clk`` edge after the seventh ``tb_clk`` edge (the flag is set one ``tb_clk`` cycle after the first capture, crosses in up to one ``tb_clk`` period and reaches the S4 time within 6 cycles). The first ``tb_clk`` edge comes up to one ``tb_clk`` period after the start. With ``T`` the ``tb_clk`` period and ``p`` the ``clk`` period, the window therefore lasts about 3T/p + 6 cycles and can begin anywhere in a range of T/p cycles:
+The testbench run ``reset_interplay`` starts ``tb_clk`` long after the core reset, with ``tb_rst_n`` already high, while a first-8 flow and a flow mirrored on every packet send in rounds of 20 slots (two descriptors and 18 empty slots). A descriptor whose S4 cycle falls where the first time may or may not have reached the core has no defined outcome, so the run places the start of ``tb_clk`` and the gap in which the time arrives from the two clock periods. The fourth ``tb_clk`` edge ends the time-base reset and may already capture, and the time has reached the core by the seventh ``clk`` edge after the seventh ``tb_clk`` edge (the flag is set one ``tb_clk`` cycle after the first capture, crosses in up to one ``tb_clk`` period, which also covers the ``clk`` period of releases 1.3 and 2.1, and reaches the S4 time within 6 cycles). The first ``tb_clk`` edge comes up to one ``tb_clk`` period after the start. With ``T`` the ``tb_clk`` period and ``p`` the ``clk`` period, the window therefore lasts about 3T/p + 6 cycles and can begin anywhere in a range of T/p cycles:
 
 =====================================  ============  ============
 Window, in cycles after the start      1.0 ns        833 ps

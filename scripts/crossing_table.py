@@ -66,11 +66,12 @@ def main():
         "Routed time crossing of releases " + " and ".join(names),
         "=" * len("Routed time crossing of releases " + " and ".join(names)),
         "",
-        "Latest data delay in ps from the capture flip-flop's clock pin to the first synchronizer stage,",
-        "clock latency ignored as the bound measures it, from the final DEF and SPEF of each layout.",
+        "Latest data delay in ps from the clock pin of the launching flip-flop (``u_timebase.captured``",
+        "or ``captured_valid``) to the first synchronizer stage, clock latency ignored as the bound",
+        "measures it, from the final DEF and SPEF of each layout.",
         "",
         rule,
-        "  ".join(["Endpoint".ljust(width)] + [column.ljust(max(len(column), 8)) for column in columns]),
+        "  ".join(["Endpoint".ljust(width)] + [column.ljust(max(len(column), 8)) for column in columns]).rstrip(),
         rule,
     ]
     for endpoint in endpoints:

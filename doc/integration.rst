@@ -352,7 +352,8 @@ Event                     Effect
 ``tb_time`` must therefore stay a valid count through the second rising edge of ``tb_clk`` after
 ``tb_rst_n`` falls. While the time base is in reset the core keeps the last time that reached it,
 aging pauses, and descriptors are still tracked. The time reaches the core within 5 ``clk`` cycles of
-its capture, and aging resumes within 6 ``clk`` cycles after the first capture after the reset.
+its capture, plus the crossing, and aging resumes within 6 ``clk`` cycles, plus the crossing, after the
+``tb_clk`` edge that follows the first capture after the reset.
 
 While the core is in reset, ``desc_valid`` is ignored and ``mir_valid`` is low, and the transfers in
 flight are lost without output. The counters, the class table, the aging register and both secrets

@@ -35,7 +35,7 @@ Port               Direction  Width  Clock     Edge  Function
 Latency
 -------
 
-A transfer presented in cycle *n* (sampled at the rising edge that ends cycle *n*) gives its output, if any, in cycle *n* + 9, that is, ``mir_valid`` rises at the ninth rising edge after the one that sampled it. The latency is the same for every transfer, so outputs leave in the order of their transfers and at most one output leaves per cycle.
+A transfer presented in cycle *n* (sampled at the rising edge that ends cycle *n*) gives its output, if any, in cycle *n* + 9, that is, ``mir_valid`` rises at the eighth rising edge after the one that sampled it. The latency is the same for every transfer, so outputs leave in the order of their transfers and at most one output leaves per cycle.
 
 Descriptor
 ----------
@@ -161,7 +161,7 @@ Index  Name              Counts
 7      ``RECLAIMS``      aged entries invalidated by descriptors and by the scrubber
 =====  ================  ===========================================================================
 
-Every data descriptor adds one to exactly one of ``HITS``, ``INSERTS`` and ``UNTRACKED``, so ``DESCRIPTORS`` = ``HITS`` + ``INSERTS`` + ``UNTRACKED`` whenever no operation is in flight.
+Every data descriptor adds one to exactly one of ``HITS``, ``INSERTS`` and ``UNTRACKED``, so ``DESCRIPTORS`` = ``HITS`` + ``INSERTS`` + ``UNTRACKED`` whenever no operation is in flight and none of the four has been read with clear since the core reset.
 
 Flow table behaviour
 --------------------
@@ -189,16 +189,16 @@ The core reset ``rst_n`` and the time-base reset ``tb_rst_n`` are independent an
 
 While the core is in reset, transfers on ``desc_valid`` are ignored and ``mir_valid`` is low. A core reset clears every transfer in flight (none of them gives an output), the counters, the class table, the aging register and both secrets to their reset values, and starts a flush sweep. The 125 descriptors presented in the first 125 cycles after the core reset are accepted and counted as ``UNTRACKED``. A configuration packet in those cycles executes normally. The time base is not affected by a core reset.
 
-The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The time held by the core stays at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures a new time, and the core time then moves by the step from the last ``tb_time`` captured before the reset to the new one, as described below. A new time below that one is a step back and moves nothing. A time-base reset has no effect on the core otherwise.
+The time base captures ``tb_time`` up to the second rising edge of ``tb_clk`` after ``tb_rst_n`` falls, so ``tb_time`` must stay a valid count until then. It is ignored from the third edge until the time base leaves reset at the fourth rising edge after ``tb_rst_n`` rises, and captured again from the fifth. The core holds its time from the third ``clk`` edge after ``tb_rst_n`` falls, plus the crossing, at the last value that reached it. Aging pauses: the held time does not advance, so no age grows, while entries already aged stay aged. Descriptors keep being tracked and their last-seen time is the held time. Aging resumes within 6 ``clk`` cycles after the ``tb_clk`` edge that follows the first capture of a new time, and the core time then moves by the step from the last ``tb_time`` captured before the reset to the new one, as described below. A new time below that one is a step back and moves nothing. A time-base reset has no effect on the core otherwise.
 
 After power-up both reset pins must be low together, with both clocks running, for at least 10 ns before ``tb_rst_n`` first rises. The core then clears its time-known flip-flop before the time base makes its first capture, which loads ``tb_time`` into a capture register that starts unknown. Without this order the corrected time can stay unknown in a four-state simulation, and in silicon it starts from an arbitrary value, which the core takes as its first time like any other.
 
-If the time-valid flag, as the core sees it, is low at the end of a core reset, the core has no time. Its time is set to 0, and every data descriptor is accepted, counted as ``UNTRACKED`` and never mirrored, until a time reaches the core within 6 ``clk`` cycles after the first ``tb_clk`` cycle that captures one. Descriptors from then on are tracked. The sweep of the core reset has cleared the table, so the step from 0 to the first time ages no entry, and a flow that sends across that point is inserted once. If the flag is high at the end of the core reset, the core keeps its time and tracks descriptors from the 126th cycle after the reset, as above.
+If the time-valid flag, as the core sees it, is low at the end of a core reset, the core has no time. Its time is set to 0, and every data descriptor is accepted, counted as ``UNTRACKED`` and never mirrored, until a time reaches the core within 6 ``clk`` cycles after the ``tb_clk`` edge that follows the first capture of one. Descriptors from then on are tracked. The sweep of the core reset has cleared the table, so the step from 0 to the first time ages no entry, and a flow that sends across that point is inserted once. If the flag is high at the end of the core reset, the core keeps its time and tracks descriptors from the 126th cycle after the reset, as above.
 
 Time base
 ---------
 
-``tb_time`` is a 48-bit Gray code that steps by one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores its steps back, as defined below. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer. The crossing itself takes up to one ``clk`` period in releases 1.3 and 2.1 and up to one ``tb_clk`` period (3.2 ns) in releases 1.0 to 2.0, as the constraints bound it, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document. A test may also load ``tb_time`` with any value, and the core sees its step after the same delay.
+``tb_time`` is a 48-bit Gray code that steps by at most one code per ``tb_clk`` cycle, forward or back. The core keeps a corrected 48-bit time, which follows every forward step of the time base and ignores its steps back, as defined below. The core's time is bits [time_shift + 15 : time_shift] of the corrected time (zeros above bit 47). A value captured by ``tb_clk`` reaches the core time within 5 ``clk`` cycles of its arrival at the synchronizer while the time-valid flag is high. After a time-base reset the core takes the capture register as it stands when the flag, set at the ``tb_clk`` edge after the first capture, reaches it. The crossing itself takes up to one ``clk`` period in releases 1.3 and 2.1 and up to one ``tb_clk`` period (3.2 ns) in releases 1.0 to 2.0, as the constraints bound it, and it adds to this figure and to the other figures from a ``tb_clk`` capture in this document.
 
 A step of the time base is the change between two values of ``tb_time`` captured in turn, also across a time-base reset. Its forward distance is the new binary value minus the old one, modulo 2 to the power 48. A step back counts as no step: the corrected time does not move, no age grows or jumps, and the steps after it are counted from the new value, so aging goes on at once at its normal rate. Two kinds of step are steps back:
 
@@ -207,10 +207,10 @@ A step of the time base is the change between two values of ``tb_time`` captured
 
 Every other step moves the corrected time by its forward distance, across the 48-bit wrap too, except a step back of several codes outside a time-base reset (a forward distance from 2 to the power 47 to 2 to the power 48 minus 2). That is a load of ``tb_time``, which belongs inside a time-base reset. The corrected time then takes the value of ``tb_time`` itself, and the core counts the change as release 1.0 did, which can age every entry. A restart across the wrap (from 2 to the power 48 minus 2 to 1, say) is below the last value and so a step back.
 
-While the core has no time (see Resets), the first time captured after a time-base reset is taken as it is and is no step, provided that the core reset that cleared the time ended its first cycle at least three ``tb_clk`` cycles before that capture. A core reset closer to the capture than that makes it a step from the last value captured, and the core takes the corrected time that results as its first time.
+While the core has no time (see Resets), the first time captured after a time-base reset is taken as it is and is no step, provided that the core reset that cleared the time ended its first cycle at least three ``tb_clk`` cycles before that capture. A core reset closer to the capture than that can make it a step from the last value captured, and the core takes the corrected time that results as its first time.
 
 After a step back the corrected time runs ahead of ``tb_time`` by a fixed offset until a load of several codes outside a reset, or a first time after a reset that the core takes as it is, brings the two together again. Meanwhile the core's units start where the corrected time crosses a multiple of 2 to the power ``time_shift``, and a change of ``time_shift`` moves the core time by the difference of the two slices of the corrected time.
 
 An entry's age is the core time that has passed since its last packet, counted in steps of one ``clk`` cycle. A step is the difference between consecutive core times modulo 2 to the power 16, so a forward jump of the time counts as its distance forward modulo 2 to the power 16. Ages are exact at any length, also for a flow whose buckets no descriptor or scrub reads for a long time at line rate. An ``AGING_WRITE`` that changes ``time_shift`` changes the core time for the descriptor directly behind the packet, and the change counts as such a step. A step back of the time base in the same slot does not change this, since the corrected time does not move. While the time-valid flag is low, the core time holds across such a change, and the new ``time_shift`` takes effect with the first time that reaches the core after it.
 
-A step of one code back outside a time-base reset leaves the corrected time unchanged, so the core never sees it. A load of ``tb_time`` by more than one code, forward or back, should be made while the time base is in reset. Outside a reset the core can see a mix of old and new bits of the corrected time for a cycle, each such value is a step, and entries can age early, as in release 1.0. Release 1.0 took the slice of ``tb_time`` itself, so a step back that moved the slice back by one unit counted as 65,535 units forward and aged every entry.
+A step of one code back outside a time-base reset leaves the corrected time unchanged, so the core never sees it. A load of ``tb_time`` by more than one code, forward or back, must be made while the time base is in reset. Outside a reset the core can see a mix of old and new bits of the corrected time for a cycle, each such value is a step, and entries can age early, as in release 1.0. Release 1.0 took the slice of ``tb_time`` itself, so a step back that moved the slice back by one unit counted as 65,535 units forward and aged every entry.

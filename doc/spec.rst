@@ -36,7 +36,7 @@ S7 decide   8     first-N or every-Nth rule, counters, mirror request or respons
 S8 output   9     output registers at the east edge
 ==========  ====  =============================================================================================================================
 
-Each slot holds one operation: a data descriptor, a configuration packet, a scrub operation or nothing. A scrub operation is put into an empty slot as it enters S3.
+Each slot holds one operation: a data descriptor, a configuration packet, a scrub operation or nothing. A scrub operation is put into an empty slot in its S3 cycle.
 
 Flow entry
 ----------
@@ -137,7 +137,7 @@ A descriptor that is not tracked (its insert failed, it falls in a sweep, or the
 Aging
 -----
 
-The core time advances once per ``clk`` cycle by a step, the difference between the new and the previous core time modulo 2 to the power 16, so a step is never negative. The age of an entry is the sum of the steps since the cycle in which it was written. The age limit is at most 32,767 units.
+The core time advances once per ``clk`` cycle by a step, the difference between the new and the previous core time modulo 2 to the power 16, so a step is never negative. The age of an entry is the sum of the steps since the S4 cycle of the operation that wrote it. The age limit is at most 32,767 units.
 
 An entry keeps only the low 16 bits of its time, and a row that no operation reads can go unvisited for any length of time at line rate. Each row of each table therefore has a two-bit row age, held in flip-flops beside the match stage. An operation visits a row when it reads it and clears its aged ways: a tracked data descriptor visits its bucket in each table, and a scrub operation its row in both tables. A visit sets the row age at the end of the operation's S4 cycle to the number of multiples of 16,384 that the step of that edge passes, and every other row age adds that number, saturating at 3. Every row age is held at zero while a sweep runs.
 
@@ -145,7 +145,7 @@ With ``d`` = (``now`` - ``last_seen``) modulo 2 to the power 16 and ``r`` the ro
 
 Aged entries are cleared in two ways. Each descriptor clears the aged ways of its two buckets with the write ports it leaves idle, and the scrubber clears the aged ways of one row of every macro in a slot that has no operation.
 
-A six-bit interval counter counts every ``clk`` cycle from the end of the core reset, and a scrub is requested in every cycle in which it reads 63. The request is issued in that cycle if the slot entering S3 is empty and no sweep is running. Otherwise it stays pending and is issued into the first slot that enters S3 empty while no sweep is running. A request made while one is pending is merged with it. Each scrub reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. Correct ages do not depend on the scrubber, because the row ages hold for rows that are never scrubbed.
+A six-bit interval counter counts every ``clk`` cycle from the end of the core reset, and a scrub is requested in every cycle in which it reads 63. The request is issued in that cycle if the slot presented three cycles earlier, now in its S3 cycle, is empty and no sweep is running. Otherwise it stays pending and is issued into the first such slot that is empty while no sweep is running. A request made while one is pending is merged with it. Each scrub reads the next row (0 to 127 in turn, from row 0 after reset) in both tables. The scrub operation passes S4 to S6 like a descriptor, with the same forwarding, and clears every valid and aged way of its row. Correct ages do not depend on the scrubber, because the row ages hold for rows that are never scrubbed.
 
 The scrubber reads at most one row per request, so it reads one row in 64 cycles on average at most, and exactly one row every 64 cycles in idle, which keeps idle power low. The bound holds only on average. A request left pending by busy slots can be issued at interval 62 and the next request at 63, so two rows can be read in consecutive cycles, and any *W* consecutive cycles hold at most *W*/64 (rounded up) plus one scrubs. A full pass over the tables takes 8,192 cycles on average and at least 8,065 cycles from its first scrub to its last.
 
@@ -189,7 +189,7 @@ time base  ``tb_clk``  3.200 ns  10.0 ns  time capture, step-back logic, time-va
 
 The clocks are asynchronous. ``tb_clk`` captures ``tb_time`` in a 48-bit register. Each bit is synchronized into ``clk`` with two flip-flops, and the result is converted from Gray code to binary there. From release 1.1 the capture register holds a corrected time that drops the steps back of the time base (see "Steps back of the time base" below). The core time is the 16-bit slice of that binary time at ``time_shift``, taken with the value of ``time_shift`` that the next S4 cycle sees, and is registered as the S4 time. An ``AGING_WRITE`` therefore moves the core time from the slot directly behind the packet on, as it does the age limit.
 
-The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows its release. It crosses through its own two-flop synchronizer. While the synchronized flag is low the S4 time holds its value, also across a change of ``time_shift``, so every step is zero and no age grows.
+The capture register has no reset and holds its value while the time base is in reset. A time-valid flag in the ``tb_clk`` domain is cleared asynchronously by the time-base reset and set one ``tb_clk`` cycle after the first capture that follows the release of its clear, the second stage of the time-base reset synchronizer. After a ``tb_rst_n`` pulse shorter than one ``tb_clk`` period the flag is therefore high for one ``tb_clk`` cycle from the third edge after the fall, with the capture of the second edge. It crosses through its own two-flop synchronizer. While the synchronized flag is low the S4 time holds its value, also across a change of ``time_shift``, so every step is zero and no age grows.
 
 Each time bit and the flag cross alone. Outside a time-base reset the capture steps by at most one code, so at most one bit changes. The first capture after a time-base reset can change many bits at once, and the flag rises one ``tb_clk`` period after it and, after a short pulse, also falls one period before it. Releases 1.3 and 2.1 therefore bound every path of the crossing by a maximum delay of one ``clk`` period, with clock latency ignored. Every bit of that capture then settles at its first synchronizer stage at least 2.2 ns (2.37 ns at 833 ps) apart from a change of the flag, which covers the setup and hold window of the first stage and the skew and jitter of both clocks, so the synchronized flag is never high while the synchronized time shows part of that capture. Releases 1.0 to 2.0 bound the crossing by one ``tb_clk`` period, which keeps the bits of a one-code step together but leaves the flag and that capture only a clock-to-output delay apart.
 

@@ -31,6 +31,8 @@ Run    Reached     Setup      TNS    Hold SS   Hold FF   Overflow        DRC mar
 11     sign-off    +72.1      0      +38.7     +12.5     39 edges, free  0             5,565
 12     eco stage   n/a        n/a    n/a       n/a       1 net, free     0             n/a
 12     sign-off    +72.1      0      +38.4     +12.5     39 edges, free  0             5,565
+13     sign-off    +72.1      0      +38.4     +12.5     39 edges, free  0             5,565
+14     sign-off    +38.2      0      +40.7     +13.2     43 edges, free  0             5,708
 =====  ==========  =========  =====  ========  ========  ==============  ============  ==========
 
 The sign-off rows of runs 1 to 3 give one hold figure, the least over every corner; runs 4 and 5 give each corner's figure from the run's report. The records: ``backend_first_route.rst``
@@ -53,3 +55,5 @@ Run 10 is release 2.1, the metal-only ECO on the routed database of run 8: the s
 Run 11 is release 1.2, the 1.0 GHz product with its power recovered, a new layout of level ``fms_lp`` in the release 1.0 outline: 76.67 mW on the sign-off workload against 118.25 mW for release 1.1. Its record is ``release_1_2.rst``, with the power of releases 1.1 and 2.0 by class and unit, each recovery step measured after the tree, and the timing of the gate enables and the macro clock pins.
 
 Run 12 is release 1.3, the metal-only ECO on the routed database of run 11 that gives the 1.0 GHz product sampling mode 3: the stage row is the router's own result on the one net that it routes, with every other net held, and the sign-off row keeps run 11's overflow, since every other wire is that of run 11. Its record is ``release_1_3.rst``, and the cause of the small gain of run 11's last recovery step is in ``release_1_2_step5.rst``.
+
+Runs 13 and 14 are the whole sign-off runs of releases 1.3 (``make record-1.3``) and 2.1 (``make record-2.1``) on the layouts of runs 12 and 10, unchanged, with the time crossing bounded by one ``clk`` period in place of one ``tb_clk`` period. Both give SIGNOFF PASS with 30 checks passed and the figures of runs 12 and 10; only the resynthesized netlist against which equivalence is proved changed (36,255 and 36,111 cells, against 36,599 and 36,275). Their record is ``time_crossing.rst``.

@@ -49,11 +49,11 @@ fms_1g2_eco,die_area_um2,19106.2
 fms_1g2_eco,excepted_endpoints,5244
 fms_1g2_eco,exceptions,12
 fms_1g2_eco,hold_slack_ns,0.013204
-fms_1g2_eco,max_delays_ns,32.066
+fms_1g2_eco,max_delays_ns,28.866
 fms_1g2_eco,period_ns,0.833
 fms_1g2_eco,power_mw,93.3941
 fms_1g2_eco,setup_slack_ns,0.038235
-fms_1g2_eco,synth_cells,36275
+fms_1g2_eco,synth_cells,36111
 fms_1g2_eco,timed_endpoints,22381
 fms_1g2_eco,wire_length_um,272681
 fms_eco,bench_descriptors_per_cycle,1
@@ -106,10 +106,10 @@ fms_lp_eco,die_area_um2,19106.2
 fms_lp_eco,excepted_endpoints,5408
 fms_lp_eco,exceptions,12
 fms_lp_eco,hold_slack_ns,0.012528
-fms_lp_eco,max_delays_ns,32.4
+fms_lp_eco,max_delays_ns,29.2
 fms_lp_eco,period_ns,1
 fms_lp_eco,power_mw,76.6867
 fms_lp_eco,setup_slack_ns,0.072145
-fms_lp_eco,synth_cells,36599
+fms_lp_eco,synth_cells,36255
 fms_lp_eco,timed_endpoints,22643
 fms_lp_eco,wire_length_um,267112

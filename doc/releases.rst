@@ -56,6 +56,7 @@ Open, and written down where they are measured:
 - Three mutants survive the testbench: an inverted bit inside the hash (``u_hash.partial[26]``), the sweep term of the row-age clock-gate enable, and the reset term of the S2 clock-gate enable. ``make mutant-proofs`` proves each invisible at the ports on the release RTL (m108 in 567 s, m94 in 559 s, m7 in 492 s), and ``make mutant-proofs-selftest`` makes each harness fail on a change that is not (`runs/mutant_survivors.rst <../runs/mutant_survivors.rst>`__).
 - The global-route estimate of hold at FF can read up to 12 ps better than the routed layout at single endpoints, so the flow keeps a hold margin of 20 ps.
 - The cell count is 33,823 against the corrected planned size of about 33,500. Nothing was added to reach a size.
+- The time crossing is bounded by one ``tb_clk`` period, which keeps the bits of a one-code step together but does not keep the time-valid flag apart from the first capture after a time-base reset. Releases 1.1, 2.0 and 1.2 keep that bound, because their constraints are inputs of their synthesis; releases 1.3 and 2.1 bound the crossing by one ``clk`` period (`Time crossing of releases 1.3 and 2.1`_).
 
 Release 1.1
 -----------
@@ -152,6 +153,7 @@ Open:
 - Closed after the release: the release run (``signoff run signoff/fms_1g2.toml --release``) counted mutants by the design's own testbench alone and failed there at 60b6731, with 25 of 30 (83.3%, bar 85%), because the four mutants of the step-back logic were caught only by the step runs, which stood beside the testbench as an extra bench. The step tests now run inside the twelve runs, and the release run passes (see `Release runs of 1.1 and 2.0`_).
 - Mutants: the four that survive are the three of release 1.0 (the hash bit ``u_hash.partial[26]``, the sweep term of the row-age gate and the reset term of the S2 gate) and the reset term of the S0 key gate, whose registers have no reset. ``make grade-mutant-proofs`` proves the first two on the release 2.0 RTL (625 s and 849 s); the proofs of the S2 and S0 key gate terms stopped undecided after 3,600 s, so those two have no proof on release 2.0 (`runs/mutant_survivors.rst <../runs/mutant_survivors.rst>`__). Every bad input of the four harnesses fails.
 - Figures that rest on the macros' typical-only view and on 2.4 mW a macro are estimates, as in release 1.0, and DRC is sampled (the deck ran on 40 of the die's 200 windows in each run).
+- The time crossing keeps release 1.0's bound of one ``tb_clk`` period, which does not keep the time-valid flag apart from the first capture after a time-base reset (`Time crossing of releases 1.3 and 2.1`_).
 
 Release runs of 1.1 and 2.0
 ---------------------------
@@ -165,7 +167,7 @@ Release 2.1
 
 Release 2.1 gives sampling mode 3 the rule that flow monitors most often ask for: a packet of a mode 3 class is mirrored when the first-N or the every-Nth rule of its class entry selects it, once, so a new flow is seen at once and a long one keeps being sampled. It is release 2.0 (level ``fms_1g2_eco``, 833 ps, the grade's locked limits) with this one change, which is described in the specification ("Release 2.1: sampling mode 3"), the interface (class entry) and the integration notes. From release 2.1 on, mode 0 is the only mode that never mirrors, and a driver that parks a class at mode 3 sees it mirrored (`doc/integration.rst <integration.rst>`__, "Release 2.1"). Its reviews are DR-32 to DR-37 of `doc/design_review.rst <design_review.rst>`__.
 
-The change is made in metal on the routed release 2.0 layout. `eco/mode3.patch <../eco/mode3.patch>`__ on the grade's tree changes the decide unit, the model and the testbench, and its synthesis serves only the equivalence check. The ECO stage (`flow/metal_eco.tcl <../flow/metal_eco.tcl>`__, ``make metal-stage``) first compares the rebuilt 2.0 DEF with the committed manifest of the released layout (`views/release_2_0/layout_manifest.txt.xz <../views/release_2_0/layout_manifest.txt.xz>`__) and stops on a difference. It then ties B of the first-N AND3 and C of the every-Nth OA211 high from the spare inverter ``spare_02_06_inv0``, so each term is enabled by one mode bit and no gate level is added, and routes the changed nets on M2 to M5 with every other net held. No cell is added, removed, moved or resized, three nets change, and the masks M2 to M5 and V1 to V4 change. The views are in `views/release_2_1 <../views/release_2_1>`__, with the timing models and a spare list that marks the one spare in use; the abstract and the constraints equal those of release 2.0.
+The change is made in metal on the routed release 2.0 layout. `eco/mode3.patch <../eco/mode3.patch>`__ on the grade's tree changes the decide unit, the model and the testbench, and its synthesis serves only the equivalence check. The ECO stage (`flow/metal_eco.tcl <../flow/metal_eco.tcl>`__, ``make metal-stage``) first compares the rebuilt 2.0 DEF with the committed manifest of the released layout (`views/release_2_0/layout_manifest.txt.xz <../views/release_2_0/layout_manifest.txt.xz>`__) and stops on a difference. It then ties B of the first-N AND3 and C of the every-Nth OA211 high from the spare inverter ``spare_02_06_inv0``, so each term is enabled by one mode bit and no gate level is added, and routes the changed nets on M2 to M5 with every other net held. No cell is added, removed, moved or resized, three nets change, and the masks M2 to M5 and V1 to V4 change. The views are in `views/release_2_1 <../views/release_2_1>`__, with the timing models and a spare list that marks the one spare in use; the abstract equals that of release 2.0, and the constraints differ from release 2.0's only in the bound on the time crossing (`Time crossing of releases 1.3 and 2.1`_).
 
 .. image:: ../runs/fms_1g2_eco_nets.png
    :alt: Release 2.1, the changed nets
@@ -256,13 +258,14 @@ Open:
 - Drive strength recovered after the tree gave 0.04 mW against up to 0.3 mW expected. The cause was traced after the release, from the cells that the step resized (`runs/release_1_2_step5.rst <../runs/release_1_2_step5.rst>`__, ``make lp-step5-resized``): the step reaches only registers and logic with slack above its margin, 3,589 cells that drew 0.69 mW of the 10.0 mW outside the macros and the clock network, and takes about 5% of their power (36.8 uW), for 5.7 ps of setup after the tree. A later layout should leave it out where setup after the tree is tight.
 - Mutants: four of the design's own mutants survive. ``make lp-mutant-proofs`` proves that two change no port on the 1.2 RTL: the hash bit ``u_hash.partial[26]`` (639 s) and the reset term of one row-age group gate (237 s). The reset term of the S2 gate has no proof on the 1.2 RTL, as in releases 1.1 and 2.0, and is proved on the release 1.3 RTL, whose ``fms.sv`` is the same (`runs/mutant_survivors.rst <../runs/mutant_survivors.rst>`__). The row-age test beside the locked bench catches the fourth (row 43's compare), but the release run counts the design's own runs alone and stays at 27 of 30.
 - The gate proof cuts the time base and the reset synchronizers, holds scan and test mode low, takes a free parity for the hash's first stage and stores only the valid bit of a macro word; its bad RTLs are checked from one state after the reset sweep. DRC is sampled, as in the other releases.
+- The time crossing keeps release 1.0's bound of one ``tb_clk`` period, which does not keep the time-valid flag apart from the first capture after a time-base reset (`Time crossing of releases 1.3 and 2.1`_).
 
 Release 1.3
 -----------
 
 Release 1.3 gives the 1.0 GHz product the mode 3 rule of release 2.1, so that both products take one meaning of the class field: a packet of a mode 3 class is mirrored when the first-N or the every-Nth rule of its class entry selects it. It is release 1.2 (level ``fms_lp_eco``, 1.0 ns, the locked limits of release 1.2) with this one change, which is described in the specification ("Release 1.3: sampling mode 3 at 1.0 GHz"), the interface (class entry) and the integration notes ("Release 1.3"). Releases 1.0 to 1.2 and 2.0 read mode 3 as "never", and releases 1.3 and 2.1 take it. The review of its plan is DR-42 and DR-43 of `doc/design_review.rst <design_review.rst>`__.
 
-The change is made in metal on the routed release 1.2 layout. `eco/mode3.patch <../eco/mode3.patch>`__, unchanged from release 2.1, is applied to a copy of the release 1.2 tree, and its synthesis serves only the equivalence check. The ECO stage (``make lpeco-stage``) first holds the rebuilt 1.2 DEF to the committed manifest of the released layout and its streamed GDS to the committed digest of each layer (`views/release_1_2 <../views/release_1_2>`__), and stops on a difference. It then takes one pin and one via off the ~mode[1] net (`eco/lp_mode3_trim.txt <../eco/lp_mode3_trim.txt>`__), whose M6 jog the frozen layers hold, ties B of the first-N AND3 and E of the every-Nth AND5 high from the spare inverter ``spare_02_05_inv0`` (`eco/lp_mode3_rewire.tcl <../eco/lp_mode3_rewire.tcl>`__), so each term is enabled by one mode bit and no gate level is added, and routes the new net on M2 to M5 with every other net held. The decode was found in the routed 1.2 netlist by function (``make lpeco-decode``), which also settles that the QN outputs of the 1.2 mode registers carry the inverse of the mode bits; a first rewire that took them as the bits failed the sign-off run's equivalence and gate-level checks and was replaced. No cell is added, removed, moved or resized, three nets change, the 1.3 layout equals the 1.2 manifest, and the masks M2, V1, V2 and M3 change. The views are in `views/release_1_3 <../views/release_1_3>`__, with a spare list that marks the spare in use; the abstract, the constraints and the chain table equal those of release 1.2.
+The change is made in metal on the routed release 1.2 layout. `eco/mode3.patch <../eco/mode3.patch>`__, unchanged from release 2.1, is applied to a copy of the release 1.2 tree, and its synthesis serves only the equivalence check. The ECO stage (``make lpeco-stage``) first holds the rebuilt 1.2 DEF to the committed manifest of the released layout and its streamed GDS to the committed digest of each layer (`views/release_1_2 <../views/release_1_2>`__), and stops on a difference. It then takes one pin and one via off the ~mode[1] net (`eco/lp_mode3_trim.txt <../eco/lp_mode3_trim.txt>`__), whose M6 jog the frozen layers hold, ties B of the first-N AND3 and E of the every-Nth AND5 high from the spare inverter ``spare_02_05_inv0`` (`eco/lp_mode3_rewire.tcl <../eco/lp_mode3_rewire.tcl>`__), so each term is enabled by one mode bit and no gate level is added, and routes the new net on M2 to M5 with every other net held. The decode was found in the routed 1.2 netlist by function (``make lpeco-decode``), which also settles that the QN outputs of the 1.2 mode registers carry the inverse of the mode bits; a first rewire that took them as the bits failed the sign-off run's equivalence and gate-level checks and was replaced. No cell is added, removed, moved or resized, three nets change, the 1.3 layout equals the 1.2 manifest, and the masks M2, V1, V2 and M3 change. The views are in `views/release_1_3 <../views/release_1_3>`__, with a spare list that marks the spare in use; the abstract and the chain table equal those of release 1.2, and the constraints differ from release 1.2's only in the bound on the time crossing (`Time crossing of releases 1.3 and 2.1`_).
 
 .. image:: ../runs/fms_lp_eco_nets.png
    :alt: Release 1.3, the changed net
@@ -302,6 +305,15 @@ Open:
 - The decode's polarity and the rewire's simulation are not proofs. The equivalence check of the sign-off run proves the layout, and the first rewire, which took the polarity of release 2.0, was caught there.
 - The trim keeps the M2 wire of the ~mode[1] net over the pin that it leaves, one track from the new via. The router's, routing, DRC and LVS checks pass on it.
 
+Time crossing of releases 1.3 and 2.1
+-------------------------------------
+
+The first capture after a time-base reset changes many bits of the time at once, one ``tb_clk`` period after the time-valid flag falls (after a short ``tb_rst_n`` pulse) and before it rises. The constraints of releases 1.0 to 2.1 bounded every ``tb_clk`` to ``clk`` path by one ``tb_clk`` period with clock latency ignored, which lets sign-off accept a layout in which the flag and part of that capture reach their synchronizers within about 0.1 ns of each other, close enough for the ignored clock skew and jitter to put them at one ``clk`` edge. The core would then take a mix of old and new bits as a step of up to 65,535 units and age every entry. `eco/crossing.patch <../eco/crossing.patch>`__ bounds every path of the crossing by one ``clk`` period in the trees of the two current products, releases 1.3 and 2.1, so every bit of that capture settles at least 2.2 ns (2.37 ns at 833 ps) apart from a change of the flag. The reason is in the constraint's comment, the crossing entries of the sign-off configurations, the specification ("Clocks, resets and crossings") and the integration notes ("Clocks and constraints").
+
+The bound could not go into the shared constraints of every tree: a trial there changed the synthesis of releases 1.2 and 2.0, whose released layouts are the bases of releases 1.3 and 2.1. Releases 1.0 to 2.0 keep their bound, listed as open above. The routed layouts of releases 1.3 and 2.1 are unchanged (their final DEFs are equal byte for byte to those built before the patch) and meet the new bound at every corner, so no ECO or new routing was needed. ``make lpeco-crossing`` and ``make metal-crossing`` time the 48 time bits and the flag at their first stages against both bounds: the latest bit arrives 204.7 ps (1.3) and 213.5 ps (2.1) after its ``tb_clk`` edge at SS, with a worst slack of +745.6 and +567.4 ps against the new bound, and no path of either layout lies between the two bounds (`runs/time_crossing.rst <../runs/time_crossing.rst>`__, with every bit at every corner in `runs/time_crossing_arrivals.rst <../runs/time_crossing_arrivals.rst>`__). ``make lpeco-crossing-case`` and ``make metal-crossing-case`` set the flag's last wire to 1.5 ns, which the old bound passes and the new one fails (-729.3 and -895.4 ps). The hand-off SDC of both releases carries the new bound.
+
+Releases 1.3 and 2.1 are signed off again at commit 27d75fc, on the layouts of a9e3cca and 444cfd8. ``make record-1.3`` (run 13) and ``make record-2.1`` (run 14) at ad5efb5 gave SIGNOFF PASS with 30 passed and the figures of runs 12 and 10; only the netlists that sign-off resynthesizes for equivalence changed (36,255 and 36,111 cells). ``make signoff`` on a fresh clone of 27d75fc, which adds the records of those runs, with an empty home, gave SIGNOFF PASS at release for all six levels, passed every own script, view check, case and proof of the releases with the crossing runs and cases of releases 1.3 and 2.1, and exited 0 after 76 minutes. A first run on ad5efb5, before the records, failed the record check of both levels on the changed sum of ``max_delay`` bounds and was stopped.
+
 Commands
 --------
 
@@ -329,6 +341,8 @@ The project needs the installed sign-off command ``signoff``, whose SIGNOFF PASS
      - the ECO stage on a 1.2 base with one filler moved and on one with one wire moved, where it must stop; the manifest and layer digests of the released 1.2 layout, written again by hand only
    * - ``make lpeco-decode``, ``make lpeco-net-timing``
      - the mode decode of the routed 1.2 netlist found by function with the rewire simulated, and the changed nets timed at SS, TT and FF on both layouts
+   * - ``make lpeco-crossing``, ``make lpeco-crossing-case``, ``make crossing-table``
+     - the time crossing of the 1.3 layout at SS, TT and FF against one ``clk`` and one ``tb_clk`` period, the flag's wire set to 1.5 ns, which the ``clk`` bound must fail, and the table of both products' crossing in ``runs/``
    * - ``make lpeco-checks``, ``make lpeco-check-lef``, ``make lpeco-check-model``, ``make lpeco-check-pins``
      - the own scripts and view checks on the release 1.3 layout
    * - ``make lpeco-manifest-after``, ``make lpeco-masks``, ``make lpeco-pictures``
@@ -369,6 +383,8 @@ The project needs the installed sign-off command ``signoff``, whose SIGNOFF PASS
      - the own scripts and view checks on the release 2.1 layout
    * - ``make metal-net-timing``, ``make metal-masks``, ``make metal-pictures``
      - the changed nets timed at SS, TT and FF on both layouts, the masks that differ between the 2.0 and 2.1 GDS, and the picture of the changed nets
+   * - ``make metal-crossing``, ``make metal-crossing-case``
+     - the time crossing of the 2.1 layout at SS, TT and FF against one ``clk`` and one ``tb_clk`` period, and the flag's wire set to 1.5 ns, which the ``clk`` bound must fail
    * - ``make metal-views``, ``make record-2.1``
      - the release 2.1 views copied into ``views/release_2_1``, and its whole run with the figures recorded
    * - ``make grade-final``, ``make grade-handoff``

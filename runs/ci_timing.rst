@@ -112,6 +112,7 @@ Run  Commit   Plan                                         Wall    Load during t
 ===  =======  ===========================================  ======  =========================================================
 C1   7c81978  pool of 37 steps, the layouts' stages apart  2612 s  24 to 42 (``make signoff`` of all six releases beside it)
 C2   6c3e28b  pool of 28 steps, each layout one step       1252 s  9 to 19 (the last lane of ``make signoff`` beside it)
+C3   f07a800  pool of 28 steps, each layout one step       781 s   11 to 30 (the first lanes of ``make signoff`` beside it)
 ===  =======  ===========================================  ======  =========================================================
 
 Run C2 passed every step in 1241 s after the copies, and the whole ``bash .ci/run`` took 1252 s (20.9 minutes) on a fresh clone with an empty home. Its longest steps, in seconds:

@@ -100,7 +100,7 @@ Only ``make signoff`` runs routing, the ECO stages and their base checks, the ha
 Open
 ----
 
-Neither lane run came near 20 minutes, and the wall time on an idle machine was not measured, because no idle window came up during the work. Under the load above, the lanes without the added coverage runs, early runs and release 1.3 would still have taken about 1900 s in run B2. The added checks are kept because the requirements ask for coverage and early sign-off on every level.
+Neither lane run came near 20 minutes. The wall time on an idle machine was measured only later, for the pool of steps (run C4 below). Under the load above, the lanes without the added coverage runs, early runs and release 1.3 would still have taken about 1900 s in run B2. The added checks are kept because the requirements ask for coverage and early sign-off on every level.
 
 Pool of steps
 -------------
@@ -113,6 +113,7 @@ Run  Commit   Plan                                         Wall    Load during t
 C1   7c81978  pool of 37 steps, the layouts' stages apart  2612 s  24 to 42 (``make signoff`` of all six releases beside it)
 C2   6c3e28b  pool of 28 steps, each layout one step       1252 s  9 to 19 (the last lane of ``make signoff`` beside it)
 C3   f07a800  pool of 28 steps, each layout one step       781 s   11 to 30 (the first lanes of ``make signoff`` beside it)
+C4   c22a65a  pool of 28 steps, each layout one step       532 s   up to 10 (nothing beside it)
 ===  =======  ===========================================  ======  =========================================================
 
 Run C2 passed every step in 1241 s after the copies, and the whole ``bash .ci/run`` took 1252 s (20.9 minutes) on a fresh clone with an empty home. Its longest steps, in seconds:

@@ -60,7 +60,7 @@ The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS a
 
 ## Continuous integration
 
-CI runs `bash .ci/run`, which runs 28 steps as a pool of jobs, six at a time with three sign-off threads each, after the copies of the tree are made: for every release its testbench, mutants, coverage and early sign-off, the extra benches of releases 2.0, 1.2 and 1.3 and the counter proof of release 2.0, and for releases 1.0, 2.0 and 1.2 the layout through detailed placement with its layout check and the equivalence of the placed netlist. The ECO releases 1.1, 2.1 and 1.3 take their early sign-off on their synthesized netlists. Only `make signoff` runs routing, the ECO stages with their base checks, the hand-off views, the release runs, the own scripts, the view checks, the runs that must fail on older or faulty RTL, and the proofs. On a fresh clone with an empty home it passed in 781 s (13 minutes) at commit f07a800, beside the first lanes of a `make signoff`, and in 1252 s at 6c3e28b, where the serial CI of release 1.2 had taken 30 minutes. The time of each step is in [runs/ci_timing.rst](runs/ci_timing.rst).
+CI runs `bash .ci/run`, which runs 28 steps as a pool of jobs, six at a time with three sign-off threads each, after the copies of the tree are made: for every release its testbench, mutants, coverage and early sign-off, the extra benches of releases 2.0, 1.2 and 1.3 and the counter proof of release 2.0, and for releases 1.0, 2.0 and 1.2 the layout through detailed placement with its layout check and the equivalence of the placed netlist. The ECO releases 1.1, 2.1 and 1.3 take their early sign-off on their synthesized netlists. Only `make signoff` runs routing, the ECO stages with their base checks, the hand-off views, the release runs, the own scripts, the view checks, the runs that must fail on older or faulty RTL, and the proofs. On a fresh clone with an empty home it passed in 532 s (9 minutes) at commit c22a65a with nothing beside it, in 781 s at f07a800 beside the first lanes of a `make signoff`, and in 1252 s at 6c3e28b, where the serial CI of release 1.2 had taken 30 minutes. The time of each step is in [runs/ci_timing.rst](runs/ci_timing.rst).
 
 ## Releases
 

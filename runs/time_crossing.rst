@@ -126,4 +126,4 @@ Not checked
 -----------
 
 The margin for skew and jitter is derived, not simulated. The chip's ``tb_clk`` jitter is not
-specified, and the 2.2 ns margin is taken to cover it. Releases 1.0 to 2.0 keep the old bound.
+specified, and the 2.2 ns margin is taken to cover it. Releases 1.0 to 2.0 keep the old bound. The summary line of ``flow/crossing_timing.tcl`` gives the slack of the latest endpoint, which is not always the worst slack (2.1 at SS: +570.6 ps at bit 36 against +567.4 ps at bit 28); the count of endpoints over the bound, which decides the exit code, and the table read every endpoint.
